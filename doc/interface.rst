@@ -1,0 +1,173 @@
+Bearing-MOCO interface
+======================
+
+This is what is seen at the ports and registers of ``moco`` and of its lane
+``moco_lane``. Function and number formats are in *Bearing-MOCO
+specification*.
+
+Top ports
+---------
+
+=============================  ====  =====  ===========================================
+port                           dir   width  use
+=============================  ====  =====  ===========================================
+``clk``                        in    1      core clock, 100 MHz
+``rst_n``                      in    1      core reset, active low
+``s_axis_sample_tvalid``       in    1      sample stream
+``s_axis_sample_tready``       out   1
+``s_axis_sample_tdata``        in    32     Q in 31:16, I in 15:0
+``s_axis_sample_tlast``        in    1      last sample of a ping
+``s_axis_header_tvalid``       in    1      header stream
+``s_axis_header_tready``       out   1
+``s_axis_header_tdata``        in    64     one header term a beat
+``s_axis_header_tlast``        in    1      last beat of a header
+``m_axis_out_tvalid``          out   1      output stream
+``m_axis_out_tready``          in    1
+``m_axis_out_tdata``           out   32     Q in 31:16, I in 15:0
+``m_axis_out_tlast``           out   1      last bin of a line
+``m_axis_out_tuser``           out   1      first bin of a line
+``hclk``                       in    1      AHB-Lite clock, 50 MHz
+``hresetn``                    in    1      AHB-Lite reset, active low
+``hsel``                       in    1
+``haddr``                      in    12     byte address within the block
+``htrans``                     in    2
+``hwrite``                     in    1
+``hsize``                      in    3      only 3'b010 (word) is accepted
+``hwdata``                     in    32
+``hready``                     in    1
+``hreadyout``                  out   1
+``hresp``                      out   1
+``hrdata``                     out   32
+``test_mode``                  in    1      static; bypasses reset synchronizers, opens clock gates' test enable
+``scan_en``                    in    1      scan shift enable
+``scan_in``                    in    11     chain inputs
+``scan_out``                   out   11     chain outputs
+``bist_en``                    in    1      memory test mode; changes only while ``rst_n`` is low
+``bist_done``                  out   1      every engine finished
+``bist_fail``                  out   1      some engine saw a mismatch
+=============================  ====  =====  ===========================================
+
+Scan chains by port bit: 0 and 1 on ``clk`` at the top, 2 on ``hclk`` at the
+top, 3 and 4 in ``u_lane0``, 5 and 6 in ``u_lane1``, 7 and 8 in
+``u_lane2``, 9 and 10 in ``u_lane3``. In the RTL the scan outputs are tied
+low; the chains are stitched in the layout.
+
+Streams
+-------
+
+Both inputs and the output follow AXI4-Stream: a beat passes on a rising edge
+of ``clk`` with ``tvalid`` and ``tready`` high. ``tvalid`` may wait for
+``tready``. A stalled output holds ``tdata``, ``tlast`` and ``tuser``
+stable. There is no ``tkeep`` or ``tstrb``.
+
+Registers
+---------
+
+32-bit registers, byte addresses within the block. Only word transfers
+(``hsize`` = 2) to the addresses below are accepted; any other transfer gets
+a two-cycle ERROR response and changes nothing, and ``hrdata`` is then zero.
+Every register but ``ID`` sits in the ``clk`` domain behind the four-phase
+bridge, so an access to it takes several wait states.
+
+========  ============  ======  ============  =====================================
+address   name          access  reset         content
+========  ============  ======  ============  =====================================
+0x000     ID            RO      0x4D4F_4331   block identifier
+0x004     CTRL          RW      0             0 ENABLE; 1 END_TRACK (write 1, reads 0)
+0x008     STATUS        RO      0             0 RUNNING; 1 DONE; 2 ENDING; 3 BIST_DONE; 4 BIST_FAIL
+0x00C     ERROR         RW1C    0             0 SAMPLE_EARLY; 1 SAMPLE_LATE; 2 HEADER_SHORT; 3 HEADER_LONG; 4 PING_LOST; 5 DELAY_CLAMP
+0x010     PING_LEN      RW      2048          N, bins a ping: 64 to 2,048, a multiple of 8
+0x014     GRID_START    RW      0             G_0, Q16.16 spacings
+0x018     GRID_STEP     RW      0x0001_0000   grid spacing, Q16.16 spacings
+0x01C     GRID_COUNT    RW      0             lines in a track, 15:0
+0x020     PING_COUNT    RO      0             pings written in this track, 15:0
+0x024     LINE_COUNT    RO      0             lines output in this track, 15:0
+0x800     KERNEL[0]     RW      none          kernel word 0 in 15:0, Q1.15
+...       ...
+0xFFC     KERNEL[511]   RW      none          kernel word 511
+========  ============  ======  ============  =====================================
+
+Unused bits read as zero and ignore writes. STATUS bits:
+
+- RUNNING: ENABLE is set and DONE is not.
+- DONE: GRID_COUNT lines have left in this track.
+- ENDING: END_TRACK was written and the track is not done.
+- BIST_DONE, BIST_FAIL: copies of the pins.
+
+Access rules
+------------
+
+- PING_LEN, GRID_START, GRID_STEP and GRID_COUNT are written only while
+  ENABLE is clear. A write while it is set, or a PING_LEN value outside the
+  range, gets ERROR and leaves the register unchanged.
+- KERNEL is read and written only while ENABLE is clear and ``bist_en`` is
+  low; otherwise ERROR.
+- Writing ERROR clears the bits written as 1.
+- END_TRACK while ENABLE is clear is ignored.
+
+Outcomes where requests meet
+----------------------------
+
+=========================================  ====================================================
+case                                       outcome
+=========================================  ====================================================
+kernel write against the weight fetch      cannot meet: the kernel is open to AHB only while
+                                           ENABLE is clear, and the fetch runs only while it is set
+AHB access while ``rst_n`` is low          ERROR for every register but ID, which reads normally
+configuration write during a ping          ERROR while ENABLE is set; the ping is unaffected
+access in flight when ``rst_n`` asserts    completes with ERROR; a write may or may not have
+                                           taken effect, and the register is then at its reset value
+access in flight when ``hresetn`` asserts  the transfer is abandoned by the AHB protocol; a core
+                                           register write takes effect completely or not at all
+first cycle after ``rst_n`` ends           the core is not out of reset until its synchronizer
+                                           releases: streams stay not ready and AHB gets ERROR
+                                           until then, then normal operation from reset values
+first cycle after ``hresetn`` ends         a transfer presented then is captured, held with wait
+                                           states until the slave is out of reset, and completed
+``bist_en`` high with traffic offered      streams not ready, output idle, kernel ERROR; other
+                                           registers work
+END_TRACK while a ping is being written    the ping completes; no later ping or header is taken
+ENABLE cleared during a track              the datapath resets and the track is abandoned;
+                                           configuration registers keep their values
+header and sample of one ping              free order: either may arrive first
+=========================================  ====================================================
+
+Lane ports
+----------
+
+The lane's signals are registered on both sides of its boundary. Bus
+signals shared by the four lanes are driven from one top register each, and
+each lane has its own ``wr_valid`` and ``out_credit``.
+
+=================  ====  =====  ==================================================
+port               dir   width  use
+=================  ====  =====  ==================================================
+``clk``            in    1      core clock
+``rst_n``          in    1      datapath reset from the top, synchronous to ``clk``
+``wr_valid``       in    1      write a sample this cycle
+``wr_slot``        in    4      ring slot
+``wr_bin``         in    9      local bin, 0 to 511
+``wr_data``        in    32     rotated sample
+``line_valid``     in    1      start a line; makes the next weight set current
+``line_ready``     out   1      the lane can take a line start
+``line_slot``      in    4      window start slot
+``line_pairs``     in    8      local bin pairs in the line, less one (N/8 - 1)
+``weight_valid``   in    1      write one weight of the next set
+``weight_tap``     in    4      tap index, 0 to TAPS-1
+``weight_data``    in    16     Q2.14
+``out_valid``      out   1      one output bin, local bins in order
+``out_data``       out   32     Q in 31:16, I in 15:0
+``out_credit``     in    1      one queue entry freed at the top
+``bist_en``        in    1      memory test mode
+``bist_done``      out   1
+``bist_fail``      out   1
+``test_mode``      in    1
+``scan_en``        in    1
+``scan_in``        in    2
+``scan_out``       out   2
+=================  ====  =====  ==================================================
+
+A lane sends ``out_valid`` only while it holds a credit. It starts with four
+after reset and gains one for every ``out_credit`` pulse. The top writes at
+most one sample into a lane every four cycles, and writes all TAPS weights
+of a line before its ``line_valid``.

@@ -1,0 +1,406 @@
+Bearing-MOCO specification
+==========================
+
+Bearing-MOCO is the motion-compensation and along-track regridder of a
+synthetic aperture sonar processor. It takes pulse-compressed pings, corrects
+every range bin for sway delay and carrier phase, and regrids the pings along
+track onto a uniform grid. It is built in IHP SG13G2 for a 100 MHz core clock
+as two levels: the top ``moco``, which holds the per-ping front end, the
+regrid controller, the kernel memory and the output merge, and four copies of
+the hardened lane ``moco_lane``, which hold the ping ring and the tap sums.
+
+Ports and registers are listed in *Bearing-MOCO interface*. This document
+gives the function, the number formats, the pipeline and the physical plan.
+
+Sizing parameter
+----------------
+
+``TAPS`` is the kernel length. It is one parameter of the package
+``moco_pkg``, used by both levels, and may be 6, 8, 10 or 12. Odd lengths are
+not supported because every lane multiplier cycle serves two taps of one
+complex sample. The chosen value is recorded in the run records with the cell
+counts that decided it.
+
+Number formats
+--------------
+
+============================  ======================================================
+quantity                      format
+============================  ======================================================
+sample                        16-bit I in ``tdata[15:0]``, 16-bit Q in ``tdata[31:16]``, two's complement
+ping position                 unsigned Q16.16, in nominal ping spacings
+grid start, grid step         Q16.16, in nominal ping spacings
+delay terms (start, three     signed Q20.44 bins, 64 bits
+forward differences)
+phase terms (start, three     Q16.48 turns, 64 bits (integer bits wrap)
+forward differences)
+Farrow delay                  signed Q12.20 bins, 32 bits
+kernel word                   signed Q1.15
+lane weight                   signed Q2.14
+============================  ======================================================
+
+Every accumulation and subtraction of positions and phases is modulo the
+width given. Distances between positions are taken as 32-bit two's
+complement, so a track may wrap the position counter.
+
+Ping header
+-----------
+
+A header is exactly nine 64-bit beats, in this order:
+
+====  ===================================================  =========
+beat  term                                                 format
+====  ===================================================  =========
+0     along-track position of the ping (bits 31:0;         Q16.16
+      bits 63:32 are ignored)
+1     delay start value D0                                 Q20.44
+2     delay first forward difference D1                    Q20.44
+3     delay second forward difference D2                   Q20.44
+4     delay third forward difference D3                    Q20.44
+5     phase start value P0                                 Q16.48
+6     phase first forward difference P1                    Q16.48
+7     phase second forward difference P2                   Q16.48
+8     phase third forward difference P3                    Q16.48
+====  ===================================================  =========
+
+The header of ping k+1 may arrive at any time during ping k. It is double
+buffered, so the header stream is stalled only when two headers wait.
+
+Delay and phase generators
+--------------------------
+
+For bins n = 0 to N-1 the generators hold D and P for bin n, then step:
+D += D1, D1 += D2, D2 += D3 (and alike for P), all modulo 2^64. With 44
+fraction bits for delay and 48 for phase, a delay with 2 bins of quadratic
+and 0.5 bin of cubic sway over 2,048 bins ends within 1/512 bin of the
+exact value and a cubic phase within 2^-11 turn.
+
+The Farrow delay of bin n is e[n] = D[n] >>> 24, taken as a signed Q12.20
+number. Its integer part is k[n] = e[n] >>> 20 and the interpolation phase is
+mu[n] = e[n][19:12], eight bits.
+
+Farrow resampler
+----------------
+
+The resampler keeps an integer window delay c[n]:
+
+- c[0] = clamp(k[0], -8, 7)
+- c[n+1] = clamp(c[n] + clamp(k[n+1] - c[n], -1, 1), -8, 7)
+
+so the window advances by 0, 1 or 2 input samples from one bin to the next.
+The window base is w[n] = n + c[n]. Whenever a clamp changes a value, the
+sticky error bit ``DELAY_CLAMP`` is set. A header that keeps every delay in
+[-8, 8) bins and every step of the delay under one bin never sets it, and the
+result is then the ideal one.
+
+Bin n interpolates between the input samples x[w-1], x[w], x[w+1] and x[w+2]
+of its own ping, where x[m] = 0 for m < 0 and for m at or beyond the number
+of samples that the ping delivered. The filter is the cubic convolution
+kernel with a = -1/2 (Catmull-Rom) in Horner form. For each of I and Q, with
+m = mu[n] as an integer from 0 to 255::
+
+    a3 = -x[w-1] + 3 x[w] - 3 x[w+1] + x[w+2]
+    a2 = 2 x[w-1] - 5 x[w] + 4 x[w+1] - x[w+2]
+    a1 = x[w+1] - x[w-1]
+    a0 = 2 x[w]
+    t2 = a3 m + a2 2^8
+    t1 = t2 m + a1 2^16
+    t0 = t1 m + a0 2^24
+    y  = sat16((t0 + 2^24) >>> 25)
+
+All intermediate values are exact integers. The gain reaches 1.25 at
+mu = 0.5 with alternating full-scale input, so the result saturates to
+[-32768, 32767].
+
+Rotator
+-------
+
+The phase angle of bin n is a[n] = P[n][47:38], ten bits, which stands for
+2 pi (a + 0.5) / 1024. A quarter-wave table in logic holds
+T[j] = round(32767 sin(2 pi (j + 0.5) / 1024)) for j = 0 to 255. With
+q = a[9:8] and j = a[7:0]:
+
+=====  ===============
+q      sinv(a)
+=====  ===============
+0      T[j]
+1      T[255-j]
+2      -T[j]
+3      -T[255-j]
+=====  ===============
+
+and cosv(a) = sinv((a + 256) mod 1024). The Farrow output (I, Q) is
+multiplied by the conjugate phase::
+
+    r_I = sat16((I cosv + Q sinv + 2^14) >>> 15)
+    r_Q = sat16((Q cosv - I sinv + 2^14) >>> 15)
+
+The gain reaches the square root of 2 at odd multiples of 45 degrees, hence
+the saturation.
+
+Ping ring
+---------
+
+Pings of a track are numbered q = 0, 1, 2, ... in the order in which they are
+written. Ping q goes to slot s = q mod 16. Bin n of a ping goes to lane
+n mod 4 at local bin b = n div 4. In the lane, slot s lives in bank s mod 4
+at word address {s div 4, b div 2} (ten bits), in the low half word for even
+b and the high half word for odd b. Any four consecutive slots, across the
+wrap too, fall into four different banks.
+
+Regrid
+------
+
+Grid point i (i = 0 to GRID_COUNT-1) lies at G_i = GRID_START + i GRID_STEP.
+The distance of ping q from it is delta(q, i) = pos[q] - G_i, a signed
+Q16.16 number. Let f_i be the first written ping with delta > 0 and
+j_i = f_i - 1. The window of line i is the pings
+q_t = j_i - TAPS/2 + 1 + t for taps t = 0 to TAPS-1, that is, TAPS/2 pings
+at or before G_i and TAPS/2 after it.
+
+Line i is scheduled once ping j_i + TAPS/2 has been written, or, after an
+end-of-track command, once every ping of the track has been written; f_i is
+then taken as the ping after the last one written if no written ping lies
+beyond G_i.
+
+Tap t is valid when 0 <= q_t <= the last ping written in the track and
+|delta(q_t, i)| < TAPS/2 spacings (|delta| < TAPS x 32768 as an integer).
+Its raw weight is
+
+- raw_t = K[idx_t] if valid, else 0
+- idx_t = floor(|delta| x KMUL / 2^24), KMUL = floor(2^18 / TAPS)
+
+where K[i] is word i of the kernel memory read as signed Q1.15. For a valid
+tap idx_t is at most 511. The kernel memory holds half of a symmetric
+windowed sinc, K[0] at zero distance. At TAPS = 8 the index is |delta| >> 9.
+
+The weights are normalized to unit sum. With S = sum of raw_t:
+
+- if S <= 0, every weight is 0 and the line is output as zeros;
+- otherwise R = floor(2^32 / S) and
+  W_t = clamp((raw_t R + 2^17) >>> 18, -32768, 32767), in Q2.14.
+
+R is computed by a restoring division, one quotient bit a cycle, which is the
+bulk of the 40 or so cycles that a line's weights take.
+
+Output bin n of line i, for each of I and Q, is::
+
+    acc = sum over t of W_t x r[q_t][n]
+    out = sat16((acc + 2^13) >>> 14)
+
+where r[q][n] is the stored sample of ping q. A tap whose weight is zero
+contributes nothing, whatever its slot holds. Lines leave in order of i, each
+as N beats with ``tuser`` on bin 0 and ``tlast`` on bin N-1.
+
+A ping q is accepted only when its slot does not hold a ping that the window
+of a line still to be completed can read. For a line not yet scheduled, the
+window is bounded below by the pings written so far. This holds
+``s_axis_sample_tready`` low at a ping boundary when the ring is full, and
+can never deadlock, because a window moves forward with every ping written
+at or before its grid point.
+
+Track control
+-------------
+
+Setting ``CTRL.ENABLE`` starts a track: slot valid bits, the ping count and
+the line count clear. Clearing it holds the datapath (front end, regrid
+controller, merge and lanes) in reset, which aborts a track in progress.
+Writing ``CTRL.END_TRACK`` ends the track at the next ping boundary: the ping
+being written completes, no further ping or header is accepted, and the
+remaining grid points up to GRID_COUNT-1 are scheduled with the missing pings
+invalid. ``STATUS.DONE`` sets when GRID_COUNT lines have left. Without an
+end-of-track command, the grid points whose windows reach beyond the last
+ping are not output.
+
+Framing
+-------
+
+Both streams are framed by count. A ping is N samples (``PING_LEN``) with
+``tlast`` on sample N-1, and a header is nine beats with ``tlast`` on beat 8.
+Pings and headers pair in order. The cases below each set a sticky bit of
+``ERROR``, and the pairing holds after them:
+
+- Early ``tlast`` on a sample: the ping ends there with M < N samples.
+  Samples at and beyond M read as zero in the Farrow, so the slot is filled
+  with the filter's response to zeros. ``SAMPLE_EARLY``.
+- No ``tlast`` on sample N-1: the ping is complete, and later samples are
+  dropped up to and including the next sample with ``tlast``. If D samples
+  were dropped, floor(D / N) whole pings were lost, and that many headers are
+  discarded with them. ``SAMPLE_LATE``, and ``PING_LOST`` when floor(D / N)
+  is one or more.
+- Early ``tlast`` on a header: the header is discarded, and so is the next
+  ping, which is framed as usual and dropped. ``HEADER_SHORT``.
+- No ``tlast`` on beat 8: the header is discarded, beats are dropped up to
+  and including the next ``tlast``, and the next ping is dropped.
+  ``HEADER_LONG``.
+
+A dropped ping writes no slot and is not counted.
+
+Throughput and latency
+----------------------
+
+In steady state the block takes one sample and gives one output bin every
+cycle, so a 2,048-bin ping takes 2,048 cycles plus latency when there is one
+output line per ping. N of at least 64 and two weight sets per lane keep
+this rate at the shortest ping. The bounds, in clock edges:
+
+- from the acceptance of the last input sample that a bin needs to the write
+  of that bin into its lane: at most 20;
+- from the last tap read of a bin in its lane to that bin on
+  ``m_axis_out_tdata``, with ``m_axis_out_tready`` high: at most 12.
+
+The planned pipeline is: skid buffer 1, window 1, Farrow 5, rotator 4,
+transport to the lane 3, lane write buffer 2, write 1, which is 17 for the
+first; read 0, capture 1, multiply 2 and 3, adder tree and accumulate 4,
+round 5, lane output register 6, transport 7, merge and output register 8
+for bin 2k, and bin 2k+1 four cycles later, at 12, for the second. Both
+bounds are held by assertions in the RTL.
+
+Lane operation
+--------------
+
+A lane receives one write every four cycles at most, since bins are dealt
+round-robin. A write waits in a two-entry buffer for a cycle in which the
+banks are not read. For each local bin pair the lane reads ceil(TAPS/4)
+cycles of all four banks, each read giving eight samples (four slots, two
+bins) on a 256-bit bus, captures them in flops beside the macros, and holds
+the capture while it serves bin 2k and then bin 2k+1. The TAPS real
+multipliers (TAPS/2 complex taps a cycle) take two cycles a bin, so a pair
+uses four of the eight cycles that a lane has for it. Weights are rotated per
+bank, because the tap index of a bank depends on the window start slot.
+
+Each lane holds two weight sets. The top writes the next line's weights while
+the current line runs, and a line start makes them current. The lane output
+queue is drained by the top's merge with credits: four per lane after reset.
+
+Reset and modes
+---------------
+
+``rst_n`` and ``hresetn`` are active low, asserted asynchronously and released
+through a two-flop synchronizer in their own domain. In ``test_mode`` both
+synchronizers are bypassed.
+
+- While the core is in reset, both streams are not ready, ``m_axis_out_tvalid``
+  is low, and an AHB access to any register but ``ID`` gets an ERROR
+  response. The configuration registers return to their reset values.
+- While ``hresetn`` is low, the core keeps running on its last configuration.
+  The AHB address-phase registers are reset directly by ``hresetn``, whose
+  release must be synchronous to ``hclk`` as the AHB protocol requires. A
+  transfer captured in the first cycle after release is held with wait states
+  until the rest of the slave is out of reset, then completed normally.
+- An AHB access to a core register crosses in a four-phase request and
+  acknowledge bridge. Address, data and direction are held in registers with
+  no reset, loaded only when a request starts. An access cut by ``hresetn``
+  takes effect completely or not at all.
+
+Modes are ``func``, ``shift`` (scan shift, both clocks at 40 ns) and
+``bist``. ``bist_en`` may change only while ``rst_n`` is low. After a reset
+with ``bist_en`` high, every March C- engine (one in each lane for its four
+banks in parallel, one at the top for the kernel memory) runs with solid
+backgrounds, and ``bist_done`` and ``bist_fail`` report the outcome until the
+next reset. They are also readable in ``STATUS``. While ``bist_en`` is high
+both streams are not ready, ``CTRL.ENABLE`` has no effect and a kernel access
+gets an ERROR response.
+
+SRAM mode changes
+-----------------
+
+The macros forbid an access on the edge before and after A_BIST_EN changes.
+Both A_CLK and A_BIST_CLK take the same gated clock, whose gate is held open
+while reset is asserted and for two cycles after it ends. A_BIST_EN changes
+only from a wrapper register, on an edge with A_MEN and A_BIST_MEN low on
+both sides, and no functional access is issued in those two cycles. A_DLY
+is tied high. Every read data bit is captured in a flop beside the macro
+pins, because read data arrives 7.3 ns after the clock at the slow corner.
+
+Test
+----
+
+Every flop is a scan flop. The top has two chains on ``clk`` and one on
+``hclk``; each lane has two chains stitched inside it, and all eleven go
+straight to top ports. Clock gates sit behind the wrapper ``clock_gate``,
+built on sg13g2_slgcp_1 with its test enable from ``test_mode``. Gated groups
+are the lane capture and tap registers between pairs, the weight shadow
+registers, and the Farrow and rotator while no ping is active.
+
+Clocks and timing budgets
+-------------------------
+
+=================  ==================================================
+item               value
+=================  ==================================================
+``clk``            10 ns in ``func`` and ``bist``, 40 ns in ``shift``
+``hclk``           20 ns, asynchronous to ``clk``; 40 ns in ``shift``
+setup uncertainty  0.3 ns
+hold uncertainty   0.05 ns
+derate             5% early and late on cells and nets
+corners            slow 1.08 V 125 C for setup, fast 1.32 V -40 C for hold
+=================  ==================================================
+
+===================  ==============================================
+interface            budget
+===================  ==============================================
+``s_axis_*``         4.0 ns input and output delay on ``clk``
+``m_axis_out_*``     5.5 ns input and output delay on ``clk``
+AHB-Lite             9.0 ns input and output delay on ``hclk``
+other pins           5.0 ns on their clock in ``func`` and ``bist``
+every port, shift    10.0 ns on the 40 ns test clock
+lane boundary        registered on both sides; lane 4 ns, top 6 ns
+crossings            ``set_max_delay`` of at most 10 ns, no hold check
+===================  ==============================================
+
+The lane's own constraints therefore put 6 ns of input and output delay on
+every lane signal pin, which leaves the lane 4 ns from pin to flop.
+
+Floorplan
+---------
+
+The lane has its four banks in two rows with their pin edges facing a central
+standard-cell strip (upper row R0, lower row MX), 20 um halos on the strip
+side, and its signal pins on the west edge at the height of the strip. Lane
+utilization is placed standard-cell area (with clock tree and repair, without
+fill) over the core less the macros and their halos, planned at 52%. With
+15,000 placed cells (1,500 scan flops at 69 um2 and 13,500 other cells at
+11 um2) that is 0.25 mm2 of cells in 0.49 mm2 of placeable area, so the lane
+core is about 1.06 + 0.49 + 0.07 mm2 = 1.62 mm2, about 1,650 x 1,000 um. The
+figures are derived again from the first synthesis.
+
+The top die is a rectangle at 4:3. The lanes stand 2 x 2 in the south with
+40 um channels (about 3,340 x 2,040 um), the east pair mirrored about the
+vertical axis so that their pins face east. West and east strips of about
+100 um hold the lane interfaces and their pipeline registers, a 60 um south
+strip holds the AHB-Lite slave and the test pins, and a north band of about
+555 um holds the front end, the regrid controller, the kernel memory and the
+merge. The die is then about 3,540 x 2,655 um (9.4 mm2).
+
+A 400 x 400 um keep-out at x 2,300 to 2,700 um against the north edge is
+reserved for the chip's process and temperature monitor. It carries a
+placement blockage and a routing blockage on every layer from Metal1 to
+TopMetal2, so the chip's TopMetal2 can cross it from the north edge without
+meeting any shape of the block. The Farrow and rotator are placed west of it,
+the merge and the output pins east of it, and the bus to the east strip runs
+in the corridor of about 155 um south of it.
+
+Pins: ``s_axis_*``, ``clk`` and ``rst_n`` on the west edge inside the north
+band; ``m_axis_out_*`` on the east edge inside the band; AHB-Lite, ``hclk``,
+``hresetn``, test and BIST pins on the south edge.
+
+Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with supply pins on TopMetal1. The top routes signals to Metal5
+and carries power on TopMetal1 and TopMetal2.
+
+Power grid and IR drop
+----------------------
+
+In the lane, Metal5 straps cross the macros (whose supply pins run on Metal4)
+and the strip, and TopMetal1 straps cover the whole lane. At the top,
+TopMetal2 straps cross the die and the lanes and TopMetal1 straps cover the
+top's own area, both stopped at a ring around the keep-out, with denser straps
+beside it where the Farrow and rotator multipliers sit. Via arrays join the
+top's TopMetal2 to the lanes' TopMetal1 pins. Supply enters at six TopMetal2
+taps per rail, three on the north edge and three on the south, at about W/6,
+W/2 and 5W/6.
+
+The limit is 2% (24 mV) per rail at 1.25 times power-virus power, which is
+1.6% at virus power. The drops of the two levels add, so the top is given
+1.0% and the lane 0.6%.

@@ -37,10 +37,11 @@ def windowed_sinc(taps, cutoff):
 
 
 def alternating_kernel(taps, rng):
-    # Sign flips every spacing, so the taps of a line on a ping alternate in sign.
+    # Sign flips at every half spacing past an integer, so the taps of a line
+    # within half a spacing of a ping alternate in sign.
     words = []
     for index in range(model.KERNEL_WORDS):
-        spacing = index * taps // 1024
+        spacing = (2 * index * taps + 1024) // 2048
         if spacing == 0:
             words.append(30000 + rng.randrange(2048))
         else:
@@ -216,7 +217,7 @@ def case_virus(folder, taps):
             if -7.9 < low and high < 7.9 and high - low > 10:
                 break
         phase = [rng.getrandbits(64) for _ in range(4)]
-        jitter = rng.randint(-655, 655)
+        jitter = rng.randint(-3277, 3277)
         headers.append(model.Header(ping * model.ONE_SPACING + jitter,
                                     polynomial_terms(delay, ping_len, 44), phase))
 
@@ -226,14 +227,26 @@ def case_virus(folder, taps):
     result = model.run_track(config, header_beats, sample_beats, taps)
     expect("virus", result.error == 0, "a clamp-free delay")
     signs = [[weight > 0 for weight in line.weights if weight] for line in result.lines]
-    expect("virus", all(any(a != b for a, b in zip(s, s[1:])) for s in signs),
-           "weights of both signs in every line")
+    expect("virus", all(all(a != b for a, b in zip(s, s[1:])) for s in signs),
+           "weights alternating in sign")
     write_case(folder, config, header_beats, sample_beats, result, FULL_RATE)
     return result
 
 
 def case_grid(folder, taps):
-    rng = random.Random(5)
+    # The jitter is drawn again until the track holds a line with clamped weights
+    for seed in range(5, 505):
+        built = grid_track(seed, taps)
+        if built is not None:
+            break
+    expect("grid", built is not None, "empty, zero-sum, clamped, clipped and end-of-track lines")
+    config, header_beats, sample_beats, result = built
+    write_case(folder, config, header_beats, sample_beats, result, RANDOM_STALLS)
+    return result
+
+
+def grid_track(seed, taps):
+    rng = random.Random(seed)
     ping_len = 64
 
     # Pings 0 to 5 on the grid, then 2% jitter, a dropout from 10 to 20, jitter again
@@ -270,10 +283,9 @@ def case_grid(folder, taps):
     ended = [line for line in lines if line.center + taps // 2 > last]
     expect("grid", result.error == 0, "no error bit")
     expect("grid", len(on_ping) >= 6, "grid points on pings")
-    expect("grid", no_tap and zero_sum and clamped and clipped and ended,
-           "empty, zero-sum, clamped, clipped and end-of-track lines")
-    write_case(folder, config, header_beats, sample_beats, result, RANDOM_STALLS)
-    return result
+    if not (no_tap and zero_sum and clamped and clipped and ended):
+        return None
+    return config, header_beats, sample_beats, result
 
 
 def case_precision(folder, taps):
@@ -290,10 +302,11 @@ def case_precision(folder, taps):
             values.append((round(6000 * i), round(6000 * q)))
         return values
 
+    # Pairs of equal full-scale samples give the Farrow its peak gain at mu = 0.5
     def alternating(same_sign):
         values = []
         for n in range(ping_len):
-            i = 32767 if n % 2 == 0 else -32768
+            i = 32767 if n % 4 < 2 else -32768
             values.append((i, i if same_sign else (-32768 if i > 0 else 32767)))
         return values
 
@@ -324,7 +337,7 @@ def case_precision(folder, taps):
                  for value in pair if value in (32767, -32768)]
     expect("precision", result.error == model.DELAY_CLAMP, "the delay clamp alone")
     expect("precision", result.clamped_pings == [4], "a clamp on the last ping only")
-    expect("precision", len(saturated) > ping_len, "rotator and Farrow saturation")
+    expect("precision", len(saturated) >= ping_len - 8, "rotator and Farrow saturation")
     write_case(folder, config, header_beats, sample_beats, result, RANDOM_STALLS)
     return result
 

@@ -1,0 +1,233 @@
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix as it now stands in *Bearing-MOCO specification* and the run or check that
+covers it. Rows S1 to S5 come from a second pass over the plan. Rows from R12
+on are faults found in the specification itself, and their fix is still
+pending there. The RTL and the testbench are not written yet, so the runs
+named below are planned and none of them has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - TAPS 8 with G exactly on ping p. Taking four pings after G puts p+4
+       at 4.0 spacings, so the kernel index is 512 and wraps to the peak.
+       At TAPS 12 and at track start the window reads stale or unwritten
+       slots.
+     - high
+     - TAPS/2 pings at or before G and TAPS/2 after it. A tap at TAPS/2
+       spacings or more, or on an invalid slot, gets weight zero. Valid bits
+       clear at reset and track start, and the index scale keeps it at 511
+       or below for every TAPS.
+     - ``+test=grid`` at TAPS 8 and 12 with G on pings and 2% spacing
+       jitter, ``+test=core_reset``, RTL assertions on the kernel address
+       and on slot validity
+   * - R2
+     - A 2,048-bin ping with 2 bins of quadratic sway. The second difference
+       (9.5e-7 bin) rounds to zero in Q16.16 and the last bin is 2 bins off.
+     - high
+     - Delay terms in Q20.44 and phase terms in Q16.48, one 64-bit header
+       beat each, Farrow delay in Q12.20. Error at the last bin stays under
+       1/512 bin and 2^-11 turn.
+     - ``+test=precision`` checked bin by bin against the model,
+       ``model/selfcheck.py``
+   * - R3
+     - Short pings with one line each. About 40 cycles of weight work per
+       line against one weight set per lane cut the input to 0.2 sample per
+       cycle at 8 bins.
+     - high
+     - PING_LEN limited to 64 to 2,048 (ERROR outside the range) and two
+       weight sets per lane.
+     - ``+test=short`` at N = 64 (64 cycles a ping), ``+test=registers``,
+       RTL assertion that no line starts without its weights
+   * - R4
+     - Sixteen 16x16 multipliers per lane whatever the tap count come to
+       18,000 to 28,000 cells against the 15,000 estimate.
+     - high
+     - TAPS real multipliers per lane, two multiplier cycles a bin, the
+       captured read held for both bins of a pair. The 12-edge bound is
+       unchanged.
+     - first lane synthesis at TAPS 6, 8 and 12 recorded in runs/, RTL
+       assertion on the 12-edge bound for both bins
+   * - R5
+     - Lane utilization of 52% read as the sign-off figure, which counts
+       macros, gives 82%, and with halos counted as placeable the strip
+       really runs at 61%.
+     - high
+     - Utilization is placed cell area over the core less macros and halos,
+       computed from the placed DEF. The lane is sized on that basis.
+     - ``scripts/check_floorplan`` on the placed lane, seen to fail on a
+       shrunk core
+   * - R6
+     - The block's TopMetal2 straps crossed the keep-out and would short to
+       the chip's own straps there.
+     - high
+     - The keep-out is blocked on every layer up to TopMetal2 and placed
+       against the north edge. Straps stop at a ring around it and are
+       denser beside it.
+     - ``scripts/check_floorplan`` on the routed top, top IR sign-off run
+   * - R7
+     - Leaving BIST through reset, the first kernel write and the first ring
+       writes fall on the edge right after A_BIST_EN changes, which the
+       macro forbids. The behavioural model does not show it.
+     - medium
+     - SRAM clock gate open in reset and for two cycles after. A_BIST_EN
+       changes from a wrapper register with both memory enables low on
+       both sides, and no functional access is issued then.
+     - RTL assertion in the SRAM wrappers on every macro clock edge,
+       ``+test=bist``
+   * - R8
+     - An early ``tlast`` at sample 1,023 of a 2,048-bin ping. Framing by
+       count splits every later ping, and framing by ``tlast`` leaves half a
+       slot of an old ping that lines read as valid.
+     - medium
+     - Both streams framed by count with ``tlast`` checked, short pings
+       padded with zeros, sticky error bits in ERROR.
+     - ``+test=framing``
+   * - R9
+     - A full-scale sample rotated by 45 degrees reaches 46,341, and a weight
+       of exactly 1.0 wraps to -1.0 in Q1.15.
+     - medium
+     - Farrow and rotator saturate to 16 bits, weights are Q2.14 and
+       clamped, and the model does the same.
+     - ``+test=precision`` at mu = 0.5 and 45 and 135 degrees,
+       ``+test=grid`` with G on a ping, ``model/selfcheck.py``
+   * - R10
+     - SRAM hold was taken as 0.85 ns on every pin, but data and mask pins
+       need 1.05 ns at the slow corner.
+     - low
+     - Hold figures corrected per pin group.
+     - lane sign-off timing, hold at both corners
+   * - R11
+     - The 78,000 placed cells already include clock tree and repair, so a
+       further 20% overstated the lane area.
+     - low
+     - Lane area derived from 15,000 placed cells and derived again from
+       the first synthesis.
+     - placed cell count per level in runs/
+   * - S1
+     - Header 5 arrives short and is discarded. Ping 5 then takes header 6
+       and every later ping takes the wrong header, or both streams wait on
+       each other. A ping without ``tlast`` leaves its successor's header
+       for the ping after.
+     - high
+     - Fixed in the specification (Framing). A discarded header drops its
+       ping, and a run of dropped samples drops one header per N samples
+       lost. The header side is still incomplete (R12).
+     - ``+test=framing``, ``model/selfcheck.py``
+   * - S2
+     - TAPS 8, pings and grid points at 0 to 99. Lines 96 to 99 wait for
+       ping 100, which never comes, so they are never output.
+     - high
+     - Fixed in the specification (Track control). CTRL.END_TRACK schedules
+       the remaining lines with the missing pings invalid. Without it those
+       lines are not output, which is now stated.
+     - ``+test=grid`` ending a track with END_TRACK
+   * - S3
+     - TAPS 8, grid starting six spacings before the first ping, or a grid
+       point inside a dropout. Every tap is out of range, the weight sum is
+       zero and the reciprocal is undefined.
+     - medium
+     - Fixed in the specification (Regrid). A weight sum of zero or less
+       gives zero weights and a line of zeros, in the model too.
+     - ``+test=grid`` with an early grid start and a dropout
+   * - S4
+     - An AHB write in the first hclk cycle after ``hresetn`` rises is
+       missed by address-phase registers still held by the synchronized
+       reset, yet completes OKAY.
+     - medium
+     - Fixed in the specification (Reset and modes). Address-phase
+       registers are reset by ``hresetn`` directly, and a transfer captured
+       then waits until the rest of the slave leaves reset.
+     - ``+test=ahb_reset``, recovery and removal checks in sign-off
+   * - S5
+     - ``hresetn`` asserted one clk edge after a bridge request rises. The
+       request still reaches the core while address and data have cleared,
+       so zero is written to address 0.
+     - medium
+     - Fixed in the specification (Reset and modes). Bridge address, data
+       and direction have no reset and load only when a request starts, so
+       a cut access takes effect completely or not at all.
+     - ``+test=ahb_reset``, clock-domain crossing sign-off
+   * - R12
+     - Header 5 lacks ``tlast`` on beat 8 and header 6 is correct. Header
+       6 is dropped as the tail of header 5, only ping 5 is dropped, and
+       from then on ping k takes header k+1 with only HEADER_LONG set.
+     - medium
+     - Pending in the specification. Count the beats dropped after beat 8
+       and drop one further ping for every nine.
+     - ``+test=framing``
+   * - R13
+     - ``bist_en`` high after reset. CTRL.ENABLE has no effect, so the
+       datapath reset, which is also the lane's only reset, stays asserted
+       and the lane engines never run or raise ``bist_done``.
+     - high
+     - Pending in the specification. Release the lane reset while
+       ``bist_en`` is high, or give the lane engines the core reset.
+     - ``+test=bist``
+   * - R14
+     - ``m_axis_out_tready`` low with a beat pending, then ENABLE cleared.
+       The merge resets, so ``tvalid`` falls without a handshake and the
+       line ends without ``tlast``. A ping cut the same way leaves its tail
+       to be framed as the first ping of the next track.
+     - medium
+     - Pending in the specification. Keep a pending output beat until it is
+       taken and state what the sources must do after an abort.
+     - ``+test=backpressure`` clearing ENABLE during a stall
+   * - R15
+     - ``rst_n`` pulsed low for a few ns while a CTRL write waits in the
+       bridge. The hclk side can miss a core reset this short, and the core
+       then takes the still-high request and answers OKAY with the value
+       written, not ERROR with the reset value as the interface states. If
+       the core ignores that request instead, the bus hangs.
+     - medium
+     - Pending in the specification. Hold a core reset event until the hclk
+       side acknowledges it and have the core wait for the request to fall
+       after reset.
+     - ``+test=core_reset`` with a short pulse during a bridge access
+   * - R16
+     - Samples of ping 6 are offered 100 cycles before header 6. If the
+       skid buffer and window FIFO take them, bin 0 is written about 117
+       cycles after its last sample, against the bound of 20.
+     - low
+     - Pending in the specification. Hold ``s_axis_sample_tready`` low at a
+       ping boundary until that ping's header is complete.
+     - RTL latency assertion in ``+test=framing`` with late headers
+   * - R17
+     - END_TRACK during ping k after header k+1 has been accepted. The
+       header is lost when the datapath resets, so a source that carries on
+       pairs every ping of the next track with the following header.
+     - low
+     - Pending in the specification. State that a header taken before the
+       track end is discarded and must be sent again.
+     - ``+test=grid`` with END_TRACK and a restart
+   * - R18
+     - A header delay of 4,099 bins wraps to 3 bins in Q12.20, so the
+       Farrow works at 3 bins and DELAY_CLAMP stays clear.
+     - low
+     - Pending in the specification. Saturate the Farrow delay to Q12.20
+       and set DELAY_CLAMP when it saturates.
+     - ``+test=precision`` with an out-of-range delay
+   * - R19
+     - An ERROR bit written 1 to clear in the same cycle as a new error of
+       the same kind. The interface gives no outcome for this case.
+     - low
+     - Pending in the specification. Let the new error win.
+     - ``+test=registers``
+   * - R20
+     - A stray ``tlast`` at sample 1,023 of a complete 2,048-sample ping.
+       The tail is framed as the next ping with the next header, so the
+       pairing shifts by one, although the specification says it holds.
+     - low
+     - Pending in the specification. State the limit, or carry a ping number
+       in header beat 0 bits 63:32 and check it.
+     - ``+test=framing``

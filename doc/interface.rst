@@ -102,8 +102,11 @@ Access rules
   range, gets ERROR and leaves the register unchanged.
 - KERNEL is read and written only while ENABLE is clear and ``bist_en`` is
   low; otherwise ERROR.
-- Writing ERROR clears the bits written as 1.
-- END_TRACK while ENABLE is clear is ignored.
+- Writing ERROR clears the bits written as 1. An error of the same kind in
+  the same cycle wins, and its bit stays set.
+- END_TRACK is taken only when ENABLE was already set before the write, so
+  a write that sets both starts a track without ending it.
+- A kernel word whose write is cut by a core reset holds an undefined value.
 
 Outcomes where requests meet
 ----------------------------
@@ -115,8 +118,10 @@ kernel write against the weight fetch      cannot meet: the kernel is open to AH
                                            ENABLE is clear, and the fetch runs only while it is set
 AHB access while ``rst_n`` is low          ERROR for every register but ID, which reads normally
 configuration write during a ping          ERROR while ENABLE is set; the ping is unaffected
-access in flight when ``rst_n`` asserts    completes with ERROR; a write may or may not have
-                                           taken effect, and the register is then at its reset value
+access in flight when ``rst_n`` asserts    completes with ERROR; a register write may or may not
+                                           have taken effect, and the register is then at its
+                                           reset value (``rst_n`` low for at least four ``hclk``
+                                           periods)
 access in flight when ``hresetn`` asserts  the transfer is abandoned by the AHB protocol; a core
                                            register write takes effect completely or not at all
 first cycle after ``rst_n`` ends           the core is not out of reset until its synchronizer
@@ -129,7 +134,8 @@ first cycle after ``hresetn`` ends         a transfer presented then is captured
 END_TRACK while a ping is being written    the ping completes; no later ping or header is taken
 ENABLE cleared during a track              the datapath resets and the track is abandoned;
                                            configuration registers keep their values
-header and sample of one ping              free order: either may arrive first
+header and sample of one ping              free order at the ports; the ping's first sample is
+                                           accepted only once its header is complete
 =========================================  ====================================================
 
 Lane ports

@@ -75,9 +75,11 @@ fraction bits for delay and 48 for phase, a delay with 2 bins of quadratic
 and 0.5 bin of cubic sway over 2,048 bins ends within 1/512 bin of the
 exact value and a cubic phase within 2^-11 turn.
 
-The Farrow delay of bin n is e[n] = D[n] >>> 24, taken as a signed Q12.20
-number. Its integer part is k[n] = e[n] >>> 20 and the interpolation phase is
-mu[n] = e[n][19:12], eight bits.
+The Farrow delay of bin n is e[n] = D[n] >>> 24, a Q12.20 number within the
+delay range. The resampler takes its integer part from the whole accumulator,
+k[n] = D[n] >>> 44 (a signed 20-bit value, so a delay far out of range is
+clamped below and never wraps), and its interpolation phase
+mu[n] = D[n][43:36], eight bits.
 
 Farrow resampler
 ----------------
@@ -204,7 +206,12 @@ Track control
 
 Setting ``CTRL.ENABLE`` starts a track: slot valid bits, the ping count and
 the line count clear. Clearing it holds the datapath (front end, regrid
-controller, merge and lanes) in reset, which aborts a track in progress.
+controller, merge and lanes) in reset. It is meant for the end of a track,
+once ``STATUS.DONE`` is set. Cleared during a track, it aborts the track like
+a core reset: an output beat may be withdrawn without a handshake and a line
+cut short, so the consumer must be reset too, and the input sources must
+restart at a ping and header boundary. Headers accepted but not used when a
+track ends are discarded.
 Writing ``CTRL.END_TRACK`` ends the track at the next ping boundary: the ping
 being written completes, no further ping or header is accepted, and the
 remaining grid points up to GRID_COUNT-1 are scheduled with the missing pings
@@ -231,10 +238,18 @@ Pings and headers pair in order. The cases below each set a sticky bit of
 - Early ``tlast`` on a header: the header is discarded, and so is the next
   ping, which is framed as usual and dropped. ``HEADER_SHORT``.
 - No ``tlast`` on beat 8: the header is discarded, beats are dropped up to
-  and including the next ``tlast``, and the next ping is dropped.
-  ``HEADER_LONG``.
+  and including the next ``tlast``, and the next ping is dropped. If B beats
+  were dropped after beat 8, floor(B / 9) whole headers were lost with them,
+  and that many more pings are dropped. ``HEADER_LONG``.
 
-A dropped ping writes no slot and is not counted.
+A dropped ping writes no slot and is not counted. Framing recovers from a
+missing ``tlast`` and from a header of the wrong length. A spurious early
+``tlast`` inside a ping cannot be told from a short ping: the samples after
+it are framed as the next ping, and the pairing stays shifted by one until
+the track ends. The source must not send one.
+
+The first sample of a ping is accepted only once the ping's header is
+complete, so a ping never waits in the input buffers for its header.
 
 Throughput and latency
 ----------------------
@@ -283,6 +298,10 @@ synchronizers are bypassed.
 - While the core is in reset, both streams are not ready, ``m_axis_out_tvalid``
   is low, and an AHB access to any register but ``ID`` gets an ERROR
   response. The configuration registers return to their reset values.
+  ``rst_n`` must stay low for at least four ``hclk`` periods, so that the
+  AHB side sees every core reset. An access in flight when the core reset
+  asserts is answered with ERROR, and after the release the core ignores a
+  bridge request until it has fallen.
 - While ``hresetn`` is low, the core keeps running on its last configuration.
   The AHB address-phase registers are reset directly by ``hresetn``, whose
   release must be synchronous to ``hclk`` as the AHB protocol requires. A
@@ -294,7 +313,9 @@ synchronizers are bypassed.
   takes effect completely or not at all.
 
 Modes are ``func``, ``shift`` (scan shift, both clocks at 40 ns) and
-``bist``. ``bist_en`` may change only while ``rst_n`` is low. After a reset
+``bist``. ``bist_en`` may change only while ``rst_n`` is low. The
+datapath reset is held while the core is in reset, or while ENABLE is clear
+and ``bist_en`` is low, so that the lanes' engines run in BIST mode. After a reset
 with ``bist_en`` high, every March C- engine (one in each lane for its four
 banks in parallel, one at the top for the kernel memory) runs with solid
 backgrounds, and ``bist_done`` and ``bist_fail`` report the outcome until the

@@ -5,8 +5,7 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix as it now stands in *Bearing-MOCO specification* and the run or check that
 covers it. Rows S1 to S5 come from a second pass over the plan. Rows from R12
-on are faults found in the specification itself, and their fix is still
-pending there. The RTL and the testbench are not written yet, so the runs
+on are faults found in the first draft of the specification itself. The RTL and the testbench are not written yet, so the runs
 named below are planned and none of them has been made.
 
 .. list-table::
@@ -122,7 +121,8 @@ named below are planned and none of them has been made.
      - high
      - Fixed in the specification (Framing). A discarded header drops its
        ping, and a run of dropped samples drops one header per N samples
-       lost. The header side is still incomplete (R12).
+       lost, and a long header drops one further ping for every nine beats lost
+       (R12).
      - ``+test=framing``, ``model/selfcheck.py``
    * - S2
      - TAPS 8, pings and grid points at 0 to 99. Lines 96 to 99 wait for
@@ -163,16 +163,16 @@ named below are planned and none of them has been made.
        6 is dropped as the tail of header 5, only ping 5 is dropped, and
        from then on ping k takes header k+1 with only HEADER_LONG set.
      - medium
-     - Pending in the specification. Count the beats dropped after beat 8
-       and drop one further ping for every nine.
+     - Fixed in the specification (Framing). The beats dropped after beat 8
+       are counted and one further ping is dropped for every nine.
      - ``+test=framing``
    * - R13
      - ``bist_en`` high after reset. CTRL.ENABLE has no effect, so the
        datapath reset, which is also the lane's only reset, stays asserted
        and the lane engines never run or raise ``bist_done``.
      - high
-     - Pending in the specification. Release the lane reset while
-       ``bist_en`` is high, or give the lane engines the core reset.
+     - Fixed in the specification (Reset and modes). The datapath reset is
+       released while ``bist_en`` is high, so the lane engines run.
      - ``+test=bist``
    * - R14
      - ``m_axis_out_tready`` low with a beat pending, then ENABLE cleared.
@@ -180,8 +180,9 @@ named below are planned and none of them has been made.
        line ends without ``tlast``. A ping cut the same way leaves its tail
        to be framed as the first ping of the next track.
      - medium
-     - Pending in the specification. Keep a pending output beat until it is
-       taken and state what the sources must do after an abort.
+     - Fixed in the specification (Track control) by a usage rule. ENABLE is
+       cleared once DONE is set. An abort acts like a core reset, so the
+       consumer is reset too and the sources restart at a ping boundary.
      - ``+test=backpressure`` clearing ENABLE during a stall
    * - R15
      - ``rst_n`` pulsed low for a few ns while a CTRL write waits in the
@@ -190,44 +191,47 @@ named below are planned and none of them has been made.
        written, not ERROR with the reset value as the interface states. If
        the core ignores that request instead, the bus hangs.
      - medium
-     - Pending in the specification. Hold a core reset event until the hclk
-       side acknowledges it and have the core wait for the request to fall
-       after reset.
+     - Fixed in the specification (Reset and modes). ``rst_n`` is held low
+       for at least four ``hclk`` periods, an access in flight then gets
+       ERROR, and after the release the core ignores a request until it
+       has fallen.
      - ``+test=core_reset`` with a short pulse during a bridge access
    * - R16
      - Samples of ping 6 are offered 100 cycles before header 6. If the
        skid buffer and window FIFO take them, bin 0 is written about 117
        cycles after its last sample, against the bound of 20.
      - low
-     - Pending in the specification. Hold ``s_axis_sample_tready`` low at a
-       ping boundary until that ping's header is complete.
+     - Fixed in the specification (Framing). The first sample of a ping is
+       accepted only once its header is complete.
      - RTL latency assertion in ``+test=framing`` with late headers
    * - R17
      - END_TRACK during ping k after header k+1 has been accepted. The
        header is lost when the datapath resets, so a source that carries on
        pairs every ping of the next track with the following header.
      - low
-     - Pending in the specification. State that a header taken before the
-       track end is discarded and must be sent again.
+     - Fixed in the specification (Track control). Headers accepted but not
+       used when a track ends are discarded.
      - ``+test=grid`` with END_TRACK and a restart
    * - R18
      - A header delay of 4,099 bins wraps to 3 bins in Q12.20, so the
        Farrow works at 3 bins and DELAY_CLAMP stays clear.
      - low
-     - Pending in the specification. Saturate the Farrow delay to Q12.20
-       and set DELAY_CLAMP when it saturates.
+     - Fixed in the specification (Delay and phase generators). The integer
+       delay comes from the whole accumulator, so it clamps and sets
+       DELAY_CLAMP instead of wrapping.
      - ``+test=precision`` with an out-of-range delay
    * - R19
      - An ERROR bit written 1 to clear in the same cycle as a new error of
        the same kind. The interface gives no outcome for this case.
      - low
-     - Pending in the specification. Let the new error win.
+     - Fixed in the interface (Access rules). The new error wins.
      - ``+test=registers``
    * - R20
      - A stray ``tlast`` at sample 1,023 of a complete 2,048-sample ping.
        The tail is framed as the next ping with the next header, so the
        pairing shifts by one, although the specification says it holds.
      - low
-     - Pending in the specification. State the limit, or carry a ping number
-       in header beat 0 bits 63:32 and check it.
+     - Open. The limit is stated in the specification (Framing) and the
+       source must not send a spurious ``tlast``. A ping number in header
+       beat 0 bits 63:32 would detect it and is not built.
      - ``+test=framing``

@@ -323,6 +323,9 @@ def case_precision(folder, taps):
         # Delay ramps far beyond the window and back, so every clamp fires
         ([Fraction(-19, 2), Fraction(5, 4) * span, Fraction(-5, 4) * span, 0],
          [0, 3, 0, 0], smooth_signal()),
+        # Delay beyond the Q12.20 range must clamp, not wrap
+        ([Fraction(16397, 4), Fraction(-16397, 2), 0, 0], [Fraction(1, 8), -2, 0, 0],
+         smooth_signal()),
     ]
     headers = [make_header(ping * model.ONE_SPACING, delay, phase, ping_len)
                for ping, (delay, phase, _) in enumerate(pings)]
@@ -336,7 +339,7 @@ def case_precision(folder, taps):
     saturated = [value for _, _, stored in result.pings[2:4] for pair in stored
                  for value in pair if value in (32767, -32768)]
     expect("precision", result.error == model.DELAY_CLAMP, "the delay clamp alone")
-    expect("precision", result.clamped_pings == [4], "a clamp on the last ping only")
+    expect("precision", result.clamped_pings == [4, 5], "clamps on the last two pings only")
     expect("precision", len(saturated) >= ping_len - 8, "rotator and Farrow saturation")
     write_case(folder, config, header_beats, sample_beats, result, RANDOM_STALLS)
     return result
@@ -345,7 +348,7 @@ def case_precision(folder, taps):
 def case_framing(folder, taps):
     rng = random.Random(7)
     ping_len = 64
-    inputs = 16
+    inputs = 18
     config = model.Config(ping_len=ping_len, grid_start=0, grid_step=model.ONE_SPACING,
                           grid_count=inputs, kernel=windowed_sinc(taps, 0.9))
 
@@ -355,7 +358,8 @@ def case_framing(folder, taps):
     samples = [random_ping(rng, ping_len, -16384, 16383) for _ in range(inputs)]
 
     # Input ping 2 ends early, 3 misses its tlast and takes all of 4 with it,
-    # 5 runs ten samples long, 6 has a short header and 7 a long one
+    # 5 runs ten samples long, 6 has a short header and 7 a long one, and the
+    # header of 8 misses its tlast, so it takes the header of 9 with it
     sample_beats = []
     for ping, values in enumerate(samples):
         if ping == 2:
@@ -375,13 +379,15 @@ def case_framing(folder, taps):
         if ping == 7:
             beats = beats[:8] + [(False, beats[8][1])]
             beats += [(False, rng.getrandbits(64)), (True, rng.getrandbits(64))]
+        if ping == 8:
+            beats[-1] = (False, beats[-1][1])
         header_beats.extend(beats)
 
     result = model.run_track(config, header_beats, sample_beats, taps)
     errors = (model.SAMPLE_EARLY | model.SAMPLE_LATE | model.HEADER_SHORT | model.HEADER_LONG
               | model.PING_LOST)
     expect("framing", result.error == errors, "every framing error and no clamp")
-    expect("framing", result.ping_count == inputs - 3, "three pings dropped")
+    expect("framing", result.ping_count == inputs - 5, "five pings dropped")
 
     # Register access rules around the track
     before = [(WRITE_ERROR, model.ADDR_PING_LEN, 56),

@@ -130,18 +130,25 @@ def farrow_delay(delay):
     return to_signed(to_signed(delay, 64) >> 24, 32)
 
 
+def delay_integer(delay):
+    return to_signed(delay, 64) >> 44
+
+
+def delay_mu(delay):
+    return (delay >> 36) & 0xFF
+
+
 def phase_angle(phase):
     return (phase >> 38) & 0x3FF
 
 
 # FARROW RESAMPLER
 
-def window_delays(delays):
+def window_delays(integers):
     window = []
     clamped = False
     current = None
-    for delay in delays:
-        integer = delay >> 20
+    for integer in integers:
         if current is None:
             target = integer
         else:
@@ -198,15 +205,15 @@ def rotate(i, q, angle):
 # PING PROCESSING
 
 def process_ping(samples, header, ping_len):
-    delays = [farrow_delay(value) for value in forward_difference(header.delay, ping_len)]
+    delays = forward_difference(header.delay, ping_len)
     phases = forward_difference(header.phase, ping_len)
-    window, clamped = window_delays(delays)
+    window, clamped = window_delays([delay_integer(value) for value in delays])
     delivered = len(samples)
 
     stored = []
     for n in range(ping_len):
         base = n + window[n]
-        mu = (delays[n] >> 12) & 0xFF
+        mu = delay_mu(delays[n])
         points = [samples[m] if 0 <= m < delivered else (0, 0)
                   for m in (base - 1, base, base + 1, base + 2)]
         i = farrow(*(point[0] for point in points), mu)
@@ -263,7 +270,8 @@ def frame_headers(beats):
             frames.append(None)
         elif len(current) > HEADER_BEATS:
             errors |= HEADER_LONG
-            frames.append(None)
+            lost = (len(current) - HEADER_BEATS) // HEADER_BEATS
+            frames.extend([None] * (1 + lost))
         else:
             frames.append(Header.from_beats(current))
         current = []

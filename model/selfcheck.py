@@ -213,13 +213,20 @@ def check_integer_delay(rng):
 
     # A jump of two bins takes two bins to follow and sets the clamp bit
     header = model.Header(0, [0, 0, 2 << 44, 0], [0, 0, 0, 0])
-    delays = [model.farrow_delay(v) for v in model.forward_difference(header.delay, 8)]
-    window, clamped = model.window_delays(delays)
+    delays = model.forward_difference(header.delay, 8)
+    window, clamped = model.window_delays([model.delay_integer(v) for v in delays])
     check("window clamp", clamped and window[:5] == [0, 0, 1, 2, 3], f"{window}")
-    window, clamped = model.window_delays([(-9) << 20, (-8) << 20])
+    window, clamped = model.window_delays([-9, -8])
     check("window clamp", clamped and window == [-8, -8], f"{window}")
-    window, clamped = model.window_delays([7 << 20, (8 << 20) - 1, 7 << 20])
+    window, clamped = model.window_delays([7, 7, 7])
     check("window", not clamped and window == [7, 7, 7], f"{window}")
+
+    # A delay of 4099.5 bins clamps to 7 instead of wrapping to 3
+    delay = (4099 << 44) + (1 << 43)
+    check("delay beyond Q12.20", model.delay_integer(delay) == 4099
+          and model.delay_mu(delay) == 128 and model.farrow_delay(delay) >> 20 == 3)
+    window, clamped = model.window_delays([model.delay_integer(delay)] * 2)
+    check("delay beyond Q12.20", clamped and window == [7, 7], f"{window}")
     print("integer delays shift the ping exactly, and the window clamps as specified")
 
 
@@ -236,19 +243,20 @@ def check_framing(rng):
         words = [marker * model.ONE_SPACING] + [0] * 8 + [rng.getrandbits(64) for _ in range(beats)]
         return [(n == beats - 1 and last, words[n]) for n in range(beats)]
 
-    # Input pings 0 to 9: 1 early, 2 without tlast loses 3, 4 runs 5 samples long,
-    # 5 has a short header, 6 a long one
+    # Input pings 0 to 11: 1 early, 2 without tlast loses 3, 4 runs 5 samples long,
+    # 5 has a short header, 6 a long one, and 8 misses its tlast, which loses 9
     samples = (ping(0) + ping(1, 40) + ping(2, last_at=-1) + ping(3) + ping(4, 69, 68)
-               + ping(5) + ping(6) + ping(7) + ping(8) + ping(9))
+               + ping(5) + ping(6) + ping(7) + ping(8) + ping(9) + ping(10) + ping(11))
     headers = (header(0) + header(1) + header(2) + header(3) + header(4) + header(5, 4)
-               + header(6, 12) + header(7) + header(8) + header(9))
+               + header(6, 12) + header(7) + header(8, last=False) + header(9)
+               + header(10) + header(11))
 
     ping_frames, sample_errors = model.frame_samples(samples, ping_len)
     header_frames, header_errors = model.frame_headers(headers)
     written = model.pair_pings(ping_frames, header_frames)
     pairs = [(h.position // model.ONE_SPACING, s[0][0], len(s)) for h, s in written]
-    expected = [(0, 0, 64), (1, 1, 40), (2, 2, 64), (4, 4, 64), (7, 7, 64), (8, 8, 64),
-                (9, 9, 64)]
+    expected = [(0, 0, 64), (1, 1, 40), (2, 2, 64), (4, 4, 64), (7, 7, 64), (10, 10, 64),
+                (11, 11, 64)]
     check("pairing", pairs == expected, f"{pairs}")
     errors = sample_errors | header_errors
     check("framing errors", errors == 0x1F, f"{errors:#x}")
@@ -256,7 +264,7 @@ def check_framing(rng):
     # Five extra samples lose no ping
     _, errors = model.frame_samples(ping(0, last_at=-1) + ping(1, 5), ping_len)
     check("late tlast", errors == model.SAMPLE_LATE, f"{errors:#x}")
-    print("framing pairs headers and pings as specified on a ten-ping example")
+    print("framing pairs headers and pings as specified on a twelve-ping example")
 
 
 # TRACK

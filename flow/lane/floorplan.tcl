@@ -1,0 +1,128 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_kit_lef
+read_kit_liberty slow
+read_verilog $::env(NETLIST)
+link_design moco_lane
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# BANKS
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+set banks [lmap pair [lsort -index 0 $banks] {lindex $pair 1}]
+if {[llength $banks] != 4} {
+  error "expected four ping-ring banks, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
+
+# CELL AREA
+# The area that placement will hold is the synthesized cells, each flop as its scan twin,
+# and an allowance for the clock tree and repair buffers.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  if {[dict exists $scan_twin $name]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twin $name]]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set tree_and_repair 0.15
+set utilization 0.52
+set placeable [expr {$cell_area * (1 + $tree_and_repair) / $utilization}]
+
+# OUTLINE
+# Two banks stand side by side in each row with a 10 um gap. The standard-cell strip runs
+# the full core width between the rows, inside a 20 um halo on each side.
+set site_w 0.48
+set row_h 3.78
+set halo 20.0
+set bank_gap 10.0
+set core_w [expr {ceil((2 * $bank_w + $bank_gap) / $site_w) * $site_w}]
+set strip_h [expr {$placeable / $core_w}]
+set core_h [expr {ceil((2 * $bank_h + 2 * $halo + $strip_h) / $row_h) * $row_h}]
+set margin_x 4.8
+set margin_y 7.56
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_w}]
+set core_y1 [expr {$core_y0 + $core_h}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# TRACKS
+# Metal1 to Metal5 follow the cells' 0.48 um site and 0.42 um pin grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# BANK PLACEMENT
+# The macros' pins are on their south edge, so the upper row stays R0 and the lower row is
+# mirrored (MX) to face the strip.
+set lower_y $core_y0
+set upper_y [expr {$core_y1 - $bank_h}]
+set east_x [expr {$core_x1 - $bank_w}]
+set places [list \
+  [list $core_x0 $lower_y MX] [list $core_x0 $upper_y R0] \
+  [list $east_x $lower_y MX] [list $east_x $upper_y R0]]
+foreach inst $banks place $places {
+  lassign $place x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# HALOS AND BLOCKAGES
+set strip_y0 [expr {$lower_y + $bank_h}]
+set strip_y1 $upper_y
+proc block_placement {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+block_placement $core_x0 $strip_y0 $core_x1 [expr {$strip_y0 + $halo}]
+block_placement $core_x0 [expr {$strip_y1 - $halo}] $core_x1 $strip_y1
+block_placement [expr {$core_x0 + $bank_w}] $core_y0 $east_x $strip_y0
+block_placement [expr {$core_x0 + $bank_w}] $strip_y1 $east_x $core_y1
+cut_rows -halo_width_x $bank_gap -halo_width_y $halo
+
+# PINS
+# Every signal pin is on the west edge within the height of the strip.
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lappend west_pins [$bterm getName]
+}
+set pin_y0 [expr {$strip_y0 + $halo}]
+set pin_y1 [expr {$strip_y1 - $halo}]
+set_io_pin_constraint -pin_names $west_pins -region left:$pin_y0-$pin_y1
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# REPORT
+set core_area [expr {$core_w * $core_h}]
+set bank_area [expr {4 * $bank_w * $bank_h}]
+set halo_area [expr {2 * $core_w * $halo}]
+set free_area [expr {$core_area - $bank_area - $halo_area - 2 * $bank_gap * $bank_h}]
+set report [open $::env(REPORTS)/floorplan.txt w]
+puts $report [format "cell area, scan flops      %10.0f um2" $cell_area]
+puts $report [format "planned with tree, repair  %10.0f um2" [expr {$cell_area * (1 + $tree_and_repair)}]]
+puts $report [format "core                       %8.2f x %.2f um" $core_w $core_h]
+puts $report [format "die                        %8.2f x %.2f um" [expr {$core_w + 2 * $margin_x}] [expr {$core_h + 2 * $margin_y}]]
+puts $report [format "strip                      %8.2f um high" [expr {$strip_y1 - $strip_y0 - 2 * $halo}]]
+puts $report [format "placeable area             %10.0f um2" $free_area]
+puts $report [format "planned utilization        %10.1f %%" [expr {100 * $cell_area * (1 + $tree_and_repair) / $free_area}]]
+close $report
+
+write_db $::env(RESULT)

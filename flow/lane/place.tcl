@@ -90,11 +90,15 @@ close $report
 
 # REPAIR AND LEGALIZATION
 # Every port gets its own buffer, so the top sees one known driver and load at each pin.
+# A second repair after legalization catches the long nets into the banks, whose pins
+# allow only 0.6 ns of slew.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
-improve_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
 check_placement -verbose
 
 # TIMING

@@ -1,0 +1,46 @@
+// Delay and phase generators by third-order forward differences.
+module delay_phase_gen (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             fresh,           // bin 0 takes its terms from the header
+  input  logic             step,
+  input  logic [3:0][55:0] head_delay,
+  input  logic [3:0][47:0] head_phase,
+  output logic [11:0]      bin_k,           // e[n] >>> 20
+  output logic [7:0]       bin_mu,          // e[n][19:12]
+  output logic [9:0]       bin_angle        // P[n][47:38]
+);
+
+  // Delay terms are kept to bit 55 and phase terms to bit 47, because carries only move
+  // upward and no higher bit reaches e[n] = D[n] >>> 24 or a[n].
+  logic [3:0][55:0] delay_q;
+  logic [3:0][47:0] phase_q;
+  logic [3:0][55:0] delay;
+  logic [3:0][47:0] phase;
+
+  assign delay = fresh ? head_delay : delay_q;
+  assign phase = fresh ? head_phase : phase_q;
+
+  // OUTPUTS
+  assign bin_k     = delay[0][55:44];
+  assign bin_mu    = delay[0][43:36];
+  assign bin_angle = phase[0][47:38];
+
+  // STEP
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_q <= '0;
+      phase_q <= '0;
+    end else if (step) begin
+      delay_q[0] <= delay[0] + delay[1];
+      delay_q[1] <= delay[1] + delay[2];
+      delay_q[2] <= delay[2] + delay[3];
+      delay_q[3] <= delay[3];
+      phase_q[0] <= phase[0] + phase[1];
+      phase_q[1] <= phase[1] + phase[2];
+      phase_q[2] <= phase[2] + phase[3];
+      phase_q[3] <= phase[3];
+    end
+  end
+
+endmodule

@@ -1,0 +1,169 @@
+// Ping header parser with two header entries.
+module header_buffer
+  import moco_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             stop,            // END_TRACK has taken effect
+
+  // HEADER STREAM
+  input  logic             s_tvalid,
+  output logic             s_tready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]      s_tdata,         // bits above 55 never reach e[n] or a[n]
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic             s_tlast,
+
+  // HEAD ENTRY
+  output logic             head_valid,
+  output logic             head_drop,       // header was malformed, its ping is dropped
+  output logic [31:0]      head_position,
+  output logic [3:0][55:0] head_delay,
+  output logic [3:0][47:0] head_phase,
+  input  logic             pop,
+
+  // FRAMING ERRORS
+  output logic             header_short,
+  output logic             header_long
+);
+
+  localparam logic [3:0] LAST_BEAT = 4'(HEADER_BEATS - 1);
+
+  // ENTRIES
+  logic             valid_first;
+  logic             valid_second;
+  logic             drop_first;
+  logic             drop_second;
+  logic [31:0]      position_first;
+  logic [31:0]      position_second;
+  logic [3:0][55:0] delay_first;
+  logic [3:0][55:0] delay_second;
+  logic [3:0][47:0] phase_first;
+  logic [3:0][47:0] phase_second;
+
+  // PARSER STATE
+  logic [3:0] beat;
+  logic       discarding;
+  logic       accept;
+  logic       complete;
+  logic       complete_drop;
+  logic       to_second;
+
+  assign accept        = s_tvalid && s_tready;
+  assign complete      = accept && s_tlast;
+  assign complete_drop = discarding || (beat != LAST_BEAT);
+
+  // A pop moves the second entry, finished or not, into the first
+  assign to_second = pop ? valid_second : valid_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat         <= 4'd0;
+      discarding   <= 1'b0;
+      header_short <= 1'b0;
+      header_long  <= 1'b0;
+    end else begin
+      header_short <= complete && !discarding && (beat != LAST_BEAT);
+      header_long  <= accept && !discarding && !s_tlast && (beat == LAST_BEAT);
+
+      if (complete) begin
+        beat       <= 4'd0;
+        discarding <= 1'b0;
+      end else if (accept && !discarding) begin
+        if (beat == LAST_BEAT) begin
+          discarding <= 1'b1;
+        end else begin
+          beat <= beat + 4'd1;
+        end
+      end
+    end
+  end
+
+  // ENTRY FLAGS
+  logic valid_first_next;
+  logic valid_second_next;
+
+  always_comb begin
+    valid_first_next  = pop ? valid_second : valid_first;
+    valid_second_next = pop ? 1'b0 : valid_second;
+    if (complete && !to_second) begin
+      valid_first_next = 1'b1;
+    end
+    if (complete && to_second) begin
+      valid_second_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_first  <= 1'b0;
+      valid_second <= 1'b0;
+      drop_first   <= 1'b0;
+      drop_second  <= 1'b0;
+      s_tready     <= 1'b0;
+    end else begin
+      valid_first  <= valid_first_next;
+      valid_second <= valid_second_next;
+
+      if (complete && !to_second) begin
+        drop_first <= complete_drop;
+      end else if (pop) begin
+        drop_first <= drop_second;
+      end
+
+      if (complete && to_second) begin
+        drop_second <= complete_drop;
+      end
+
+      s_tready <= !stop && !(valid_first_next && valid_second_next);
+    end
+  end
+
+  // ENTRY DATA
+  logic write_first;
+  logic write_second;
+
+  assign write_first  = accept && !discarding && !to_second;
+  assign write_second = accept && !discarding && to_second;
+
+  always_ff @(posedge clk) begin
+    if (write_first && beat == 4'd0) begin
+      position_first <= s_tdata[31:0];
+    end else if (pop) begin
+      position_first <= position_second;
+    end
+
+    if (write_second && beat == 4'd0) begin
+      position_second <= s_tdata[31:0];
+    end
+
+    for (int term = 0; term < 4; term++) begin
+      if (write_first && beat == 4'(term + 1)) begin
+        delay_first[term] <= s_tdata[55:0];
+      end else if (pop) begin
+        delay_first[term] <= delay_second[term];
+      end
+
+      if (write_first && beat == 4'(term + 5)) begin
+        phase_first[term] <= s_tdata[47:0];
+      end else if (pop) begin
+        phase_first[term] <= phase_second[term];
+      end
+
+      if (write_second && beat == 4'(term + 1)) begin
+        delay_second[term] <= s_tdata[55:0];
+      end
+
+      if (write_second && beat == 4'(term + 5)) begin
+        phase_second[term] <= s_tdata[47:0];
+      end
+    end
+  end
+
+  assign head_valid    = valid_first;
+  assign head_drop     = drop_first;
+  assign head_position = position_first;
+  assign head_delay    = delay_first;
+  assign head_phase    = phase_first;
+
+endmodule

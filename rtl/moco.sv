@@ -1,0 +1,371 @@
+// Bearing-MOCO top: front end, regrid controller and four lanes.
+module moco
+  import moco_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // SAMPLE AND HEADER STREAMS
+  input  logic        s_axis_sample_tvalid,
+  output logic        s_axis_sample_tready,
+  input  logic [31:0] s_axis_sample_tdata,
+  input  logic        s_axis_sample_tlast,
+  input  logic        s_axis_header_tvalid,
+  output logic        s_axis_header_tready,
+  input  logic [63:0] s_axis_header_tdata,
+  input  logic        s_axis_header_tlast,
+
+  // OUTPUT STREAM
+  output logic        m_axis_out_tvalid,
+  input  logic        m_axis_out_tready,
+  output logic [31:0] m_axis_out_tdata,
+  output logic        m_axis_out_tlast,
+  output logic        m_axis_out_tuser,
+
+  // AHB-LITE
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  // TEST AND BIST
+  input  logic        test_mode,
+  input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [10:0] scan_in,            // bits 2 to 0 feed the top's own chains in the layout
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [10:0] scan_out,
+  input  logic        bist_en,
+  output logic        bist_done,
+  output logic        bist_fail
+);
+
+  // RESETS
+  logic core_rst_n;
+  logic hrst_n;
+  logic core_ready;
+  logic dp_rst_n;
+
+  reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  reset_sync u_ahb_reset (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (hrst_n)
+  );
+
+  // The core reset as seen from hclk: asserts at once, releases two hclk edges later
+  reset_sync u_core_ready (
+    .clk       (hclk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_ready)
+  );
+
+  // AHB SLAVE AND BRIDGE
+  logic        bridge_req;
+  logic [9:0]  bridge_addr;
+  logic [31:0] bridge_wdata;
+  logic        bridge_write;
+  logic        bridge_ack;
+  logic        bridge_error;
+  logic [31:0] bridge_rdata;
+
+  ahb_slave u_ahb (
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hrst_n       (hrst_n),
+    .core_ready   (core_ready),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata),
+    .bridge_req   (bridge_req),
+    .bridge_addr  (bridge_addr),
+    .bridge_wdata (bridge_wdata),
+    .bridge_write (bridge_write),
+    .bridge_ack   (bridge_ack),
+    .bridge_error (bridge_error),
+    .bridge_rdata (bridge_rdata)
+  );
+
+  logic        access_valid;
+  logic        access_write;
+  logic [9:0]  access_addr;
+  logic [31:0] access_wdata;
+  logic        access_done;
+  logic        access_error;
+  logic [31:0] access_rdata;
+
+  reg_bridge u_bridge (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .bridge_req   (bridge_req),
+    .bridge_addr  (bridge_addr),
+    .bridge_wdata (bridge_wdata),
+    .bridge_write (bridge_write),
+    .bridge_ack   (bridge_ack),
+    .bridge_error (bridge_error),
+    .bridge_rdata (bridge_rdata),
+    .access_valid (access_valid),
+    .access_write (access_write),
+    .access_addr  (access_addr),
+    .access_wdata (access_wdata),
+    .access_done  (access_done),
+    .access_error (access_error),
+    .access_rdata (access_rdata)
+  );
+
+  // CORE REGISTERS
+  logic        end_request;
+  logic [11:0] ping_len;
+  logic [31:0] grid_start;
+  logic [31:0] grid_step;
+  logic [15:0] grid_count;
+  logic [5:0]  error_set;
+  logic [15:0] ping_count;
+  logic [15:0] line_count;
+  logic        track_done;
+  logic        ending;
+  logic        kern_req;
+  logic        kern_write;
+  logic [8:0]  kern_addr;
+  logic [15:0] kern_wdata;
+  logic        kern_ack;
+  logic [15:0] kern_rdata;
+
+  core_regs u_regs (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
+    .access_valid (access_valid),
+    .access_write (access_write),
+    .access_addr  (access_addr),
+    .access_wdata (access_wdata),
+    .access_done  (access_done),
+    .access_error (access_error),
+    .access_rdata (access_rdata),
+    .end_request  (end_request),
+    .ping_len     (ping_len),
+    .grid_start   (grid_start),
+    .grid_step    (grid_step),
+    .grid_count   (grid_count),
+    .dp_rst_n     (dp_rst_n),
+    .error_set    (error_set),
+    .ping_count   (ping_count),
+    .line_count   (line_count),
+    .track_done   (track_done),
+    .ending       (ending),
+    .bist_en      (bist_en),
+    .bist_done    (bist_done),
+    .bist_fail    (bist_fail),
+    .kern_req     (kern_req),
+    .kern_write   (kern_write),
+    .kern_addr    (kern_addr),
+    .kern_wdata   (kern_wdata),
+    .kern_ack     (kern_ack),
+    .kern_rdata   (kern_rdata)
+  );
+
+  // FRONT END
+  logic        ping_ready;
+  logic        end_track;
+  logic        ping_begin;
+  logic [31:0] ping_position;
+  logic        ping_written;
+  logic [3:0]  wr_valid;
+  logic [3:0]  wr_slot;
+  logic [8:0]  wr_bin;
+  logic [31:0] wr_data;
+
+  front_end u_front (
+    .clk                  (clk),
+    .rst_n                (dp_rst_n),
+    .test_mode            (test_mode),
+    .ping_len             (ping_len),
+    .end_request          (end_request),
+    .s_axis_sample_tvalid (s_axis_sample_tvalid),
+    .s_axis_sample_tready (s_axis_sample_tready),
+    .s_axis_sample_tdata  (s_axis_sample_tdata),
+    .s_axis_sample_tlast  (s_axis_sample_tlast),
+    .s_axis_header_tvalid (s_axis_header_tvalid),
+    .s_axis_header_tready (s_axis_header_tready),
+    .s_axis_header_tdata  (s_axis_header_tdata),
+    .s_axis_header_tlast  (s_axis_header_tlast),
+    .ping_ready           (ping_ready),
+    .end_track            (end_track),
+    .ping_begin           (ping_begin),
+    .ping_position        (ping_position),
+    .ping_written         (ping_written),
+    .wr_valid             (wr_valid),
+    .wr_slot              (wr_slot),
+    .wr_bin               (wr_bin),
+    .wr_data              (wr_data),
+    .error_set            (error_set)
+  );
+
+  // REGRID
+  logic         regrid_bist_done;
+  logic         regrid_bist_fail;
+  logic         line_valid;
+  logic [3:0]   line_slot;
+  logic [7:0]   line_pairs;
+  logic [3:0]   line_ready;
+  logic         weight_valid;
+  logic [3:0]   weight_tap;
+  logic [15:0]  weight_data;
+  logic [3:0]   out_valid;
+  logic [127:0] out_data;
+  logic [3:0]   out_credit;
+
+  regrid u_regrid (
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .dp_rst_n          (dp_rst_n),
+    .test_mode         (test_mode),
+    .cfg_ping_len      (ping_len),
+    .cfg_grid_start    (grid_start),
+    .cfg_grid_step     (grid_step),
+    .cfg_grid_count    (grid_count),
+    .end_track         (end_track),
+    .ping_ready        (ping_ready),
+    .ping_begin        (ping_begin),
+    .ping_position     (ping_position),
+    .ping_written      (ping_written),
+    .ping_count        (ping_count),
+    .line_count        (line_count),
+    .track_done        (track_done),
+    .ending            (ending),
+    .kern_req          (kern_req),
+    .kern_write        (kern_write),
+    .kern_addr         (kern_addr),
+    .kern_wdata        (kern_wdata),
+    .kern_ack          (kern_ack),
+    .kern_rdata        (kern_rdata),
+    .bist_en           (bist_en),
+    .bist_done         (regrid_bist_done),
+    .bist_fail         (regrid_bist_fail),
+    .line_valid        (line_valid),
+    .line_slot         (line_slot),
+    .line_pairs        (line_pairs),
+    .line_ready        (line_ready),
+    .weight_valid      (weight_valid),
+    .weight_tap        (weight_tap),
+    .weight_data       (weight_data),
+    .out_valid         (out_valid),
+    .out_data          (out_data),
+    .out_credit        (out_credit),
+    .m_axis_out_tvalid (m_axis_out_tvalid),
+    .m_axis_out_tready (m_axis_out_tready),
+    .m_axis_out_tdata  (m_axis_out_tdata),
+    .m_axis_out_tlast  (m_axis_out_tlast),
+    .m_axis_out_tuser  (m_axis_out_tuser)
+  );
+
+  // LANE BOUNDARY REGISTERS
+  // Shared buses leave from one register each, and each lane has its own valid and credit.
+  logic         lane_line_valid;
+  logic [3:0]   lane_line_slot;
+  logic [7:0]   lane_line_pairs;
+  logic         lane_weight_valid;
+  logic [3:0]   lane_weight_tap;
+  logic [15:0]  lane_weight_data;
+  logic [3:0]   lane_out_credit;
+  logic [3:0]   lane_line_ready;
+  logic [3:0]   lane_out_valid;
+  logic [127:0] lane_out_data;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lane_line_valid   <= 1'b0;
+      lane_weight_valid <= 1'b0;
+      lane_out_credit   <= 4'd0;
+      line_ready        <= 4'd0;
+      out_valid         <= 4'd0;
+    end else begin
+      lane_line_valid   <= line_valid;
+      lane_weight_valid <= weight_valid;
+      lane_out_credit   <= out_credit;
+      line_ready        <= lane_line_ready;
+      out_valid         <= lane_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_line_slot   <= line_slot;
+    lane_line_pairs  <= line_pairs;
+    lane_weight_tap  <= weight_tap;
+    lane_weight_data <= weight_data;
+    out_data         <= lane_out_data;
+  end
+
+  // LANES
+  logic [3:0] lane_bist_done;
+  logic [3:0] lane_bist_fail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] lane_scan_out;              // chains are stitched in the layout
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    moco_lane u_lane (
+      .clk          (clk),
+      .rst_n        (dp_rst_n),
+      .wr_valid     (wr_valid[lane]),
+      .wr_slot      (wr_slot),
+      .wr_bin       (wr_bin),
+      .wr_data      (wr_data),
+      .line_valid   (lane_line_valid),
+      .line_ready   (lane_line_ready[lane]),
+      .line_slot    (lane_line_slot),
+      .line_pairs   (lane_line_pairs),
+      .weight_valid (lane_weight_valid),
+      .weight_tap   (lane_weight_tap),
+      .weight_data  (lane_weight_data),
+      .out_valid    (lane_out_valid[lane]),
+      .out_data     (lane_out_data[32*lane +: 32]),
+      .out_credit   (lane_out_credit[lane]),
+      .bist_en      (bist_en),
+      .bist_done    (lane_bist_done[lane]),
+      .bist_fail    (lane_bist_fail[lane]),
+      .test_mode    (test_mode),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in[3 + 2*lane +: 2]),
+      .scan_out     (lane_scan_out[2*lane +: 2])
+    );
+  end
+
+  // BIST RESULT
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_done <= regrid_bist_done && (&lane_bist_done);
+      bist_fail <= regrid_bist_fail || (|lane_bist_fail);
+    end
+  end
+
+  // SCAN
+  assign scan_out = 11'd0;
+
+endmodule

@@ -1,0 +1,278 @@
+// Bin issue, window clamp and input throttle of the Farrow resampler.
+module window_control (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [11:0] ping_len,
+
+  // WINDOW ENTRIES
+  input  logic        entry_valid,       // entry shifts into the window on this edge
+  input  logic        entry_next,        // an entry is loaded into the input register on this edge
+  input  logic        entry_sample,
+  output logic        room,
+
+  // CURRENT BIN
+  input  logic [11:0] head_k,            // k[0] of the header at the head
+  input  logic [11:0] bin_k,             // k[n] of the bin about to issue
+  input  logic [7:0]  bin_mu,
+  input  logic [9:0]  bin_angle,
+  output logic        fresh,             // the bin about to issue is bin 0
+  output logic        issue,
+
+  // BIN DESCRIPTOR
+  output logic        desc_valid,
+  output logic        desc_first,
+  output logic        desc_last,
+  output logic [4:0]  desc_distance,     // window position of x[w-1]
+  output logic [3:0]  desc_mask,         // taps that lie inside the ping
+  output logic [7:0]  desc_mu,
+  output logic [9:0]  desc_angle,
+
+  output logic        delay_clamp
+);
+
+  localparam int WINDOW_DEPTH = 19;
+  localparam logic signed [13:0] DISTANCE_MAX = 14'sd21;
+
+  // ISSUING PING
+  // shift_count counts window shifts since the ping's first entry, including those of the next
+  // ping. A ping whose bins finish before its last entries arrive leaves it negative, and those
+  // entries are skipped before the next ping starts.
+  logic        active;
+  logic signed [13:0] shift_count;
+  logic [10:0] bin;
+  logic signed [3:0] c_last;
+
+  logic [10:0]        n;
+  logic signed [13:0] count_after;
+  logic signed [13:0] length_signed;
+  logic               complete;
+  logic               starting;
+
+  assign length_signed = $signed({2'b00, ping_len});
+  assign n             = active ? bin : 11'd0;
+  assign fresh         = (n == 11'd0);
+  assign count_after   = shift_count + $signed({13'd0, entry_valid});
+  assign complete      = (count_after >= length_signed);
+  assign starting      = !active && entry_valid && (count_after == 14'sd1);
+
+  // WINDOW CLAMP
+  logic signed [12:0] k_wide;
+  logic signed [12:0] difference;
+  logic signed [12:0] inner;
+  logic signed [3:0]  c;
+  logic               step_clamped;
+  logic               range_clamped;
+
+  assign k_wide     = {bin_k[11], bin_k};
+  assign difference = k_wide - 13'(c_last);
+
+  always_comb begin
+    step_clamped = 1'b0;
+    if (fresh) begin
+      inner = k_wide;
+    end else if (difference > 13'sd1) begin
+      inner        = 13'(c_last) + 13'sd1;
+      step_clamped = 1'b1;
+    end else if (difference < -13'sd1) begin
+      inner        = 13'(c_last) - 13'sd1;
+      step_clamped = 1'b1;
+    end else begin
+      inner = k_wide;
+    end
+
+    range_clamped = 1'b1;
+    if (inner > 13'sd7) begin
+      c = 4'sd7;
+    end else if (inner < -13'sd8) begin
+      c = -4'sd8;
+    end else begin
+      c             = inner[3:0];
+      range_clamped = 1'b0;
+    end
+  end
+
+  // ISSUE
+  // A bin issues once its sample x[w+2] has entered, or once the whole ping has.
+  logic signed [13:0] w;
+  logic signed [13:0] need;
+  logic signed [13:0] distance;
+  logic [3:0]         mask;
+
+  assign w        = $signed({3'b000, n}) + 14'(c);
+  assign need     = w + 14'sd2;
+  assign distance = count_after - w;
+  assign issue    = (active || starting) && (complete || need < count_after);
+
+  always_comb begin
+    for (int tap = 0; tap < 4; tap++) begin
+      mask[tap] = (w + 14'(tap) - 14'sd1 >= 14'sd0) && (w + 14'(tap) - 14'sd1 < length_signed);
+    end
+  end
+
+  // NEXT STATE
+  logic        active_next;
+  logic signed [13:0] shift_count_next;
+  logic [10:0] bin_next;
+  logic signed [3:0] c_last_next;
+  logic        last_bin;
+
+  assign last_bin = (12'(n) == ping_len - 12'd1);
+
+  always_comb begin
+    active_next      = active || starting;
+    shift_count_next = count_after;
+    bin_next         = n;
+    c_last_next      = c_last;
+    if (issue) begin
+      c_last_next = c;
+      if (last_bin) begin
+        active_next      = (count_after > length_signed);
+        shift_count_next = count_after - length_signed;
+        bin_next         = 11'd0;
+      end else begin
+        active_next = 1'b1;
+        bin_next    = n + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      shift_count <= 14'sd0;
+      bin         <= 11'd0;
+      c_last      <= 4'sd0;
+    end else begin
+      active      <= active_next;
+      shift_count <= shift_count_next;
+      bin         <= bin_next;
+      c_last      <= c_last_next;
+    end
+  end
+
+  // INPUT THROTTLE
+  // The input may run at most one entry ahead of what the next bin needs, counting the bins
+  // still owed by a finishing ping, to hold the window depth and the entry-to-write latency.
+  logic signed [4:0]  head_c;
+  logic signed [4:0]  estimate_c;
+  logic signed [13:0] entries;
+  logic signed [13:0] owed;
+  logic signed [13:0] own_entries;
+  logic signed [13:0] allowed;
+  logic               same_ping;
+
+  assign head_c = ($signed(head_k) > 12'sd7) ? 5'sd7 : ($signed(head_k) < -12'sd8) ? -5'sd8 : 5'($signed(head_k));
+
+  always_comb begin
+    entries     = shift_count_next + $signed({13'd0, entry_next});
+    same_ping   = active_next && (entries < length_signed);
+    estimate_c  = (!active_next || bin_next == 11'd0) ? head_c : 5'(c_last_next);
+    if (same_ping) begin
+      own_entries = entries;
+      owed        = 14'sd0;
+      allowed     = $signed({3'b000, bin_next}) + 14'(estimate_c) + 14'sd4;
+    end else begin
+      own_entries = active_next ? entries - length_signed : entries;
+      owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
+      allowed     = 14'(head_c) + 14'sd4;
+    end
+    // The first entry of a ping is always taken, or a ping that starts with c below -3 would stall
+    room = (own_entries + 14'sd1 + owed <= allowed) || (own_entries <= 14'sd0 && owed == 14'sd0);
+  end
+
+  // DESCRIPTOR
+  logic [4:0] distance_clamped;
+
+  assign distance_clamped = (distance < 14'sd0) ? 5'd0 : (distance > DISTANCE_MAX) ? 5'(DISTANCE_MAX) : 5'(distance);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid  <= 1'b0;
+      desc_first  <= 1'b0;
+      desc_last   <= 1'b0;
+      delay_clamp <= 1'b0;
+    end else begin
+      desc_valid  <= issue;
+      desc_first  <= issue && fresh;
+      desc_last   <= issue && last_bin;
+      delay_clamp <= issue && (step_clamped || range_clamped);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      desc_distance <= distance_clamped;
+      desc_mask     <= mask;
+      desc_mu       <= bin_mu;
+      desc_angle    <= bin_angle;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // LATENCY AND DEPTH CHECKS
+  // A bin whose last sample x[w+2] is a received sample before the ping's last one must issue
+  // within three cycles of that sample leaving the input register, unless a bin issued in every
+  // cycle since. With the fixed eleven edges from descriptor to write bus, acceptance to the
+  // top's write register then stays within 16 edges outside such bursts.
+  int unsigned cycle;
+  int unsigned entry_total;
+  int unsigned ping_base;
+  int unsigned entry_time [64];
+  bit          entry_real [64];
+  int unsigned need_index;
+  int unsigned waited;
+  bit          need_real;
+  logic [63:0] issue_history;
+  bit          busy_since;
+
+  always_comb begin
+    need_index = (active ? ping_base : entry_total) + 32'(need);
+    if (entry_valid && need_index == entry_total) begin
+      waited    = 0;
+      need_real = entry_sample;
+    end else begin
+      waited    = cycle - entry_time[need_index % 64];
+      need_real = entry_real[need_index % 64];
+    end
+    busy_since = (waited < 64) && ((issue_history & ((64'd1 << waited) - 64'd1)) == ((64'd1 << waited) - 64'd1));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle         <= 0;
+      issue_history <= '0;
+      entry_total   <= 0;
+      ping_base   <= 0;
+    end else begin
+      cycle         <= cycle + 1;
+      issue_history <= {issue_history[62:0], issue};
+
+      if (entry_valid) begin
+        entry_time[entry_total % 64] <= cycle;
+        entry_real[entry_total % 64] <= entry_sample;
+        entry_total                  <= entry_total + 1;
+      end
+
+      if (starting) begin
+        ping_base <= entry_total;
+      end else if (issue && last_bin) begin
+        ping_base <= ping_base + 32'(ping_len);
+      end
+
+      if (issue) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          if (mask[tap]) begin
+            assert (distance - 14'(tap) >= 0 && distance - 14'(tap) < 14'(WINDOW_DEPTH))
+              else $error("window tap %0d of bin %0d lies outside the window", tap, n);
+          end
+        end
+        if (need >= 0 && need < length_signed - 14'sd1 && need_real) begin
+          assert (waited <= 3 || busy_since)
+            else $error("bin %0d issued %0d cycles after its last sample", n, waited);
+        end
+      end
+    end
+  end
+`endif
+
+endmodule

@@ -3,7 +3,7 @@ LANE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 LANE_SDC ?= constraints/moco_lane.sdc
 LANE_ENV = FLOW_DIR=flow REPORTS=$(LANE)/reports
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-abstract
+.PHONY: lane lane-synth lane-floorplan lane-place lane-abstract lane-early lane-picture
 
 lane: lane-place
 lane-synth: $(LANE)/1_synth.v
@@ -53,6 +53,16 @@ $(LANE)/3_place.odb: $(LANE)/stamps/place
 	  $(call layout,flow/lane/place.tcl,$(LANE)/logs/3_place.log)
 
 $(LANE)/3_place.def: $(LANE)/3_place.odb
+
+# EARLY SIGN-OFF AND PICTURE
+lane-early: $(LANE)/3_place.def
+	signoff run signoff/moco_lane.toml --early $< --out $(LANE)/early
+
+lane-picture: $(LANE)/reports/place.png
+
+$(LANE)/reports/place.png: $(LANE)/3_place.def flow/picture.tcl
+	FLOW_DIR=flow INPUT=$< RESULT=$@ RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture.log 2>&1
 
 # ABSTRACT
 # Timing views come from an SDC without the input driver, which would be counted into

@@ -2,10 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 read_kit_lef
 read_def $::env(INPUT)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal5 TopMetal1} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution $::env(RESOLUTION) $::env(RESULT)
+# The supply straps cover the cells at this scale, so only cells, banks and pins are drawn.
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(RESULT)

@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl TOP RESETS NETLIST SDC STAGES THREADS SOURCES...
 lassign $argv top resets netlist sdc stages threads
 set sources [lrange $argv 6 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,0 +1,136 @@
+// Line control and the read and multiplier schedule of each local bin pair.
+module lane_read_sequencer
+  import moco_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enable,
+
+  // LINE START
+  input  logic             line_start,
+  input  logic [3:0]       start_slot,
+  input  logic [7:0]       start_pairs,
+  output logic             line_ready,
+
+  // BANK READS
+  output logic             read_valid,       // load a read of all four banks on this edge
+  output logic [3:0][9:0]  read_addr,
+  output logic             last_read,        // the banks read the pair's last word at the end of this cycle
+
+  // TAP SUM CONTROL
+  output logic             mult_valid,       // load the first multiplier stage on this edge
+  output logic             mult_half,        // 0: first half of the taps, 1: second half
+  output logic             mult_odd,         // 0: bin 2k, 1: bin 2k+1
+  output logic             hold_load,        // the capture registers load a later word on this edge
+  output logic [1:0]       window_phase,     // window start slot mod 4
+
+  // OUTPUT RESERVATION
+  input  logic             bin_sent
+);
+
+  // A pair issues its reads every second cycle from step 0 and its four multiplier cycles right
+  // after the last capture. Pairs are eight cycles apart, the rate of one bin in four.
+  localparam int R = READ_CYCLES;
+  localparam logic [3:0] STEP_IDLE = 4'd8;
+  localparam logic [3:0] STEP_NEXT_PAIR = 4'd7;
+  localparam logic [3:0] STEP_LAST_WORD = 4'(2 * R - 3);
+  localparam logic [3:0] STEP_FIRST_MULT = 4'(2 * R - 2);
+  localparam logic [3:0] STEP_LAST_MULT = 4'(2 * R + 1);
+  localparam logic [3:0] STEP_WEIGHTS_FREE = 4'(2 * R - 1);
+  localparam logic [2:0] RESERVE_LIMIT = 3'(QUEUE_DEPTH - 2);
+
+  logic [3:0] step;
+  logic [3:0] step_next;
+  logic       line_open;
+  logic       line_open_next;
+  logic [7:0] pairs_left;
+  logic [7:0] pair_index;
+  logic [3:0] window_slot;
+  logic [2:0] reserved;
+  logic       issue;
+  logic       word_read;
+  logic [3:0] issue_slot;
+  logic [7:0] issue_pairs;
+  logic [1:0] mult_cycle;
+
+  // ISSUE
+  assign issue_slot = line_start ? start_slot : window_slot;
+  assign issue_pairs = line_start ? start_pairs : pairs_left;
+  assign issue = enable && (line_open || line_start) && (step >= STEP_NEXT_PAIR) && (reserved <= RESERVE_LIMIT);
+  assign word_read = step[0] && (step <= STEP_LAST_WORD);
+  assign read_valid = issue || word_read;
+  assign last_read = (step == STEP_FIRST_MULT);
+
+  // BANK ADDRESSES
+  // The window takes slot start + 4w + ((bank - start) mod 4) from each bank, which is one row further
+  // for the banks below the start phase.
+  always_comb begin
+    logic [1:0] word;
+    logic [1:0] row;
+    logic [3:0] slot;
+    logic [7:0] pair;
+
+    word = issue ? 2'd0 : 2'(step[3:1] + 3'd1);
+    slot = issue ? issue_slot : window_slot;
+    pair = (issue && line_start) ? 8'd0 : pair_index;
+    for (int bank = 0; bank < 4; bank++) begin
+      row = slot[3:2] + word + ((2'(bank) < slot[1:0]) ? 2'd1 : 2'd0);
+      read_addr[bank] = {row, pair};
+    end
+  end
+
+  // MULTIPLIER CYCLES
+  assign mult_cycle = 2'(step - STEP_FIRST_MULT);
+  assign mult_valid = (step >= STEP_FIRST_MULT) && (step <= STEP_LAST_MULT);
+  assign mult_half = mult_cycle[1];
+  assign mult_odd = mult_cycle[0];
+  assign hold_load = step[0] && (step >= 4'd3) && (step <= STEP_WEIGHTS_FREE);
+  assign window_phase = window_slot[1:0];
+
+  // LINE STATE
+  assign step_next = issue ? 4'd0 : ((step == STEP_IDLE) ? STEP_IDLE : step + 4'd1);
+  assign line_open_next = issue ? (issue_pairs != 8'd0) : (line_open || line_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_IDLE;
+      line_open <= 1'b0;
+      pairs_left <= '0;
+      pair_index <= '0;
+      window_slot <= '0;
+      reserved <= '0;
+      line_ready <= 1'b0;
+    end else begin
+      step <= step_next;
+      line_open <= line_open_next;
+      if (issue)
+        pairs_left <= issue_pairs - 8'd1;
+      else if (line_start)
+        pairs_left <= start_pairs;
+      if (line_start)
+        window_slot <= start_slot;
+      if (line_start)
+        pair_index <= '0;
+      else if (step == STEP_LAST_WORD)
+        pair_index <= pair_index + 8'd1;
+      reserved <= reserved + (issue ? 3'd2 : 3'd0) - {2'd0, bin_sent};
+
+      // A line start sent in answer passes the top's line_valid register and the lane's input register,
+      // so the weights it loads land after the last multiplier cycle of the old line.
+      line_ready <= enable && !line_open_next && (step_next >= STEP_WEIGHTS_FREE);
+    end
+  end
+
+  a_line_start_ready: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    line_start |-> (!line_open && (step >= STEP_WEIGHTS_FREE))
+  );
+
+  a_reserve_bound: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    reserved <= 3'(QUEUE_DEPTH)
+  );
+
+endmodule

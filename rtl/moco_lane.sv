@@ -1,0 +1,275 @@
+// Hardened lane: the ping ring and tap sums for every fourth range bin.
+module moco_lane
+  import moco_pkg::*;
+(
+  input  logic        clk,
+  // verilator lint_off SYNCASYNCNET
+  input  logic        rst_n,          // also disables the assertions, which the linter counts as a synchronous use
+  // verilator lint_on SYNCASYNCNET
+
+  // RING WRITES
+  input  logic        wr_valid,
+  input  logic [3:0]  wr_slot,
+  input  logic [8:0]  wr_bin,
+  input  logic [31:0] wr_data,
+
+  // LINES
+  input  logic        line_valid,
+  output logic        line_ready,
+  input  logic [3:0]  line_slot,
+  input  logic [7:0]  line_pairs,
+
+  // WEIGHTS
+  input  logic        weight_valid,
+  input  logic [3:0]  weight_tap,
+  input  logic [15:0] weight_data,
+
+  // OUTPUT
+  output logic        out_valid,
+  output logic [31:0] out_data,
+  input  logic        out_credit,
+
+  // MEMORY TEST
+  input  logic        bist_en,
+  output logic        bist_done,
+  output logic        bist_fail,
+
+  // TEST
+  input  logic        test_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,        // chains are stitched in the layout
+  input  logic [1:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [1:0]  scan_out
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int ACC_W = 32 + $clog2(TAPS);
+
+  logic                  wr_valid_q;
+  logic [3:0]            wr_slot_q;
+  logic [8:0]            wr_bin_q;
+  logic [31:0]           wr_data_q;
+  logic                  line_valid_q;
+  logic [3:0]            line_slot_q;
+  logic [7:0]            line_pairs_q;
+  logic                  weight_valid_q;
+  logic [3:0]            weight_tap_q;
+  logic [15:0]           weight_data_q;
+  logic                  out_credit_q;
+  logic                  bist_en_q;
+  logic                  mode_load;
+  logic                  bist_mode;
+  logic                  line_start;
+
+  logic                  write_valid;
+  logic [3:0]            write_slot;
+  logic [8:0]            write_bin;
+  logic [31:0]           write_data;
+  logic                  read_valid;
+  logic [3:0][9:0]       read_addr;
+  logic                  last_read;
+  logic [3:0][63:0]      capture;
+  logic                  ring_bist_done;
+  logic                  ring_bist_fail;
+
+  logic                  mult_valid;
+  logic                  mult_half;
+  logic                  mult_odd;
+  logic                  hold_load;
+  logic [1:0]            window_phase;
+  logic [TAPS-1:0][15:0] weight;
+  logic                  sum_valid;
+  logic                  sum_odd;
+  logic [ACC_W-1:0]      sum_i;
+  logic [ACC_W-1:0]      sum_q;
+  logic                  round_valid;
+  logic                  round_odd;
+  logic [31:0]           round_data;
+  logic                  bin_sent;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid_q <= 1'b0;
+      line_valid_q <= 1'b0;
+      weight_valid_q <= 1'b0;
+      out_credit_q <= 1'b0;
+    end else begin
+      wr_valid_q <= wr_valid;
+      line_valid_q <= line_valid;
+      weight_valid_q <= weight_valid;
+      out_credit_q <= out_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_slot_q <= wr_slot;
+    wr_bin_q <= wr_bin;
+    wr_data_q <= wr_data;
+    line_slot_q <= line_slot;
+    line_pairs_q <= line_pairs;
+    weight_tap_q <= weight_tap;
+    weight_data_q <= weight_data;
+    bist_en_q <= bist_en;
+  end
+
+  // MODE
+  // The mode pin is taken in reset and on the first edge after it, on the same edges as the macros
+  // take it. The test engine waits one more edge so that the macros see no access around the change.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mode_load <= 1'b1;
+    else
+      mode_load <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode_load)
+      bist_mode <= bist_en_q;
+  end
+
+  assign line_start = line_valid_q && !bist_mode;
+
+  // WRITE PATH
+  lane_write_buffer u_write_buffer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (wr_valid_q && !bist_mode),
+    .in_slot     (wr_slot_q),
+    .in_bin      (wr_bin_q),
+    .in_data     (wr_data_q),
+    .banks_busy  (read_valid),
+    .write_valid (write_valid),
+    .write_slot  (write_slot),
+    .write_bin   (write_bin),
+    .write_data  (write_data)
+  );
+
+  // READ SCHEDULE
+  lane_read_sequencer #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_read_sequencer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .enable       (!bist_mode),
+    .line_start   (line_start),
+    .start_slot   (line_slot_q),
+    .start_pairs  (line_pairs_q),
+    .line_ready   (line_ready),
+    .read_valid   (read_valid),
+    .read_addr    (read_addr),
+    .last_read    (last_read),
+    .mult_valid   (mult_valid),
+    .mult_half    (mult_half),
+    .mult_odd     (mult_odd),
+    .hold_load    (hold_load),
+    .window_phase (window_phase),
+    .bin_sent     (bin_sent)
+  );
+
+  // PING RING
+  lane_ring u_ring (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .bist_request (bist_en_q),
+    .bist_mode    (bist_mode && !mode_load),
+    .read_valid   (read_valid),
+    .read_addr    (read_addr),
+    .write_valid  (write_valid),
+    .write_slot   (write_slot),
+    .write_bin    (write_bin),
+    .write_data   (write_data),
+    .capture      (capture),
+    .bist_done    (ring_bist_done),
+    .bist_fail    (ring_bist_fail)
+  );
+
+  // WEIGHTS
+  lane_weights u_weights (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .weight_write (weight_valid_q && !bist_mode),
+    .weight_tap   (weight_tap_q),
+    .weight_data  (weight_data_q),
+    .line_start   (line_start),
+    .start_phase  (line_slot_q[1:0]),
+    .weight       (weight)
+  );
+
+  // TAP SUM
+  lane_tap_sum #(
+    .ACC_W (ACC_W)
+  ) u_tap_sum (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .capture      (capture),
+    .hold_load    (hold_load),
+    .window_phase (window_phase),
+    .weight       (weight),
+    .mult_valid   (mult_valid),
+    .mult_half    (mult_half),
+    .mult_odd     (mult_odd),
+    .sum_valid    (sum_valid),
+    .sum_odd      (sum_odd),
+    .sum_i        (sum_i),
+    .sum_q        (sum_q)
+  );
+
+  lane_round #(
+    .ACC_W (ACC_W)
+  ) u_round (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sum_valid   (sum_valid),
+    .sum_odd     (sum_odd),
+    .sum_i       (sum_i),
+    .sum_q       (sum_q),
+    .round_valid (round_valid),
+    .round_odd   (round_odd),
+    .round_data  (round_data)
+  );
+
+  // OUTPUT
+  lane_output_queue #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_output_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (round_valid),
+    .in_data       (round_data),
+    .credit_return (out_credit_q),
+    .bin_sent      (bin_sent),
+    .out_valid     (out_valid),
+    .out_data      (out_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_done <= ring_bist_done;
+      bist_fail <= ring_bist_fail;
+    end
+  end
+
+  assign scan_out = 2'b00;
+
+  // LATENCY BOUND
+  // Every bin is rounded exactly six edges after the edge that read its pair's last word (seven for
+  // bin 2k+1), and the output queue passes it to the output register on the next edge while a credit
+  // is held.
+  a_even_bin_latency: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (round_valid && !round_odd) |-> $past(last_read, 6)
+  );
+
+  a_odd_bin_latency: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (round_valid && round_odd) |-> $past(last_read, 7)
+  );
+
+endmodule

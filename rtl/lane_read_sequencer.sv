@@ -38,7 +38,7 @@ module lane_read_sequencer
   localparam logic [3:0] STEP_LAST_WORD = 4'(2 * R - 3);
   localparam logic [3:0] STEP_FIRST_MULT = 4'(2 * R - 2);
   localparam logic [3:0] STEP_LAST_MULT = 4'(2 * R + 1);
-  localparam logic [3:0] STEP_WEIGHTS_FREE = 4'(2 * R - 1);
+  localparam logic [3:0] STEP_READY = 4'(2 * R - 2);
   localparam logic [2:0] RESERVE_LIMIT = 3'(QUEUE_DEPTH - 2);
 
   logic [3:0] step;
@@ -86,7 +86,7 @@ module lane_read_sequencer
   assign mult_valid = (step >= STEP_FIRST_MULT) && (step <= STEP_LAST_MULT);
   assign mult_half = mult_cycle[1];
   assign mult_odd = mult_cycle[0];
-  assign hold_load = step[0] && (step >= 4'd3) && (step <= STEP_WEIGHTS_FREE);
+  assign hold_load = step[0] && (step >= 4'd3) && (step <= STEP_FIRST_MULT + 4'd1);
   assign window_phase = window_slot[1:0];
 
   // LINE STATE
@@ -117,15 +117,15 @@ module lane_read_sequencer
         pair_index <= pair_index + 8'd1;
       reserved <= reserved + (issue ? 3'd2 : 3'd0) - {2'd0, bin_sent};
 
-      // A line start sent in answer passes the top's line_valid register and the lane's input register,
-      // so the weights it loads land after the last multiplier cycle of the old line.
-      line_ready <= enable && !line_open_next && (step_next >= STEP_WEIGHTS_FREE);
+      // A line start sent in answer passes a register on each side of the boundary both ways, so the
+      // weights it loads land after the last multiplier cycle of the old line.
+      line_ready <= enable && !line_open_next && (step_next >= STEP_READY);
     end
   end
 
   a_line_start_ready: assert property (
     @(posedge clk) disable iff (!rst_n)
-    line_start |-> (!line_open && (step >= STEP_WEIGHTS_FREE))
+    line_start |-> (!line_open && (step >= STEP_LAST_MULT))
   );
 
   a_reserve_bound: assert property (

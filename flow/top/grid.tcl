@@ -1,0 +1,71 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_kit_liberty slow
+read_liberty $::env(LANE_LIB)
+read_db $::env(INPUT)
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+# The keep-out is the placement blockage that the floorplan put against the north edge.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMax] == [[$block getDieArea] yMax]} {
+    set keep_x0 [expr {[$box xMin] / double($dbu)}]
+    set keep_x1 [expr {[$box xMax] / double($dbu)}]
+    set keep_y0 [expr {[$box yMin] / double($dbu)}]
+  }
+}
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# TopMetal2 runs east to west across the die and the lanes, and TopMetal1 north to south over the top's own area.
+# Both are cut by the keep-out blockage, so the straps that frame it are placed on purpose and act as its ring.
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset 20.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 20.0
+
+# Denser TopMetal1 beside the keep-out, where the Farrow and rotator multipliers sit. The extra pairs fall halfway
+# between the regular ones, which halves the strap pitch there.
+set dense_west [expr {floor(($keep_x0 - 400.0 - $core_x0) / 100.0) * 100.0 + 45.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense_west -number_of_straps 4
+set dense_east [expr {floor(($keep_x1 - $core_x0) / 100.0) * 100.0 + 45.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense_east -number_of_straps 3
+
+# Ring around the keep-out: a TopMetal2 pair along its south side and TopMetal1 pairs along its west and east sides.
+set ring_y [expr {$keep_y0 - 30.0 - $core_y0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 1000.0 -offset $ring_y -number_of_straps 1
+set ring_west [expr {$keep_x0 - 30.0 - $core_x0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 1000.0 -offset $ring_west -number_of_straps 1
+set ring_east [expr {$keep_x1 + 10.0 - $core_x0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 1000.0 -offset $ring_east -number_of_straps 1
+
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# LANES
+# The lanes bring their supply up on TopMetal1 pins, which the top's TopMetal2 straps reach through via arrays.
+define_pdn_grid -name lanes -macro -cells moco_lane -grid_over_pg_pins
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# KERNEL MEMORY
+# The memory's supply pins run north to south on Metal4, so Metal5 straps cross them and rise to TopMetal1.
+define_pdn_grid -name kernel -macro -cells RM_IHPSG13_1P_512x16_c2_bm_bist -halo 2.0
+add_pdn_stripe -grid kernel -layer Metal5 -width 4.0 -pitch 30.0 -offset 8.0
+add_pdn_connect -grid kernel -layers {Metal4 Metal5}
+add_pdn_connect -grid kernel -layers {Metal5 TopMetal1}
+
+pdngen
+
+write_db $::env(RESULT)

@@ -1,0 +1,190 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_kit_liberty slow
+read_liberty $::env(LANE_LIB)
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# SETTINGS
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set_max_fanout 8 [current_design]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60
+
+# SCAN CHAINS
+# Each flop is traced back through buffers and clock gates to its clock port. Chains are ordered by location, in
+# columns of 100 um run alternately up and down, and the core clock's flops are split between a west and an east chain.
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc location_key {inst} {
+  lassign [$inst getLocation] x y
+  set column [expr {int($x / 100000)}]
+  set rank [expr {$column % 2 ? -$y : $y}]
+  return [list $column $rank]
+}
+
+# A chain must not end on a synchronizer's first stage, so the flop that drives the scan output is one whose D pin
+# comes from logic rather than from another flop, a port or a tie.
+proc good_last_flop {inst} {
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net eq "NULL" || [llength [$d_net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$d_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+        return 0
+      }
+    }
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  return [expr {$q_net eq "NULL" || ![llength [$q_net getBTerms]]}]
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block ${name}_net]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The scan outputs are tied low in the netlist. Each is moved to its chain, and the tie cell goes with its last load.
+proc drive_port {name net} {
+  set port [$::block findBTerm $name]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
+  foreach iterm [$tied getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if {![llength [$tied getITerms]]} {
+    odb::dbNet_destroy $tied
+  }
+}
+
+proc stitch {flops scan_in scan_out} {
+  set ordered [lsort -command {apply {{a b} {
+    lassign $a column_a rank_a
+    lassign $b column_b rank_b
+    if {$column_a != $column_b} { return [expr {$column_a - $column_b}] }
+    return [expr {$rank_a < $rank_b ? -1 : ($rank_a > $rank_b)}]
+  }}} [lmap inst $flops { list {*}[location_key $inst] $inst }]]
+  set ordered [lmap entry $ordered { lindex $entry 2 }]
+  for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+    if {[good_last_flop [lindex $ordered $index]]} break
+  }
+  if {$index < 0} {
+    error "scan: no flop may end the chain to $scan_out"
+  }
+  set last [lindex $ordered $index]
+  set ordered [concat [lreplace $ordered $index $index] [list $last]]
+
+  set previous [port_net $scan_in]
+  foreach inst $ordered {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $::block [$inst getName]_scan_q]
+      $q connect $previous
+    }
+  }
+
+  drive_port $scan_out $previous
+  puts "scan: $scan_in to $scan_out, [llength $ordered] flops"
+}
+
+set core_flops {}
+set ahb_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set port [driving_port [[$inst findITerm CLK] getNet]]
+  switch -- $port {
+    clk { lappend core_flops $inst }
+    hclk { lappend ahb_flops $inst }
+    default { error "scan: [$inst getName] is clocked from neither clk nor hclk" }
+  }
+}
+set core_flops [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}}} $core_flops]
+set half [expr {[llength $core_flops] / 2}]
+stitch [lrange $core_flops 0 [expr {$half - 1}]] {scan_in[0]} {scan_out[0]}
+stitch [lrange $core_flops $half end] {scan_in[1]} {scan_out[1]}
+stitch $ahb_flops {scan_in[2]} {scan_out[2]}
+
+# Each lane's chains leave on the scan outputs that match the scan inputs feeding them. Placement may already have
+# buffered those inputs, so they are traced back to their ports.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "moco_lane"} continue
+  foreach chain {0 1} {
+    set feed [driving_port [[$inst findITerm "scan_in\[$chain\]"] getNet]]
+    regexp {\[([0-9]+)\]} $feed -> index
+    set out [$inst findITerm "scan_out\[$chain\]"]
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
+      $out connect $net
+    }
+    drive_port "scan_out\[$index\]" $net
+  }
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -max_wire_length 500
+repair_timing -setup -setup_margin 0.2
+detailed_placement
+check_placement -verbose
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_wns.rpt
+report_tns > $reports/place_tns.rpt
+report_worst_slack -min > $reports/place_hold.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} > $reports/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+
+write_db $::env(RESULT).odb
+write_def $::env(RESULT).def
+write_verilog $::env(RESULT).v

@@ -126,6 +126,10 @@ module front_end (
   );
 
   // BIN ISSUE
+  // The input throttle keeps every valid tap within five entries of the newest (three taps and
+  // at most two entries of lag), so eight entries leave margin. The window control asserts it.
+  localparam int WINDOW_DEPTH = 8;
+
   logic       desc_valid;
   logic       desc_first;
   logic       desc_last;
@@ -135,7 +139,9 @@ module front_end (
   logic [9:0] desc_angle;
   logic       delay_clamp;
 
-  window_control u_control (
+  window_control #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_control (
     .clk           (clk),
     .rst_n         (rst_n),
     .ping_len      (ping_len),
@@ -171,7 +177,9 @@ module front_end (
   // WINDOW
   logic [3:0][31:0] taps;
 
-  sample_window u_window (
+  sample_window #(
+    .DEPTH (WINDOW_DEPTH)
+  ) u_window (
     .clk      (clk),
     .shift    (entry_valid),
     .entry    (entry_data),

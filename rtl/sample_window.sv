@@ -1,5 +1,7 @@
-// Window of the last 19 input samples with the four-tap select.
-module sample_window (
+// Window of the most recent input samples with the four-tap select.
+module sample_window #(
+  parameter int DEPTH = 8
+) (
   input  logic            clk,
   input  logic            shift,
   input  logic [31:0]     entry,
@@ -7,8 +9,6 @@ module sample_window (
   input  logic [3:0]      mask,
   output logic [3:0][31:0] taps         // x[w-1] to x[w+2]
 );
-
-  localparam int DEPTH = 19;
 
   logic [DEPTH-1:0][31:0] window;
 

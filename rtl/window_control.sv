@@ -1,5 +1,7 @@
 // Bin issue, window clamp and input throttle of the Farrow resampler.
-module window_control (
+module window_control #(
+  parameter int WINDOW_DEPTH = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [11:0] ping_len,
@@ -30,13 +32,13 @@ module window_control (
   output logic        delay_clamp
 );
 
-  localparam int WINDOW_DEPTH = 19;
   localparam logic signed [13:0] DISTANCE_MAX = 14'sd21;
 
   // ISSUING PING
   // shift_count counts window shifts since the ping's first entry, including those of the next
   // ping. A ping whose bins finish before its last entries arrive leaves it negative, and those
-  // entries are skipped before the next ping starts.
+  // entries are skipped before the next ping starts. bin is zero whenever no ping is issuing,
+  // and fresh is a register to keep the bin 0 select off the generator's adder path.
   logic        active;
   logic signed [13:0] shift_count;
   logic [10:0] bin;
@@ -49,8 +51,7 @@ module window_control (
   logic               starting;
 
   assign length_signed = $signed({2'b00, ping_len});
-  assign n             = active ? bin : 11'd0;
-  assign fresh         = (n == 11'd0);
+  assign n             = bin;
   assign count_after   = shift_count + $signed({13'd0, entry_valid});
   assign complete      = (count_after >= length_signed);
   assign starting      = !active && entry_valid && (count_after == 14'sd1);
@@ -142,8 +143,12 @@ module window_control (
       shift_count <= 14'sd0;
       bin         <= 11'd0;
       c_last      <= 4'sd0;
+      fresh       <= 1'b1;
     end else begin
       active      <= active_next;
+      if (issue) begin
+        fresh <= last_bin;
+      end
       shift_count <= shift_count_next;
       bin         <= bin_next;
       c_last      <= c_last_next;

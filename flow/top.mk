@@ -6,7 +6,7 @@ LANE_LIB ?= build/moco_lane/abstract/moco_lane_slow.lib
 TOP_SIGNAL_LAYERS := Metal2-Metal5
 TOP_ENV = FLOW_DIR=flow REPORTS=$(TOP)/reports SDC=$(MOCO_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
 
-.PHONY: top top-synth top-floorplan top-place top-check top-early
+.PHONY: top top-synth top-floorplan top-place top-check top-early top-picture
 
 top: top-check
 top-synth: $(TOP)/1_synth.v
@@ -71,4 +71,11 @@ $(TOP)/reports/floorplan_check.txt: $(TOP)/3_place.def scripts/check_floorplan.t
 
 # EARLY SIGN-OFF
 top-early: $(TOP)/3_place.def
-	signoff run signoff/moco.toml --early $< --out $(TOP)/signoff.early
+	signoff run signoff/moco.toml --early $< --out $(TOP)/early
+
+# PICTURE
+top-picture: $(TOP)/reports/place.png
+
+$(TOP)/reports/place.png: $(TOP)/3_place.def flow/top/picture.tcl
+	FLOW_DIR=flow LANE_LEF=$(LANE_LEF) INPUT=$< RESULT=$@ RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1

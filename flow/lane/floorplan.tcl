@@ -25,7 +25,8 @@ set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 
 # CELL AREA
 # The area that placement will hold is the synthesized cells, each flop as its scan twin,
-# and an allowance for the clock tree and repair buffers.
+# and an allowance of 13%: about 6% from design repair in placement, and the rest for the
+# clock tree and the hold buffers in front of the banks' data and address pins.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set tree_and_repair 0.15
+set tree_and_repair 0.13
 set utilization 0.52
 set placeable [expr {$cell_area * (1 + $tree_and_repair) / $utilization}]
 
@@ -99,14 +100,14 @@ block_placement [expr {$core_x0 + $bank_w}] $strip_y1 $east_x $core_y1
 cut_rows -halo_width_x $bank_gap -halo_width_y $halo
 
 # PINS
-# Every signal pin is on the west edge within the height of the strip.
+# Every signal pin is on the west edge, beside the rows of the strip.
 set west_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   lappend west_pins [$bterm getName]
 }
-set pin_y0 [expr {$strip_y0 + $halo}]
-set pin_y1 [expr {$strip_y1 - $halo}]
+set pin_y0 [expr {$core_y0 + ceil(($strip_y0 + $halo - $core_y0) / $row_h) * $row_h + 2 * 0.42}]
+set pin_y1 [expr {$core_y0 + floor(($strip_y1 - $halo - $core_y0) / $row_h) * $row_h - 2 * 0.42}]
 set_io_pin_constraint -pin_names $west_pins -region left:$pin_y0-$pin_y1
 place_pins -hor_layers Metal3 -ver_layers Metal2
 

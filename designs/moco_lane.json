@@ -1,0 +1,95 @@
+{
+  "top": "moco_lane",
+  "files": [
+    "rtl/moco_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1024x64.sv",
+    "rtl/mbist_march.sv",
+    "rtl/lane_multiplier.sv",
+    "rtl/lane_output_queue.sv",
+    "rtl/lane_read_sequencer.sv",
+    "rtl/lane_ring.sv",
+    "rtl/lane_round.sv",
+    "rtl/lane_tap_sum.sv",
+    "rtl/lane_weights.sv",
+    "rtl/lane_write_buffer.sv",
+    "rtl/moco_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "moco_tb",
+    "files": [
+      "rtl/ahb_slave.sv",
+      "rtl/core_regs.sv",
+      "rtl/dealer.sv",
+      "rtl/delay_phase_gen.sv",
+      "rtl/farrow.sv",
+      "rtl/front_end.sv",
+      "rtl/header_buffer.sv",
+      "rtl/merge.sv",
+      "rtl/moco.sv",
+      "rtl/output_skid.sv",
+      "rtl/reg_bridge.sv",
+      "rtl/regrid.sv",
+      "rtl/regrid_hold.sv",
+      "rtl/regrid_issue.sv",
+      "rtl/regrid_kernel.sv",
+      "rtl/regrid_slots.sv",
+      "rtl/regrid_track.sv",
+      "rtl/regrid_window.sv",
+      "rtl/reset_sync.sv",
+      "rtl/rotator.sv",
+      "rtl/sample_framer.sv",
+      "rtl/sample_window.sv",
+      "rtl/sine_table.sv",
+      "rtl/sram_512x16.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/weight_fetch.sv",
+      "rtl/weight_reciprocal.sv",
+      "rtl/weight_scale.sv",
+      "rtl/weight_sum.sv",
+      "rtl/window_control.sv",
+      "tb/moco_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/moco_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lane.mk",
+    "sdc": [
+      "constraints/moco_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,45 @@
+include = "signoff/moco_lane.limits.toml"
+design = "designs/moco_lane.json"
+
+[files]
+synth = "build/moco_lane/1_synth.v"
+def = "build/moco_lane/6_final.def"
+gds = "build/moco_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/moco_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/moco_lane.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/moco_lane.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Lane boundary budgets: the top's register and wire take 6 ns, the lane keeps 4 ns.
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the two chains are stitched in the layout"

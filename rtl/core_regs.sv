@@ -152,15 +152,16 @@ module core_regs
   end
 
   // DATAPATH RESET
-  // One register, so the front end, regrid and lanes leave reset on the same edge.
-  // Scan takes the core reset instead, because a flop-driven reset is not controllable in shift.
+  // One register, so the front end, regrid and lanes leave reset on the same edge. BIST releases
+  // it too, so that the lanes' engines run. Scan takes the core reset instead, because a
+  // flop-driven reset is not controllable in shift.
   logic dp_rst_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dp_rst_q <= 1'b0;
     end else begin
-      dp_rst_q <= enable && !bist_en;
+      dp_rst_q <= enable || bist_en;
     end
   end
 

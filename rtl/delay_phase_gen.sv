@@ -4,25 +4,25 @@ module delay_phase_gen (
   input  logic             rst_n,
   input  logic             fresh,           // bin 0 takes its terms from the header
   input  logic             step,
-  input  logic [3:0][55:0] head_delay,
+  input  logic [3:0][63:0] head_delay,
   input  logic [3:0][47:0] head_phase,
-  output logic [11:0]      bin_k,           // e[n] >>> 20
-  output logic [7:0]       bin_mu,          // e[n][19:12]
+  output logic [19:0]      bin_k,           // D[n] >>> 44
+  output logic [7:0]       bin_mu,          // D[n][43:36]
   output logic [9:0]       bin_angle        // P[n][47:38]
 );
 
-  // Delay terms are kept to bit 55 and phase terms to bit 47, because carries only move
-  // upward and no higher bit reaches e[n] = D[n] >>> 24 or a[n].
-  logic [3:0][55:0] delay_q;
+  // Phase terms are kept to bit 47, because carries only move upward and no higher bit
+  // reaches a[n]. Delay terms keep all 64 bits for the integer delay k[n].
+  logic [3:0][63:0] delay_q;
   logic [3:0][47:0] phase_q;
-  logic [3:0][55:0] delay;
+  logic [3:0][63:0] delay;
   logic [3:0][47:0] phase;
 
   assign delay = fresh ? head_delay : delay_q;
   assign phase = fresh ? head_phase : phase_q;
 
   // OUTPUTS
-  assign bin_k     = delay[0][55:44];
+  assign bin_k     = delay[0][63:44];
   assign bin_mu    = delay[0][43:36];
   assign bin_angle = phase[0][47:38];
 

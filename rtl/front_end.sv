@@ -7,6 +7,7 @@ module front_end (
   // CONFIGURATION
   input  logic [11:0] ping_len,
   input  logic        end_request,
+  input  logic        bist_en,
 
   // INPUT STREAMS
   input  logic        s_axis_sample_tvalid,
@@ -38,7 +39,7 @@ module front_end (
   logic             head_valid;
   logic             head_drop;
   logic [31:0]      head_position;
-  logic [3:0][55:0] head_delay;
+  logic [3:0][63:0] head_delay;
   logic [3:0][47:0] head_phase;
   logic             head_pop;
   logic             header_short;
@@ -48,7 +49,7 @@ module front_end (
   header_buffer u_header (
     .clk           (clk),
     .rst_n         (rst_n),
-    .stop          (end_taken),
+    .stop          (end_taken || bist_en),
     .s_tvalid      (s_axis_header_tvalid),
     .s_tready      (s_axis_header_tready),
     .s_tdata       (s_axis_header_tdata),
@@ -91,6 +92,7 @@ module front_end (
     .s_tlast        (s_axis_sample_tlast),
     .ping_ready     (ping_ready),
     .end_request    (end_request),
+    .hold           (bist_en),
     .head_valid     (head_valid),
     .head_drop      (head_drop),
     .head_pop_other (issue_pop),
@@ -109,7 +111,7 @@ module front_end (
   );
 
   // DELAY AND PHASE
-  logic [11:0] bin_k;
+  logic [19:0] bin_k;
   logic [7:0]  bin_mu;
   logic [9:0]  bin_angle;
 
@@ -149,7 +151,7 @@ module front_end (
     .entry_next    (entry_next),
     .entry_sample  (entry_sample),
     .room          (room),
-    .head_k        (head_delay[0][55:44]),
+    .head_k        (head_delay[0][63:44]),
     .bin_k         (bin_k),
     .bin_mu        (bin_mu),
     .bin_angle     (bin_angle),

@@ -4,13 +4,13 @@ module header_buffer
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             stop,            // END_TRACK has taken effect
+  input  logic             stop,            // END_TRACK has taken effect, or BIST
 
   // HEADER STREAM
   input  logic             s_tvalid,
   output logic             s_tready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]      s_tdata,         // bits above 55 never reach e[n] or a[n]
+  input  logic [63:0]      s_tdata,         // phase bits above 47 never reach a[n]
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic             s_tlast,
 
@@ -18,7 +18,7 @@ module header_buffer
   output logic             head_valid,
   output logic             head_drop,       // header was malformed, its ping is dropped
   output logic [31:0]      head_position,
-  output logic [3:0][55:0] head_delay,
+  output logic [3:0][63:0] head_delay,
   output logic [3:0][47:0] head_phase,
   input  logic             pop,
 
@@ -36,22 +36,25 @@ module header_buffer
   logic             drop_second;
   logic [31:0]      position_first;
   logic [31:0]      position_second;
-  logic [3:0][55:0] delay_first;
-  logic [3:0][55:0] delay_second;
+  logic [3:0][63:0] delay_first;
+  logic [3:0][63:0] delay_second;
   logic [3:0][47:0] phase_first;
   logic [3:0][47:0] phase_second;
 
   // PARSER STATE
+  // A long header is marked dropped at its beat 8, and every further nine beats dropped
+  // stand for one more lost header, each of which drops one more ping.
   logic [3:0] beat;
   logic       discarding;
+  logic [3:0] discarded;                    // beats dropped after beat 8, modulo 9
   logic       accept;
-  logic       complete;
-  logic       complete_drop;
+  logic       push;
+  logic       push_drop;
   logic       to_second;
 
-  assign accept        = s_tvalid && s_tready;
-  assign complete      = accept && s_tlast;
-  assign complete_drop = discarding || (beat != LAST_BEAT);
+  assign accept    = s_tvalid && s_tready;
+  assign push      = accept && (discarding ? (discarded == LAST_BEAT) : (s_tlast || beat == LAST_BEAT));
+  assign push_drop = discarding || !s_tlast || (beat != LAST_BEAT);
 
   // A pop moves the second entry, finished or not, into the first
   assign to_second = pop ? valid_second : valid_first;
@@ -60,21 +63,28 @@ module header_buffer
     if (!rst_n) begin
       beat         <= 4'd0;
       discarding   <= 1'b0;
+      discarded    <= 4'd0;
       header_short <= 1'b0;
       header_long  <= 1'b0;
     end else begin
-      header_short <= complete && !discarding && (beat != LAST_BEAT);
+      header_short <= accept && !discarding && s_tlast && (beat != LAST_BEAT);
       header_long  <= accept && !discarding && !s_tlast && (beat == LAST_BEAT);
 
-      if (complete) begin
+      if (accept && s_tlast) begin
         beat       <= 4'd0;
         discarding <= 1'b0;
       end else if (accept && !discarding) begin
         if (beat == LAST_BEAT) begin
+          beat       <= 4'd0;
           discarding <= 1'b1;
+          discarded  <= 4'd0;
         end else begin
           beat <= beat + 4'd1;
         end
+      end
+
+      if (accept && discarding) begin
+        discarded <= (discarded == LAST_BEAT) ? 4'd0 : discarded + 4'd1;
       end
     end
   end
@@ -86,10 +96,10 @@ module header_buffer
   always_comb begin
     valid_first_next  = pop ? valid_second : valid_first;
     valid_second_next = pop ? 1'b0 : valid_second;
-    if (complete && !to_second) begin
+    if (push && !to_second) begin
       valid_first_next = 1'b1;
     end
-    if (complete && to_second) begin
+    if (push && to_second) begin
       valid_second_next = 1'b1;
     end
   end
@@ -105,14 +115,14 @@ module header_buffer
       valid_first  <= valid_first_next;
       valid_second <= valid_second_next;
 
-      if (complete && !to_second) begin
-        drop_first <= complete_drop;
+      if (push && !to_second) begin
+        drop_first <= push_drop;
       end else if (pop) begin
         drop_first <= drop_second;
       end
 
-      if (complete && to_second) begin
-        drop_second <= complete_drop;
+      if (push && to_second) begin
+        drop_second <= push_drop;
       end
 
       s_tready <= !stop && !(valid_first_next && valid_second_next);
@@ -139,7 +149,7 @@ module header_buffer
 
     for (int term = 0; term < 4; term++) begin
       if (write_first && beat == 4'(term + 1)) begin
-        delay_first[term] <= s_tdata[55:0];
+        delay_first[term] <= s_tdata;
       end else if (pop) begin
         delay_first[term] <= delay_second[term];
       end
@@ -151,7 +161,7 @@ module header_buffer
       end
 
       if (write_second && beat == 4'(term + 1)) begin
-        delay_second[term] <= s_tdata[55:0];
+        delay_second[term] <= s_tdata;
       end
 
       if (write_second && beat == 4'(term + 5)) begin

@@ -204,6 +204,7 @@ module moco
     .test_mode            (test_mode),
     .ping_len             (ping_len),
     .end_request          (end_request),
+    .bist_en              (bist_en),
     .s_axis_sample_tvalid (s_axis_sample_tvalid),
     .s_axis_sample_tready (s_axis_sample_tready),
     .s_axis_sample_tdata  (s_axis_sample_tdata),

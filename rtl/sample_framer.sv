@@ -13,6 +13,7 @@ module sample_framer (
   // PAIRING AND FLOW
   input  logic        ping_ready,       // regrid can take another ping
   input  logic        end_request,
+  input  logic        hold,             // BIST: take nothing
   input  logic        head_valid,
   input  logic        head_drop,
   input  logic        head_pop_other,   // the window side pops the head this cycle
@@ -195,7 +196,7 @@ module sample_framer (
       end
 
       case (state_next)
-        BOUNDARY: s_tready <= start_ok && !end_taken && !end_now;
+        BOUNDARY: s_tready <= start_ok && !end_taken && !end_now && !hold;
         RECEIVE:  s_tready <= dropped_next || room;
         LATE:     s_tready <= 1'b1;
         default:  s_tready <= 1'b0;

@@ -13,8 +13,8 @@ module window_control #(
   output logic        room,
 
   // CURRENT BIN
-  input  logic [11:0] head_k,            // k[0] of the header at the head
-  input  logic [11:0] bin_k,             // k[n] of the bin about to issue
+  input  logic [19:0] head_k,            // k[0] of the header at the head
+  input  logic [19:0] bin_k,             // k[n] of the bin about to issue
   input  logic [7:0]  bin_mu,
   input  logic [9:0]  bin_angle,
   output logic        fresh,             // the bin about to issue is bin 0
@@ -57,34 +57,34 @@ module window_control #(
   assign starting      = !active && entry_valid && (count_after == 14'sd1);
 
   // WINDOW CLAMP
-  logic signed [12:0] k_wide;
-  logic signed [12:0] difference;
-  logic signed [12:0] inner;
+  logic signed [20:0] k_wide;
+  logic signed [20:0] difference;
+  logic signed [20:0] inner;
   logic signed [3:0]  c;
   logic               step_clamped;
   logic               range_clamped;
 
-  assign k_wide     = {bin_k[11], bin_k};
-  assign difference = k_wide - 13'(c_last);
+  assign k_wide     = {bin_k[19], bin_k};
+  assign difference = k_wide - 21'(c_last);
 
   always_comb begin
     step_clamped = 1'b0;
     if (fresh) begin
       inner = k_wide;
-    end else if (difference > 13'sd1) begin
-      inner        = 13'(c_last) + 13'sd1;
+    end else if (difference > 21'sd1) begin
+      inner        = 21'(c_last) + 21'sd1;
       step_clamped = 1'b1;
-    end else if (difference < -13'sd1) begin
-      inner        = 13'(c_last) - 13'sd1;
+    end else if (difference < -21'sd1) begin
+      inner        = 21'(c_last) - 21'sd1;
       step_clamped = 1'b1;
     end else begin
       inner = k_wide;
     end
 
     range_clamped = 1'b1;
-    if (inner > 13'sd7) begin
+    if (inner > 21'sd7) begin
       c = 4'sd7;
-    end else if (inner < -13'sd8) begin
+    end else if (inner < -21'sd8) begin
       c = -4'sd8;
     end else begin
       c             = inner[3:0];
@@ -166,7 +166,7 @@ module window_control #(
   logic signed [13:0] allowed;
   logic               same_ping;
 
-  assign head_c = ($signed(head_k) > 12'sd7) ? 5'sd7 : ($signed(head_k) < -12'sd8) ? -5'sd8 : 5'($signed(head_k));
+  assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
   always_comb begin
     entries     = shift_count_next + $signed({13'd0, entry_next});

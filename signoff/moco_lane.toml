@@ -21,6 +21,10 @@ sdc = ["constraints/moco_lane.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The kernel memory is not in the lane, but the top's bench that tests the lane needs it.
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
 # Lane boundary budgets: the top's register and wire take 6 ns, the lane keeps 4 ns.
 [[timing.port]]
 name = "*"

@@ -2,7 +2,7 @@
 module delay_phase_gen (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             fresh,           // bin 0 takes its terms from the header
+  input  logic             load,            // take the head header's terms for bin 0
   input  logic             step,
   input  logic [3:0][63:0] head_delay,
   input  logic [3:0][47:0] head_phase,
@@ -13,33 +13,29 @@ module delay_phase_gen (
 
   // Phase terms are kept to bit 47, because carries only move upward and no higher bit
   // reaches a[n]. Delay terms keep all 64 bits for the integer delay k[n].
-  logic [3:0][63:0] delay_q;
-  logic [3:0][47:0] phase_q;
   logic [3:0][63:0] delay;
   logic [3:0][47:0] phase;
-
-  assign delay = fresh ? head_delay : delay_q;
-  assign phase = fresh ? head_phase : phase_q;
 
   // OUTPUTS
   assign bin_k     = delay[0][63:44];
   assign bin_mu    = delay[0][43:36];
   assign bin_angle = phase[0][47:38];
 
-  // STEP
+  // LOAD AND STEP
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_q <= '0;
-      phase_q <= '0;
+      delay <= '0;
+      phase <= '0;
+    end else if (load) begin
+      delay <= head_delay;
+      phase <= head_phase;
     end else if (step) begin
-      delay_q[0] <= delay[0] + delay[1];
-      delay_q[1] <= delay[1] + delay[2];
-      delay_q[2] <= delay[2] + delay[3];
-      delay_q[3] <= delay[3];
-      phase_q[0] <= phase[0] + phase[1];
-      phase_q[1] <= phase[1] + phase[2];
-      phase_q[2] <= phase[2] + phase[3];
-      phase_q[3] <= phase[3];
+      delay[0] <= delay[0] + delay[1];
+      delay[1] <= delay[1] + delay[2];
+      delay[2] <= delay[2] + delay[3];
+      phase[0] <= phase[0] + phase[1];
+      phase[1] <= phase[1] + phase[2];
+      phase[2] <= phase[2] + phase[3];
     end
   end
 

@@ -67,6 +67,7 @@ module front_end (
   // SAMPLE FRAMING
   logic        issue;
   logic        fresh;
+  logic        load;
   logic        issue_pop;
   logic        room;
   logic        drop_pop;
@@ -118,7 +119,7 @@ module front_end (
   delay_phase_gen u_generator (
     .clk        (clk),
     .rst_n      (rst_n),
-    .fresh      (fresh),
+    .load       (load),
     .step       (issue),
     .head_delay (head_delay),
     .head_phase (head_phase),
@@ -157,6 +158,7 @@ module front_end (
     .bin_angle     (bin_angle),
     .fresh         (fresh),
     .issue         (issue),
+    .load          (load),
     .desc_valid    (desc_valid),
     .desc_first    (desc_first),
     .desc_last     (desc_last),

@@ -19,6 +19,7 @@ module window_control #(
   input  logic [9:0]  bin_angle,
   output logic        fresh,             // the bin about to issue is bin 0
   output logic        issue,
+  output logic        load,              // generators take the head header
 
   // BIN DESCRIPTOR
   output logic        desc_valid,
@@ -37,8 +38,7 @@ module window_control #(
   // ISSUING PING
   // shift_count counts window shifts since the ping's first entry, including those of the next
   // ping. A ping whose bins finish before its last entries arrive leaves it negative, and those
-  // entries are skipped before the next ping starts. bin is zero whenever no ping is issuing,
-  // and fresh is a register to keep the bin 0 select off the generator's adder path.
+  // entries are skipped before the next ping starts. bin is zero whenever no ping is issuing.
   logic        active;
   logic signed [13:0] shift_count;
   logic [10:0] bin;
@@ -118,6 +118,10 @@ module window_control #(
   logic        last_bin;
 
   assign last_bin = (12'(n) == ping_len - 12'd1);
+
+  // While the next bin is a bin 0 the generators follow the head header, which cannot move
+  // between a ping's start and its bin 0.
+  assign load = (issue && last_bin) || (fresh && !issue);
 
   always_comb begin
     active_next      = active || starting;

@@ -53,11 +53,9 @@ $(TOP)/2_3_grid.odb: $(TOP)/stamps/grid
 $(TOP)/stamps/place: $(TOP)/2_3_grid.odb FORCE
 	$(call stamp,$< $(MOCO_SDC) flow/kit.tcl flow/top/place.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
 
-$(TOP)/3_place.odb: $(TOP)/stamps/place
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/stamps/place
 	$(TOP_ENV) INPUT=$(TOP)/2_3_grid.odb SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) RESULT=$(TOP)/3_place \
 	  $(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log)
-
-$(TOP)/3_place.def: $(TOP)/3_place.odb
 
 # FLOORPLAN AND SCAN CHECK
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

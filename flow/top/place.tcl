@@ -13,6 +13,46 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_max_fanout 8 [current_design]
 
+# PLACEMENT REGIONS
+# The Farrow and rotator are held west of the keep-out and the merge with its output buffer east of it, both in the
+# north band above the lanes. The regions are inclusive, so other logic may share them.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] == [[$block getDieArea] yMax]} {
+    set keepout [$blockage getBBox]
+  }
+}
+set band_floor 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "moco_lane"} {
+    set band_floor [expr {max($band_floor, [[$inst getBBox] yMax])}]
+  }
+}
+set band_floor [expr {$band_floor + 10 * $dbu}]
+
+proc hold_in_region {name x0 y0 x1 y1 patterns} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count cells"
+}
+hold_in_region datapath [expr {[$keepout xMin] - 800 * $dbu}] $band_floor [expr {[$keepout xMin] - 10 * $dbu}] [$core yMax] \
+  {u_front/u_farrow/* u_front/u_rotator/*}
+hold_in_region output [expr {[$keepout xMax] + 10 * $dbu}] $band_floor [$core xMax] [$core yMax] \
+  {u_regrid/u_merge/* u_regrid/u_output/*}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
 

@@ -58,7 +58,7 @@ module lane_output_queue
   end
 
   // CHECKS
-  a_bypass: assert property (@(posedge clk) disable iff (!rst_n) (in_valid && !queued && (credits != 3'd0)) |=> (out_valid && (out_data == $past(in_data))));
+  a_bypass: assert property (@(posedge clk) disable iff (!rst_n) (in_valid && !queued && (credits != 3'd0)) |=> (out_valid && (out_data === $past(in_data))));
   a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == (POINTER_W + 1)'(QUEUE_DEPTH))));
   a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(LANE_CREDITS));
 

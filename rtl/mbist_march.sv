@@ -6,7 +6,7 @@ module mbist_march #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    start,
+  input  logic                    start,    // a level or a pulse; the test runs once after reset
   output logic                    busy,
   output logic                    done,
   output logic                    fail,
@@ -27,6 +27,7 @@ module mbist_march #(
   logic [2:0]        element;
   logic              write_phase;
   logic [ADDR_W-1:0] address;
+  logic              launched;
   logic              finished;
   logic              active;
   logic              descending;
@@ -43,7 +44,7 @@ module mbist_march #(
   logic              mismatch;
 
   // SEQUENCE
-  assign active = start && !finished;
+  assign active = (start || launched) && !finished;
   assign descending = (element == 3'd3) || (element == 3'd4);
   assign read_value = (element == 3'd2) || (element == 3'd4);
   assign write_value = (element == 3'd1) || (element == 3'd3);
@@ -52,11 +53,13 @@ module mbist_march #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      launched <= 1'b0;
       element <= 3'd0;
       write_phase <= 1'b1;
       address <= '0;
       finished <= 1'b0;
     end else if (active) begin
+      launched <= 1'b1;
       if (!address_done) begin
         write_phase <= 1'b1;
       end else if (!element_done) begin
@@ -127,6 +130,6 @@ module mbist_march #(
     end
   end
 
-  assign busy = start && !done;
+  assign busy = (start || launched) && !done;
 
 endmodule

@@ -25,6 +25,14 @@ name = "bist"
 sdc = ["constraints/moco.sdc"]
 vars = { MOCO_MODE = "bist" }
 
+# Six TopMetal2 taps a rail at W/6, W/2 and 5W/6 on the outermost straps of the north and south edges. They follow the
+# die and the grid's strap pitch, so they move when the lane outline does.
+[power]
+sources.VDD = [["TopMetal2", 612.64, 40.12], ["TopMetal2", 1837.92, 40.12], ["TopMetal2", 3063.20, 40.12],
+               ["TopMetal2", 612.64, 2740.12], ["TopMetal2", 1837.92, 2740.12], ["TopMetal2", 3063.20, 2740.12]]
+sources.VSS = [["TopMetal2", 612.64, 20.12], ["TopMetal2", 1837.92, 20.12], ["TopMetal2", 3063.20, 20.12],
+               ["TopMetal2", 612.64, 2720.12], ["TopMetal2", 1837.92, 2720.12], ["TopMetal2", 3063.20, 2720.12]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
@@ -39,9 +47,9 @@ lib = { slow = "$lane/abstract/moco_lane_slow.lib", typical = "$lane/abstract/mo
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out[0]", "scan_out[1]", "scan_out[2]"]
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out*"]
 stage = "layout"
-reason = "the top's three chains are stitched after global placement; the lanes' chains are stitched inside the lanes"
+reason = "the top's three chains are stitched after global placement, and the lanes' scan outputs reach their ports only in the layout"
 
 [[crossing]]
 scheme = "reset"

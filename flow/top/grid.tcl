@@ -30,11 +30,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # TopMetal2 runs east to west across the die and the lanes, and TopMetal1 north to south over the top's own area.
-# Both are cut by the keep-out blockage, so the straps that frame it are placed on purpose and act as its ring.
+# Both are cut by the keep-out blockage. The pairs next to it run on past it and form its ring, which is checked below.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset 20.0
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 20.0
+# TopMetal2 pairs are kept close so that the first one fits the south strip, whose rows the lanes cut off from any
+# other strap.
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 100.0 -spacing 10.0 -offset 5.0
 
 # Denser TopMetal1 beside the keep-out, where the Farrow and rotator multipliers sit. The extra pairs fall halfway
 # between the regular ones, which halves the strap pitch there.
@@ -42,14 +44,6 @@ set dense_west [expr {floor(($keep_x0 - 400.0 - $core_x0) / 100.0) * 100.0 + 45.
 add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense_west -number_of_straps 4
 set dense_east [expr {floor(($keep_x1 - $core_x0) / 100.0) * 100.0 + 45.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense_east -number_of_straps 3
-
-# Ring around the keep-out: a TopMetal2 pair along its south side and TopMetal1 pairs along its west and east sides.
-set ring_y [expr {$keep_y0 - 30.0 - $core_y0}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 1000.0 -offset $ring_y -number_of_straps 1
-set ring_west [expr {$keep_x0 - 30.0 - $core_x0}]
-add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 1000.0 -offset $ring_west -number_of_straps 1
-set ring_east [expr {$keep_x1 + 10.0 - $core_x0}]
-add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 1000.0 -offset $ring_east -number_of_straps 1
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
@@ -67,5 +61,39 @@ add_pdn_connect -grid kernel -layers {Metal4 Metal5}
 add_pdn_connect -grid kernel -layers {Metal5 TopMetal1}
 
 pdngen
+
+# KEEP-OUT RING
+# Every strap that the keep-out cuts must end on a crossing strap of its own net. So each side of the keep-out needs
+# a strap of both nets within 100 um that runs the whole length of that side and on past its corners.
+proc framing_strap {net layer along_lo along_hi across_lo across_hi} {
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      if {$layer eq "TopMetal2"} {
+        lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] lo hi side_lo side_hi
+      } else {
+        lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] lo hi side_lo side_hi
+      }
+      if {$lo <= $along_lo && $hi >= $along_hi && $side_lo >= $across_lo && $side_hi <= $across_hi} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set reach [expr {100 * $dbu}]
+lassign [list [expr {int($keep_x0 * $dbu)}] [expr {int($keep_y0 * $dbu)}] [expr {int($keep_x1 * $dbu)}]] x0 y0 x1
+set north [expr {[$core yMax] - 10 * $dbu}]
+foreach net {VDD VSS} {
+  set sides [list \
+    south [framing_strap $net TopMetal2 [expr {$x0 - $reach}] [expr {$x1 + $reach}] [expr {$y0 - $reach}] $y0] \
+    west [framing_strap $net TopMetal1 [expr {$y0 - $reach}] $north [expr {$x0 - $reach}] $x0] \
+    east [framing_strap $net TopMetal1 [expr {$y0 - $reach}] $north $x1 [expr {$x1 + $reach}]]]
+  dict for {side found} $sides {
+    if {!$found} {
+      error "no $net strap frames the keep-out on its $side side"
+    }
+  }
+}
 
 write_db $::env(RESULT)

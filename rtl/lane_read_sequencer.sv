@@ -53,7 +53,7 @@ module lane_read_sequencer
   logic       word_read;
   logic [3:0] issue_slot;
   logic [7:0] issue_pairs;
-  logic [1:0] mult_cycle;
+  logic [1:0] mult_cycle_next;
 
   // ISSUE
   assign issue_slot = line_start ? start_slot : window_slot;
@@ -82,10 +82,9 @@ module lane_read_sequencer
   end
 
   // MULTIPLIER CYCLES
-  assign mult_cycle = 2'(step - STEP_FIRST_MULT);
-  assign mult_valid = (step >= STEP_FIRST_MULT) && (step <= STEP_LAST_MULT);
-  assign mult_half = mult_cycle[1];
-  assign mult_odd = mult_cycle[0];
+  // Decoded a cycle ahead from the next step, because the half and bin selects fan out to every
+  // multiplier operand.
+  assign mult_cycle_next = 2'(step_next - STEP_FIRST_MULT);
   assign hold_load = step[0] && (step >= 4'd3) && (step <= STEP_FIRST_MULT + 4'd1);
   assign window_phase = window_slot[1:0];
 
@@ -96,6 +95,9 @@ module lane_read_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_IDLE;
+      mult_valid <= 1'b0;
+      mult_half <= 1'b0;
+      mult_odd <= 1'b0;
       line_open <= 1'b0;
       pairs_left <= '0;
       pair_index <= '0;
@@ -104,6 +106,9 @@ module lane_read_sequencer
       line_ready <= 1'b0;
     end else begin
       step <= step_next;
+      mult_valid <= (step_next >= STEP_FIRST_MULT) && (step_next <= STEP_LAST_MULT);
+      mult_half <= mult_cycle_next[1];
+      mult_odd <= mult_cycle_next[0];
       line_open <= line_open_next;
       if (issue)
         pairs_left <= issue_pairs - 8'd1;

@@ -72,6 +72,16 @@ module weight_scale
   end
 
   // OPERANDS
+  logic [15:0]        selected_raw;
+
+  always_comb begin
+    selected_raw = '0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (step_tap == 4'(tap))
+        selected_raw = raw[16*tap +: 16];
+    end
+  end
+
   logic               operand_valid;
   logic [3:0]         operand_tap;
   logic [1:0]         operand_piece;
@@ -89,7 +99,7 @@ module weight_scale
       operand_valid <= stepping;
       operand_tap <= step_tap;
       operand_piece <= step_piece;
-      operand_raw <= raw[16*step_tap +: 16];
+      operand_raw <= selected_raw;
       operand_factor <= reciprocal[PIECE*step_piece +: PIECE];
     end
   end

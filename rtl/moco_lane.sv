@@ -259,9 +259,9 @@ module moco_lane
   assign scan_out = 2'b00;
 
   // LATENCY BOUND
-  // Every bin is rounded exactly six edges after the edge that read its pair's last word (seven for
-  // bin 2k+1), and the output queue passes it to the output register on the next edge while a credit
-  // is held.
+  // The round register takes bin 2k five edges after the edge that reads its pair's last word, and bin
+  // 2k+1 one edge later. The output queue passes a bin on to the output register at the next edge
+  // while a credit is held, so the output register follows the last read by six and seven edges.
   a_even_bin_latency: assert property (
     @(posedge clk) disable iff (!rst_n)
     (round_valid && !round_odd) |-> $past(last_read, 6)

@@ -68,6 +68,17 @@ foreach inst $lanes index {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
+# The channels between the lanes are kept for wires. Soft blockages keep the placer's cells out, since a cell there
+# can be reached only along the channel, and still let repair put buffers on the nets that cross the die.
+set west_box [[lindex $lanes 0] getBBox]
+set east_box [[lindex $lanes 1] getBBox]
+set lower_box [[lindex $lanes 2] getBBox]
+foreach box [list \
+  [list [$west_box xMax] [$lower_box yMin] [$east_box xMin] [$west_box yMax]] \
+  [list [$west_box xMin] [$lower_box yMax] [$east_box xMax] [$west_box yMin]]] {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+}
+
 # KERNEL MEMORY
 # The kernel memory stands against the north edge, midway between the input pins and the keep-out, where the regrid
 # controller sits. Its pins are on its south edge and face the band.

@@ -140,6 +140,11 @@ proc drive_port {name net} {
   }
 }
 
+proc pin_distance {box inst} {
+  lassign [$inst getLocation] x y
+  expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}
+}
+
 proc stitch {flops scan_in scan_out} {
   set ordered [lsort -command {apply {{a b} {
     lassign $a column_a rank_a
@@ -148,6 +153,15 @@ proc stitch {flops scan_in scan_out} {
     return [expr {$rank_a < $rank_b ? -1 : ($rank_a > $rank_b)}]
   }}} [lmap inst $flops { list {*}[location_key $inst] $inst }]]
   set ordered [lmap entry $ordered { lindex $entry 2 }]
+
+  # The chain starts at whichever end lies nearer its scan input pin, whose path is timed in every mode.
+  set pin [[lindex [[$::block findBTerm $scan_in] getBPins] 0] getBBox]
+  set first_gap [pin_distance $pin [lindex $ordered 0]]
+  set last_gap [pin_distance $pin [lindex $ordered end]]
+  if {$last_gap < $first_gap} {
+    set ordered [lreverse $ordered]
+  }
+
   for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
     if {[good_last_flop [lindex $ordered $index]]} break
   }
@@ -211,7 +225,9 @@ foreach inst [$block getInsts] {
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -max_wire_length 500
+# scan_en, test_mode and bist_en are held by case analysis in the functional mode but still drive every scan flop,
+# clock gate and reset bypass, so their nets are buffered too.
+repair_design -max_wire_length 500 -case_ports
 repair_timing -setup -setup_margin 0.2
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,7 @@ $(TOP)/stamps/synth: $(LANE_LEF) FORCE
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	SYNTH_BLACKBOXES=moco_lane SYNTH_LIBERTY=$(LANE_LIB) \
+	SYNTH_BLACKBOXES=moco_lane SYNTH_LIBERTY=$(LANE_LIB) SYNTH_LEF=$(LANE_LEF) \
 	  $(call synthesize,moco,rst_n hresetn,$@,$(MOCO_SDC),$(TOP)/synth_stages,$(MOCO_RTL)) > $(TOP)/logs/1_synth.log 2>&1
 
 # FLOORPLAN

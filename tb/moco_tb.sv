@@ -456,9 +456,9 @@ module moco_tb;
   // Tasks sample the bus on an edge and drive it DRIVE_SKEW later. Verilator lets a task's
   // nonblocking write on an edge reach flops on that same edge, so it is not used here. A
   // transfer starts in the cycle in which the previous one ended, or in the next one.
-  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              input logic [2:0] size, output bit error, output logic [31:0] read_data,
-                              output int waits, output bit abandoned);
+  task automatic ahb_execute(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input logic [2:0] size, output bit error, output logic [31:0] read_data,
+                             output int waits, output bit abandoned);
     bit error_first;
 
     error = 0;
@@ -547,61 +547,99 @@ module moco_tb;
     end
   endtask
 
-  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
-    bit error;
-    bit abandoned;
-    logic [31:0] read_data;
-    int waits;
+  // Every transfer and its check run in this one process. Verilator copies a task into each
+  // place that calls it, and a copy of the whole transfer at every call made a very slow build.
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_WRITE_ERROR = 8'h02;
+  localparam logic [7:0] OP_READ_CHECK = 8'h03;
+  localparam logic [7:0] OP_READ_ERROR = 8'h04;
+  localparam logic [7:0] OP_READ = 8'h10;
+  localparam logic [7:0] OP_REFUSED = 8'h11;     // ERROR, and zero read data
+  localparam logic [7:0] OP_RAW = 8'h12;         // no expectation
 
-    ahb_transfer(1, address, data, HSIZE_WORD, error, read_data, waits, abandoned);
-    if (abandoned)
-      fail($sformatf("write to %s abandoned", register_name(address)));
-    else if (error != expect_error)
-      fail($sformatf("write of %08h to %s: expected %s, got %s", data, register_name(address),
-                     expect_error ? "ERROR" : "OKAY", error ? "ERROR" : "OKAY"));
+  bit request_pending = 0;
+  logic [7:0] request_op;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [2:0] request_size;
+  bit response_error;
+  bit response_abandoned;
+  logic [31:0] response_data;
+  int response_waits;
+
+  initial begin : bus_master
+    string access;
+
+    forever begin
+      wait (request_pending);
+      ahb_execute(request_write, request_address, request_data, request_size,
+                  response_error, response_data, response_waits, response_abandoned);
+      access = $sformatf("%s of %08h to %s with hsize %0d", request_write ? "write" : "read",
+                         request_data, register_name(request_address), request_size);
+      if (request_op != OP_RAW && response_abandoned) begin
+        fail({access, ": no response"});
+      end else begin
+        case (request_op)
+          OP_WRITE, OP_READ, OP_READ_CHECK:
+            if (response_error)
+              fail({access, ": ERROR, expected OKAY"});
+            else if (request_op == OP_READ_CHECK && response_data !== request_data)
+              fail($sformatf("read of %s: expected %08h, got %08h", register_name(request_address),
+                             request_data, response_data));
+          OP_WRITE_ERROR, OP_READ_ERROR, OP_REFUSED:
+            if (!response_error)
+              fail({access, ": OKAY, expected ERROR"});
+            else if (request_op == OP_REFUSED && !request_write && response_data !== 32'h0)
+              fail($sformatf("%s: ERROR with hrdata %08h, not zero", access, response_data));
+          default: ;
+        endcase
+      end
+      request_pending = 0;
+    end
+  end
+
+  task automatic ahb_request(input logic [7:0] op, input bit write, input logic [11:0] address,
+                             input logic [31:0] data, input logic [2:0] size);
+    request_op = op;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_size = size;
+    request_pending = 1;
+    wait (!request_pending);
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output bit error, output logic [31:0] read_data,
+                              output int waits, output bit abandoned);
+    ahb_request(OP_RAW, write, address, data, size);
+    error = response_error;
+    read_data = response_data;
+    waits = response_waits;
+    abandoned = response_abandoned;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+    ahb_request(expect_error ? OP_WRITE_ERROR : OP_WRITE, 1, address, data, HSIZE_WORD);
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
-    bit error;
-    bit abandoned;
-    int waits;
-
-    ahb_transfer(0, address, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
-    if (abandoned || error)
-      fail($sformatf("read of %s: expected OKAY, got %s", register_name(address), abandoned ? "no response" : "ERROR"));
+    ahb_request(OP_READ, 0, address, 32'h0, HSIZE_WORD);
+    value = response_data;
   endtask
 
   task automatic ahb_check(input logic [11:0] address, input logic [31:0] expected);
-    logic [31:0] value;
-
-    ahb_read(address, value);
-    if (value !== expected)
-      fail($sformatf("read of %s: expected %08h, got %08h", register_name(address), expected, value));
+    ahb_request(OP_READ_CHECK, 0, address, expected, HSIZE_WORD);
   endtask
 
   task automatic ahb_read_error(input logic [11:0] address);
-    bit error;
-    bit abandoned;
-    logic [31:0] value;
-    int waits;
-
-    ahb_transfer(0, address, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
-    if (abandoned || !error)
-      fail($sformatf("read of %s: expected ERROR, got %s", register_name(address), abandoned ? "no response" : "OKAY"));
+    ahb_request(OP_READ_ERROR, 0, address, 32'h0, HSIZE_WORD);
   endtask
 
   // Non-word and unmapped transfers must also return zero read data with their ERROR.
   task automatic ahb_refused(input bit write, input logic [11:0] address, input logic [2:0] size);
-    bit error;
-    bit abandoned;
-    logic [31:0] value;
-    int waits;
-
-    ahb_transfer(write, address, 32'hA5A5_5A5A, size, error, value, waits, abandoned);
-    if (abandoned || !error)
-      fail($sformatf("%s of %s with hsize %0d: expected ERROR", write ? "write" : "read", register_name(address), size));
-    else if (!write && value !== 32'h0)
-      fail($sformatf("read of %s with hsize %0d: ERROR with hrdata %08h, not zero", register_name(address), size, value));
+    ahb_request(OP_REFUSED, write, address, 32'hA5A5_5A5A, size);
   endtask
 
   // CASE ACTIONS
@@ -622,14 +660,12 @@ module moco_tb;
         fail($sformatf("case %s action %0d: address %08h outside the block", case_name, i, address));
         continue;
       end
-      case (op)
-        8'h01: ahb_write(address[11:0], data, 0);
-        8'h02: ahb_write(address[11:0], data, 1);
-        8'h03: ahb_check(address[11:0], data);
-        8'h04: ahb_read_error(address[11:0]);
-        8'h05: wait_outputs();
-        default: fail($sformatf("case %s action %0d: unknown op %02h", case_name, i, op));
-      endcase
+      if (op == 8'h05)
+        wait_outputs();
+      else if (op >= OP_WRITE && op <= OP_READ_ERROR)
+        ahb_request(op, op <= OP_WRITE_ERROR, address[11:0], data, HSIZE_WORD);
+      else
+        fail($sformatf("case %s action %0d: unknown op %02h", case_name, i, op));
     end
     fail($sformatf("case %s: action list has no end", case_name));
   endtask
@@ -1201,6 +1237,10 @@ module moco_tb;
     ahb_check(ADDR_ERROR, ERROR_HEADER_SHORT);
     ahb_write(ADDR_ERROR, ERROR_HEADER_SHORT, 0);
     ahb_check(ADDR_ERROR, 32'h0);
+
+    // A new track, because the short header still waits for the ping that it discards
+    ahb_write(ADDR_CTRL, 32'h0, 0);
+    ahb_write(ADDR_CTRL, 32'h1, 0);
     send_bad_header(11);
     ahb_check(ADDR_ERROR, ERROR_HEADER_LONG);
     ahb_write(ADDR_ERROR, 32'hFFFF_FFFF, 0);

@@ -170,6 +170,7 @@ module moco_tb;
   int out_count = 0;
   logic [31:0] case_flags = '0;
   logic [31:0] case_ping_len = '0;
+  logic [31:0] case_grid_count = '0;
   string case_name = "";
 
   function automatic bit file_exists(string path);
@@ -219,9 +220,13 @@ module moco_tb;
     $readmemh({folder, "finish.hex"}, finish_mem);
 
     case_ping_len = '0;
-    for (int i = 0; i < MAX_ACTIONS && setup_mem[i][71:64] != 8'h00; i++)
+    case_grid_count = '0;
+    for (int i = 0; i < MAX_ACTIONS && setup_mem[i][71:64] != 8'h00; i++) begin
       if (setup_mem[i][71:64] == 8'h01 && setup_mem[i][63:32] == 32'(ADDR_PING_LEN))
         case_ping_len = setup_mem[i][31:0];
+      if (setup_mem[i][71:64] == 8'h01 && setup_mem[i][63:32] == 32'(ADDR_GRID_COUNT))
+        case_grid_count = setup_mem[i][31:0];
+    end
 
     $display("case %s: %0d header beats, %0d samples, %0d output beats, N = %0d, flags %0h",
              name, header_count, sample_count, out_count, case_ping_len, case_flags);
@@ -230,6 +235,7 @@ module moco_tb;
   // STREAM CONTROL
   bit streams_on = 0;          // drivers offer beats
   bit checking = 0;            // output beats are expected
+  bit compare_data = 1;        // clear to check only tuser and tlast
   int valid_percent = 100;
   int ready_percent = 100;
   int stream_epoch = 0;        // a change restarts both drivers and the checker
@@ -353,7 +359,7 @@ module moco_tb;
           end else begin
             expected_bin <= expected_bin + 1;
           end
-          if (seen !== expected)
+          if (compare_data ? seen !== expected : seen[33:32] !== expected[33:32])
             fail($sformatf("case %s output beat %0d (line %0d bin %0d): expected tuser %b tlast %b data %08h, seen %b %b %08h",
                            case_name, out_index, expected[33] ? expected_line + 1 : expected_line,
                            expected[33] ? 0 : expected_bin, expected[33], expected[32], expected[31:0],
@@ -861,14 +867,61 @@ module moco_tb;
     output_mean = mean_period(line_start_cycle[12], line_start_cycle[32], 20);
     input_mean = mean_period(ping_end_cycle[12], ping_end_cycle[32], 20);
     $display("short: %0.2f cycles a line at the output, %0.2f a ping at the input", output_mean, input_mean);
-    if (output_mean > real'(case_ping_len) || input_mean > real'(case_ping_len))
+    if (output_mean > real'(case_ping_len) || input_mean > real'(case_ping_len)) begin
       fail($sformatf("short: a ping takes more than %0d cycles in steady state", case_ping_len));
+      for (int i = 13; i <= 32; i++)
+        $display("ping %0d ends %0d cycles after ping %0d, line %0d starts %0d cycles after line %0d",
+                 i, ping_end_cycle[i] - ping_end_cycle[i - 1], i - 1,
+                 i, line_start_cycle[i] - line_start_cycle[i - 1], i - 1);
+    end
   endtask
 
   task automatic test_virus();
     test_full_rate("virus");
     $display("FIGURE virus_from_ns %0.1f", first_out_time);
     $display("FIGURE virus_to_ns %0.1f", last_sample_time);
+  endtask
+
+  // END_TRACK halfway through ping 6 of the clean case. That ping completes, no later ping or
+  // header is taken, and every grid point still leaves as a line. The model has no case for
+  // this track, so only the framing of the lines is compared.
+  task automatic test_end_track_mid_ping();
+    int samples_at_end;
+    int headers_at_end;
+    int ping_len;
+
+    ahb_write(ADDR_CTRL, 32'h0, 0);
+    load_case("clean");
+    ping_len = int'(case_ping_len);
+    out_count = int'(case_grid_count) * ping_len;
+    for (int i = 0; i < out_count; i++)
+      out_mem[i] = {2'b00, i % ping_len == 0, i % ping_len == ping_len - 1, 32'h0};
+    compare_data = 0;
+    case_name = "clean ended in ping 6";
+
+    start_streams(100, 100);
+    run_actions(0);
+    while (sample_index < 6 * ping_len + ping_len / 2)
+      @(posedge clk);
+    ahb_write(ADDR_CTRL, 32'h3, 0);
+    samples_at_end = sample_index;
+    headers_at_end = header_index;
+    wait_outputs();
+    repeat (200) @(posedge clk);
+
+    if (header_index != headers_at_end)
+      fail($sformatf("%0d header beats taken after END_TRACK", header_index - headers_at_end));
+    if (sample_index % ping_len != 0 || sample_index > (samples_at_end / ping_len + 1) * ping_len)
+      fail($sformatf("%0d samples taken in all, %0d when END_TRACK was written: not the end of that ping",
+                     sample_index, samples_at_end));
+    if (out_index != out_count)
+      fail($sformatf("%0d output beats after END_TRACK in ping 6, expected %0d", out_index, out_count));
+    ahb_check(ADDR_PING_COUNT, 32'(sample_index / ping_len));
+    ahb_check(ADDR_LINE_COUNT, case_grid_count);
+    ahb_check(ADDR_STATUS, 32'h2);
+    $display("END_TRACK in ping 6: %0d pings written, %0d lines checked for framing", sample_index / ping_len, line_index);
+    stop_streams();
+    compare_data = 1;
   endtask
 
   task automatic test_core_reset();
@@ -1286,6 +1339,7 @@ module moco_tb;
       "grid": begin
         watchdog_cycles = 200000;
         test_stalls("grid", 70, 70);
+        test_end_track_mid_ping();
       end
       "precision": begin
         watchdog_cycles = 200000;

@@ -7,9 +7,20 @@ set_thread_count $threads
 # The slow corner comes first because it sets the units. Macros are read last.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+
+# HARDENED BLOCKS
+# A hardened block is read from its abstract views and kept as a black box.
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)] && $::env(SYNTH_BLACKBOXES) ne ""} {
+  set blackboxes $::env(SYNTH_BLACKBOXES)
+  read_liberty $::env(SYNTH_LIBERTY)
+  read_lef $::env(SYNTH_LEF)
+}
 
 # CELLS
 # Scan flops are left to the scan step, which swaps every flop after the floorplan.
@@ -30,7 +41,11 @@ set_reset_inputs $resets
 set_keep_hierarchy -all -across
 
 # DESIGN
-read_rtl -top $top {*}$sources
+set box_options {}
+foreach box $blackboxes {
+  lappend box_options -blackbox $box
+}
+read_rtl -top $top {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates stay even where an enable looks constant.

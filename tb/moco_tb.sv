@@ -924,6 +924,34 @@ module moco_tb;
     compare_data = 1;
   endtask
 
+  // Clearing ENABLE in mid-traffic holds the datapath in reset and abandons the track, while
+  // the configuration stays. The same case then runs again from its first beat, fully checked.
+  task automatic test_enable_cleared();
+    int beats;
+
+    start_streams(100, 100);
+    run_actions(0);
+    wait_output_beats(100);
+    ahb_write(ADDR_CTRL, 32'h0, 0);
+    beats = out_index;
+
+    // A few cycles are allowed for the datapath reset to reach the ports.
+    repeat (4) @(posedge clk);
+    repeat (100) begin
+      @(posedge clk);
+      if (s_axis_sample_tready !== 1'b0 || s_axis_header_tready !== 1'b0 || m_axis_out_tvalid !== 1'b0) begin
+        fail("a stream is still active after CTRL.ENABLE was cleared in mid-traffic");
+        break;
+      end
+    end
+    $display("ENABLE cleared at %t after %0d output beats", $realtime, beats);
+    stop_streams();
+    ahb_check(ADDR_PING_LEN, case_ping_len);
+    ahb_check(ADDR_GRID_COUNT, case_grid_count);
+    ahb_check(ADDR_CTRL, 32'h0);
+    run_case(100, 100);
+  endtask
+
   task automatic test_core_reset();
     bit error;
     bit abandoned;
@@ -1356,6 +1384,7 @@ module moco_tb;
       "core_reset": begin
         watchdog_cycles = 200000;
         test_core_reset();
+        test_enable_cleared();
       end
       "ahb_reset": begin
         watchdog_cycles = 100000;

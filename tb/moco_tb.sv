@@ -237,6 +237,7 @@ module moco_tb;
   bit checking = 0;            // output beats are expected
   bit compare_data = 1;        // clear to check only tuser and tlast
   int valid_percent = 100;
+  bit header_late = 0;         // a ping's header waits for its first sample, or for the samples to be held 8 cycles
   int ready_percent = 100;
   int stream_epoch = 0;        // a change restarts both drivers and the checker
   bit enable_requested = 0;    // CTRL.ENABLE written since the last core reset
@@ -252,6 +253,8 @@ module moco_tb;
   int header_index = 0;
   int sample_index = 0;
   int ping_ends = 0;
+  int sample_held_cycles = 0;
+  int samples_first = 0;       // pings whose first sample was taken before their header started
   longint ping_end_cycle [MAX_LINES];
   realtime last_sample_time = 0.0;
 
@@ -274,6 +277,10 @@ module moco_tb;
       end
     end
 
+    sample_held_cycles <= (s_axis_sample_tvalid && !s_axis_sample_tready) ? sample_held_cycles + 1 : 0;
+    if (header_taken && header_index % 9 == 0 && sample_index > header_index / 9 * int'(case_ping_len))
+      samples_first <= samples_first + 1;
+
     if (driver_epoch != stream_epoch) begin
       next_header = 0;
       next_sample = 0;
@@ -287,7 +294,8 @@ module moco_tb;
     if (!streams_on || driver_epoch != stream_epoch) begin
       s_axis_header_tvalid <= 1'b0;
     end else if (!s_axis_header_tvalid || header_taken) begin
-      if (next_header < header_count && chance(valid_percent)) begin
+      if (next_header < header_count && chance(valid_percent)
+          && (!header_late || next_header / 9 * int'(case_ping_len) < next_sample || sample_held_cycles >= 8)) begin
         s_axis_header_tvalid <= 1'b1;
         s_axis_header_tdata <= header_mem[next_header][63:0];
         s_axis_header_tlast <= header_mem[next_header][64];
@@ -828,6 +836,8 @@ module moco_tb;
     if (!case_flags[1])
       $display("note: case %s does not ask for stalls", name);
     run_case(valid_pct, ready_pct);
+    if (header_late)
+      $display("case %s: the first sample was taken before the header in %0d of %0d pings", name, samples_first, header_count / 9);
   endtask
 
   // Steady state is measured on both streams. The output window runs from the start of line 4,
@@ -1379,6 +1389,7 @@ module moco_tb;
       end
       "backpressure": begin
         watchdog_cycles = 250000;
+        header_late = 1;
         test_stalls("short", 50, 20);
       end
       "core_reset": begin

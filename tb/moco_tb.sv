@@ -28,6 +28,8 @@ module moco_tb;
 
   localparam logic [31:0] BLOCK_ID = 32'h4D4F_4331;
   localparam logic [31:0] STATUS_RUNNING = 32'h01;
+  localparam logic [31:0] STATUS_DONE = 32'h02;
+  localparam logic [31:0] STATUS_ENDING = 32'h04;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h08;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h10;
   localparam logic [31:0] ERROR_HEADER_SHORT = 32'h04;
@@ -916,6 +918,7 @@ module moco_tb;
     ahb_write(ADDR_CTRL, 32'h3, 0);
     samples_at_end = sample_index;
     headers_at_end = header_index;
+    ahb_check(ADDR_STATUS, STATUS_RUNNING | STATUS_ENDING);
     wait_outputs();
     repeat (200) @(posedge clk);
 
@@ -928,7 +931,7 @@ module moco_tb;
       fail($sformatf("%0d output beats after END_TRACK in ping 6, expected %0d", out_index, out_count));
     ahb_check(ADDR_PING_COUNT, 32'(sample_index / ping_len));
     ahb_check(ADDR_LINE_COUNT, case_grid_count);
-    ahb_check(ADDR_STATUS, 32'h2);
+    ahb_check(ADDR_STATUS, STATUS_DONE);
     $display("END_TRACK in ping 6: %0d pings written, %0d lines checked for framing", sample_index / ping_len, line_index);
     stop_streams();
     compare_data = 1;
@@ -1060,6 +1063,7 @@ module moco_tb;
     start_streams(100, 100);
     run_actions(0);
     wait_output_beats(100);
+    ahb_check(ADDR_STATUS, STATUS_RUNNING);
 
     // Bus reset while a core register read is in flight
     fork

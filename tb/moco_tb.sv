@@ -239,7 +239,7 @@ module moco_tb;
   bit checking = 0;            // output beats are expected
   bit compare_data = 1;        // clear to check only tuser and tlast
   int valid_percent = 100;
-  bit header_late = 0;         // a ping's header waits for its first sample, or for the samples to be held 8 cycles
+  bit header_late = 0;         // a header waits for its ping to start or the samples to stall
   int ready_percent = 100;
   int stream_epoch = 0;        // a change restarts both drivers and the checker
   bit enable_requested = 0;    // CTRL.ENABLE written since the last core reset
@@ -439,7 +439,7 @@ module moco_tb;
   // AHB-LITE MASTER
   bit other_slave = 0;         // the data phase belongs to another slave, which never waits
   realtime ahb_edge_time = -1.0;
-  bit ahb_start_now = 0;       // the caller has just driven the bus reset on this edge
+  bit ahb_start_now = 0;       // the next address phase goes out at once, with the reset release
   bit ahb_data_phase = 0;
 
   assign hready = other_slave ? 1'b1 : hreadyout;

@@ -87,6 +87,17 @@ module core_regs
   assign kern_addr  = access_addr[8:0];
   assign kern_wdata = access_wdata[15:0];
 
+  // STATUS
+  // The track bits are shown only while ENABLE is set, because regrid reports a track of zero
+  // lines as done even while its datapath is held or running BIST.
+  logic running_status;
+  logic done_status;
+  logic ending_status;
+
+  assign done_status    = enable && track_done;
+  assign running_status = enable && !track_done;
+  assign ending_status  = enable && (end_request || ending) && !track_done;
+
   // READ DATA
   always_comb begin
     access_rdata = 32'd0;
@@ -96,8 +107,7 @@ module core_regs
       end else begin
         case (access_addr)
           CTRL_WORD:       access_rdata = {31'd0, enable};
-          STATUS_WORD:     access_rdata = {27'd0, bist_fail, bist_done, (end_request || ending) && !track_done,
-                                           track_done, enable && !track_done};
+          STATUS_WORD:     access_rdata = {27'd0, bist_fail, bist_done, ending_status, done_status, running_status};
           ERROR_WORD:      access_rdata = {26'd0, error_bits};
           PING_LEN_WORD:   access_rdata = {20'd0, ping_len};
           GRID_START_WORD: access_rdata = grid_start;

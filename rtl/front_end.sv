@@ -129,8 +129,8 @@ module front_end (
   );
 
   // BIN ISSUE
-  // The input throttle keeps every valid tap within five entries of the newest (three taps and
-  // at most two entries of lag), so eight entries leave margin. The window control asserts it.
+  // The input throttle keeps every valid tap within six entries of the newest (three taps and
+  // at most three entries of lead), so eight entries leave margin. The window control asserts it.
   localparam int WINDOW_DEPTH = 8;
 
   logic       desc_valid;

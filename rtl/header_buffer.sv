@@ -47,6 +47,8 @@ module header_buffer
   logic [3:0] beat;
   logic       discarding;
   logic [3:0] discarded;                    // beats dropped after beat 8, modulo 9
+  logic       discarding_next;
+  logic [3:0] discarded_next;
   logic       accept;
   logic       push;
   logic       push_drop;
@@ -59,6 +61,20 @@ module header_buffer
   // A pop moves the second entry, finished or not, into the first
   assign to_second = pop ? valid_second : valid_first;
 
+  always_comb begin
+    discarding_next = discarding;
+    discarded_next  = discarded;
+    if (accept && s_tlast) begin
+      discarding_next = 1'b0;
+    end else if (accept && !discarding && beat == LAST_BEAT) begin
+      discarding_next = 1'b1;
+      discarded_next  = 4'd0;
+    end
+    if (accept && discarding) begin
+      discarded_next = (discarded == LAST_BEAT) ? 4'd0 : discarded + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat         <= 4'd0;
@@ -69,27 +85,20 @@ module header_buffer
     end else begin
       header_short <= accept && !discarding && s_tlast && (beat != LAST_BEAT);
       header_long  <= accept && !discarding && !s_tlast && (beat == LAST_BEAT);
+      discarding   <= discarding_next;
+      discarded    <= discarded_next;
 
-      if (accept && s_tlast) begin
-        beat       <= 4'd0;
-        discarding <= 1'b0;
+      if (accept && (s_tlast || beat == LAST_BEAT)) begin
+        beat <= 4'd0;
       end else if (accept && !discarding) begin
-        if (beat == LAST_BEAT) begin
-          beat       <= 4'd0;
-          discarding <= 1'b1;
-          discarded  <= 4'd0;
-        end else begin
-          beat <= beat + 4'd1;
-        end
-      end
-
-      if (accept && discarding) begin
-        discarded <= (discarded == LAST_BEAT) ? 4'd0 : discarded + 4'd1;
+        beat <= beat + 4'd1;
       end
     end
   end
 
   // ENTRY FLAGS
+  // Beats dropped inside a long header need no entry, except every ninth, which stands for a
+  // lost header. Only a beat that may push an entry waits for a free one.
   logic valid_first_next;
   logic valid_second_next;
 
@@ -125,7 +134,7 @@ module header_buffer
         drop_second <= push_drop;
       end
 
-      s_tready <= !stop && !(valid_first_next && valid_second_next);
+      s_tready <= !stop && (!(valid_first_next && valid_second_next) || (discarding_next && discarded_next != LAST_BEAT));
     end
   end
 

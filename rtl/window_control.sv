@@ -160,8 +160,12 @@ module window_control #(
   end
 
   // INPUT THROTTLE
-  // The input may run at most one entry ahead of what the next bin needs, counting the bins
-  // still owed by a finishing ping, to hold the window depth and the entry-to-write latency.
+  // The input may run LEAD entries ahead of what the next bin needs, counting the bins still
+  // owed by a finishing ping. The lead absorbs small swings of c without losing a cycle on
+  // either stream, and with the one-step error of the c estimate it keeps a bin's wait for its
+  // last sample within three cycles and every valid tap within six entries of the newest.
+  localparam int LEAD = 2;
+
   logic signed [4:0]  head_c;
   logic signed [4:0]  estimate_c;
   logic signed [13:0] entries;
@@ -179,11 +183,11 @@ module window_control #(
     if (same_ping) begin
       own_entries = entries;
       owed        = 14'sd0;
-      allowed     = $signed({3'b000, bin_next}) + 14'(estimate_c) + 14'sd4;
+      allowed     = $signed({3'b000, bin_next}) + 14'(estimate_c) + 14'sd4 + 14'(LEAD);
     end else begin
       own_entries = active_next ? entries - length_signed : entries;
       owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
-      allowed     = 14'(head_c) + 14'sd4;
+      allowed     = 14'(head_c) + 14'sd4 + 14'(LEAD);
     end
     // The first entry of a ping is always taken, or a ping that starts with c below -3 would stall
     room = (own_entries + 14'sd1 + owed <= allowed) || (own_entries <= 14'sd0 && owed == 14'sd0);

@@ -129,9 +129,10 @@ module front_end (
   );
 
   // BIN ISSUE
-  // The input throttle keeps every valid tap within six entries of the newest (three taps and
-  // at most three entries of lead), so eight entries leave margin. The window control asserts it.
-  localparam int WINDOW_DEPTH = 8;
+  // A valid tap lies at most eight entries back: three taps, the input lead of three, one for
+  // the estimate of c in the throttle and one for the registered ready. Ten entries leave
+  // margin, and the window control asserts it.
+  localparam int WINDOW_DEPTH = 10;
 
   logic       desc_valid;
   logic       desc_first;

@@ -161,10 +161,12 @@ module window_control #(
 
   // INPUT THROTTLE
   // The input may run LEAD entries ahead of what the next bin needs, counting the bins still
-  // owed by a finishing ping. The lead absorbs small swings of c without losing a cycle on
-  // either stream, and with the one-step error of the c estimate it keeps a bin's wait for its
-  // last sample within three cycles and every valid tap within six entries of the newest.
-  localparam int LEAD = 2;
+  // owed by a finishing ping. The lead absorbs swings of c without losing a cycle on either
+  // stream. The lead only grows while a bin issues every cycle, so a bin otherwise waits at
+  // most three cycles for its last sample. While a finished ping still owes bins, the next
+  // ping's entries also wait until the finished ping's oldest tap stays inside the window,
+  // because its bins may advance by zero while those entries arrive.
+  localparam int LEAD = 3;
 
   logic signed [4:0]  head_c;
   logic signed [4:0]  estimate_c;
@@ -173,6 +175,7 @@ module window_control #(
   logic signed [13:0] own_entries;
   logic signed [13:0] allowed;
   logic               same_ping;
+  logic               tail_room;
 
   assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
@@ -189,8 +192,10 @@ module window_control #(
       owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
       allowed     = 14'(head_c) + 14'sd4 + 14'(LEAD);
     end
+    tail_room = !active_next || same_ping
+                || (owed + own_entries + 14'sd1 - 14'(c_last_next) <= 14'(WINDOW_DEPTH - 3));
     // The first entry of a ping is always taken, or a ping that starts with c below -3 would stall
-    room = (own_entries + 14'sd1 + owed <= allowed) || (own_entries <= 14'sd0 && owed == 14'sd0);
+    room = ((own_entries + 14'sd1 + owed <= allowed) && tail_room) || (own_entries <= 14'sd0 && owed == 14'sd0);
   end
 
   // DESCRIPTOR

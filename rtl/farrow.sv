@@ -34,7 +34,7 @@ module farrow (
     assign m_3      = {1'b0, mu_2};
     assign m_4      = {1'b0, mu_3};
 
-    // STAGE 1: COEFFICIENTS
+    // COEFFICIENTS
     logic signed [18:0] a3_1;
     logic signed [19:0] a2_1;
     logic signed [16:0] a1_1;
@@ -47,7 +47,7 @@ module farrow (
       x0_1 <= x_0;
     end
 
-    // STAGE 2: T2 = A3 M + A2 2^8
+    // T2 STAGE
     logic signed [28:0] t2_2;
     logic signed [16:0] a1_2;
     logic signed [15:0] x0_2;
@@ -58,7 +58,7 @@ module farrow (
       x0_2 <= x0_1;
     end
 
-    // STAGE 3: T1 = T2 M + A1 2^16
+    // T1 STAGE
     logic signed [36:0] t1_3;
     logic signed [15:0] x0_3;
 
@@ -67,14 +67,14 @@ module farrow (
       x0_3 <= x0_2;
     end
 
-    // STAGE 4: T0 = T1 M + A0 2^24, A0 = 2 X0
+    // T0 STAGE
     logic signed [44:0] t0_4;
 
     always_ff @(posedge clk) begin
       t0_4 <= 45'(t1_3) * 45'(m_4) + 45'(x0_3) * 45'sd33554432;
     end
 
-    // STAGE 5: ROUND AND SATURATE
+    // ROUND AND SATURATE
     logic signed [19:0] rounded;
 
     assign rounded = 20'((t0_4 + 45'sd16777216) >>> 25);

@@ -1,4 +1,4 @@
-// Bearing-MOCO top: front end, regrid controller and four lanes.
+// Bearing-MOCO top with the front end, the regrid controller and four lanes.
 module moco
   import moco_pkg::*;
 (
@@ -68,7 +68,7 @@ module moco
     .rst_out_n (hrst_n)
   );
 
-  // The core reset as seen from hclk: asserts at once, releases two hclk edges later
+  // The core reset seen from hclk asserts at once and releases two hclk edges later
   reset_sync u_core_ready (
     .clk       (hclk),
     .rst_in_n  (core_rst_n),

@@ -44,7 +44,7 @@ module rotator (
     cosine <= (quadrant_q[1] ^ quadrant_q[0]) ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
   end
 
-  // STAGE 1: PARTIAL PRODUCTS
+  // PARTIAL PRODUCTS
   // Each 16 x 16 product is split at bit 8 of the coefficient to fit the clock.
   logic signed [15:0] in_i;
   logic signed [15:0] in_q;
@@ -80,7 +80,7 @@ module rotator (
     i_sin_low  <= 24'(in_i) * 24'(sine_low);
   end
 
-  // STAGE 2: PRODUCTS
+  // PRODUCTS
   logic signed [31:0] i_cos;
   logic signed [31:0] q_sin;
   logic signed [31:0] q_cos;
@@ -93,7 +93,7 @@ module rotator (
     i_sin <= 32'(i_sin_high) * 32'sd256 + 32'(i_sin_low);
   end
 
-  // STAGE 3: SUMS WITH ROUNDING
+  // SUMS WITH ROUNDING
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
 
@@ -102,7 +102,7 @@ module rotator (
     sum_q <= q_cos - i_sin + 32'sd16384;
   end
 
-  // STAGE 4: SATURATE
+  // SATURATE
   logic signed [16:0] scaled_i;
   logic signed [16:0] scaled_q;
 

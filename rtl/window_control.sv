@@ -160,12 +160,10 @@ module window_control #(
   end
 
   // INPUT THROTTLE
-  // The input may run LEAD entries ahead of what the next bin needs, counting the bins still
-  // owed by a finishing ping. The lead absorbs swings of c without losing a cycle on either
-  // stream. The lead only grows while a bin issues every cycle, so a bin otherwise waits at
-  // most three cycles for its last sample. While a finished ping still owes bins, the next
-  // ping's entries also wait until the finished ping's oldest tap stays inside the window,
-  // because its bins may advance by zero while those entries arrive.
+  // The input runs at most LEAD entries ahead of the next bin's need, which absorbs swings of c
+  // on both streams and grows only while a bin issues every cycle. The next ping's entries also
+  // wait while a finished ping's oldest tap would leave the window, because its tail bins may
+  // advance by zero.
   localparam int LEAD = 3;
 
   logic signed [4:0]  head_c;
@@ -228,10 +226,9 @@ module window_control #(
 
 `ifndef SYNTHESIS
   // LATENCY AND DEPTH CHECKS
-  // A bin whose last sample x[w+2] is a received sample before the ping's last one must issue
-  // within three cycles of that sample leaving the input register, unless a bin issued in every
-  // cycle since. With the fixed eleven edges from descriptor to write bus, acceptance to the
-  // top's write register then stays within 16 edges outside such bursts.
+  // A bin must issue within three cycles of its last received sample x[w+2], unless a bin issued
+  // in every cycle since or that sample is the ping's last. That keeps acceptance to the top's
+  // write register within 16 edges.
   int unsigned cycle;
   int unsigned entry_total;
   int unsigned ping_base;

@@ -2,7 +2,7 @@
 package moco_pkg;
 
   // KERNEL
-  parameter int TAPS = 8;                        // kernel length, 6 to 12, even
+  parameter int TAPS = 6;                        // kernel length, 6 to 12, even
   parameter int TAPS_HALF = TAPS / 2;
   parameter int READ_CYCLES = (TAPS + 3) / 4;    // bank reads a local bin pair
   parameter int KERNEL_WORDS = 512;

@@ -1333,9 +1333,6 @@ module moco_tb;
     ahb_write(ADDR_ERROR, ERROR_HEADER_SHORT, 0);
     ahb_check(ADDR_ERROR, 32'h0);
 
-    // A new track, because the short header still waits for the ping that it discards
-    ahb_write(ADDR_CTRL, 32'h0, 0);
-    ahb_write(ADDR_CTRL, 32'h1, 0);
     send_bad_header(11);
     ahb_check(ADDR_ERROR, ERROR_HEADER_LONG);
     ahb_write(ADDR_ERROR, 32'hFFFF_FFFF, 0);

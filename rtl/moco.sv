@@ -232,6 +232,7 @@ module moco
   logic [3:0]   line_slot;
   logic [7:0]   line_pairs;
   logic [3:0]   line_ready;
+  logic         lanes_started;
   logic         weight_valid;
   logic [3:0]   weight_tap;
   logic [15:0]  weight_data;
@@ -270,6 +271,7 @@ module moco
     .line_slot         (line_slot),
     .line_pairs        (line_pairs),
     .line_ready        (line_ready),
+    .lanes_started     (lanes_started),
     .weight_valid      (weight_valid),
     .weight_tap        (weight_tap),
     .weight_data       (weight_data),
@@ -285,7 +287,6 @@ module moco
 
   // LANE BOUNDARY REGISTERS
   // Shared buses leave from one register each, and each lane has its own valid and credit.
-  logic         lane_line_valid;
   logic [3:0]   lane_line_slot;
   logic [7:0]   lane_line_pairs;
   logic         lane_weight_valid;
@@ -298,16 +299,14 @@ module moco
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      lane_line_valid   <= 1'b0;
       lane_weight_valid <= 1'b0;
       lane_out_credit   <= 4'd0;
       line_ready        <= 4'd0;
       out_valid         <= 4'd0;
     end else begin
-      lane_line_valid   <= line_valid;
       lane_weight_valid <= weight_valid;
       lane_out_credit   <= out_credit;
-      line_ready        <= lane_line_ready;
+      line_ready        <= {4{lane_line_ready[0] && (start_wanted == 4'd0)}};
       out_valid         <= lane_out_valid;
     end
   end
@@ -327,33 +326,149 @@ module moco
   logic [7:0] lane_scan_out;              // chains are stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    moco_lane u_lane (
-      .clk          (clk),
-      .rst_n        (dp_rst_n),
-      .wr_valid     (wr_valid[lane]),
-      .wr_slot      (wr_slot),
-      .wr_bin       (wr_bin),
-      .wr_data      (wr_data),
-      .line_valid   (lane_line_valid),
-      .line_ready   (lane_line_ready[lane]),
-      .line_slot    (lane_line_slot),
-      .line_pairs   (lane_line_pairs),
-      .weight_valid (lane_weight_valid),
-      .weight_tap   (lane_weight_tap),
-      .weight_data  (lane_weight_data),
-      .out_valid    (lane_out_valid[lane]),
-      .out_data     (lane_out_data[32*lane +: 32]),
-      .out_credit   (lane_out_credit[lane]),
-      .bist_en      (bist_en),
-      .bist_done    (lane_bist_done[lane]),
-      .bist_fail    (lane_bist_fail[lane]),
-      .test_mode    (test_mode),
-      .scan_en      (scan_en),
-      .scan_in      (scan_in[3 + 2*lane +: 2]),
-      .scan_out     (lane_scan_out[2*lane +: 2])
-    );
+  // LINE START STAGGER
+  // Lane l starts a line at least one cycle after lane l-1, and only once it is ready. The
+  // lanes then deliver their bins in the merge's order, so every lane meets the bound from
+  // last tap read to output. The regrid controller waits on lane 0 and on every start having
+  // gone out, so the shared weight bus never overwrites a set that a lane has not taken.
+  logic [3:0] start_wanted;
+  logic [3:0] start_fire;
+  logic [3:0] start_pending;
+  logic [3:0] lane_line_start;
+
+  assign start_wanted = start_pending | {4{line_valid}};
+
+  // A lane's line_ready looks ahead by the three edges from its output register to its
+  // input register, so it is read here through one register.
+  logic [3:0] lane_ready_q;
+
+  always_comb begin
+    start_fire[0] = start_wanted[0] && lane_ready_q[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      start_fire[lane] = start_wanted[lane] && lane_ready_q[lane] && !start_wanted[lane - 1];
+    end
   end
+
+  assign lanes_started = (start_wanted == 4'd0);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      start_pending   <= 4'd0;
+      lane_line_start <= 4'd0;
+      lane_ready_q    <= 4'd0;
+    end else begin
+      start_pending   <= start_wanted & ~start_fire;
+      lane_line_start <= start_fire;
+      lane_ready_q    <= lane_line_ready;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!dp_rst_n) lane_weight_valid |-> (start_pending == 4'd0))
+    else $error("weights sent while a lane has not taken its line start");
+
+  moco_lane u_lane0 (
+    .clk          (clk),
+    .rst_n        (dp_rst_n),
+    .wr_valid     (wr_valid[0]),
+    .wr_slot      (wr_slot),
+    .wr_bin       (wr_bin),
+    .wr_data      (wr_data),
+    .line_valid   (lane_line_start[0]),
+    .line_ready   (lane_line_ready[0]),
+    .line_slot    (lane_line_slot),
+    .line_pairs   (lane_line_pairs),
+    .weight_valid (lane_weight_valid),
+    .weight_tap   (lane_weight_tap),
+    .weight_data  (lane_weight_data),
+    .out_valid    (lane_out_valid[0]),
+    .out_data     (lane_out_data[31:0]),
+    .out_credit   (lane_out_credit[0]),
+    .bist_en      (bist_en),
+    .bist_done    (lane_bist_done[0]),
+    .bist_fail    (lane_bist_fail[0]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[4:3]),
+    .scan_out     (lane_scan_out[1:0])
+  );
+
+  moco_lane u_lane1 (
+    .clk          (clk),
+    .rst_n        (dp_rst_n),
+    .wr_valid     (wr_valid[1]),
+    .wr_slot      (wr_slot),
+    .wr_bin       (wr_bin),
+    .wr_data      (wr_data),
+    .line_valid   (lane_line_start[1]),
+    .line_ready   (lane_line_ready[1]),
+    .line_slot    (lane_line_slot),
+    .line_pairs   (lane_line_pairs),
+    .weight_valid (lane_weight_valid),
+    .weight_tap   (lane_weight_tap),
+    .weight_data  (lane_weight_data),
+    .out_valid    (lane_out_valid[1]),
+    .out_data     (lane_out_data[63:32]),
+    .out_credit   (lane_out_credit[1]),
+    .bist_en      (bist_en),
+    .bist_done    (lane_bist_done[1]),
+    .bist_fail    (lane_bist_fail[1]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[6:5]),
+    .scan_out     (lane_scan_out[3:2])
+  );
+
+  moco_lane u_lane2 (
+    .clk          (clk),
+    .rst_n        (dp_rst_n),
+    .wr_valid     (wr_valid[2]),
+    .wr_slot      (wr_slot),
+    .wr_bin       (wr_bin),
+    .wr_data      (wr_data),
+    .line_valid   (lane_line_start[2]),
+    .line_ready   (lane_line_ready[2]),
+    .line_slot    (lane_line_slot),
+    .line_pairs   (lane_line_pairs),
+    .weight_valid (lane_weight_valid),
+    .weight_tap   (lane_weight_tap),
+    .weight_data  (lane_weight_data),
+    .out_valid    (lane_out_valid[2]),
+    .out_data     (lane_out_data[95:64]),
+    .out_credit   (lane_out_credit[2]),
+    .bist_en      (bist_en),
+    .bist_done    (lane_bist_done[2]),
+    .bist_fail    (lane_bist_fail[2]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[8:7]),
+    .scan_out     (lane_scan_out[5:4])
+  );
+
+  moco_lane u_lane3 (
+    .clk          (clk),
+    .rst_n        (dp_rst_n),
+    .wr_valid     (wr_valid[3]),
+    .wr_slot      (wr_slot),
+    .wr_bin       (wr_bin),
+    .wr_data      (wr_data),
+    .line_valid   (lane_line_start[3]),
+    .line_ready   (lane_line_ready[3]),
+    .line_slot    (lane_line_slot),
+    .line_pairs   (lane_line_pairs),
+    .weight_valid (lane_weight_valid),
+    .weight_tap   (lane_weight_tap),
+    .weight_data  (lane_weight_data),
+    .out_valid    (lane_out_valid[3]),
+    .out_data     (lane_out_data[127:96]),
+    .out_credit   (lane_out_credit[3]),
+    .bist_en      (bist_en),
+    .bist_done    (lane_bist_done[3]),
+    .bist_fail    (lane_bist_fail[3]),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[10:9]),
+    .scan_out     (lane_scan_out[7:6])
+  );
 
   // BIST RESULT
   always_ff @(posedge clk or negedge core_rst_n) begin

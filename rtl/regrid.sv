@@ -42,6 +42,7 @@ module regrid
   output logic [3:0]   line_slot,
   output logic [7:0]   line_pairs,
   input  logic [3:0]   line_ready,
+  input  logic         lanes_started,    // every lane has taken the last line start
   output logic         weight_valid,
   output logic [3:0]   weight_tap,
   output logic [15:0]  weight_data,
@@ -198,7 +199,9 @@ module regrid
   logic        weights_sent;
   logic        line_issued;
 
-  assign line_release = reciprocal_valid && !scale_busy;
+  // The next weights wait until every lane has taken the last line start, because the
+  // lanes start one after another and share the weight bus.
+  assign line_release = reciprocal_valid && !scale_busy && lanes_started;
 
   weight_scale u_scale (
     .clk             (clk),

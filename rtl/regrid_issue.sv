@@ -26,8 +26,9 @@ module regrid_issue
   input  logic [3:0]  line_ready
 );
 
-  // line_ready comes back through registers on both sides, so it still shows the old line for a while.
-  localparam int READY_BLIND = 8;
+  // line_ready comes back through registers on both sides and the last lane starts three
+  // cycles late, so it still shows the old line for a while.
+  localparam int READY_BLIND = 12;
 
   logic [3:0] blind_count;
 

@@ -117,7 +117,7 @@ proc clock_of {inst} {
 
 # SCAN
 set storage [lmap inst [$block getInsts] {
-  if {![regexp {^sg13g2_(df|dl)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^sg13g2_(df|dl[hl])} [[$inst getMaster] getName]]} continue
   set inst
 }]
 check {[llength $storage] == 0} "every flop is a scan flop ([llength $storage] plain flops or latches[expr {[llength $storage] ? ", such as [[lindex $storage 0] getName]" : ""}])"

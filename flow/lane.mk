@@ -3,13 +3,20 @@ LANE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 LANE_SDC ?= constraints/moco_lane.sdc
 LANE_ENV = FLOW_DIR=flow REPORTS=$(LANE)/reports
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-abstract lane-early lane-picture
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-gds lane-views \
+  lane-abstract lane-check lane-early lane-picture
 
-lane: lane-place
+lane: lane-views lane-check
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_3_grid.odb
 lane-place: $(LANE)/3_place.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb
+lane-final: $(LANE)/6_final.def
+lane-gds: $(LANE)/6_final.gds
 lane-abstract: $(foreach corner,slow typ fast,$(LANE)/abstract/moco_lane_$(corner).lib) $(LANE)/abstract/moco_lane.lef
+lane-views: lane-gds lane-abstract $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE)/6_final.sdc
+lane-check: $(LANE)/reports/floorplan_check.txt
 
 # SYNTHESIS
 $(LANE)/stamps/synth: FORCE
@@ -54,28 +61,81 @@ $(LANE)/3_place.odb: $(LANE)/stamps/place
 
 $(LANE)/3_place.def: $(LANE)/3_place.odb
 
+# CLOCK TREE
+$(LANE)/stamps/cts: $(LANE)/3_place.odb FORCE
+	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/lane/cts.tcl,$(LAYOUT_VERSION))
+
+$(LANE)/4_cts.odb: $(LANE)/stamps/cts
+	$(LANE_ENV) INPUT=$(LANE)/3_place.odb SDC=$(LANE)/1_synth.sdc RESULT=$@ \
+	  $(call layout,flow/lane/cts.tcl,$(LANE)/logs/4_cts.log)
+
+# ROUTING
+$(LANE)/stamps/route: $(LANE)/4_cts.odb FORCE
+	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/lane/route.tcl,$(LAYOUT_VERSION))
+
+$(LANE)/5_route.odb: $(LANE)/stamps/route
+	$(LANE_ENV) INPUT=$(LANE)/4_cts.odb SDC=$(LANE)/1_synth.sdc RESULT=$@ \
+	  $(call layout,flow/lane/route.tcl,$(LANE)/logs/5_route.log)
+
+# FILL, NETLIST AND PARASITICS
+$(LANE)/stamps/finish: $(LANE)/5_route.odb FORCE
+	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/lane/finish.tcl,$(LAYOUT_VERSION))
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: $(LANE)/stamps/finish
+	$(LANE_ENV) INPUT=$(LANE)/5_route.odb SDC=$(LANE)/1_synth.sdc RESULT=$(LANE)/6_final \
+	  $(call layout,flow/lane/finish.tcl,$(LANE)/logs/6_final.log)
+
+$(LANE)/6_final.sdc: $(LANE_SDC)
+	cp $< $@
+
+# GDS
+# The SRAM layouts come from the kit, as their LEF views do.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --out $@ \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(LANE_SRAM).lef \
+	  --cells $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(LANE_SRAM).gds \
+	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  > $(LANE)/logs/6_gds.log 2>&1
+
+# FLOORPLAN AND SCAN CHECK
+$(LANE)/reports/floorplan_check.txt: $(LANE)/6_final.def scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=moco_lane FLOORPLAN_DEF=$< FLOORPLAN_SIGNAL_LAYERS=Metal2-Metal5 \
+	FLOORPLAN_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(LANE_SRAM).lef" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
 # EARLY SIGN-OFF AND PICTURE
 lane-early: $(LANE)/3_place.def
 	signoff run signoff/moco_lane.toml --early $< --out $(LANE)/early
 
-lane-picture: $(LANE)/reports/place.png
+lane-picture: $(LANE)/reports/place.png $(LANE)/reports/final.png
 
 $(LANE)/reports/place.png: $(LANE)/3_place.def flow/picture.tcl
 	FLOW_DIR=flow INPUT=$< RESULT=$@ RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture.log 2>&1
 
+$(LANE)/reports/final.png: $(LANE)/6_final.def flow/picture.tcl
+	FLOW_DIR=flow INPUT=$< RESULT=$@ RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(LANE)/logs/picture_final.log 2>&1
+
 # ABSTRACT
-# Timing views come from an SDC without the input driver, which would be counted into
-# every arc of the view.
-$(LANE)/stamps/abstract: $(LANE)/3_place.odb FORCE
-	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/abstract.tcl,$(LAYOUT_VERSION))
+# The views come from the routed lane with its extracted parasitics. Timing views come from an
+# SDC without the input driver, which would be counted into every arc of the view.
+$(LANE)/stamps/abstract: $(LANE)/6_final.odb $(LANE)/6_final.spef FORCE
+	$(call stamp,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/abstract.tcl,$(LAYOUT_VERSION))
 
 $(LANE)/abstract/moco_lane.sdc: $(LANE)/stamps/abstract
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(LANE)/1_synth.sdc > $@
 
 $(LANE)/abstract/moco_lane_%.lib: $(LANE)/abstract/moco_lane.sdc
-	$(LANE_ENV) CORNER=$* INPUT=$(LANE)/3_place.odb SDC=$< RESULT=$@ LEF=$(LANE)/abstract/moco_lane.lef \
-	  $(call layout,flow/lane/abstract.tcl,$(LANE)/logs/4_abstract_$*.log)
+	$(LANE_ENV) CORNER=$* INPUT=$(LANE)/6_final.odb SPEF=$(LANE)/6_final.spef SDC=$< RESULT=$@ LEF=$(LANE)/abstract/moco_lane.lef \
+	  $(call layout,flow/lane/abstract.tcl,$(LANE)/logs/7_abstract_$*.log)
 
 $(LANE)/abstract/moco_lane.lef: $(LANE)/abstract/moco_lane_slow.lib ;

@@ -1,11 +1,12 @@
 source $::env(FLOW_DIR)/kit.tcl
 read_kit_liberty $::env(CORNER)
 read_db $::env(INPUT)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 # One corner a session, so the view gets this corner's own clock-to-output times.
-estimate_parasitics -placement
 write_timing_model -library_name moco_lane_$::env(CORNER) -cell_name moco_lane $::env(RESULT)
 
 if {$::env(CORNER) eq "slow"} {

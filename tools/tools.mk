@@ -18,3 +18,9 @@ prove = eqcheck --config $(1)
 # Versions, hashed into the stage stamps
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+
+# Four-state runs of RTL and of netlists, with the kit's cell models untimed
+SIMULATOR = poppy sim --seed 1
+GATE_SIMULATOR = poppy sim -nospecify --seed 1
+
+include tools/eqcheck.mk

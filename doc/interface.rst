@@ -102,6 +102,7 @@ Access rules
   range, gets ERROR and leaves the register unchanged.
 - KERNEL is read and written only while ENABLE is clear and ``bist_en`` is
   low; otherwise ERROR.
+- A write to a read-only register is ignored and gets OKAY.
 - Writing ERROR clears the bits written as 1. An error of the same kind in
   the same cycle wins, and its bit stays set.
 - END_TRACK is taken only when ENABLE was already set before the write, so
@@ -177,3 +178,9 @@ A lane sends ``out_valid`` only while it holds a credit. It starts with four
 after reset and gains one for every ``out_credit`` pulse. The top writes at
 most one sample into a lane every four cycles, and writes all TAPS weights
 of a line before its ``line_valid``.
+
+``line_ready`` looks ahead: it may rise up to four cycles before the lane can
+start, because a start takes at least three edges from the lane's output
+register back to its input register (one top register reading
+``line_ready`` and one driving ``line_valid``). Lane l receives its
+``line_valid`` at least one cycle after lane l-1.

@@ -18,8 +18,10 @@ Sizing parameter
 ``TAPS`` is the kernel length. It is one parameter of the package
 ``moco_pkg``, used by both levels, and may be 6, 8, 10 or 12. Odd lengths are
 not supported because every lane multiplier cycle serves two taps of one
-complex sample. The chosen value is recorded in the run records with the cell
-counts that decided it.
+complex sample. The first synthesis of the lane gave 12,520 cells at
+TAPS = 6, 14,850 at 8, 18,671 at 10 and 21,589 at 12, and placement adds
+about 13%. TAPS = 6 comes nearest the 15,000 placed cells planned for a lane,
+so the design is built at 6.
 
 Number formats
 --------------
@@ -270,6 +272,18 @@ first; read 0, capture 1, multiply 2 and 3, adder tree and accumulate 4,
 round 5, lane output register 6, transport 7, merge and output register 8
 for bin 2k, and bin 2k+1 four cycles later, at 12, for the second. Both
 bounds are held by assertions in the RTL.
+
+The first bound holds for window delays c[n] from -5 to 1 bins. There the
+window leads the output by at most three samples, so a bin never waits for
+more than the samples it needs. Outside that range every bin is still
+resampled exactly and only the latency grows.
+
+The second bound needs the lanes staggered. Lane l starts every line at least
+one cycle after lane l-1, so that its bins reach the merge in their turn: a
+lane's bin 2k passes straight through the merge and its bin 2k+1 waits there
+for the other lanes' bin 2k, at most three cycles. The top holds each lane's
+line start until that lane is ready, and the regrid controller sends the next
+line's weights only once every lane has taken the current start.
 
 Lane operation
 --------------

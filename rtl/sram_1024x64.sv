@@ -98,7 +98,7 @@ module sram_1024x64 (
 
   // MODE CHANGE RULE
   a_bist_select_idle: assert property (
-    @(posedge macro_clk)
+    @(posedge macro_clk) disable iff (!rst_n)
     (bist_select != $past(bist_select)) |-> (!men && !bist_men && !$past(men) && !$past(bist_men))
   );
 

@@ -22,9 +22,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # TIMING REPAIR
+# The tree builder moves each bank's clock gate beside the bank's clock pin, up to 700 um from
+# the gate that drives its enable. Estimates read that net 20% below its extracted slew, so
+# repair keeps 40% of every slew limit in hand.
 # Hold into the banks needs a margin of 0.1 ns. Their hold is 0.85 to 1.05 ns at the slow corner.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

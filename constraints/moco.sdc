@@ -23,6 +23,10 @@ set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 # bist_en only changes while rst_n is low, so it is constant within each mode.
 set_case_analysis [expr {$mode eq "bist"}] [get_ports bist_en]
+if {$mode eq "shift"} {
+  # Both resets bypass their synchronizers in test_mode and are held inactive while the chains shift.
+  set_case_analysis 1 [get_ports {rst_n hresetn}]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

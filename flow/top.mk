@@ -77,3 +77,80 @@ top-picture: $(TOP)/reports/place.png
 $(TOP)/reports/place.png: $(TOP)/3_place.def flow/top/picture.tcl
 	FLOW_DIR=flow LANE_LEF=$(LANE_LEF) INPUT=$< RESULT=$@ RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# CLOCK TREE, ROUTING AND FINISH
+# Every stage from the tree on times all three modes at the slow and the fast corner.
+LANE_FAST_LIB = $(subst _slow.lib,_fast.lib,$(LANE_LIB))
+LANE_GDS ?= build/moco_lane/6_final.gds
+TOP_SCENES = flow/kit.tcl flow/top/scenes.tcl $(MOCO_SDC) $(LANE_LIB) $(LANE_FAST_LIB)
+TOP_STAGE_ENV = $(TOP_ENV) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
+
+.PHONY: top-cts top-route top-final top-gds top-views top-final-check
+
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+top-views: $(TOP)/views/moco.gds $(TOP)/views/moco.lef $(TOP)/views/moco.v $(TOP)/views/moco.spef \
+  $(foreach corner,slow typ fast,$(TOP)/views/moco_$(corner).lib)
+
+$(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
+	$(call stamp,$< $(TOP_SCENES) flow/top/cts.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(TOP_STAGE_ENV) INPUT=$(TOP)/3_place.odb RESULT=$@ \
+	  $(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log)
+
+$(TOP)/stamps/route: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_SCENES) flow/top/route.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
+
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(TOP_STAGE_ENV) INPUT=$(TOP)/4_cts.odb RESULT=$@ \
+	  $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
+
+$(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_SCENES) flow/top/finish.tcl,$(LAYOUT_VERSION))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/stamps/final
+	$(TOP_STAGE_ENV) INPUT=$(TOP)/5_route.odb RESULT=$(TOP)/6_final \
+	  $(call layout,flow/top/finish.tcl,$(TOP)/logs/6_final.log)
+
+# GDS
+# The lane's and the SRAMs' own layouts replace their abstracts. The kernel memory's comes from the kit.
+TOP_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $(LANE_LEF)
+TOP_GDS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds $(LANE_GDS)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_GDS_CELLS) flow/top/gds.py
+	$(KLAYOUT_PYTHON) flow/top/gds.py --def $< --out $@ \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	  --lef $(TOP_LEFS) \
+	  --cells $(TOP_GDS_CELLS) \
+	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  > $(TOP)/logs/6_gds.log 2>&1 || { cat $(TOP)/logs/6_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Timing views are written one corner a session, from an SDC without the input driver, which would otherwise be
+# counted into every arc of the view.
+$(TOP)/views/moco_nodriver.sdc: $(MOCO_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP)/views/moco_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc flow/top/views.tcl
+	$(TOP_ENV) CORNER=$* INPUT=$< SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc VIEWS=$(TOP)/views \
+	  $(call layout,flow/top/views.tcl,$(TOP)/logs/7_views_$*.log)
+
+$(TOP)/views/moco.lef $(TOP)/views/moco.sdc: $(TOP)/views/moco_slow.lib ;
+
+$(TOP)/views/moco.%: $(TOP)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The routed top is held to the same floorplan rules, now with its wires.
+top-final-check: $(TOP)/reports/final_check.txt
+
+$(TOP)/reports/final_check.txt: $(TOP)/6_final.def scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=moco FLOORPLAN_DEF=$< FLOORPLAN_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
+	FLOORPLAN_LEFS="$(TOP_LEFS)" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@

@@ -25,13 +25,21 @@ name = "bist"
 sdc = ["constraints/moco.sdc"]
 vars = { MOCO_MODE = "bist" }
 
+# The virus run gives the activity, from its first output to its last input sample.
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 # Six TopMetal2 taps a rail at W/6, W/2 and 5W/6 on the outermost straps of the north and south edges. They follow the
 # die and the grid's strap pitch, so they move when the lane outline does.
-[power]
 sources.VDD = [["TopMetal2", 612.64, 40.12], ["TopMetal2", 1837.92, 40.12], ["TopMetal2", 3063.20, 40.12],
                ["TopMetal2", 612.64, 2740.12], ["TopMetal2", 1837.92, 2740.12], ["TopMetal2", 3063.20, 2740.12]]
 sources.VSS = [["TopMetal2", 612.64, 20.12], ["TopMetal2", 1837.92, 20.12], ["TopMetal2", 3063.20, 20.12],
                ["TopMetal2", 612.64, 2720.12], ["TopMetal2", 1837.92, 2720.12], ["TopMetal2", 3063.20, 2720.12]]
+
+# The main rules alone, as at a release of this size, since the extra ones run on one core for over an hour here.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"

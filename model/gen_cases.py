@@ -200,6 +200,11 @@ def case_short(folder, taps):
     return plain_track("short", folder, taps, 3, 64, 40, FULL_RATE, 1.9, -16384, 16383)
 
 
+def case_odd_pairs(folder, taps):
+    # N = 72 gives each lane 9 bin pairs a line, an odd count, where every other case has an even one
+    return plain_track("odd_pairs", folder, taps, 8, 72, 12, FULL_RATE, 1.9, -16384, 16383)
+
+
 def case_virus(folder, taps):
     rng = random.Random(4)
     ping_len = 2048
@@ -413,6 +418,7 @@ CASES = {
     "grid": case_grid,
     "precision": case_precision,
     "framing": case_framing,
+    "odd_pairs": case_odd_pairs,
     "virus": case_virus,
 }
 

@@ -3,7 +3,7 @@
 module moco_tb;
 
   // LIMITS AND ADDRESSES
-  localparam int MAX_HEADERS = 4096;
+  localparam int MAX_HEADERS = 8192;
   localparam int MAX_SAMPLES = 65536;
   localparam int MAX_OUTPUTS = 65536;
   localparam int MAX_ACTIONS = 1024;
@@ -12,6 +12,7 @@ module moco_tb;
   localparam int STALL_CYCLES = 20000;     // no handshake on any stream for this long is a hang
   localparam int AHB_MAX_WAITS = 400;
   localparam int BIST_CYCLES = 200000;
+  localparam int BIST_MIN_CYCLES = 10 * 1024;   // March C- on the lanes' 1024-word banks, one operation a cycle
   localparam realtime DRIVE_SKEW = 1.0;    // ns after an edge at which tasks change inputs
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -426,6 +427,21 @@ module moco_tb;
       fail("unknown hreadyout or hresp after reset");
   end
 
+  // BIST DURATION
+  longint cycles_since_reset = 0;
+  longint bist_done_after = -1;    // cycles from the core reset release to the first bist_done
+
+  always @(posedge clk) begin : bist_monitor
+    if (!rst_n) begin
+      cycles_since_reset <= 0;
+      bist_done_after <= -1;
+    end else begin
+      cycles_since_reset <= cycles_since_reset + 1;
+      if (bist_done === 1'b1 && bist_done_after < 0)
+        bist_done_after <= cycles_since_reset;
+    end
+  end
+
   // WATCHDOG
   longint watchdog_cycles = 100000;
 
@@ -815,9 +831,16 @@ module moco_tb;
         finish_run();
       end
     end
-    $display("BIST done after %0d cycles, bist_fail %b", cycle - start, bist_fail);
+    @(posedge clk);
+    $display("BIST done after %0d cycles, %0d after the reset release, bist_fail %b", cycle - start,
+             bist_done_after, bist_fail);
     if (bist_fail !== 1'b0)
       fail("bist_fail is set after BIST");
+
+    // An engine that skips an element finishes early.
+    if (bist_done_after < BIST_MIN_CYCLES)
+      fail($sformatf("bist_done %0d cycles after the reset release, sooner than the %0d that March C- needs",
+                     bist_done_after, BIST_MIN_CYCLES));
   endtask
 
   // THROUGHPUT
@@ -933,6 +956,54 @@ module moco_tb;
     ahb_check(ADDR_LINE_COUNT, case_grid_count);
     ahb_check(ADDR_STATUS, STATUS_DONE);
     $display("END_TRACK in ping 6: %0d pings written, %0d lines checked for framing", sample_index / ping_len, line_index);
+    stop_streams();
+    compare_data = 1;
+  endtask
+
+  // A track of 560 pings with a grid point on every 32nd ping, so that the ping count, the grid
+  // search and the ring hold all run past ping 512. The bench builds the pings itself and the
+  // model has no case for them, so only the framing of the lines and the counts are compared.
+  task automatic test_long_track();
+    localparam int PINGS = 560;
+    localparam int LINES = 18;
+    localparam int PING_LEN = 64;
+    localparam logic [31:0] GRID_STEP = 32'h0020_0000;
+
+    ahb_write(ADDR_CTRL, 32'h0, 0);
+    for (int ping = 0; ping < PINGS; ping++) begin
+      for (int beat = 0; beat < 9; beat++)
+        header_mem[9 * ping + beat] = {3'b000, beat == 8, beat == 0 ? 64'(ping) << 16 : 64'h0};
+      for (int bin = 0; bin < PING_LEN; bin++)
+        sample_mem[PING_LEN * ping + bin] = {3'b000, bin == PING_LEN - 1, $urandom};
+    end
+    for (int i = 0; i < LINES * PING_LEN; i++)
+      out_mem[i] = {2'b00, i % PING_LEN == 0, i % PING_LEN == PING_LEN - 1, 32'h0};
+    header_count = 9 * PINGS;
+    sample_count = PING_LEN * PINGS;
+    out_count = LINES * PING_LEN;
+    case_ping_len = PING_LEN;
+    case_grid_count = LINES;
+    compare_data = 0;
+    case_name = "long track";
+
+    start_streams(100, 100);
+    ahb_write(ADDR_ERROR, 32'h3F, 0);
+    ahb_write(ADDR_PING_LEN, PING_LEN, 0);
+    ahb_write(ADDR_GRID_START, 32'h0, 0);
+    ahb_write(ADDR_GRID_STEP, GRID_STEP, 0);
+    ahb_write(ADDR_GRID_COUNT, LINES, 0);
+    ahb_write(ADDR_CTRL, 32'h1, 0);
+    wait_inputs();
+    wait_outputs();
+    repeat (200) @(posedge clk);
+
+    if (out_index != out_count)
+      fail($sformatf("long track: %0d output beats, expected %0d", out_index, out_count));
+    ahb_check(ADDR_PING_COUNT, PINGS);
+    ahb_check(ADDR_LINE_COUNT, LINES);
+    ahb_check(ADDR_STATUS, STATUS_DONE);
+    ahb_check(ADDR_ERROR, 32'h0);
+    $display("long track: %0d pings written, %0d lines checked for framing", PINGS, line_index);
     stop_streams();
     compare_data = 1;
   endtask
@@ -1374,11 +1445,13 @@ module moco_tb;
       "short": begin
         watchdog_cycles = 100000;
         test_short();
+        test_full_rate("odd_pairs");
       end
       "grid": begin
         watchdog_cycles = 200000;
         test_stalls("grid", 70, 70);
         test_end_track_mid_ping();
+        test_long_track();
       end
       "precision": begin
         watchdog_cycles = 200000;

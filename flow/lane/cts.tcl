@@ -22,12 +22,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # TIMING REPAIR
-# The tree builder moves each bank's clock gate beside the bank's clock pin, up to 700 um from
-# the gate that drives its enable. Estimates read that net 20% below its extracted slew, so
-# repair keeps 40% of every slew limit in hand.
+# Repair keeps 40% of every slew limit and 30% of every capacitance limit in hand. The tree
+# builder moves each bank's clock gate beside the bank's clock pin, up to 700 um from the cell
+# that drives its enable, and estimates read that net 20% below its extracted slew. Sign-off
+# also reads the slow corner with 12% more wire capacitance than the extraction rules give.
 # Hold into the banks needs a margin of 0.1 ns. Their hold is 0.85 to 1.05 ns at the slow corner.
 estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 30
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

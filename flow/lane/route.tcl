@@ -42,7 +42,7 @@ global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 30
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement

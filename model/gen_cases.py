@@ -200,6 +200,43 @@ def case_short(folder, taps):
     return plain_track("short", folder, taps, 3, 64, 40, FULL_RATE, 1.9, -16384, 16383)
 
 
+def case_framing_edges(folder, taps):
+    rng = random.Random(9)
+    ping_len = 64
+    inputs = 12
+    config = model.Config(ping_len=ping_len, grid_start=0, grid_step=model.ONE_SPACING,
+                          grid_count=inputs, kernel=windowed_sinc(taps, 0.9))
+
+    # Pings 1 and 2 end early while their delay falls from 1 to -5 bins, so the window fills
+    # with zeros slower than one a cycle
+    falling = [1, -6, 0, 0]
+    delays = [falling if ping in (1, 2) else smooth_delay(rng, 1.9) for ping in range(inputs)]
+    headers = [make_header(ping * model.ONE_SPACING, delays[ping], smooth_phase(rng), ping_len)
+               for ping in range(inputs)]
+    samples = [random_ping(rng, ping_len, -16384, 16383) for _ in range(inputs)]
+
+    # Ping 1 is one sample long and ping 2 eleven. The headers of 4 and 7 are short, so those
+    # pings are dropped, and they end early too, ping 4 after 21 samples and ping 7 on its first.
+    lengths = {1: 1, 2: 11, 4: 21, 7: 1}
+    sample_beats = sample_stream([values[:lengths.get(ping, ping_len)]
+                                  for ping, values in enumerate(samples)])
+    header_beats = []
+    for ping, header in enumerate(headers):
+        beats = header_stream([header])
+        if ping in (4, 7):
+            beats = beats[:3] + [(True, beats[3][1])]
+        header_beats.extend(beats)
+
+    result = model.run_track(config, header_beats, sample_beats, taps)
+    expect("framing_edges", result.error == model.SAMPLE_EARLY | model.HEADER_SHORT,
+           "early samples and short headers alone")
+    expect("framing_edges", result.ping_count == inputs - 2, "two pings dropped")
+    finish = finish_actions(result, [(WRITE, model.ADDR_ERROR, model.ERROR_ALL),
+                                     (READ, model.ADDR_ERROR, 0)])
+    write_case(folder, config, header_beats, sample_beats, result, RANDOM_STALLS, finish=finish)
+    return result
+
+
 def case_odd_pairs(folder, taps):
     # N = 72 gives each lane 9 bin pairs a line, an odd count, where every other case has an even one
     return plain_track("odd_pairs", folder, taps, 8, 72, 12, FULL_RATE, 1.9, -16384, 16383)
@@ -418,6 +455,7 @@ CASES = {
     "grid": case_grid,
     "precision": case_precision,
     "framing": case_framing,
+    "framing_edges": case_framing_edges,
     "odd_pairs": case_odd_pairs,
     "virus": case_virus,
 }

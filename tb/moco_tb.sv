@@ -1116,7 +1116,26 @@ module moco_tb;
     if (out_index != out_count)
       fail($sformatf("case clean after core reset: %0d output beats, expected %0d", out_index, out_count));
     $display("case clean after core reset: %0d output beats checked", out_index);
+
+    // Core reset while a request crosses the bridge, one bus cycle later than the first one
+    fork
+      ahb_transfer(0, ADDR_LINE_COUNT, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+      begin
+        wait (ahb_data_phase);
+        @(posedge hclk);
+        #7.1;
+        rst_n = 1'b0;
+        enable_requested = 0;
+      end
+    join
+    if (abandoned || !error)
+      fail("read of LINE_COUNT crossing the bridge when rst_n asserted did not end with ERROR");
     stop_streams();
+    repeat (4) @(posedge hclk);
+    release_core_reset();
+    repeat (8) @(posedge clk);
+    ahb_check(ADDR_CTRL, 32'h0);
+    ahb_check(ADDR_LINE_COUNT, 32'h0);
   endtask
 
   task automatic test_ahb_reset();
@@ -1460,6 +1479,7 @@ module moco_tb;
       "framing": begin
         watchdog_cycles = 200000;
         test_stalls("framing", 70, 70);
+        test_stalls("framing_edges", 70, 70);
       end
       "backpressure": begin
         watchdog_cycles = 250000;

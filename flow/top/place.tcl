@@ -123,20 +123,35 @@ proc port_net {name} {
   return $net
 }
 
-# The scan outputs are tied low in the netlist. Each is moved to its chain, and the tie cell goes with its last load.
+# The scan outputs are tied low in the netlist, some through a buffer. Each is moved to its chain, and the tie and
+# buffers that then drive nothing are removed, since a dangling net keeps the port's name and reads as a second
+# driver of the port in a written netlist.
 proc drive_port {name net} {
   set port [$::block findBTerm $name]
   set tied [$port getNet]
   $port disconnect
   $port connect $net
-  if {$tied eq "NULL" || [llength [$tied getBTerms]]} return
-  foreach iterm [$tied getITerms] {
-    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-      odb::dbInst_destroy [$iterm getInst]
+  while {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+    set driver ""
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        return
+      }
     }
-  }
-  if {![llength [$tied getITerms]]} {
+    set next "NULL"
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} return
+      if {[$inst findITerm A] ne "NULL"} {
+        set next [[$inst findITerm A] getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
     odb::dbNet_destroy $tied
+    set tied $next
   }
 }
 
@@ -207,8 +222,11 @@ stitch $ahb_flops {scan_in[2]} {scan_out[2]}
 
 # Each lane's chains leave on the scan outputs that match the scan inputs feeding them. Placement may already have
 # buffered those inputs, so they are traced back to their ports.
-foreach inst [$block getInsts] {
+set lanes [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "moco_lane"} continue
+  set inst
+}]
+foreach inst $lanes {
   foreach chain {0 1} {
     set feed [driving_port [[$inst findITerm "scan_in\[$chain\]"] getNet]]
     regexp {\[([0-9]+)\]} $feed -> index

@@ -72,7 +72,7 @@ top-early: $(TOP)/3_place.def
 	signoff run signoff/moco.toml --early $< --out $(TOP)/early
 
 # PICTURE
-top-picture: $(TOP)/reports/place.png
+top-picture: $(TOP)/reports/place.png $(TOP)/reports/final.png
 
 $(TOP)/reports/place.png: $(TOP)/3_place.def flow/top/picture.tcl
 	FLOW_DIR=flow LANE_LEF=$(LANE_LEF) INPUT=$< RESULT=$@ RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
@@ -154,3 +154,7 @@ $(TOP)/reports/final_check.txt: $(TOP)/6_final.def scripts/check_floorplan.tcl
 	FLOORPLAN_LEFS="$(TOP_LEFS)" \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
+
+$(TOP)/reports/final.png: $(TOP)/6_final.def flow/top/picture.tcl
+	FLOW_DIR=flow LANE_LEF=$(LANE_LEF) INPUT=$< RESULT=$@ RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1

@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 lane = "build/moco_lane"
+lane_report = "build/signoff/moco_lane/report.json"
 
 [files]
 synth = "build/moco/1_synth.v"
@@ -32,10 +33,10 @@ from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 # Six TopMetal2 taps a rail at W/6, W/2 and 5W/6 on the outermost straps of the north and south edges. They follow the
 # die and the grid's strap pitch, so they move when the lane outline does.
-sources.VDD = [["TopMetal2", 612.64, 40.12], ["TopMetal2", 1837.92, 40.12], ["TopMetal2", 3063.20, 40.12],
-               ["TopMetal2", 612.64, 2740.12], ["TopMetal2", 1837.92, 2740.12], ["TopMetal2", 3063.20, 2740.12]]
-sources.VSS = [["TopMetal2", 612.64, 20.12], ["TopMetal2", 1837.92, 20.12], ["TopMetal2", 3063.20, 20.12],
-               ["TopMetal2", 612.64, 2720.12], ["TopMetal2", 1837.92, 2720.12], ["TopMetal2", 3063.20, 2720.12]]
+sources.VDD = [["TopMetal2", 595.84, 40.12], ["TopMetal2", 1787.52, 40.12], ["TopMetal2", 2979.20, 40.12],
+               ["TopMetal2", 595.84, 2640.12], ["TopMetal2", 1787.52, 2640.12], ["TopMetal2", 2979.20, 2640.12]]
+sources.VSS = [["TopMetal2", 595.84, 20.12], ["TopMetal2", 1787.52, 20.12], ["TopMetal2", 2979.20, 20.12],
+               ["TopMetal2", 595.84, 2620.12], ["TopMetal2", 1787.52, 2620.12], ["TopMetal2", 2979.20, 2620.12]]
 
 # The main rules alone, as at a release of this size, since the extra ones run on one core for over an hour here.
 [decks]
@@ -52,6 +53,7 @@ name = "moco_lane"
 lef = "$lane/abstract/moco_lane.lef"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/abstract/moco_lane_slow.lib", typical = "$lane/abstract/moco_lane_typ.lib", fast = "$lane/abstract/moco_lane_fast.lib" }
+report = "$lane_report"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -64,3 +66,28 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "core reset, asserted asynchronously and released through its own synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_req", "u_bridge.bridge_ack"]
+reason = "request and acknowledge of the four-phase register bridge, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stages[1]"]
+reason = "the synchronized core reset, asserted at once on the AHB side and released there through its own synchronizer u_core_ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.bridge_rdata", "u_bridge.bridge_error"]
+reason = "read data and error flag, held in core registers while the acknowledge is high and taken by the AHB side only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_addr", "u_ahb.bridge_wdata", "u_ahb.bridge_write"]
+reason = "address, data and direction, loaded only when a request starts and held while it is high, taken by the core only after its synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] is read"

@@ -69,7 +69,17 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=virus",
+      "+test=short",
+      "+test=grid",
+      "+test=precision",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=bist",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -142,8 +142,9 @@ module merge
   // A lane sends only while it holds a credit, so its queue never overflows.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
-      assert (!(enqueue[lane] && count[lane] == 3'(DEPTH)))
-      else $error("merge queue of lane %0d overflows", lane);
+      if (rst_n)
+        assert (!(enqueue[lane] && count[lane] == 3'(DEPTH)))
+          else $error("merge queue of lane %0d overflows", lane);
   end
 `endif
 

@@ -336,7 +336,7 @@ module regrid
   end
 
   always_ff @(posedge clk) begin
-    if (direct_sent)
+    if (dp_rst_n && direct_sent)
       assert (m_axis_out_tvalid && m_axis_out_tdata == direct_data)
       else $error("merge added more than one register");
   end

@@ -106,12 +106,14 @@ module regrid_hold
   end
 
   always_ff @(posedge clk) begin
-    assert (!(line_done && count == 3'd0))
-    else $error("line finished with none outstanding");
-    assert (!(line_issued && outstanding_full))
-    else $error("outstanding line queue overflow");
+    if (rst_n) begin
+      assert (!(line_done && count == 3'd0))
+      else $error("line finished with none outstanding");
+      assert (!(line_issued && outstanding_full))
+      else $error("outstanding line queue overflow");
+    end
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (3'(entry) < count) begin
+      if (rst_n && 3'(entry) < count) begin
         if (ping_begin)
           assert (4'(begun_count - line_first[entry]) >= 4'(TAPS))
           else $error("ping %0d begins in a slot read by a line", begun_count);

@@ -154,7 +154,7 @@ module weight_fetch
 `ifndef SYNTHESIS
   // Every kernel address of a valid tap must lie inside the 512-word table.
   always_ff @(posedge clk) begin
-    if (step2_valid && step2_use)
+    if (rst_n && step2_valid && step2_use)
       assert (index < 11'(KERNEL_WORDS))
       else $error("kernel index %0d out of range", index);
   end

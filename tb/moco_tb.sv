@@ -1138,6 +1138,46 @@ module moco_tb;
     ahb_check(ADDR_LINE_COUNT, 32'h0);
   endtask
 
+  // A write of GRID_START cut by a core reset at 2 ns steps across its whole transfer. Whether or
+  // not the write took effect first, the register must hold its reset value afterwards, so a
+  // write replayed after the release fails.
+  task automatic test_reset_sweep();
+    bit error;
+    bit abandoned;
+    logic [31:0] value;
+    int waits;
+    int steps;
+    int errors_seen;
+
+    // The sweep runs two bus cycles past the end of an uncut write.
+    ahb_transfer(1, ADDR_GRID_START, 32'h0003_0000, HSIZE_WORD, error, value, waits, abandoned);
+    if (error || abandoned)
+      fail("write of GRID_START before the sweep did not end with OKAY");
+    steps = 10 * (waits + 3);
+
+    errors_seen = 0;
+    for (int step = 0; step < steps; step++) begin
+      fork
+        ahb_transfer(1, ADDR_GRID_START, 32'h0003_0000 + 32'(step), HSIZE_WORD, error, value, waits, abandoned);
+        begin
+          wait (ahb_data_phase);
+          #(0.5 + 2.0 * step);
+          rst_n = 1'b0;
+          enable_requested = 0;
+        end
+      join
+      if (abandoned)
+        fail($sformatf("write of GRID_START cut by rst_n %0d ns into its data phase got no response", 2 * step));
+      errors_seen += int'(error);
+
+      repeat (4) @(posedge hclk);
+      release_core_reset();
+      repeat (8) @(posedge clk);
+      ahb_check(ADDR_GRID_START, 32'h0);
+    end
+    $display("core reset across a GRID_START write: %0d of %0d writes ended with ERROR", errors_seen, steps);
+  endtask
+
   task automatic test_ahb_reset();
     bit error;
     bit abandoned;
@@ -1489,6 +1529,7 @@ module moco_tb;
       "core_reset": begin
         watchdog_cycles = 200000;
         test_core_reset();
+        test_reset_sweep();
         test_enable_cleared();
       end
       "ahb_reset": begin

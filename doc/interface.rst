@@ -89,6 +89,8 @@ address   name          access  reset         content
 
 Unused bits read as zero and ignore writes. STATUS bits:
 
+- RUNNING, DONE and ENDING are not defined while ``bist_en`` is high,
+  because ENABLE then starts no track.
 - RUNNING: ENABLE is set and DONE is not.
 - DONE: GRID_COUNT lines have left in this track.
 - ENDING: END_TRACK was written and the track is not done.

@@ -1,0 +1,80 @@
+Bearing-MOCO integration notes
+==============================
+
+Bearing-MOCO is delivered as one hard block, ``moco``, that holds four copies
+of the hardened lane ``moco_lane``. These notes are for the chip team that
+places the block. Function, ports and registers are in *Bearing-MOCO
+specification* and *Bearing-MOCO interface*.
+
+Views
+-----
+
+``make top-views`` and ``make lane-views`` write the hand-off views from a
+clean checkout. Nothing built is committed.
+
+==============  ===========================================  ==========================
+view            top                                          lane
+==============  ===========================================  ==========================
+GDS             ``build/moco/views/moco.gds`` (lanes and     ``build/moco_lane/6_final.gds``
+                SRAMs merged)
+LEF             ``build/moco/views/moco.lef``                ``build/moco_lane/abstract/moco_lane.lef``
+Liberty         ``build/moco/views/moco_{slow,typ,fast}.lib``  ``build/moco_lane/abstract/moco_lane_{slow,typ,fast}.lib``
+netlist         ``build/moco/views/moco.v``                  ``build/moco_lane/6_final.v``
+SPEF            ``build/moco/views/moco.spef``               ``build/moco_lane/6_final.spef``
+SDC             ``build/moco/views/moco.sdc``                ``build/moco_lane/6_final.sdc``
+==============  ===========================================  ==========================
+
+Each Liberty view is written in a session that loads only its own corner,
+from an SDC without driving cells, so that the fast view carries the fast
+clock-to-output times. The views come from the nominal extraction, while
+sign-off times each level with maximum RC at the slow corner and minimum RC
+at the fast one.
+
+Outline and pins
+----------------
+
+- The die is 3,575.04 x 2,683.80 um (4:3). The lanes are 1,588.8 x
+  1,013.04 um each, placed 2 x 2 in the south with the east pair mirrored.
+- The keep-out for the chip's process and temperature monitor is
+  x 2,300 to 2,700 um against the north edge, 400 um deep. The block puts no
+  cell and no shape on any layer from Metal1 to TopMetal2 inside it, so the
+  chip's TopMetal2 can cross it from the north.
+- Stream inputs, ``clk`` and ``rst_n`` are on the west edge in the north
+  band, ``m_axis_out_*`` on the east edge in the band, and AHB-Lite,
+  ``hclk``, ``hresetn``, test and BIST pins on the south edge.
+- Signals are routed on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the
+  power grid only.
+
+Power
+-----
+
+The chip grid lands on six TopMetal2 taps per rail, three on the north edge
+and three on the south, at about W/6, W/2 and 5W/6 of the die. These are the
+points that sign-off takes as supplies in the IR drop run. The drop limit of
+2% per rail at 1.25 times virus power is shared out as 1.0% for the top and
+0.6% for a lane, since the drops of the two levels add.
+
+Clocks and resets
+-----------------
+
+- ``clk`` (100 MHz) and ``hclk`` (50 MHz) are asynchronous. Every crossing is
+  a two-flop synchronizer or data held stable under a four-phase handshake.
+  The SDC bounds each crossing by ``set_max_delay`` of 10 ns with no hold
+  check.
+- ``rst_n`` and ``hresetn`` are asserted asynchronously and released through
+  synchronizers. ``hresetn`` must be released synchronously to ``hclk``, as
+  AHB requires, and ``rst_n`` must stay low for at least four ``hclk``
+  periods.
+- ``bist_en`` may change only while ``rst_n`` is low. ``test_mode`` is
+  static in a test session.
+
+Test
+----
+
+There are eleven scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``:
+bits 0 and 1 on ``clk`` at the top, bit 2 on ``hclk`` at the top, and two
+chains in each lane (bits 3 and 4 in ``u_lane0`` up to 9 and 10 in
+``u_lane3``). Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode``
+high. The memory test is started by a reset with ``bist_en`` high and takes
+about 10,240 cycles of ``clk``. ``bist_done`` and ``bist_fail`` hold the
+result until the next reset.

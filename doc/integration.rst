@@ -12,17 +12,32 @@ Views
 ``make top-views`` and ``make lane-views`` write the hand-off views from a
 clean checkout. Nothing built is committed.
 
-==============  ===========================================  ==========================
-view            top                                          lane
-==============  ===========================================  ==========================
-GDS             ``build/moco/views/moco.gds`` (lanes and     ``build/moco_lane/6_final.gds``
-                SRAMs merged)
-LEF             ``build/moco/views/moco.lef``                ``build/moco_lane/abstract/moco_lane.lef``
-Liberty         ``build/moco/views/moco_{slow,typ,fast}.lib``  ``build/moco_lane/abstract/moco_lane_{slow,typ,fast}.lib``
-netlist         ``build/moco/views/moco.v``                  ``build/moco_lane/6_final.v``
-SPEF            ``build/moco/views/moco.spef``               ``build/moco_lane/6_final.spef``
-SDC             ``build/moco/views/moco.sdc``                ``build/moco_lane/6_final.sdc``
-==============  ===========================================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - top
+     - lane
+   * - GDS
+     - ``build/moco/views/moco.gds`` (lanes and SRAMs merged)
+     - ``build/moco_lane/6_final.gds``
+   * - LEF
+     - ``build/moco/views/moco.lef``
+     - ``build/moco_lane/abstract/moco_lane.lef``
+   * - Liberty
+     - ``build/moco/views/moco_CORNER.lib``
+     - ``build/moco_lane/abstract/moco_lane_CORNER.lib``
+   * - netlist
+     - ``build/moco/views/moco.v``
+     - ``build/moco_lane/6_final.v``
+   * - SPEF
+     - ``build/moco/views/moco.spef``
+     - ``build/moco_lane/6_final.spef``
+   * - SDC
+     - ``build/moco/views/moco.sdc``
+     - ``build/moco_lane/6_final.sdc``
+
+CORNER is slow, typ or fast.
 
 Each Liberty view is written in a session that loads only its own corner,
 from an SDC without driving cells, so that the fast view carries the fast

@@ -168,15 +168,15 @@ then taken as the ping after the last one written if no written ping lies
 beyond G_i.
 
 Tap t is valid when 0 <= q_t <= the last ping written in the track and
-|delta(q_t, i)| < TAPS/2 spacings (|delta| < TAPS x 32768 as an integer).
+``|delta(q_t, i)| < TAPS/2`` spacings (``|delta| < TAPS x 32768`` as an integer).
 Its raw weight is
 
 - raw_t = K[idx_t] if valid, else 0
-- idx_t = floor(|delta| x KMUL / 2^24), KMUL = floor(2^18 / TAPS)
+- ``idx_t = floor(|delta| x KMUL / 2^24)``, ``KMUL = floor(2^18 / TAPS)``
 
 where K[i] is word i of the kernel memory read as signed Q1.15. For a valid
 tap idx_t is at most 511. The kernel memory holds half of a symmetric
-windowed sinc, K[0] at zero distance. At TAPS = 8 the index is |delta| >> 9.
+windowed sinc, K[0] at zero distance. At TAPS = 8 the index is ``|delta| >> 9``.
 
 The weights are normalized to unit sum. With S = sum of raw_t:
 

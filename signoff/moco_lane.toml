@@ -6,6 +6,12 @@ synth = "build/moco_lane/1_synth.v"
 def = "build/moco_lane/6_final.def"
 gds = "build/moco_lane/6_final.gds"
 
+# Power and IR drop come from the power virus, inside the window that the bench reports.
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/moco_lane.sdc"]

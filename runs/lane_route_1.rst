@@ -3,8 +3,9 @@ Lane routing 1
 
 This is the first routed lane, from ``make lane``: clock tree, timing repair,
 global route, antenna repair, detailed route, fill, GDS and the hand-off
-views, on the lane RTL with TAPS = 6. The whole sign-off command ran three
-times on it, and the third run is the one recorded.
+views, on the lane RTL with TAPS = 6. The whole sign-off command ran four
+times on it. The last full run is the one recorded, with the power and IR
+figures renewed from the power virus.
 
 .. image:: lane_route_1.png
 
@@ -82,12 +83,15 @@ router violations           0               0               0
 Result
 ------
 
-The third run ended ``SIGNOFF OPEN``: 25 checks passed, and the three that
-failed stand in ``signoff/pending``. None of them comes from the layout.
-Coverage and mutants are short because the lane's sign-off runs only the
-top's workload test, which never starts the March C- engine. Gate simulation
-passes from zeros on both netlists, but from random starts an assertion in
-the top's regrid fires at 5 ns, before reset has acted.
+The third full run ended ``SIGNOFF OPEN`` with only bench items pending.
+The lane's sign-off then took every run of the top's bench in place of the
+workload alone, so the fourth run reached 99% of lines and branches and
+caught 27 of 30 mutants and 16 of 20 in control logic, and those rows left
+``signoff/pending``. The fourth run failed only gate simulation, which a
+partial run then showed open against its rows. All 11 runs fail from random
+starts at 5 ns, before reset, on an assertion in the top's kernel memory
+wrapper (``a_bist_select_idle``), and all 11 pass from zeros on both
+netlists. None of this comes from the layout.
 
 Timing is from sign-off's own extraction with 5% derates, the locked
 uncertainties, and max RC at the slow corner and min RC at the fast one. TNS
@@ -115,21 +119,20 @@ router violations, DRC, antennas    0, 0, 0
 clock latency, skew                 1.37 ns, 177 ps
 clock slew at typical               69 ps
 port skew                           51 ps
-power, workload test                10.89 mW
-static IR drop                      0.015% (0.18 mV)
+power, virus test                   15.99 mW
+static IR drop, virus test          0.018% (0.22 mV)
 wire length, vias                   1.68 m, 148,600
 ==================================  ================
 
 ``make lane`` takes about 90 s on 8 threads from the placed database to the
 views, of which detailed routing is 11 s. The whole sign-off run took 27
-minutes, 21 of them in DRC.
+minutes, 20 of them in DRC.
 
 Not checked
 -----------
 
-- The IR drop figure rests on the workload test, the only run in the lane's
-  sign-off configuration, and on ideal supplies at the lane's TopMetal1 pins.
-  The power virus has not driven the lane's IR run.
+- The IR drop figure rests on ideal supplies at the lane's TopMetal1 pins.
+  The drop in the top's grid above them is the top's own share.
 - The hand-off timing views are written from the nominal extraction. Sign-off
   times the lane with max and min RC.
 - DRC and LVS take the banks as the kit's black boxes, and density was not

@@ -1,5 +1,7 @@
 name,figure,value
 moco_lane,bench_ping_cycles,2048
+moco_lane,bench_virus_from_ns,156425
+moco_lane,bench_virus_to_ns,504995
 moco_lane,cell_area_um2,231048
 moco_lane,core_area_um2,441734
 moco_lane,die_area_um2,1.60952e+06
@@ -7,7 +9,7 @@ moco_lane,excepted_endpoints,0
 moco_lane,exceptions,6
 moco_lane,hold_slack_ns,0.086808
 moco_lane,period_ns,10
-moco_lane,power_mw,10.8886
+moco_lane,power_mw,15.9942
 moco_lane,setup_slack_ns,0.198791
 moco_lane,synth_cells,12287
 moco_lane,timed_endpoints,12604

@@ -13,8 +13,8 @@ Clock tree
 ----------
 
 The lane has 1,578 scan flops and 17 clock gates on ``clk``, which the tree
-builder sees as 1,586 sinks. The library's fanout limit of 8 binds clock nets, so leaf clusters hold eight
-sinks. We first built the tree for timing, on the TAPS = 8 netlist that was
+builder sees as 1,586 sinks. The library's fanout limit of 8 binds clock
+nets, so leaf clusters hold eight sinks. We first built the tree for timing, on the TAPS = 8 netlist that was
 current then. It hung two or three sinks on most leaf buffers, which cost
 buffers for setup slack that the lane does not need. Built without timing the
 tree came out at under half the buffers, with a register slew well inside
@@ -30,9 +30,9 @@ without timing (kept)            311      109        102             +0.72
 ===============================  =======  =========  ==============  ==========
 
 On the TAPS = 6 netlist the kept setting gives 299 buffers, a latency of
-1.17 to 1.23 ns and 62 ps of skew. Hold repair then added 154 buffers after
-the tree and 70 more on global routes, nearly all in front of the banks' data,
-mask and address pins with the 0.1 ns margin.
+1.17 to 1.23 ns and 62 ps of skew. Hold repair, with its 0.1 ns margin for the
+banks' pins, then added 154 buffers after the tree and 70 more on global
+routes.
 
 Routing
 -------

@@ -127,7 +127,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_GDS_CELLS) flow/top/gds.py
 	  --lef $(TOP_LEFS) \
 	  --cells $(TOP_GDS_CELLS) \
 	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  > $(TOP)/logs/6_gds.log 2>&1 || { cat $(TOP)/logs/6_gds.log; exit 1; }
+	  --blocks moco_lane > $(TOP)/logs/6_gds.log 2>&1 || { cat $(TOP)/logs/6_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
 # Timing views are written one corner a session, from an SDC without the input driver, which would otherwise be

@@ -11,6 +11,7 @@ parser.add_argument("--map", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--cells", nargs="+", required=True)
 parser.add_argument("--allow-empty", default="$^")
+parser.add_argument("--blocks", nargs="*", default=[])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -38,6 +39,19 @@ config.macro_layouts = cell_layouts
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
+
+# MIRRORED BLOCKS
+# The reader mirrors a block taken from GDS about its DEF location without moving it back by the block's width, so
+# the block lands one width away. DEF places the lower left corner of the turned outline there, and the block's
+# cell starts at its origin, so each block instance is moved until its outline starts at that point.
+for instance in list(top.each_inst()):
+    if instance.cell.name not in args.blocks:
+        continue
+    box = instance.bbox()
+    origin = instance.trans.disp
+    shift = db.Vector(origin.x - box.left, origin.y - box.bottom)
+    if shift != db.Vector(0, 0):
+        instance.transform(db.Trans(shift))
 
 # EMPTY CELLS
 allowed = re.compile(args.allow_empty)

@@ -57,9 +57,20 @@ module lane_output_queue
       out_data <= queued ? entry[read_pointer] : in_data;
   end
 
+`ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // CHECKS
-  a_bypass: assert property (@(posedge clk) disable iff (!rst_n) (in_valid && !queued && (credits != 3'd0)) |=> (out_valid && (out_data === $past(in_data))));
-  a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == (POINTER_W + 1)'(QUEUE_DEPTH))));
-  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(LANE_CREDITS));
+  a_bypass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (in_valid && !queued && (credits != 3'd0)) |=> (out_valid && (out_data === $past(in_data))));
+  a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (count == (POINTER_W + 1)'(QUEUE_DEPTH))));
+  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= 3'(LANE_CREDITS));
+`endif
 
 endmodule

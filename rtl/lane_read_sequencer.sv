@@ -128,14 +128,25 @@ module lane_read_sequencer
     end
   end
 
+`ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   a_line_start_ready: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     line_start |-> (!line_open && (step >= STEP_LAST_MULT))
   );
 
   a_reserve_bound: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     reserved <= 3'(QUEUE_DEPTH)
   );
+`endif
 
 endmodule

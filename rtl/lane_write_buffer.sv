@@ -61,6 +61,17 @@ module lane_write_buffer (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == 2'd2)));
+`ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (count == 2'd2)));
+`endif
 
 endmodule

@@ -108,6 +108,14 @@ module merge
   end
 
 `ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
   // While the output takes a beat every cycle, a lane's bin 2k goes straight through and its
   // bin 2k+1 waits alone, at most three cycles, for the other lanes' bin 2k. Together with the lane's
   // own figures this holds the bound from last tap read to output.
@@ -135,7 +143,7 @@ module merge
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
       if (rst_n && ready_run == 5'd31)
-        assert (count[lane] <= 3'd1 && head_wait[lane] <= 4'd3)
+        assert (!reset_seen || count[lane] <= 3'd1 && head_wait[lane] <= 4'd3)
         else $error("lane %0d bin waits in the merge with the output running (%0d queued, %0d cycles)", lane, count[lane], head_wait[lane]);
   end
 
@@ -143,7 +151,7 @@ module merge
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
       if (rst_n)
-        assert (!(enqueue[lane] && count[lane] == 3'(DEPTH)))
+        assert (!reset_seen || !(enqueue[lane] && count[lane] == 3'(DEPTH)))
           else $error("merge queue of lane %0d overflows", lane);
   end
 `endif

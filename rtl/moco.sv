@@ -363,8 +363,19 @@ module moco
     end
   end
 
-  assert property (@(posedge clk) disable iff (!dp_rst_n) lane_weight_valid |-> (start_pending == 4'd0))
+`ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // check starts once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!dp_rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen) lane_weight_valid |-> (start_pending == 4'd0))
     else $error("weights sent while a lane has not taken its line start");
+`endif
 
   moco_lane u_lane0 (
     .clk          (clk),

@@ -258,18 +258,29 @@ module moco_lane
 
   assign scan_out = 2'b00;
 
+`ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // LATENCY BOUND
   // The round register takes bin 2k five edges after the edge that reads its pair's last word, and bin
   // 2k+1 one edge later. The output queue passes a bin on to the output register at the next edge
   // while a credit is held, so the output register follows the last read by six and seven edges.
   a_even_bin_latency: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (round_valid && !round_odd) |-> $past(last_read, 6)
   );
 
   a_odd_bin_latency: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (round_valid && round_odd) |-> $past(last_read, 7)
   );
+`endif
 
 endmodule

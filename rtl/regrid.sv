@@ -321,6 +321,14 @@ module regrid
   assign line_done = m_axis_out_tvalid && m_axis_out_tready && m_axis_out_tlast;
 
 `ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!dp_rst_n)
+      reset_seen <= 1'b1;
+  end
   // A bin taken straight from a lane while the output is free is on tdata one edge later.
   logic        direct_sent;
   logic [31:0] direct_data;
@@ -337,7 +345,7 @@ module regrid
 
   always_ff @(posedge clk) begin
     if (dp_rst_n && direct_sent)
-      assert (m_axis_out_tvalid && m_axis_out_tdata == direct_data)
+      assert (!reset_seen || m_axis_out_tvalid && m_axis_out_tdata == direct_data)
       else $error("merge added more than one register");
   end
 `endif

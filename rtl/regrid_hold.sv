@@ -94,6 +94,14 @@ module regrid_hold
   end
 
 `ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
   // No issued line may read a slot while a ping is written into it.
   logic [15:0] in_progress;
   logic [15:0] line_first [DEPTH];
@@ -107,18 +115,18 @@ module regrid_hold
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(line_done && count == 3'd0))
+      assert (!reset_seen || !(line_done && count == 3'd0))
       else $error("line finished with none outstanding");
-      assert (!(line_issued && outstanding_full))
+      assert (!reset_seen || !(line_issued && outstanding_full))
       else $error("outstanding line queue overflow");
     end
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (rst_n && 3'(entry) < count) begin
         if (ping_begin)
-          assert (4'(begun_count - line_first[entry]) >= 4'(TAPS))
+          assert (!reset_seen || 4'(begun_count - line_first[entry]) >= 4'(TAPS))
           else $error("ping %0d begins in a slot read by a line", begun_count);
         if (begun_count != written_count)
-          assert (4'(in_progress - line_first[entry]) >= 4'(TAPS))
+          assert (!reset_seen || 4'(in_progress - line_first[entry]) >= 4'(TAPS))
           else $error("line reads slot of ping %0d while it is written", in_progress);
       end
     end

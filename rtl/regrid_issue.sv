@@ -53,6 +53,14 @@ module regrid_issue
   end
 
 `ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
   // Every tap of the next set must be written between two line starts.
   logic [TAPS-1:0] taps_written;
 
@@ -61,7 +69,7 @@ module regrid_issue
       taps_written <= '0;
     end else begin
       if (line_valid)
-        assert (taps_written == {TAPS{1'b1}})
+        assert (!reset_seen || taps_written == {TAPS{1'b1}})
         else $error("line started with taps %b written", taps_written);
       if (line_valid)
         taps_written <= '0;

@@ -97,9 +97,20 @@ module sram_512x16 (
   end
 
   // MODE CHANGE RULE
+`ifndef SYNTHESIS
+  // From a random start the reset flops take their value only at the first clock edge, so
+  // the rule is checked once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge macro_clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   a_bist_select_idle: assert property (
-    @(posedge macro_clk) disable iff (!rst_n)
+    @(posedge macro_clk) disable iff (!rst_n || !reset_seen)
     (bist_select != $past(bist_select)) |-> (!men && !bist_men && !$past(men) && !$past(bist_men))
   );
+`endif
 
 endmodule

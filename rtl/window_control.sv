@@ -225,6 +225,14 @@ module window_control #(
   end
 
 `ifndef SYNTHESIS
+  // From a random start the reset flops settle only at the first clock edge, so the
+  // checks below start once a reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
   // LATENCY AND DEPTH CHECKS
   // A bin must issue within three cycles of its last received sample x[w+2], unless a bin issued
   // in every cycle since or that sample is the ping's last. That keeps acceptance to the top's
@@ -277,12 +285,12 @@ module window_control #(
       if (issue) begin
         for (int tap = 0; tap < 4; tap++) begin
           if (mask[tap]) begin
-            assert (distance - 14'(tap) >= 0 && distance - 14'(tap) < 14'(WINDOW_DEPTH))
+            assert (!reset_seen || distance - 14'(tap) >= 0 && distance - 14'(tap) < 14'(WINDOW_DEPTH))
               else $error("window tap %0d of bin %0d lies outside the window", tap, n);
           end
         end
         if (need >= 0 && need < length_signed - 14'sd1 && need_real) begin
-          assert (waited <= 3 || busy_since)
+          assert (!reset_seen || waited <= 3 || busy_since)
             else $error("bin %0d issued %0d cycles after its last sample", n, waited);
         end
       end

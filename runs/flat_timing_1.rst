@@ -83,8 +83,8 @@ inputs at the slow corner, counted from the lane's own mean clock arrival::
     FAIL  func  slow  budget_u_lane2_into_lane_registered      u_lane2/wr_data[10] 7.060 of 6.000 ns
     FAIL  func  slow  budget_u_lane3_into_lane_registered      u_lane3/rst_n 7.182 of 6.000 ns
 
-The lane reset is launched by ``u_regs/dp_rst_q`` and reaches lane 3 through a chain of 49 buffers, 6.8 ns after its clock edge
-. The write bus is launched by ``u_front/u_dealer`` in the north band with no pipeline register
+The lane reset is launched by ``u_regs/dp_rst_q`` and reaches lane 3 through a chain of 49 buffers, 6.8 ns after its clock edge.
+The write bus is launched by ``u_front/u_dealer`` in the north band with no pipeline register
 in the lane strips. Slack stays positive only because the lanes' internal paths from these pins are short,
 and the top's own sign-off passes because it times against the lanes' Liberty views, not against the
 budget. A lane rebuilt within its own budget could therefore fail flat. The fix belongs to the top, either

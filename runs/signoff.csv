@@ -14,3 +14,19 @@ moco_lane,setup_slack_ns,0.198791
 moco_lane,synth_cells,12287
 moco_lane,timed_endpoints,12604
 moco_lane,wire_length_um,1.6841e+06
+moco,bench_ping_cycles,2048
+moco,bench_virus_from_ns,156425
+moco,bench_virus_to_ns,504995
+moco,cell_area_um2,737323
+moco,core_area_um2,9.43563e+06
+moco,die_area_um2,9.59469e+06
+moco,excepted_endpoints,1170
+moco,exceptions,10
+moco,hold_slack_ns,0.079313
+moco,max_delays_ns,10
+moco,period_ns,10
+moco,power_mw,92.331
+moco,setup_slack_ns,0.58191
+moco,synth_cells,38331
+moco,timed_endpoints,38830
+moco,wire_length_um,3.451e+06

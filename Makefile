@@ -4,7 +4,7 @@ include $(sort $(wildcard flow/*.mk))
 .PHONY: all lane FORCE
 .DELETE_ON_ERROR:
 
-all: lane
+all: lane top-views
 
 # A stamp holds a hash of a stage's inputs and the tool's version, and is rewritten only
 # when that hash changes, so a stage reruns on new content and never on a new date alone.

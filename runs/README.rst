@@ -1,0 +1,87 @@
+Runs
+====
+
+One line for each run that decided something. Slack is in ns, setup at the
+slow corner and hold at the fast one, in the ``func`` mode unless noted.
+Figures from sign-off come from its own extraction; the others come from the
+flow's reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``lane_place_1`` (TAPS 8)
+     - lane
+     - placement
+     - +0.27
+     - 0
+     - -0.55 (ideal clock)
+     - not run
+     - not run
+     - 208,127 um2 of cells, 14,707 cells
+   * - ``top_place_1``
+     - top
+     - placement
+     - +0.75
+     - 0
+     - -0.39 (ideal clock)
+     - 70 edges at a trial global route
+     - not run
+     - 0.696 mm2 of cells, 43,346 cells
+   * - ``lane_route_1`` (TAPS 6)
+     - lane
+     - GDS, whole sign-off
+     - +0.199
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 231,048 um2 of cells, 15,146 cells, 52.3% lane utilization
+   * - top sign-off 1
+     - top
+     - GDS, whole sign-off
+     - +0.582
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 737,323 um2 of cells, die 9.59 mm2
+   * - ``flat_timing_1``
+     - top and lanes
+     - flat timing
+     - +0.199
+     - 0
+     - +0.059
+     - n/a
+     - n/a
+     - four lane inputs over the top's 6 ns share
+
+Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
+``flat_timing_1.rst`` and ``check_floorplan.rst``. The top's sign-off run
+has no record of its own yet. Its report read SIGNOFF FAIL with 28 checks
+passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
+(the lane's report predates the last RTL commits). ``signoff.csv`` holds the
+figures that ``signoff run --record`` wrote.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d9b2361``. The last changes before it came from
+failing runs: the lane start stagger from the read-to-output bound, and the
+assertion guards from gate-level runs that start from random states. Any
+later RTL change needs a reason from a report, a review or a failing test.
+
+At freeze the lane's placed standard-cell area is 231,048 um2 with clock tree
+and repair. At 52% lane utilization that asks for 444,300 um2 of placeable
+area. The lane core is 1,579.2 um wide, set by two banks side by side, and
+its die is 1,588.8 x 1,013.04 um (1.61 mm2). The top die at 4:3 that follows
+is 3,575.04 x 2,683.80 um (9.59 mm2), set by the north band that the
+keep-out and the corridor under it need.

@@ -45,7 +45,7 @@ flow's reports.
      - 0
      - 0
      - 231,048 um2 of cells, 15,146 cells, 52.3% lane utilization
-   * - top sign-off 1
+   * - ``top_route_1``
      - top
      - GDS, whole sign-off
      - +0.582
@@ -53,7 +53,7 @@ flow's reports.
      - +0.079
      - 0
      - 0
-     - 737,323 um2 of cells, die 9.59 mm2
+     - 737,323 um2 of cells, 47,316 placed cells, die 9.59 mm2
    * - ``flat_timing_1``
      - top and lanes
      - flat timing
@@ -65,8 +65,8 @@ flow's reports.
      - four lane inputs over the top's 6 ns share
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
-``flat_timing_1.rst`` and ``check_floorplan.rst``. The top's sign-off run
-has no record of its own yet. Its report read SIGNOFF FAIL with 28 checks
+``top_route_1.rst``, ``flat_timing_1.rst`` and ``check_floorplan.rst``. The
+top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote.

@@ -1,19 +1,4 @@
 name,figure,value
-moco_lane,bench_ping_cycles,2048
-moco_lane,bench_virus_from_ns,156425
-moco_lane,bench_virus_to_ns,504995
-moco_lane,cell_area_um2,231048
-moco_lane,core_area_um2,441734
-moco_lane,die_area_um2,1.60952e+06
-moco_lane,excepted_endpoints,0
-moco_lane,exceptions,6
-moco_lane,hold_slack_ns,0.086808
-moco_lane,period_ns,10
-moco_lane,power_mw,15.9942
-moco_lane,setup_slack_ns,0.198791
-moco_lane,synth_cells,12287
-moco_lane,timed_endpoints,12604
-moco_lane,wire_length_um,1.6841e+06
 moco,bench_ping_cycles,2048
 moco,bench_virus_from_ns,156425
 moco,bench_virus_to_ns,504995
@@ -30,3 +15,18 @@ moco,setup_slack_ns,0.58191
 moco,synth_cells,38331
 moco,timed_endpoints,38830
 moco,wire_length_um,3.451e+06
+moco_lane,bench_ping_cycles,2048
+moco_lane,bench_virus_from_ns,156425
+moco_lane,bench_virus_to_ns,504995
+moco_lane,cell_area_um2,231048
+moco_lane,core_area_um2,441734
+moco_lane,die_area_um2,1.60952e+06
+moco_lane,excepted_endpoints,0
+moco_lane,exceptions,6
+moco_lane,hold_slack_ns,0.086808
+moco_lane,period_ns,10
+moco_lane,power_mw,15.9942
+moco_lane,setup_slack_ns,0.198791
+moco_lane,synth_cells,12287
+moco_lane,timed_endpoints,12604
+moco_lane,wire_length_um,1.6841e+06

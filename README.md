@@ -31,7 +31,7 @@ simulation assertions.
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | |
 | static IR drop at virus power | 0.6% lane, 1.0% top | 0.018% | VSS 1.075% (open), VDD within |
 | lane utilization | 52% | 52.3% | |
-| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 38,331 synthesized |
+| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 38,331 synthesized, 47,316 placed; about 108,000 placed in all |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um |
 | keep-out 400 x 400 um | empty on every layer | | empty (floorplan check) |
 | DRC, LVS, antennas | clean | clean | clean |

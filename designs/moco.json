@@ -12,6 +12,7 @@
     "rtl/header_buffer.sv",
     "rtl/lane_multiplier.sv",
     "rtl/lane_output_queue.sv",
+    "rtl/lane_port.sv",
     "rtl/lane_read_sequencer.sv",
     "rtl/lane_ring.sv",
     "rtl/lane_round.sv",

@@ -38,6 +38,7 @@
       "rtl/farrow.sv",
       "rtl/front_end.sv",
       "rtl/header_buffer.sv",
+      "rtl/lane_port.sv",
       "rtl/merge.sv",
       "rtl/moco.sv",
       "rtl/output_skid.sv",

@@ -71,23 +71,24 @@ module dealer (
     end
   end
 
-  // STAGE 2: LANE PIN REGISTERS
+  // STAGE 2
+  // The write bus is registered again in each lane's port, beside its pins.
+  assign wr_valid = lane_1;
+  assign wr_slot  = slot_1;
+  assign wr_bin   = bin_1;
+  assign wr_data  = data_1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_valid     <= 4'd0;
       ping_begin   <= 1'b0;
       ping_written <= 1'b0;
     end else begin
-      wr_valid     <= lane_1;
       ping_begin   <= first_1;
       ping_written <= last_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_slot <= slot_1;
-    wr_bin  <= bin_1;
-    wr_data <= data_1;
     if (first_1) begin
       ping_position <= position_1;
     end

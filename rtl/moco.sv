@@ -53,6 +53,7 @@ module moco
   logic hrst_n;
   logic core_ready;
   logic dp_rst_n;
+  logic dp_run;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -171,6 +172,7 @@ module moco
     .grid_step    (grid_step),
     .grid_count   (grid_count),
     .dp_rst_n     (dp_rst_n),
+    .dp_run       (dp_run),
     .error_set    (error_set),
     .ping_count   (ping_count),
     .line_count   (line_count),
@@ -285,38 +287,24 @@ module moco
     .m_axis_out_tuser  (m_axis_out_tuser)
   );
 
-  // LANE BOUNDARY REGISTERS
-  // Shared buses leave from one register each, and each lane has its own valid and credit.
-  logic [3:0]   lane_line_slot;
-  logic [7:0]   lane_line_pairs;
-  logic         lane_weight_valid;
-  logic [3:0]   lane_weight_tap;
-  logic [15:0]  lane_weight_data;
-  logic [3:0]   lane_out_credit;
+  // LANE OUTPUT REGISTERS
+  // The lanes' inputs are registered in the lane ports further down.
   logic [3:0]   lane_line_ready;
   logic [3:0]   lane_out_valid;
   logic [127:0] lane_out_data;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      lane_weight_valid <= 1'b0;
-      lane_out_credit   <= 4'd0;
-      line_ready        <= 4'd0;
-      out_valid         <= 4'd0;
+      line_ready <= 4'd0;
+      out_valid  <= 4'd0;
     end else begin
-      lane_weight_valid <= weight_valid;
-      lane_out_credit   <= out_credit;
-      line_ready        <= {4{lane_line_ready[0] && (start_wanted == 4'd0)}};
-      out_valid         <= lane_out_valid;
+      line_ready <= {4{lane_line_ready[0] && (start_wanted == 4'd0)}};
+      out_valid  <= lane_out_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_line_slot   <= line_slot;
-    lane_line_pairs  <= line_pairs;
-    lane_weight_tap  <= weight_tap;
-    lane_weight_data <= weight_data;
-    out_data         <= lane_out_data;
+    out_data <= lane_out_data;
   end
 
   // LANES
@@ -334,7 +322,6 @@ module moco
   logic [3:0] start_wanted;
   logic [3:0] start_fire;
   logic [3:0] start_pending;
-  logic [3:0] lane_line_start;
 
   assign start_wanted = start_pending | {4{line_valid}};
 
@@ -353,13 +340,11 @@ module moco
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      start_pending   <= 4'd0;
-      lane_line_start <= 4'd0;
-      lane_ready_q    <= 4'd0;
+      start_pending <= 4'd0;
+      lane_ready_q  <= 4'd0;
     end else begin
-      start_pending   <= start_wanted & ~start_fire;
-      lane_line_start <= start_fire;
-      lane_ready_q    <= lane_line_ready;
+      start_pending <= start_wanted & ~start_fire;
+      lane_ready_q  <= lane_line_ready;
     end
   end
 
@@ -373,27 +358,71 @@ module moco
       reset_seen <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen) lane_weight_valid |-> (start_pending == 4'd0))
+  assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen) weight_valid |=> (start_pending == 4'd0))
     else $error("weights sent while a lane has not taken its line start");
 `endif
 
+  // LANE PORTS AND LANES
+  logic [3:0]        port_rst_n;
+  logic [3:0]        port_wr_valid;
+  logic [3:0][3:0]   port_wr_slot;
+  logic [3:0][8:0]   port_wr_bin;
+  logic [3:0][31:0]  port_wr_data;
+  logic [3:0]        port_line_valid;
+  logic [3:0][3:0]   port_line_slot;
+  logic [3:0][7:0]   port_line_pairs;
+  logic [3:0]        port_weight_valid;
+  logic [3:0][3:0]   port_weight_tap;
+  logic [3:0][15:0]  port_weight_data;
+  logic [3:0]        port_out_credit;
+
+  lane_port u_port0 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .run             (dp_run),
+    .wr_valid_in     (wr_valid[0]),
+    .wr_slot_in      (wr_slot),
+    .wr_bin_in       (wr_bin),
+    .wr_data_in      (wr_data),
+    .line_valid_in   (start_fire[0]),
+    .line_slot_in    (line_slot),
+    .line_pairs_in   (line_pairs),
+    .weight_valid_in (weight_valid),
+    .weight_tap_in   (weight_tap),
+    .weight_data_in  (weight_data),
+    .out_credit_in   (out_credit[0]),
+    .lane_rst_n      (port_rst_n[0]),
+    .wr_valid        (port_wr_valid[0]),
+    .wr_slot         (port_wr_slot[0]),
+    .wr_bin          (port_wr_bin[0]),
+    .wr_data         (port_wr_data[0]),
+    .line_valid      (port_line_valid[0]),
+    .line_slot       (port_line_slot[0]),
+    .line_pairs      (port_line_pairs[0]),
+    .weight_valid    (port_weight_valid[0]),
+    .weight_tap      (port_weight_tap[0]),
+    .weight_data     (port_weight_data[0]),
+    .out_credit      (port_out_credit[0])
+  );
+
   moco_lane u_lane0 (
     .clk          (clk),
-    .rst_n        (dp_rst_n),
-    .wr_valid     (wr_valid[0]),
-    .wr_slot      (wr_slot),
-    .wr_bin       (wr_bin),
-    .wr_data      (wr_data),
-    .line_valid   (lane_line_start[0]),
+    .rst_n        (port_rst_n[0]),
+    .wr_valid     (port_wr_valid[0]),
+    .wr_slot      (port_wr_slot[0]),
+    .wr_bin       (port_wr_bin[0]),
+    .wr_data      (port_wr_data[0]),
+    .line_valid   (port_line_valid[0]),
     .line_ready   (lane_line_ready[0]),
-    .line_slot    (lane_line_slot),
-    .line_pairs   (lane_line_pairs),
-    .weight_valid (lane_weight_valid),
-    .weight_tap   (lane_weight_tap),
-    .weight_data  (lane_weight_data),
+    .line_slot    (port_line_slot[0]),
+    .line_pairs   (port_line_pairs[0]),
+    .weight_valid (port_weight_valid[0]),
+    .weight_tap   (port_weight_tap[0]),
+    .weight_data  (port_weight_data[0]),
     .out_valid    (lane_out_valid[0]),
     .out_data     (lane_out_data[31:0]),
-    .out_credit   (lane_out_credit[0]),
+    .out_credit   (port_out_credit[0]),
     .bist_en      (bist_en),
     .bist_done    (lane_bist_done[0]),
     .bist_fail    (lane_bist_fail[0]),
@@ -403,23 +432,53 @@ module moco
     .scan_out     (lane_scan_out[1:0])
   );
 
+  lane_port u_port1 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .run             (dp_run),
+    .wr_valid_in     (wr_valid[1]),
+    .wr_slot_in      (wr_slot),
+    .wr_bin_in       (wr_bin),
+    .wr_data_in      (wr_data),
+    .line_valid_in   (start_fire[1]),
+    .line_slot_in    (line_slot),
+    .line_pairs_in   (line_pairs),
+    .weight_valid_in (weight_valid),
+    .weight_tap_in   (weight_tap),
+    .weight_data_in  (weight_data),
+    .out_credit_in   (out_credit[1]),
+    .lane_rst_n      (port_rst_n[1]),
+    .wr_valid        (port_wr_valid[1]),
+    .wr_slot         (port_wr_slot[1]),
+    .wr_bin          (port_wr_bin[1]),
+    .wr_data         (port_wr_data[1]),
+    .line_valid      (port_line_valid[1]),
+    .line_slot       (port_line_slot[1]),
+    .line_pairs      (port_line_pairs[1]),
+    .weight_valid    (port_weight_valid[1]),
+    .weight_tap      (port_weight_tap[1]),
+    .weight_data     (port_weight_data[1]),
+    .out_credit      (port_out_credit[1])
+  );
+
   moco_lane u_lane1 (
     .clk          (clk),
-    .rst_n        (dp_rst_n),
-    .wr_valid     (wr_valid[1]),
-    .wr_slot      (wr_slot),
-    .wr_bin       (wr_bin),
-    .wr_data      (wr_data),
-    .line_valid   (lane_line_start[1]),
+    .rst_n        (port_rst_n[1]),
+    .wr_valid     (port_wr_valid[1]),
+    .wr_slot      (port_wr_slot[1]),
+    .wr_bin       (port_wr_bin[1]),
+    .wr_data      (port_wr_data[1]),
+    .line_valid   (port_line_valid[1]),
     .line_ready   (lane_line_ready[1]),
-    .line_slot    (lane_line_slot),
-    .line_pairs   (lane_line_pairs),
-    .weight_valid (lane_weight_valid),
-    .weight_tap   (lane_weight_tap),
-    .weight_data  (lane_weight_data),
+    .line_slot    (port_line_slot[1]),
+    .line_pairs   (port_line_pairs[1]),
+    .weight_valid (port_weight_valid[1]),
+    .weight_tap   (port_weight_tap[1]),
+    .weight_data  (port_weight_data[1]),
     .out_valid    (lane_out_valid[1]),
     .out_data     (lane_out_data[63:32]),
-    .out_credit   (lane_out_credit[1]),
+    .out_credit   (port_out_credit[1]),
     .bist_en      (bist_en),
     .bist_done    (lane_bist_done[1]),
     .bist_fail    (lane_bist_fail[1]),
@@ -429,23 +488,53 @@ module moco
     .scan_out     (lane_scan_out[3:2])
   );
 
+  lane_port u_port2 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .run             (dp_run),
+    .wr_valid_in     (wr_valid[2]),
+    .wr_slot_in      (wr_slot),
+    .wr_bin_in       (wr_bin),
+    .wr_data_in      (wr_data),
+    .line_valid_in   (start_fire[2]),
+    .line_slot_in    (line_slot),
+    .line_pairs_in   (line_pairs),
+    .weight_valid_in (weight_valid),
+    .weight_tap_in   (weight_tap),
+    .weight_data_in  (weight_data),
+    .out_credit_in   (out_credit[2]),
+    .lane_rst_n      (port_rst_n[2]),
+    .wr_valid        (port_wr_valid[2]),
+    .wr_slot         (port_wr_slot[2]),
+    .wr_bin          (port_wr_bin[2]),
+    .wr_data         (port_wr_data[2]),
+    .line_valid      (port_line_valid[2]),
+    .line_slot       (port_line_slot[2]),
+    .line_pairs      (port_line_pairs[2]),
+    .weight_valid    (port_weight_valid[2]),
+    .weight_tap      (port_weight_tap[2]),
+    .weight_data     (port_weight_data[2]),
+    .out_credit      (port_out_credit[2])
+  );
+
   moco_lane u_lane2 (
     .clk          (clk),
-    .rst_n        (dp_rst_n),
-    .wr_valid     (wr_valid[2]),
-    .wr_slot      (wr_slot),
-    .wr_bin       (wr_bin),
-    .wr_data      (wr_data),
-    .line_valid   (lane_line_start[2]),
+    .rst_n        (port_rst_n[2]),
+    .wr_valid     (port_wr_valid[2]),
+    .wr_slot      (port_wr_slot[2]),
+    .wr_bin       (port_wr_bin[2]),
+    .wr_data      (port_wr_data[2]),
+    .line_valid   (port_line_valid[2]),
     .line_ready   (lane_line_ready[2]),
-    .line_slot    (lane_line_slot),
-    .line_pairs   (lane_line_pairs),
-    .weight_valid (lane_weight_valid),
-    .weight_tap   (lane_weight_tap),
-    .weight_data  (lane_weight_data),
+    .line_slot    (port_line_slot[2]),
+    .line_pairs   (port_line_pairs[2]),
+    .weight_valid (port_weight_valid[2]),
+    .weight_tap   (port_weight_tap[2]),
+    .weight_data  (port_weight_data[2]),
     .out_valid    (lane_out_valid[2]),
     .out_data     (lane_out_data[95:64]),
-    .out_credit   (lane_out_credit[2]),
+    .out_credit   (port_out_credit[2]),
     .bist_en      (bist_en),
     .bist_done    (lane_bist_done[2]),
     .bist_fail    (lane_bist_fail[2]),
@@ -455,23 +544,53 @@ module moco
     .scan_out     (lane_scan_out[5:4])
   );
 
+  lane_port u_port3 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .run             (dp_run),
+    .wr_valid_in     (wr_valid[3]),
+    .wr_slot_in      (wr_slot),
+    .wr_bin_in       (wr_bin),
+    .wr_data_in      (wr_data),
+    .line_valid_in   (start_fire[3]),
+    .line_slot_in    (line_slot),
+    .line_pairs_in   (line_pairs),
+    .weight_valid_in (weight_valid),
+    .weight_tap_in   (weight_tap),
+    .weight_data_in  (weight_data),
+    .out_credit_in   (out_credit[3]),
+    .lane_rst_n      (port_rst_n[3]),
+    .wr_valid        (port_wr_valid[3]),
+    .wr_slot         (port_wr_slot[3]),
+    .wr_bin          (port_wr_bin[3]),
+    .wr_data         (port_wr_data[3]),
+    .line_valid      (port_line_valid[3]),
+    .line_slot       (port_line_slot[3]),
+    .line_pairs      (port_line_pairs[3]),
+    .weight_valid    (port_weight_valid[3]),
+    .weight_tap      (port_weight_tap[3]),
+    .weight_data     (port_weight_data[3]),
+    .out_credit      (port_out_credit[3])
+  );
+
   moco_lane u_lane3 (
     .clk          (clk),
-    .rst_n        (dp_rst_n),
-    .wr_valid     (wr_valid[3]),
-    .wr_slot      (wr_slot),
-    .wr_bin       (wr_bin),
-    .wr_data      (wr_data),
-    .line_valid   (lane_line_start[3]),
+    .rst_n        (port_rst_n[3]),
+    .wr_valid     (port_wr_valid[3]),
+    .wr_slot      (port_wr_slot[3]),
+    .wr_bin       (port_wr_bin[3]),
+    .wr_data      (port_wr_data[3]),
+    .line_valid   (port_line_valid[3]),
     .line_ready   (lane_line_ready[3]),
-    .line_slot    (lane_line_slot),
-    .line_pairs   (lane_line_pairs),
-    .weight_valid (lane_weight_valid),
-    .weight_tap   (lane_weight_tap),
-    .weight_data  (lane_weight_data),
+    .line_slot    (port_line_slot[3]),
+    .line_pairs   (port_line_pairs[3]),
+    .weight_valid (port_weight_valid[3]),
+    .weight_tap   (port_weight_tap[3]),
+    .weight_data  (port_weight_data[3]),
     .out_valid    (lane_out_valid[3]),
     .out_data     (lane_out_data[127:96]),
-    .out_credit   (lane_out_credit[3]),
+    .out_credit   (port_out_credit[3]),
     .bist_en      (bist_en),
     .bist_done    (lane_bist_done[3]),
     .bist_fail    (lane_bist_fail[3]),

@@ -1,0 +1,80 @@
+// Input registers of one lane, placed beside the lane's pins.
+module lane_port (
+  input  logic        clk,
+  input  logic        rst_n,              // core reset
+  input  logic        test_mode,
+  input  logic        run,                // datapath release, as core_regs registers it
+
+  // FROM THE TOP
+  input  logic        wr_valid_in,
+  input  logic [3:0]  wr_slot_in,
+  input  logic [8:0]  wr_bin_in,
+  input  logic [31:0] wr_data_in,
+  input  logic        line_valid_in,
+  input  logic [3:0]  line_slot_in,
+  input  logic [7:0]  line_pairs_in,
+  input  logic        weight_valid_in,
+  input  logic [3:0]  weight_tap_in,
+  input  logic [15:0] weight_data_in,
+  input  logic        out_credit_in,
+
+  // TO THE LANE
+  output logic        lane_rst_n,
+  output logic        wr_valid,
+  output logic [3:0]  wr_slot,
+  output logic [8:0]  wr_bin,
+  output logic [31:0] wr_data,
+  output logic        line_valid,
+  output logic [3:0]  line_slot,
+  output logic [7:0]  line_pairs,
+  output logic        weight_valid,
+  output logic [3:0]  weight_tap,
+  output logic [15:0] weight_data,
+  output logic        out_credit
+);
+
+  // LANE RESET
+  // A copy of the datapath reset register, so the lane's reset leaves from its strip on the
+  // same edge as the top's. Scan takes the core reset, as for the top's datapath.
+  logic run_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+    end else begin
+      run_q <= run;
+    end
+  end
+
+  assign lane_rst_n = test_mode ? rst_n : run_q;
+
+  // CONTROL
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      wr_valid     <= 1'b0;
+      line_valid   <= 1'b0;
+      weight_valid <= 1'b0;
+      out_credit   <= 1'b0;
+    end else begin
+      wr_valid     <= wr_valid_in;
+      line_valid   <= line_valid_in;
+      weight_valid <= weight_valid_in;
+      out_credit   <= out_credit_in;
+    end
+  end
+
+  // PAYLOAD
+  // The write payload loads only for this lane's own bins, so the other lanes' pins stay quiet.
+  always_ff @(posedge clk) begin
+    if (wr_valid_in) begin
+      wr_slot <= wr_slot_in;
+      wr_bin  <= wr_bin_in;
+      wr_data <= wr_data_in;
+    end
+    line_slot   <= line_slot_in;
+    line_pairs  <= line_pairs_in;
+    weight_tap  <= weight_tap_in;
+    weight_data <= weight_data_in;
+  end
+
+endmodule

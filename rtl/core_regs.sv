@@ -22,7 +22,6 @@ module core_regs
   output logic [31:0] grid_step,
   output logic [15:0] grid_count,
   output logic        dp_rst_n,
-  output logic        dp_run,            // next value of the datapath reset release
 
   // STATUS
   input  logic [5:0]  error_set,         // SAMPLE_EARLY to DELAY_CLAMP pulses
@@ -163,18 +162,17 @@ module core_regs
   end
 
   // DATAPATH RESET
-  // The front end and regrid take this register, and each lane port has a copy of it, so
-  // every part leaves reset on the same edge. BIST releases it too, so that the lanes' engines run. Scan takes the core reset instead, because a
+  // The front end and regrid take this register directly, and each lane port passes it on
+  // through a register of its own, one edge later. BIST releases it too, so that the lanes'
+  // engines run. Scan takes the core reset instead, because a
   // flop-driven reset is not controllable in shift.
   logic dp_rst_q;
-
-  assign dp_run = enable || bist_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dp_rst_q <= 1'b0;
     end else begin
-      dp_rst_q <= dp_run;
+      dp_rst_q <= enable || bist_en;
     end
   end
 

@@ -1,9 +1,9 @@
 // Input registers of one lane, placed beside the lane's pins.
 module lane_port (
   input  logic        clk,
-  input  logic        rst_n,              // core reset
+  input  logic        rst_n,              // core reset, for scan
+  input  logic        dp_rst_n,           // datapath reset
   input  logic        test_mode,
-  input  logic        run,                // datapath release, as core_regs registers it
 
   // FROM THE TOP
   input  logic        wr_valid_in,
@@ -34,19 +34,20 @@ module lane_port (
 );
 
   // LANE RESET
-  // A copy of the datapath reset register, so the lane's reset leaves from its strip on the
-  // same edge as the top's. Scan takes the core reset, as for the top's datapath.
-  logic run_q;
+  // The datapath reset asserts here at once and releases one edge later, so the long wire
+  // from the north band gets a whole cycle and the lane's own reset leaves from its strip.
+  // Scan takes the core reset, as for the top's datapath.
+  logic release_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_q <= 1'b0;
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      release_q <= 1'b0;
     end else begin
-      run_q <= run;
+      release_q <= 1'b1;
     end
   end
 
-  assign lane_rst_n = test_mode ? rst_n : run_q;
+  assign lane_rst_n = test_mode ? rst_n : release_q;
 
   // CONTROL
   always_ff @(posedge clk or negedge lane_rst_n) begin

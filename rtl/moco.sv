@@ -53,7 +53,6 @@ module moco
   logic hrst_n;
   logic core_ready;
   logic dp_rst_n;
-  logic dp_run;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -172,7 +171,6 @@ module moco
     .grid_step    (grid_step),
     .grid_count   (grid_count),
     .dp_rst_n     (dp_rst_n),
-    .dp_run       (dp_run),
     .error_set    (error_set),
     .ping_count   (ping_count),
     .line_count   (line_count),
@@ -360,6 +358,12 @@ module moco
 
   assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen) weight_valid |=> (start_pending == 4'd0))
     else $error("weights sent while a lane has not taken its line start");
+
+  // The lane ports leave reset one edge after the rest of the datapath, so nothing may be sent to
+  // a lane in the first cycle.
+  assert property (@(posedge clk) disable iff (!reset_seen) $rose(dp_rst_n) |->
+                   (wr_valid == 4'd0) && (start_fire == 4'd0) && !weight_valid && (out_credit == 4'd0))
+    else $error("lane traffic in the first cycle after the datapath reset");
 `endif
 
   // LANE PORTS AND LANES
@@ -379,8 +383,8 @@ module moco
   lane_port u_port0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .dp_rst_n        (dp_rst_n),
     .test_mode       (test_mode),
-    .run             (dp_run),
     .wr_valid_in     (wr_valid[0]),
     .wr_slot_in      (wr_slot),
     .wr_bin_in       (wr_bin),
@@ -435,8 +439,8 @@ module moco
   lane_port u_port1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .dp_rst_n        (dp_rst_n),
     .test_mode       (test_mode),
-    .run             (dp_run),
     .wr_valid_in     (wr_valid[1]),
     .wr_slot_in      (wr_slot),
     .wr_bin_in       (wr_bin),
@@ -491,8 +495,8 @@ module moco
   lane_port u_port2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .dp_rst_n        (dp_rst_n),
     .test_mode       (test_mode),
-    .run             (dp_run),
     .wr_valid_in     (wr_valid[2]),
     .wr_slot_in      (wr_slot),
     .wr_bin_in       (wr_bin),
@@ -547,8 +551,8 @@ module moco
   lane_port u_port3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .dp_rst_n        (dp_rst_n),
     .test_mode       (test_mode),
-    .run             (dp_run),
     .wr_valid_in     (wr_valid[3]),
     .wr_slot_in      (wr_slot),
     .wr_bin_in       (wr_bin),

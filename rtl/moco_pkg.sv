@@ -2,7 +2,11 @@
 package moco_pkg;
 
   // KERNEL
+`ifdef MOCO_TAPS
+  parameter int TAPS = `MOCO_TAPS;               // a bench build at another length
+`else
   parameter int TAPS = 6;                        // kernel length, 6 to 12, even
+`endif
   parameter int TAPS_HALF = TAPS / 2;
   parameter int READ_CYCLES = (TAPS + 3) / 4;    // bank reads a local bin pair
   parameter int KERNEL_WORDS = 512;

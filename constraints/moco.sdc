@@ -91,7 +91,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ahb_edge -min 0.0 $ahb_scan_out
 
   # rst_n is asserted asynchronously and released through the core reset synchronizer, so it gets a bound and no hold check.
-  set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+  # The bound ends at reset pins. Its other loads are the scan bypass muxes, whose rst_n input is deselected here.
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
   # Asynchronous assertion of rst_n has no hold requirement.
   set_false_path -hold -from [get_ports rst_n]
 }

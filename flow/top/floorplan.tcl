@@ -68,15 +68,16 @@ foreach inst $lanes index {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
-# The channels between the lanes are kept for wires. Soft blockages keep the placer's cells out, since a cell there
-# can be reached only along the channel, and still let repair put buffers on the nets that cross the die.
+# The channels between the lanes are kept for wires. Hard blockages keep every cell out, repair buffers too, because
+# a cell there can be reached only along the channel and its pins crowd the channel's mouth. No net needs to cross
+# the lanes, since each lane's pins face its own side strip.
 set west_box [[lindex $lanes 0] getBBox]
 set east_box [[lindex $lanes 1] getBBox]
 set lower_box [[lindex $lanes 2] getBBox]
 foreach box [list \
   [list [$west_box xMax] [$lower_box yMin] [$east_box xMin] [$west_box yMax]] \
   [list [$west_box xMin] [$lower_box yMax] [$east_box xMax] [$west_box yMin]]] {
-  [odb::dbBlockage_create $block {*}$box] setSoft
+  odb::dbBlockage_create $block {*}$box
 }
 
 # KERNEL MEMORY

@@ -45,6 +45,21 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense
 set dense_east [expr {floor(($keep_x1 - $core_x0) / 100.0) * 100.0 + 45.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense_east -number_of_straps 3
 
+# Side strips. The regular pitch leaves the cells beside the lanes' pins up to 95 um of rail from a VSS strap, so each
+# strip gets one more pair next to its lanes. The pair keeps 18 um from the lane edge, clear of the lanes' own straps.
+set lane_x0 {}
+set lane_x1 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "moco_lane"} continue
+  lappend lane_x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  lappend lane_x1 [expr {[[$inst getBBox] xMax] / double($dbu)}]
+}
+set strip_west [expr {[tcl::mathfunc::min {*}$lane_x0] - 18.0 - 6.0 - 8.0 - 6.0 - $core_x0}]
+set strip_east [expr {[tcl::mathfunc::max {*}$lane_x1] + 18.0 - $core_x0}]
+foreach offset [list $strip_west $strip_east] {
+  add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 8.0 -pitch 100.0 -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

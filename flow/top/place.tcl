@@ -53,6 +53,31 @@ hold_in_region datapath [expr {[$keepout xMin] - 800 * $dbu}] $band_floor [expr 
 hold_in_region output [expr {[$keepout xMax] + 10 * $dbu}] $band_floor [$core xMax] [$core yMax] \
   {u_regrid/u_merge/* u_regrid/u_output/*}
 
+# Each lane's port registers stand in the side strip beside that lane's pins, so the lane receives its inputs early
+# in the cycle, as its 4 ns budget assumes. The box spans the pins and stops 10 um short of the lane for the diodes.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "moco_lane"} continue
+  regexp {u_lane([0-9]+)} [$inst getName] -> index
+  set pins_y0 [$core yMax]
+  set pins_y1 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set pins_y0 [expr {min($pins_y0, [$pin yMin])}]
+    set pins_y1 [expr {max($pins_y1, [$pin yMax])}]
+  }
+  set lane_box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$lane_box xMax] + 10 * $dbu}]
+    set x1 [expr {$x0 + 60 * $dbu}]
+  } else {
+    set x1 [expr {[$lane_box xMin] - 10 * $dbu}]
+    set x0 [expr {$x1 - 60 * $dbu}]
+  }
+  hold_in_region port$index $x0 [expr {$pins_y0 - 20 * $dbu}] $x1 [expr {$pins_y1 + 20 * $dbu}] [list u_port$index/*]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
 

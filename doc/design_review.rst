@@ -5,8 +5,9 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix as it now stands in *Bearing-MOCO specification* and the run or check that
 covers it. Rows S1 to S5 come from a second pass over the plan. Rows from R12
-on are faults found in the first draft of the specification itself. The RTL and the testbench are not written yet, so the runs
-named below are planned and none of them has been made.
+on are faults found in the first draft of the specification itself. The
+bench runs named below are the testbench's own, and each runs in every
+sign-off of the top and the lane.
 
 .. list-table::
    :header-rows: 1

@@ -329,7 +329,9 @@ synchronizers are bypassed.
 Modes are ``func``, ``shift`` (scan shift, both clocks at 40 ns) and
 ``bist``. ``bist_en`` may change only while ``rst_n`` is low. The
 datapath reset is held while the core is in reset, or while ENABLE is clear
-and ``bist_en`` is low, so that the lanes' engines run in BIST mode. After a reset
+and ``bist_en`` is low, so that the lanes' engines run in BIST mode. It
+asserts in the lanes at once and releases there one cycle after the front end
+and the regrid controller, which send nothing to a lane in that cycle. After a reset
 with ``bist_en`` high, every March C- engine (one in each lane for its four
 banks in parallel, one at the top for the kernel memory) runs with solid
 backgrounds, and ``bist_done`` and ``bist_fail`` report the outcome until the
@@ -423,6 +425,42 @@ band; ``m_axis_out_*`` on the east edge inside the band; AHB-Lite, ``hclk``,
 Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1, with supply pins on TopMetal1. The top routes signals to Metal5
 and carries power on TopMetal1 and TopMetal2.
+
+Each lane's input registers form its lane port (``lane_port``), which also
+holds the register that gives the lane its reset. The four ports stand in the
+side strips beside their lanes' pins, so that the top's share of every lane
+input path is a short wire and the lane keeps its 4 ns. The shared buses and
+the datapath reset reach the ports a full cycle earlier, from the north band.
+
+Frozen outline
+--------------
+
+The outline was fixed at RTL freeze from the routed lane of that RTL. Its
+placed standard-cell area, with clock tree and repair and without fill, is
+231,048 um2 (15,146 cells). The lane core is 1,579.2 um wide, two banks of
+784.48 um and a 10 um gap, rounded up to the 0.48 um site. Its height is two
+bank rows of 336.46 um, two 20 um halos and the strip, rounded to the 3.78 um
+row. At 52% the cells need 444,323 um2 of placeable area. The core with
+997.92 um of height gives 441,734 um2 (52.30%), and one row more would give
+447,703 um2 (51.61%), so the lower one is nearest and is kept.
+
+=========================  ==========================  =======================
+item                       size (um)                   note
+=========================  ==========================  =======================
+lane core                  1,579.20 x 997.92           at (4.80, 7.56)
+lane die                   1,588.80 x 1,013.04         1.610 mm2
+lane placeable area        441,734 um2                 core less banks, halos
+top die                    3,575.04 x 2,683.80         9.595 mm2, 4:3
+side strips                178.56                      west and east
+north band                 557.72                      above the lanes
+=========================  ==========================  =======================
+
+The top die follows from the lanes. Side by side with 40 um channels and
+100 um strips, they need 3,417.6 um of width. The height, from the 60 um
+south strip, two lanes, the channel and the 555 um that the keep-out and the
+corridor under it need in the north band, is 2,681.1 um, and 4:3 of that is
+3,574.8 um. The height therefore sets the die. Its width is rounded to the
+site and its height to the row, and the spare width goes to the side strips.
 
 Power grid and IR drop
 ----------------------

@@ -393,8 +393,8 @@ if {$level eq "moco_lane"} {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
   set utilization [expr {100.0 * $cell_area / $placeable}]
-  check {abs($utilization - $lane_utilization) <= $lane_utilization_tolerance} [format "lane utilization %.1f%% (%.3f mm2 of cells in %.3f mm2), target %.0f%% +- %.0f" \
-    $utilization [expr {$cell_area / $dbu / $dbu / 1e6}] [expr {$placeable / $dbu / $dbu / 1e6}] $lane_utilization $lane_utilization_tolerance]
+  check {abs($utilization - $lane_utilization) <= $lane_utilization_tolerance} [format "lane utilization %.2f%% (%.0f um2 of cells in %.0f um2), target %.0f%% +- %.0f" \
+    $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}] $lane_utilization $lane_utilization_tolerance]
 
   set pin_faults {}
   set supply_faults {}

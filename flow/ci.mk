@@ -25,6 +25,7 @@ ci:
 	$(call timed,lane floorplan and scan check,$(CI_FLOW) lane-place-check)
 	$(call timed,top floorplan and scan check,$(CI_FLOW) top-check)
 	$(call timed,four-state and scan shift,$(CI_FLOW) check-four-state check-scan)
+	$(call timed,bench with stuck memory bits and at the largest TAPS,$(MAKE) --no-print-directory bench-faults bench-taps)
 
 # PLACED LANE
 lane-netlist:

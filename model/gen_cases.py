@@ -20,6 +20,7 @@ WAIT_OUTPUT = 0x05
 
 FULL_RATE = 1 << 0
 RANDOM_STALLS = 1 << 1
+HEADER_IN_PING = 1 << 2      # header k is offered only once ping k-1 has started
 
 
 # KERNELS
@@ -448,6 +449,63 @@ def case_framing(folder, taps):
     return result
 
 
+def paired_track(name, folder, taps, seed, short_header=None, late_ping=None):
+    rng = random.Random(seed)
+    ping_len = 64
+    inputs = 10
+    config = model.Config(ping_len=ping_len, grid_start=0, grid_step=model.ONE_SPACING,
+                          grid_count=inputs, kernel=windowed_sinc(taps, 0.9))
+    headers = [make_header(ping * model.ONE_SPACING, smooth_delay(rng, 1.9), smooth_phase(rng),
+                           ping_len)
+               for ping in range(inputs)]
+    samples = [random_ping(rng, ping_len, -16384, 16383) for _ in range(inputs)]
+
+    sample_beats = []
+    for ping, values in enumerate(samples):
+        beats = sample_stream([values])
+        if ping == late_ping:
+            beats[-1] = (False, beats[-1][1])
+        sample_beats.extend(beats)
+
+    header_beats = []
+    for ping, header in enumerate(headers):
+        beats = header_stream([header])
+        if ping == short_header:
+            beats = beats[:7] + [(True, beats[7][1])]
+        header_beats.extend(beats)
+
+    result = model.run_track(config, header_beats, sample_beats, taps)
+    expect(name, result.ping_count == inputs - 1 and result.line_count == inputs,
+           "one ping dropped and every line out")
+    write_case(folder, config, header_beats, sample_beats, result, RANDOM_STALLS | HEADER_IN_PING)
+    return result
+
+
+def written_pings(result):
+    return [header.position // model.ONE_SPACING for header, _, _ in result.pings]
+
+
+def case_header_short(folder, taps):
+    # Header 5 has eight beats, so it is discarded with ping 5, and header 6 is offered only
+    # after ping 5 has started
+    result = paired_track("header_short", folder, taps, 10, short_header=5)
+    expect("header_short", result.error == model.HEADER_SHORT, "the short header alone")
+    expect("header_short", written_pings(result) == [0, 1, 2, 3, 4, 6, 7, 8, 9],
+           "ping 5 dropped and ping 6 with header 6")
+    return result
+
+
+def case_sample_late(folder, taps):
+    # Ping 5 has no tlast, so the whole of ping 6 is dropped up to its own tlast and header 6
+    # goes with it
+    result = paired_track("sample_late", folder, taps, 11, late_ping=5)
+    expect("sample_late", result.error == model.SAMPLE_LATE | model.PING_LOST,
+           "the late tlast and the lost ping alone")
+    expect("sample_late", written_pings(result) == [0, 1, 2, 3, 4, 5, 7, 8, 9],
+           "ping 6 dropped and ping 7 with header 7")
+    return result
+
+
 CASES = {
     "clean": case_clean,
     "workload": case_workload,
@@ -456,6 +514,8 @@ CASES = {
     "precision": case_precision,
     "framing": case_framing,
     "framing_edges": case_framing_edges,
+    "header_short": case_header_short,
+    "sample_late": case_sample_late,
     "odd_pairs": case_odd_pairs,
     "virus": case_virus,
 }

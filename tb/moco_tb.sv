@@ -13,6 +13,9 @@ module moco_tb;
   localparam int AHB_MAX_WAITS = 400;
   localparam int BIST_CYCLES = 200000;
   localparam int BIST_MIN_CYCLES = 10 * 1024;   // March C- on the lanes' 1024-word banks, one operation a cycle
+  localparam int WRAP_CUT_FIRST = 0;            // cycles after the first sample of ping 16
+  localparam int WRAP_CUT_LAST = 28;
+  localparam int BIST_CUT_CYCLES = 4000;        // inside the third element (r1 w0) of the lanes' March C-
   localparam realtime DRIVE_SKEW = 1.0;    // ns after an edge at which tasks change inputs
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -175,6 +178,8 @@ module moco_tb;
   logic [31:0] case_ping_len = '0;
   logic [31:0] case_grid_count = '0;
   string case_name = "";
+  string cases_folder = "tests/cases/";    // +cases=FOLDER
+  bit clear_memories = 0;                  // +clear_memories: a BIST pass first leaves every memory at zero
 
   function automatic bit file_exists(string path);
     int descriptor;
@@ -189,7 +194,7 @@ module moco_tb;
     string folder;
     string path;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_folder, name, "/"};
     case_name = name;
     foreach (path_list[i]) begin
       path = {folder, path_list[i]};
@@ -255,10 +260,12 @@ module moco_tb;
   int driver_epoch = 0;
   int header_index = 0;
   int sample_index = 0;
+  int headers_ended = 0;       // header beats with tlast taken
   int ping_ends = 0;
   int sample_held_cycles = 0;
   int samples_first = 0;       // pings whose first sample was taken before their header started
   longint ping_end_cycle [MAX_LINES];
+  realtime ping_end_time [MAX_LINES];
   realtime last_sample_time = 0.0;
 
   always @(posedge clk) begin : drivers
@@ -266,16 +273,19 @@ module moco_tb;
     bit sample_taken;
     int next_header;
     int next_sample;
+    int next_ended;
 
     header_taken = s_axis_header_tvalid && s_axis_header_tready;
     sample_taken = s_axis_sample_tvalid && s_axis_sample_tready;
     next_header = header_index + int'(header_taken);
     next_sample = sample_index + int'(sample_taken);
+    next_ended = headers_ended + int'(header_taken && s_axis_header_tlast);
 
     if (sample_taken) begin
       last_sample_time <= $realtime;
       if (s_axis_sample_tlast && ping_ends < MAX_LINES) begin
         ping_end_cycle[ping_ends] <= cycle;
+        ping_end_time[ping_ends] <= $realtime;
         ping_ends <= ping_ends + 1;
       end
     end
@@ -287,18 +297,22 @@ module moco_tb;
     if (driver_epoch != stream_epoch) begin
       next_header = 0;
       next_sample = 0;
+      next_ended = 0;
       ping_ends <= 0;
       driver_epoch <= stream_epoch;
     end
     header_index <= next_header;
     sample_index <= next_sample;
+    headers_ended <= next_ended;
 
-    // Header stream
+    // Header stream. With case flag 2 header k waits, with no way out, until the first sample
+    // of ping k-1 has been taken, counting pings by N and headers by tlast.
     if (!streams_on || driver_epoch != stream_epoch) begin
       s_axis_header_tvalid <= 1'b0;
     end else if (!s_axis_header_tvalid || header_taken) begin
       if (next_header < header_count && chance(valid_percent)
-          && (!header_late || next_header / 9 * int'(case_ping_len) < next_sample || sample_held_cycles >= 8)) begin
+          && (!header_late || next_header / 9 * int'(case_ping_len) < next_sample || sample_held_cycles >= 8)
+          && (!case_flags[2] || next_ended == 0 || (next_ended - 1) * int'(case_ping_len) < next_sample)) begin
         s_axis_header_tvalid <= 1'b1;
         s_axis_header_tdata <= header_mem[next_header][63:0];
         s_axis_header_tlast <= header_mem[next_header][64];
@@ -328,6 +342,7 @@ module moco_tb;
   int expected_line = -1;
   int expected_bin = 0;
   longint line_start_cycle [MAX_LINES];
+  realtime line_start_time [MAX_LINES];
   realtime first_out_time = 0.0;
   bit out_stalled = 0;
   logic [33:0] out_held = '0;
@@ -378,8 +393,10 @@ module moco_tb;
         end
         if (out_index == 0)
           first_out_time <= $realtime;
-        if (m_axis_out_tuser && line_index < MAX_LINES)
+        if (m_axis_out_tuser && line_index < MAX_LINES) begin
           line_start_cycle[line_index] <= cycle;
+          line_start_time[line_index] <= $realtime;
+        end
         if (m_axis_out_tuser)
           line_index <= line_index + 1;
         out_index <= out_index + 1;
@@ -441,6 +458,12 @@ module moco_tb;
         bist_done_after <= cycles_since_reset;
     end
   end
+
+  // MEMORY FAULTS
+  // The faulty BIST passes need a second top module that writes a stuck bit into the memory model
+  // that faulty_memory names. The bench itself never reaches into the design.
+  bit bist_fault = 0;          // +bist_fault: the bist run ends with passes over stuck bits
+  int faulty_memory = -1;      // 0 to 3 the ring of that lane, 4 the kernel memory
 
   // WATCHDOG
   longint watchdog_cycles = 100000;
@@ -820,7 +843,7 @@ module moco_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic wait_bist_done();
+  task automatic wait_bist_done(input bit expect_fail);
     longint start;
 
     start = cycle;
@@ -834,6 +857,11 @@ module moco_tb;
     @(posedge clk);
     $display("BIST done after %0d cycles, %0d after the reset release, bist_fail %b", cycle - start,
              bist_done_after, bist_fail);
+    if (expect_fail) begin
+      if (bist_fail !== 1'b1)
+        fail("bist_fail is not set after BIST over a faulty memory word");
+      return;
+    end
     if (bist_fail !== 1'b0)
       fail("bist_fail is set after BIST");
 
@@ -868,11 +896,14 @@ module moco_tb;
   // Steady state is measured on both streams. The output window runs from the start of line 4,
   // after the ring holds enough pings for every tap, to the start of line 10, which leaves the
   // lines that end-of-track releases after the last ping. The input window runs from the end of
-  // ping 1 to the end of ping 11. Either stream falling behind raises the figure.
+  // ping 1 to the end of ping 11. Either stream falling behind raises the figure. Activity for
+  // power is taken where the two windows overlap, so that both streams run at full rate in it.
   task automatic test_workload();
     real output_mean;
     real input_mean;
     real ping_cycles;
+    realtime from_ns;
+    realtime to_ns;
 
     test_full_rate("workload");
     if (line_index < 11 || ping_ends < 12) begin
@@ -886,6 +917,14 @@ module moco_tb;
     $display("FIGURE ping_cycles %0.2f", ping_cycles);
     if (ping_cycles > real'(case_ping_len) * 1.01)
       fail($sformatf("workload: %0.2f cycles a ping, more than 1%% over %0d", ping_cycles, case_ping_len));
+
+    from_ns = line_start_time[4] > ping_end_time[1] ? line_start_time[4] : ping_end_time[1];
+    to_ns = line_start_time[10] < ping_end_time[11] ? line_start_time[10] : ping_end_time[11];
+    $display("FIGURE workload_from_ns %0.1f", from_ns);
+    $display("FIGURE workload_to_ns %0.1f", to_ns);
+    if (to_ns - from_ns < 2.0 * real'(case_ping_len) * clk_period_ns)
+      fail($sformatf("workload: the input and output windows overlap from %0.1f to %0.1f ns only, less than two pings",
+                     from_ns, to_ns));
   endtask
 
   // Lines 12 to 32 and pings 12 to 32 lie inside the sustained part of the 40-ping track for
@@ -1138,6 +1177,39 @@ module moco_tb;
     ahb_check(ADDR_LINE_COUNT, 32'h0);
   endtask
 
+  // ENABLE cleared soon after the ring has wrapped to slot 0 with lines running, at steps of one lane
+  // write, and each time the same track again from its start. No ring write of the cut track that
+  // still waits in a lane may reach the first pings of the new one.
+  task automatic test_enable_after_wrap();
+    reset_both(0);
+    load_case("short");
+    for (int cut = WRAP_CUT_FIRST; cut <= WRAP_CUT_LAST; cut += 4) begin
+      start_streams(100, 100);
+      if (cut == WRAP_CUT_FIRST)
+        run_actions(0);
+      else
+        ahb_write(ADDR_CTRL, 32'h1, 0);
+      while (sample_index < 16 * int'(case_ping_len))
+        @(posedge clk);
+      repeat (cut) @(posedge clk);
+      ahb_write(ADDR_CTRL, 32'h0, 0);
+      $display("ENABLE cleared %0d cycles into ping 16, %0d output beats taken", cut, out_index);
+      stop_streams();
+
+      start_streams(100, 100);
+      ahb_write(ADDR_CTRL, 32'h1, 0);
+      wait_inputs();
+      run_actions(1);
+      wait_outputs();
+      repeat (200) @(posedge clk);
+      if (out_index != out_count)
+        fail($sformatf("case %s after ENABLE was cleared in ping 16: %0d output beats, expected %0d",
+                       case_name, out_index, out_count));
+      ahb_write(ADDR_CTRL, 32'h0, 0);
+      stop_streams();
+    end
+  endtask
+
   // A write of GRID_START cut by a core reset at 2 ns steps across its whole transfer. Whether or
   // not the write took effect first, the register must hold its reset value afterwards, so a
   // write replayed after the release fails.
@@ -1184,9 +1256,12 @@ module moco_tb;
     logic [31:0] value;
     logic [31:0] old_start;
     logic [31:0] new_start;
+    logic [31:0] new_step;
     int waits;
     int beats_before;
     int inputs_before;
+    int cuts;
+    int kept;
 
     reset_both(0);
     load_case("clean");
@@ -1238,33 +1313,59 @@ module moco_tb;
     $display("case clean across bus reset: %0d output beats checked", out_index);
     stop_streams();
 
-    // A write cut by hresetn takes effect completely or not at all.
+    // A write cut by hresetn takes effect completely or not at all. The cut moves one clk edge at
+    // a time from the address phase to beyond the end of an uncut write, so one of them falls on
+    // the edge after the bridge request rises. Old and new values share no bit, so a cleared or
+    // mixed word is seen.
     ahb_write(ADDR_CTRL, 32'h0, 0);
-    ahb_read(ADDR_GRID_START, old_start);
-    new_start = old_start ^ 32'h5A5A_A5A5;
-    fork
-      ahb_transfer(1, ADDR_GRID_START, new_start, HSIZE_WORD, error, value, waits, abandoned);
-      begin
-        wait (ahb_data_phase);
-        @(posedge hclk);
-        #6.3;
-        hresetn = 1'b0;
-      end
-    join
-    repeat (5) @(posedge hclk);
+    ahb_transfer(1, ADDR_GRID_START, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+    if (error || abandoned)
+      fail("write of GRID_START before the hresetn sweep did not end with OKAY");
+    cuts = 2 * (waits + 3);
+    kept = 0;
+    for (int cut = 1; cut <= cuts; cut++) begin
+      old_start = 32'hC3A5_0000 | 32'(cut);
+      new_start = ~old_start;
+      ahb_write(ADDR_GRID_START, old_start, 0);
+      fork
+        ahb_transfer(1, ADDR_GRID_START, new_start, HSIZE_WORD, error, value, waits, abandoned);
+        begin
+          wait (ahb_data_phase);
+          repeat (cut) @(posedge clk);
+          #1.0;
+          hresetn = 1'b0;
+        end
+      join
+      repeat (5) @(posedge hclk);
 
-    // A write presented in the first cycle after release takes effect.
-    @(posedge hclk);
-    #DRIVE_SKEW;
-    hresetn = 1'b1;
-    ahb_start_now = 1;
-    ahb_transfer(1, ADDR_GRID_STEP, 32'h0002_8000, HSIZE_WORD, error, value, waits, abandoned);
-    if (abandoned || error)
-      fail("write of GRID_STEP in the first cycle after hresetn release did not end with OKAY");
-    ahb_read(ADDR_GRID_START, value);
-    if (value !== old_start && value !== new_start)
-      fail($sformatf("GRID_START after a write cut by hresetn: %08h, neither %08h nor %08h", value, old_start, new_start));
-    ahb_check(ADDR_GRID_STEP, 32'h0002_8000);
+      // A write presented in the first cycle after release is held and takes effect. HREADY is
+      // driven high for its address phase, as the bus gives it after an idle cycle.
+      new_step = 32'h0002_8000 + 32'(cut);
+      @(posedge hclk);
+      #DRIVE_SKEW;
+      hresetn = 1'b1;
+      other_slave = 1'b1;
+      ahb_start_now = 1;
+      fork
+        ahb_transfer(1, ADDR_GRID_STEP, new_step, HSIZE_WORD, error, value, waits, abandoned);
+        begin
+          @(posedge hclk);
+          #DRIVE_SKEW;
+          other_slave = 1'b0;
+        end
+      join
+      if (abandoned || error)
+        fail("write of GRID_STEP in the first cycle after hresetn release did not end with OKAY");
+      else if (waits < 1)
+        fail("write of GRID_STEP in the first cycle after hresetn release had no wait state");
+      ahb_read(ADDR_GRID_START, value);
+      if (value !== old_start && value !== new_start)
+        fail($sformatf("GRID_START after a write cut by hresetn %0d clk edges into its data phase: %08h, neither %08h nor %08h",
+                       cut, value, old_start, new_start));
+      kept += int'(value === old_start);
+      ahb_check(ADDR_GRID_STEP, new_step);
+    end
+    $display("hresetn across a GRID_START write at %0d clk edges: %0d kept the old value", cuts, kept);
   endtask
 
   task automatic test_bist();
@@ -1275,7 +1376,7 @@ module moco_tb;
     load_case("clean");
     start_streams(100, 100);
     checking = 0;
-    wait_bist_done();
+    wait_bist_done(0);
     ahb_check(ADDR_STATUS, STATUS_BIST_DONE);
     ahb_write(ADDR_KERNEL, 32'h0000_4000, 1);
     ahb_read_error(ADDR_KERNEL + 12'h3FC);
@@ -1306,10 +1407,43 @@ module moco_tb;
     bist_en = 1'b1;
     stop_streams();
     release_core_reset();
-    wait_bist_done();
+    wait_bist_done(0);
     ahb_read(ADDR_STATUS, value);
     if ((value & (STATUS_BIST_DONE | STATUS_BIST_FAIL)) !== STATUS_BIST_DONE)
       fail($sformatf("STATUS after BIST in mid-traffic: %08h", value));
+
+    // Core reset in the middle of BIST, with bist_en kept high. The cuts fall on two neighbouring
+    // cycles of the element that reads ones, so one of them stops a read. Each release starts BIST
+    // afresh, and nothing of the cut run may show in bist_fail.
+    assert_core_reset();
+    release_core_reset();
+    for (int offset = 0; offset < 2; offset++) begin
+      while (cycles_since_reset < BIST_CUT_CYCLES + offset)
+        @(posedge clk);
+      assert_core_reset();
+      release_core_reset();
+      repeat (8) @(posedge clk);
+      if (bist_fail !== 1'b0 || bist_done !== 1'b0)
+        fail($sformatf("bist_fail %b bist_done %b after BIST was cut by a core reset %0d cycles in",
+                       bist_fail, bist_done, BIST_CUT_CYCLES + offset));
+    end
+    wait_bist_done(0);
+
+    // BIST again with a stuck bit in one memory at a time, so that every engine and every input
+    // of the fail OR is seen alone
+    if (bist_fault) begin
+      for (int memory = 0; memory <= 4; memory++) begin
+        assert_core_reset();
+        faulty_memory = memory;
+        release_core_reset();
+        wait_bist_done(1);
+        ahb_read(ADDR_STATUS, value);
+        if ((value & (STATUS_BIST_DONE | STATUS_BIST_FAIL)) !== (STATUS_BIST_DONE | STATUS_BIST_FAIL))
+          fail($sformatf("STATUS after BIST over a stuck bit in %s: %08h, BIST_DONE and BIST_FAIL expected",
+                         memory < 4 ? $sformatf("the ring of lane %0d", memory) : "the kernel memory", value));
+      end
+      faulty_memory = -1;
+    end
   endtask
 
   // A header with its tlast misplaced, sent alone on the header stream
@@ -1489,8 +1623,21 @@ module moco_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    bist_fault = $test$plusargs("bist_fault");
+    if ($value$plusargs("cases=%s", cases_folder) && cases_folder.len() > 0
+        && cases_folder[cases_folder.len() - 1] != "/")
+      cases_folder = {cases_folder, "/"};
+    clear_memories = $test$plusargs("clear_memories");
     void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %0.2f ns", test_name, seed, clk_period_ns);
+    $display("test %s, seed %0d, clk period %0.2f ns, cases in %s, TAPS %0d", test_name, seed, clk_period_ns,
+             cases_folder, moco_pkg::TAPS);
+
+    // A four-state simulator starts the memories unknown, and an unwritten slot then gives an unknown
+    // output even under a zero weight.
+    if (clear_memories) begin
+      reset_both(1);
+      wait_bist_done(0);
+    end
 
     case (test_name)
       "workload": begin
@@ -1520,6 +1667,8 @@ module moco_tb;
         watchdog_cycles = 200000;
         test_stalls("framing", 70, 70);
         test_stalls("framing_edges", 70, 70);
+        test_stalls("header_short", 70, 70);
+        test_stalls("sample_late", 70, 70);
       end
       "backpressure": begin
         watchdog_cycles = 250000;
@@ -1531,6 +1680,7 @@ module moco_tb;
         test_core_reset();
         test_reset_sweep();
         test_enable_cleared();
+        test_enable_after_wrap();
       end
       "ahb_reset": begin
         watchdog_cycles = 100000;

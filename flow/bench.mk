@@ -1,0 +1,40 @@
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MEMORIES := RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moco.json"))["files"]))')
+
+.PHONY: bench-faults bench-taps
+
+# $(call bench_files,FOLDER,DEFINES,MORE_FILES)
+bench_files = @mkdir -p $(1); \
+  printf '%s\n' +define+FUNCTIONAL $(addprefix +define+,$(2)) \
+    "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v" "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    $(foreach memory,$(BENCH_MEMORIES),"-v $(BENCH_KIT)/sg13g2_sram/verilog/$(memory).v") \
+    $(BENCH_RTL) tb/moco_tb.sv $(3) > $(1)/files.f
+
+# The run passes on a zero exit with BENCH PASS and no BENCH FAIL in its log.
+# $(call bench_run,FOLDER,TOPS,PLUSARGS)
+bench_run = @start=$$(date +%s); status=0; \
+  $(SIMULATOR) -f $(1)/files.f $(addprefix --top ,$(2)) $(3) > $(1)/sim.log 2>&1 || status=$$?; \
+  grep -E '^(test|case|BIST|ERROR|BENCH)' $(1)/sim.log | head -40; \
+  echo "$(1): exit $$status after $$(($$(date +%s) - start)) s, log in $(1)/sim.log"; \
+  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q 'BENCH FAIL' $(1)/sim.log
+
+# BIST OVER STUCK BITS
+# The fault module reaches into the design, so it stays out of the sign-off bench.
+BENCH_FAULTS := build/bench_faults
+BENCH_FAULT_MODULES ?= tests/bist_fault.sv
+
+bench-faults:
+	$(call bench_files,$(BENCH_FAULTS),,$(BENCH_FAULT_MODULES))
+	$(call bench_run,$(BENCH_FAULTS),moco_tb $(basename $(notdir $(BENCH_FAULT_MODULES))),+test=bist +bist_fault)
+
+# LARGEST KERNEL
+# The grid run needs the clean case too, for its end of track in mid-ping.
+BENCH_TAPS := build/bench_taps
+LARGEST_TAPS := 12
+
+bench-taps:
+	rm -rf $(BENCH_TAPS)/cases
+	python3 model/gen_cases.py --taps $(LARGEST_TAPS) --out $(BENCH_TAPS)/cases grid clean
+	$(call bench_files,$(BENCH_TAPS),MOCO_TAPS=$(LARGEST_TAPS))
+	$(call bench_run,$(BENCH_TAPS),moco_tb,+test=grid +cases=$(BENCH_TAPS)/cases +clear_memories)

@@ -45,8 +45,10 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense
 set dense_east [expr {floor(($keep_x1 - $core_x0) / 100.0) * 100.0 + 45.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch 100.0 -offset $dense_east -number_of_straps 3
 
-# Side strips. The regular pitch leaves the cells beside the lanes' pins up to 95 um of rail from a VSS strap, so each
-# strip gets one more pair next to its lanes. The pair keeps 18 um from the lane edge, clear of the lanes' own straps.
+# Side strips and the channel between the lane columns. The lanes' TopMetal1 pins start above the south strip and end
+# below the north band, so the taps reach the lanes and the middle of the die only through TopMetal1 in the side strips
+# and the channel. Each strip gets wide straps halfway between the regular ones, kept 12 um from the lanes, and the
+# channel gets a wide pair over the middle taps.
 set lane_x0 {}
 set lane_x1 {}
 foreach inst [$block getInsts] {
@@ -54,10 +56,26 @@ foreach inst [$block getInsts] {
   lappend lane_x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
   lappend lane_x1 [expr {[[$inst getBBox] xMax] / double($dbu)}]
 }
-set strip_west [expr {[tcl::mathfunc::min {*}$lane_x0] - 18.0 - 6.0 - 8.0 - 6.0 - $core_x0}]
-set strip_east [expr {[tcl::mathfunc::max {*}$lane_x1] + 18.0 - $core_x0}]
-foreach offset [list $strip_west $strip_east] {
-  add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 8.0 -pitch 100.0 -offset $offset -number_of_straps 1
+set lane_x0 [lsort -real -unique $lane_x0]
+set lane_x1 [lsort -real -unique $lane_x1]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set spines {}
+set net VSS
+for {set center [expr {$core_x0 + 45.0}]} {$center < $core_x1} {set center [expr {$center + 50.0}]} {
+  set width 16.0
+  set west_clear [expr {$center + $width / 2.0 + 12.0 <= [lindex $lane_x0 0]}]
+  set east_clear [expr {$center - $width / 2.0 - 12.0 >= [lindex $lane_x1 end] && $center + $width / 2.0 <= $core_x1 - 2.0}]
+  if {$west_clear || $east_clear} {
+    lappend spines $net $center $width
+  }
+  set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+}
+set channel_center [expr {([lindex $lane_x1 0] + [lindex $lane_x0 end]) / 2.0}]
+lappend spines VDD [expr {$channel_center - 10.0}] 14.0 VSS [expr {$channel_center + 10.0}] 14.0
+foreach {net center width} $spines {
+  add_pdn_stripe -grid top -layer TopMetal1 -nets $net -width $width -pitch 100.0 \
+    -offset [expr {$center - $width / 2.0 - $core_x0}] -number_of_straps 1
+  puts [format "spine %s at %.1f um, %.1f um wide" $net $center $width]
 }
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -44,19 +45,30 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def die_size(def_path):
+    with open(def_path) as handle:
+        text = handle.read(200000)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not area:
+        raise SystemExit(f"{def_path}: no UNITS or DIEAREA")
+    x0, y0, x1, y1 = (int(value) / int(units.group(1)) for value in area.groups())
+    return x1 - x0, y1 - y0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--voltage", required=True, help="NET.voltage.csv of the IR run")
     parser.add_argument("--net", required=True, choices=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=1.2)
-    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--def", dest="def_path", required=True, help="layout whose die the map covers")
     parser.add_argument("--limit-pct", type=float, required=True, help="drop drawn in full red")
     parser.add_argument("--pixels", type=int, default=400, help="image width")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     drops = read_drops(args.voltage, args.net, args.supply)
-    die_w, die_h = args.die
+    die_w, die_h = die_size(args.def_path)
     width = args.pixels
     height = max(1, round(width * die_h / die_w))
     worst = [0.0] * (width * height)

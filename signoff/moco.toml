@@ -3,6 +3,8 @@ design = "designs/moco.json"
 patience = 3
 
 [vars]
+workload = "test=virus"
+workload_name = "virus"
 lane = "build/moco_lane"
 lane_report = "build/signoff/moco_lane/report.json"
 
@@ -28,9 +30,9 @@ vars = { MOCO_MODE = "bist" }
 
 # The virus run gives the activity, from its first output to its last input sample.
 [power]
-workload = "test=virus"
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+workload = "$workload"
+from_ns = "${workload_name}_from_ns"
+to_ns = "${workload_name}_to_ns"
 # Six TopMetal2 taps a rail at W/6, W/2 and 5W/6 on the outermost straps of the north and south edges. They follow the
 # die and the grid's strap pitch, so they move when the lane outline does.
 sources.VDD = [["TopMetal2", 595.84, 40.12], ["TopMetal2", 1787.52, 40.12], ["TopMetal2", 2979.20, 40.12],

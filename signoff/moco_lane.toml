@@ -1,6 +1,10 @@
 include = "signoff/moco_lane.limits.toml"
 design = "designs/moco_lane.json"
 
+[vars]
+workload = "test=virus"
+workload_name = "virus"
+
 [files]
 synth = "build/moco_lane/1_synth.v"
 def = "build/moco_lane/6_final.def"
@@ -8,9 +12,9 @@ gds = "build/moco_lane/6_final.gds"
 
 # Power and IR drop come from the power virus, inside the window that the bench reports.
 [power]
-workload = "test=virus"
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+workload = "$workload"
+from_ns = "${workload_name}_from_ns"
+to_ns = "${workload_name}_to_ns"
 
 [[mode]]
 name = "func"

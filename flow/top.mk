@@ -108,11 +108,19 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(TOP_STAGE_ENV) INPUT=$(TOP)/4_cts.odb RESULT=$@ \
 	  $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
 
-$(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
+# Hold misses left by detailed routing are repaired on the routed database, with extracted parasitics.
+$(TOP)/stamps/hold: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_SCENES) flow/top/hold.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
+
+$(TOP)/5_1_hold.odb: $(TOP)/stamps/hold
+	$(TOP_STAGE_ENV) INPUT=$(TOP)/5_route.odb RESULT=$(TOP)/5_1_hold \
+	  $(call layout,flow/top/hold.tcl,$(TOP)/logs/5_1_hold.log)
+
+$(TOP)/stamps/final: $(TOP)/5_1_hold.odb FORCE
 	$(call stamp,$< $(TOP_SCENES) flow/top/finish.tcl,$(LAYOUT_VERSION))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/stamps/final
-	$(TOP_STAGE_ENV) INPUT=$(TOP)/5_route.odb RESULT=$(TOP)/6_final \
+	$(TOP_STAGE_ENV) INPUT=$(TOP)/5_1_hold.odb RESULT=$(TOP)/6_final \
 	  $(call layout,flow/top/finish.tcl,$(TOP)/logs/6_final.log)
 
 # GDS

@@ -68,17 +68,15 @@ foreach inst $lanes index {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
-# The channels between the lanes are kept for wires. Hard blockages keep every cell out, repair buffers too, because
-# a cell there can be reached only along the channel and its pins crowd the channel's mouth. No net needs to cross
-# the lanes, since each lane's pins face its own side strip.
+# The channels between the lanes are kept for wires. The channel between the lane columns is a hard blockage, because
+# a cell there can be reached only along it and repair had crowded its mouth into the north band with buffers and
+# flops. The channel between the lane rows carries the test and reset controls from the west strip to the east one,
+# which need repeaters over its 3.2 mm, so there a soft blockage keeps the placer's cells out and lets repair in.
 set west_box [[lindex $lanes 0] getBBox]
 set east_box [[lindex $lanes 1] getBBox]
 set lower_box [[lindex $lanes 2] getBBox]
-foreach box [list \
-  [list [$west_box xMax] [$lower_box yMin] [$east_box xMin] [$west_box yMax]] \
-  [list [$west_box xMin] [$lower_box yMax] [$east_box xMax] [$west_box yMin]]] {
-  odb::dbBlockage_create $block {*}$box
-}
+odb::dbBlockage_create $block [$west_box xMax] [$lower_box yMin] [$east_box xMin] [$west_box yMax]
+[odb::dbBlockage_create $block [$west_box xMin] [$lower_box yMax] [$east_box xMax] [$west_box yMin]] setSoft
 
 # KERNEL MEMORY
 # The kernel memory stands against the north edge, midway between the input pins and the keep-out, where the regrid

@@ -268,6 +268,17 @@ foreach inst $lanes {
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# Timing repair later removed two of these buffers and left an AHB port on a gate, so every port buffer is kept.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 # scan_en, test_mode and bist_en are held by case analysis in the functional mode but still drive every scan flop,
 # clock gate and reset bypass, so their nets are buffered too.
 repair_design -max_wire_length 500 -case_ports

@@ -6,8 +6,9 @@ concrete cases through it. Each row gives the failing case, its severity, the
 fix as it now stands in *Bearing-MOCO specification* and the run or check that
 covers it. Rows S1 to S5 come from a second pass over the plan. Rows from R12
 on are faults found in the first draft of the specification itself. The
-bench runs named below are the testbench's own, and each runs in every
-sign-off of the top and the lane.
+bench runs named below are the testbench's own and run in every sign-off
+of the top and the lane. ``make bench-faults`` and ``make bench-taps`` run
+the same testbench outside sign-off, in CI.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +29,10 @@ sign-off of the top and the lane.
        spacings or more, or on an invalid slot, gets weight zero. Valid bits
        clear at reset and track start, and the index scale keeps it at 511
        or below for every TAPS.
-     - ``+test=grid`` at TAPS 8 and 12 with G on pings and 2% spacing
-       jitter, ``+test=core_reset``, RTL assertions on the kernel address
-       and on slot validity
+     - ``+test=grid`` with G on pings and 2% spacing jitter at the built
+       TAPS 6, and at TAPS 12 in ``make bench-taps``. Also
+       ``+test=core_reset`` and RTL assertions on the kernel address and on
+       slot validity. TAPS 8 is not run.
    * - R2
      - A 2,048-bin ping with 2 bins of quadratic sway. The second difference
        (9.5e-7 bin) rounds to zero in Q16.16 and the last bin is 2 bins off.

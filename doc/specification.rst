@@ -474,6 +474,18 @@ top's TopMetal2 to the lanes' TopMetal1 pins. Supply enters at six TopMetal2
 taps per rail, three on the north edge and three on the south, at about W/6,
 W/2 and 5W/6.
 
+The lanes' TopMetal1 pins run north to south over each lane but stop short
+of the south strip and the north band, and the top's TopMetal2 runs east to
+west. Current from the taps therefore reaches the lanes and the middle of the
+die only through the top's TopMetal1 in the side strips and in the channel
+between the lane columns. Each side strip carries three 16 um straps between
+the regular 6 um ones, and the channel a 14 um pair over the middle taps.
+
 The limit is 2% (24 mV) per rail at 1.25 times power-virus power, which is
 1.6% at virus power. The drops of the two levels add, so the top is given
 1.0% and the lane 0.6%.
+
+The IR ECO adds a second set of TopMetal2 pairs halfway between the routed
+ones, with their vias to the top's TopMetal1 and the lanes' pins. It changes
+no cell and no layer below TopMetal2, so timing is that of the routed top.
+Its own target is 0.8% per rail at virus power.

@@ -9,8 +9,11 @@ specification* and *Bearing-MOCO interface*.
 Views
 -----
 
-``make top-views`` and ``make lane-views`` write the hand-off views from a
-clean checkout. Nothing built is committed.
+``make top-views``, ``make eco`` and ``make lane-views`` write the hand-off
+views from a clean checkout. Nothing built is committed. The top's GDS and
+LEF are those of the IR ECO, which adds TopMetal2 straps to the routed top
+and changes nothing below them, so the top's netlist, parasitics and Liberty
+views are those of the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +22,10 @@ clean checkout. Nothing built is committed.
      - top
      - lane
    * - GDS
-     - ``build/moco/views/moco.gds`` (lanes and SRAMs merged)
+     - ``build/moco_eco/6_final.gds`` (lanes and SRAMs merged)
      - ``build/moco_lane/6_final.gds``
    * - LEF
-     - ``build/moco/views/moco.lef``
+     - ``build/moco_eco/views/moco.lef``
      - ``build/moco_lane/abstract/moco_lane.lef``
    * - Liberty
      - ``build/moco/views/moco_CORNER.lib``

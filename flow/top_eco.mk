@@ -4,7 +4,7 @@ ECO := build/moco_eco
 
 .PHONY: eco eco-check
 
-eco: $(ECO)/6_final.gds eco-check
+eco: $(ECO)/6_final.gds $(ECO)/views/moco.lef eco-check
 eco-check: $(ECO)/reports/final_check.txt
 
 $(ECO)/stamps/ir: $(TOP)/6_final.odb FORCE
@@ -22,6 +22,12 @@ $(ECO)/6_final.gds: $(ECO)/6_final.def $(TOP_GDS_CELLS) flow/top/gds.py
 	  --cells $(TOP_GDS_CELLS) \
 	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  --blocks moco_lane > $(ECO)/logs/6_gds.log 2>&1 || { cat $(ECO)/logs/6_gds.log; exit 1; }
+
+# The ECO's straps are new TopMetal2 shapes, so the chip needs the block's LEF written again. Timing is unchanged.
+$(ECO)/views/moco.lef: $(ECO)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc flow/top/views.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) CORNER=slow INPUT=$(ECO)/6_final.odb SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc \
+	  VIEWS=$(@D) $(call layout,flow/top/views.tcl,$(ECO)/logs/7_views_slow.log)
 
 $(ECO)/reports/final_check.txt: $(ECO)/6_final.def scripts/check_floorplan.tcl
 	@mkdir -p $(@D)

@@ -63,7 +63,9 @@ estimate_parasitics -global_routing
 report_scenes $reports/grt_slack_before.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05
+# Sign-off extracts at maximum RC and read 0.22 ns less setup slack than the flow on the kernel memory's read path
+# into the weight sum, so setup repair keeps 0.3 ns in hand.
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

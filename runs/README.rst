@@ -63,10 +63,60 @@ flow's reports.
      - n/a
      - n/a
      - four lane inputs over the top's 6 ns share
+   * - ``lane_route_2`` (TAPS 6)
+     - lane
+     - GDS, whole sign-off PASS
+     - +0.199
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 231,048 um2 of cells, 15,146 cells, 52.30% lane utilization
+   * - ``top_route_2``
+     - top
+     - GDS, whole sign-off PASS
+     - +0.246
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 756,059 um2 of cells, 48,156 placed cells, die 9.59 mm2
+   * - ``eco_1``
+     - top
+     - IR ECO, whole sign-off PASS
+     - +0.246
+     - 0
+     - +0.097
+     - n/a
+     - 0
+     - no cell changed, TopMetal2 straps added
+   * - ``flat_timing_2``
+     - top and lanes
+     - flat timing
+     - +0.199
+     - 0
+     - +0.053
+     - n/a
+     - n/a
+     - every lane budget met, on an earlier top layout
+   * - ``flat_timing_3``
+     - top after the ECO and lanes
+     - flat timing
+     - -0.043
+     - -0.043
+     - +0.087
+     - n/a
+     - n/a
+     - every lane budget met; one scan output misses by 43 ps (open)
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
-``top_route_1.rst``, ``flat_timing_1.rst`` and ``check_floorplan.rst``. The
-top's sign-off report read SIGNOFF FAIL with 28 checks
+``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
+``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
+``flat_timing_2.rst`` and ``flat_timing_3.rst``. The IR maps of the last runs are ``ir_*_VDD.png`` and
+``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at each level's share of
+the limit: the lane's run, the top's, the ECO's, and the ECO under the
+sustained workload. In
+``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote.
@@ -85,3 +135,21 @@ area. The lane core is 1,579.2 um wide, set by two banks side by side, and
 its die is 1,588.8 x 1,013.04 um (1.61 mm2). The top die at 4:3 that follows
 is 3,575.04 x 2,683.80 um (9.59 mm2), set by the north band that the
 keep-out and the corridor under it need.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``e2019ba``
+     - each lane's input registers in a lane port of its own
+     - ``flat_timing_1``: lane inputs over the top's 6 ns share
+   * - ``3815e1c``
+     - the lane's reset released from its port one edge after the datapath
+       reset, and a define that sets TAPS for a bench build
+     - ``top_route_2``: recovery miss into the south-east port; finding R1
+       asks for a bench run at the largest TAPS

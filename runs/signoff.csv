@@ -2,22 +2,44 @@ name,figure,value
 moco,bench_ping_cycles,2048
 moco,bench_virus_from_ns,156425
 moco,bench_virus_to_ns,504995
-moco,cell_area_um2,737323
+moco,bench_workload_from_ns,258645
+moco,bench_workload_to_ns,339505
+moco,cell_area_um2,756059
 moco,core_area_um2,9.43563e+06
 moco,die_area_um2,9.59469e+06
-moco,excepted_endpoints,1170
+moco,excepted_endpoints,1158
 moco,exceptions,10
-moco,hold_slack_ns,0.079313
+moco,hold_slack_ns,0.096692
 moco,max_delays_ns,10
 moco,period_ns,10
-moco,power_mw,92.331
-moco,setup_slack_ns,0.58191
-moco,synth_cells,38331
-moco,timed_endpoints,38830
-moco,wire_length_um,3.451e+06
+moco,power_mw,113.221
+moco,setup_slack_ns,0.246482
+moco,synth_cells,39136
+moco,timed_endpoints,40254
+moco,wire_length_um,3.65874e+06
+moco_eco,bench_ping_cycles,2048
+moco_eco,bench_virus_from_ns,156425
+moco_eco,bench_virus_to_ns,504995
+moco_eco,bench_workload_from_ns,258645
+moco_eco,bench_workload_to_ns,339505
+moco_eco,cell_area_um2,756059
+moco_eco,core_area_um2,9.43563e+06
+moco_eco,die_area_um2,9.59469e+06
+moco_eco,excepted_endpoints,1158
+moco_eco,exceptions,10
+moco_eco,hold_slack_ns,0.096727
+moco_eco,max_delays_ns,10
+moco_eco,period_ns,10
+moco_eco,power_mw,113.226
+moco_eco,setup_slack_ns,0.245855
+moco_eco,synth_cells,39136
+moco_eco,timed_endpoints,40254
+moco_eco,wire_length_um,3.65874e+06
 moco_lane,bench_ping_cycles,2048
 moco_lane,bench_virus_from_ns,156425
 moco_lane,bench_virus_to_ns,504995
+moco_lane,bench_workload_from_ns,258645
+moco_lane,bench_workload_to_ns,339505
 moco_lane,cell_area_um2,231048
 moco_lane,core_area_um2,441734
 moco_lane,die_area_um2,1.60952e+06

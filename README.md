@@ -11,32 +11,40 @@ the front end, the regrid controller and the kernel memory, and four copies
 of the hardened lane `moco_lane`, which hold the ping ring (four
 1024x64 SRAMs each) and the tap sums.
 
-![Routed top](runs/top_route_1.png)
+![Routed top after the IR ECO](runs/top_route_2.png)
 
-The design is **not signed off**. The open items stand in `signoff/pending`
-and in the table below.
+The sign-off command says **SIGNOFF PASS** for the lane, the top and the
+IR ECO, each in a whole run. The design is still **not signed off**, because
+one of the project's own checks misses: flat timing across the hierarchy
+finds a lane scan output 43 ps late at the top's port in `func` and `bist`.
+It stands in `signoff/pending` and under Open below.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`: the lane's whole sign-off on commit
-`5401c6e`, the top's whole sign-off on commit `1730d1c` and flat timing on
-the routed views of both. The RTL commits after those change only
-simulation assertions.
+Figures come from the whole sign-off runs on the commits named in the last
+row, the sustained-workload IR run and flat timing on the same builds, all
+made from the tree at commit `e275e36` (the lane's on `8ec86b9`, whose lane
+sources are the same). Each run has a record in `runs/`, with its IR maps.
 
-| target | specification | lane | top |
-|---|---|---|---|
-| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.199 ns, TNS 0 | WNS +0.582 ns, TNS 0 |
-| hold, fast corner | uncertainty 0.05 ns | +0.087 ns | +0.079 ns |
-| flat timing, top with lanes | met in every mode | setup +0.199, hold +0.059 ns; four lane inputs over the top's 6 ns share (open) | |
-| throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | |
-| static IR drop at virus power | 0.6% lane, 1.0% top | 0.018% | VSS 1.075% (open), VDD within |
-| lane utilization | 52% | 52.3% | |
-| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 38,331 synthesized, 47,316 placed; about 108,000 placed in all |
-| channels between lanes | at most 40 um | | 39.84 um and 37.80 um |
-| keep-out 400 x 400 um | empty on every layer | | empty (floorplan check) |
-| DRC, LVS, antennas | clean | clean | clean |
-| mutants, coverage | sign-off bars | 27/30, 16/20; 99% lines and branches | 28/30, 18/20; 99.9% lines, 99.5% branches |
-| sign-off verdict | SIGNOFF PASS | OPEN at its last whole run; rows since closed, not run again | FAIL: `ir`, `levels` |
+| target | specification | lane | top | top after the IR ECO |
+|---|---|---|---|---|
+| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.199 ns, TNS 0 | WNS +0.246 ns, TNS 0 | +0.246 ns |
+| hold, fast -40 C | uncertainty 0.05 ns | +0.087 ns | +0.097 ns | +0.097 ns |
+| scan shift, 25 MHz | met | setup +27.3 ns, hold +0.087 ns | setup +2.13 ns, hold +0.097 ns | same |
+| flat timing, top with lanes | met in every mode, lane budgets held | | setup -0.043 ns in `func` and `bist` (open), hold +0.087 ns; lane inputs at most 1.30 of 6 ns | |
+| throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
+| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.018%, VSS 0.015% | VDD 0.861%, VSS 0.857% | VDD 0.745%, VSS 0.754% (ECO goal 0.8%) |
+| static IR drop, sustained workload | same | VDD 0.018%, VSS 0.015% | not run | VDD 0.747%, VSS 0.758% |
+| power, virus | | 15.78 mW | 113.2 mW with the lanes | 113.2 mW |
+| lane utilization | 52% | 52.30% | | |
+| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 39,136 synthesized, 48,156 placed; 108,740 placed in all | same cells |
+| outline | 4:3 top | die 1,588.8 x 1,013.04 um | die 3,575.04 x 2,683.80 um | same |
+| channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
+| keep-out 400 x 400 um | empty on every layer | | empty | empty |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| mutants, coverage | sign-off bars | 26/30, 16/20; 99.3% lines, 99.2% branches | 28/30, 18/20; 99.9% lines, 99.4% branches | same |
+| own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 12 | pass | pass on commit `e275e36` | pass on commit `e275e36` (placed netlists with the lanes) | floorplan check passes on the ECO |
+| sign-off verdict | SIGNOFF PASS | PASS, commit `8ec86b9` (`lane_route_2`) | PASS, commit `e275e36` (`top_route_2`) | PASS, commit `e275e36` (`eco_1`) |
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
@@ -46,13 +54,20 @@ that brings the lane nearest its 15,000-cell estimate.
 
 ## Open
 
-- Top IR drop on VSS is 1.075% against 1.0%, worst in the west lane strip.
-  No IR ECO has been run.
-- The lane's whole sign-off run must be repeated on the current tree, which
-  the top's `levels` check needs.
-- Flat timing finds the lane reset and the write bus using up to 7.18 ns of
-  the cycle outside the lanes, against the top's 6 ns share.
-- The IR maps for the virus and sustained workloads are not yet committed.
+- Flat timing (`flat_timing_3`): lane 0's last scan flop reaches the port
+  `scan_out[4]` 43 ps after the 5 ns output budget at the slow corner in
+  `func` and `bist`. The top's own sign-off times the lane by its Liberty
+  view and passes the path. The port's output buffer, which the flow keeps
+  since timing repair once removed port buffers, needs to be stronger, and
+  the top routed again.
+- `make signoff` has not been run from a clean checkout. The figures above
+  come from the stage-by-stage builds and whole sign-off runs of the commits
+  named, in one build folder.
+- TAPS 8 is not run in the bench. The built length 6 runs in sign-off and 12
+  in `make bench-taps`.
+- Four lane mutants and two top mutants survive. Each was worked through and
+  is recorded in `runs/lane_route_2.rst`. One of them is caught only by
+  `make bench-faults`, which sign-off does not count.
 
 ## Use
 
@@ -60,7 +75,9 @@ that brings the lane nearest its 15,000-cell estimate.
                      # through placement with equivalence, early sign-off, own checks
     make lane-views  # lane to GDS, LEF, Liberty, netlist, SPEF and SDC
     make top-views   # top to the same views, with the lanes merged
-    make signoff     # both levels to GDS, the sign-off command and the own checks
+    make eco         # the IR ECO on the routed top, with its GDS and LEF
+    make signoff     # both levels and the ECO to GDS, the sign-off command on each,
+                     # the sustained-workload IR run and the own checks
 
 `make` needs the installed `signoff` command, which is the project's
 sign-off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator

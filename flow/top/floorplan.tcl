@@ -133,7 +133,34 @@ set east_pins [get_ports m_axis_out_*]
 set south_pins [get_ports {h* test_mode scan_en scan_in* scan_out* bist_*}]
 set_io_pin_constraint -pin_names $west_pins -region left:[join $band_pins -]
 set_io_pin_constraint -pin_names $east_pins -region right:[join $band_pins -]
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+# A lane's chains leave the block on the scan outputs numbered as the scan inputs that feed them. Both stand on the
+# south edge below the lane column's pin edge, since the lane's scan outputs are timed against the 5 ns budget of
+# the other pins in every mode. The outputs are still tied low here and are joined to the lanes at placement.
+set lane_scan_pins [dict create]
+foreach inst $lanes {
+  set box [$inst getBBox]
+  set pin_x [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
+  set x0 [expr {max(20.0, $pin_x - 150.0)}]
+  set x1 [expr {min($die_w - 20.0, $pin_x + 150.0)}]
+  foreach chain {0 1} {
+    set net [[$inst findITerm "scan_in\[$chain\]"] getNet]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+      error "[$inst getName]/scan_in\[$chain\] is not driven straight from a port"
+    }
+    regexp {\[([0-9]+)\]} [[lindex $bterms 0] getName] -> index
+    dict lappend lane_scan_pins [format "%.2f-%.2f" $x0 $x1] "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+}
+dict for {span names} $lane_scan_pins {
+  set_io_pin_constraint -pin_names [get_ports $names] -region bottom:$span
+}
+set lane_scan_names [concat {*}[dict values $lane_scan_pins]]
+set_io_pin_constraint -pin_names [lmap port $south_pins {
+  if {[get_full_name $port] in $lane_scan_names} continue
+  set port
+}] -region bottom:*
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(RESULT)

@@ -1,4 +1,6 @@
 SIGNOFF_THREADS ?= 8
+# --record writes each whole run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 IR_MAPS := build/ir_maps
 
 .PHONY: signoff ir-maps
@@ -8,11 +10,11 @@ IR_MAPS := build/ir_maps
 # own checks.
 signoff:
 	$(MAKE) --no-print-directory lane-views lane-check
-	signoff run signoff/moco_lane.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/moco_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-views top-final-check
-	signoff run signoff/moco.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/moco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco
-	signoff run signoff/moco_eco.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/moco_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/moco_eco.toml --only power,ir -D workload=test=workload -D workload_name=workload \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_eco.workload
 	$(MAKE) --no-print-directory flat-timing check-four-state check-scan bench-faults bench-taps ir-maps

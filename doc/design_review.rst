@@ -30,9 +30,9 @@ the same testbench outside sign-off, in CI.
        clear at reset and track start, and the index scale keeps it at 511
        or below for every TAPS.
      - ``+test=grid`` with G on pings and 2% spacing jitter at the built
-       TAPS 6, and at TAPS 12 in ``make bench-taps``. Also
+       TAPS 6, and at TAPS 8 and 12 in ``make bench-taps``. Also
        ``+test=core_reset`` and RTL assertions on the kernel address and on
-       slot validity. TAPS 8 is not run.
+       slot validity.
    * - R2
      - A 2,048-bin ping with 2 bins of quadratic sway. The second difference
        (9.5e-7 bin) rounds to zero in Q16.16 and the last bin is 2 bins off.

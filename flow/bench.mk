@@ -28,13 +28,16 @@ bench-faults:
 	$(call bench_files,$(BENCH_FAULTS),,$(BENCH_FAULT_MODULES))
 	$(call bench_run,$(BENCH_FAULTS),moco_tb $(basename $(notdir $(BENCH_FAULT_MODULES))),+test=bist +bist_fault)
 
-# LARGEST KERNEL
-# The grid run needs the clean case too, for its end of track in mid-ping.
+# OTHER KERNEL LENGTHS
+# The planned length and the largest allowed, each built with its own package value. The grid run needs the clean
+# case too, for its end of track in mid-ping.
 BENCH_TAPS := build/bench_taps
-LARGEST_TAPS := 12
+BENCH_TAP_LENGTHS := 8 12
 
-bench-taps:
-	rm -rf $(BENCH_TAPS)/cases
-	python3 model/gen_cases.py --taps $(LARGEST_TAPS) --out $(BENCH_TAPS)/cases grid clean
-	$(call bench_files,$(BENCH_TAPS),MOCO_TAPS=$(LARGEST_TAPS))
-	$(call bench_run,$(BENCH_TAPS),moco_tb,+test=grid +cases=$(BENCH_TAPS)/cases +clear_memories)
+bench-taps: $(addprefix bench-taps-,$(BENCH_TAP_LENGTHS))
+
+bench-taps-%:
+	rm -rf $(BENCH_TAPS)/$*/cases
+	python3 model/gen_cases.py --taps $* --out $(BENCH_TAPS)/$*/cases grid clean
+	$(call bench_files,$(BENCH_TAPS)/$*,MOCO_TAPS=$*)
+	$(call bench_run,$(BENCH_TAPS)/$*,moco_tb,+test=grid +cases=$(BENCH_TAPS)/$*/cases +clear_memories)

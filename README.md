@@ -63,8 +63,6 @@ that brings the lane nearest its 15,000-cell estimate.
 - `make signoff` has not been run from a clean checkout. The figures above
   come from the stage-by-stage builds and whole sign-off runs of the commits
   named, in one build folder.
-- TAPS 8 is not run in the bench. The built length 6 runs in sign-off and 12
-  in `make bench-taps`.
 - Four lane mutants and two top mutants survive. Each was worked through and
   is recorded in `runs/lane_route_2.rst`. One of them is caught only by
   `make bench-faults`, which sign-off does not count.

@@ -420,7 +420,10 @@ in the corridor of about 155 um south of it.
 
 Pins: ``s_axis_*``, ``clk`` and ``rst_n`` on the west edge inside the north
 band; ``m_axis_out_*`` on the east edge inside the band; AHB-Lite, ``hclk``,
-``hresetn``, test and BIST pins on the south edge.
+``hresetn``, test and BIST pins on the south edge. The scan inputs and
+outputs of the lanes' chains stand on the south edge within 150 um of their
+lane column's pin edge, because a lane's scan output is timed to its port
+against the 5 ns budget in every mode.
 
 Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1, with supply pins on TopMetal1. The top routes signals to Metal5

@@ -108,18 +108,55 @@ flow's reports.
      - n/a
      - n/a
      - every lane budget met; one scan output misses by 43 ps (open)
+   * - ``release_1``
+     - lane, from a clean checkout
+     - GDS, whole sign-off PASS
+     - +0.199
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 231,048 um2 of cells, 15,146 cells, 52.30% lane utilization
+   * - ``release_1``
+     - top, lane scan pins moved
+     - GDS, whole sign-off PASS
+     - +0.080
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 758,642 um2 of cells, 48,436 placed cells, die 9.59 mm2
+   * - ``release_1``
+     - top after the IR ECO
+     - IR ECO, whole sign-off PASS
+     - +0.078
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - IR 0.742% VDD, 0.757% VSS at virus power
+   * - ``release_1``
+     - top and lanes
+     - flat timing, every mode and corner
+     - +0.080
+     - 0
+     - +0.087
+     - n/a
+     - n/a
+     - every lane budget met, ``scan_out[4]`` at +0.420
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
 ``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
-``flat_timing_2.rst`` and ``flat_timing_3.rst``. The IR maps of the last runs are ``ir_*_VDD.png`` and
+``flat_timing_2.rst``, ``flat_timing_3.rst`` and ``release_1.rst``. The IR maps of the
+last runs (``release_1``) are ``ir_*_VDD.png`` and
 ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at each level's share of
 the limit: the lane's run, the top's, the ECO's, and the ECO under the
 sustained workload. In
 ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote.
+figures that ``signoff run --record`` wrote, last in ``release_1``.
 
 RTL freeze
 ----------

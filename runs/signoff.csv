@@ -4,37 +4,37 @@ moco,bench_virus_from_ns,156425
 moco,bench_virus_to_ns,504995
 moco,bench_workload_from_ns,258645
 moco,bench_workload_to_ns,339505
-moco,cell_area_um2,756059
+moco,cell_area_um2,758642
 moco,core_area_um2,9.43563e+06
 moco,die_area_um2,9.59469e+06
 moco,excepted_endpoints,1158
 moco,exceptions,10
-moco,hold_slack_ns,0.096692
+moco,hold_slack_ns,0.087725
 moco,max_delays_ns,10
 moco,period_ns,10
-moco,power_mw,113.221
-moco,setup_slack_ns,0.246482
+moco,power_mw,114.089
+moco,setup_slack_ns,0.080437
 moco,synth_cells,39136
 moco,timed_endpoints,40254
-moco,wire_length_um,3.65874e+06
+moco,wire_length_um,3.66641e+06
 moco_eco,bench_ping_cycles,2048
 moco_eco,bench_virus_from_ns,156425
 moco_eco,bench_virus_to_ns,504995
 moco_eco,bench_workload_from_ns,258645
 moco_eco,bench_workload_to_ns,339505
-moco_eco,cell_area_um2,756059
+moco_eco,cell_area_um2,758642
 moco_eco,core_area_um2,9.43563e+06
 moco_eco,die_area_um2,9.59469e+06
 moco_eco,excepted_endpoints,1158
 moco_eco,exceptions,10
-moco_eco,hold_slack_ns,0.096727
+moco_eco,hold_slack_ns,0.087797
 moco_eco,max_delays_ns,10
 moco_eco,period_ns,10
-moco_eco,power_mw,113.226
-moco_eco,setup_slack_ns,0.245855
+moco_eco,power_mw,114.095
+moco_eco,setup_slack_ns,0.078122
 moco_eco,synth_cells,39136
 moco_eco,timed_endpoints,40254
-moco_eco,wire_length_um,3.65874e+06
+moco_eco,wire_length_um,3.66641e+06
 moco_lane,bench_ping_cycles,2048
 moco_lane,bench_virus_from_ns,156425
 moco_lane,bench_virus_to_ns,504995
@@ -47,7 +47,7 @@ moco_lane,excepted_endpoints,0
 moco_lane,exceptions,6
 moco_lane,hold_slack_ns,0.086808
 moco_lane,period_ns,10
-moco_lane,power_mw,15.9942
+moco_lane,power_mw,15.7814
 moco_lane,setup_slack_ns,0.198791
 moco_lane,synth_cells,12287
 moco_lane,timed_endpoints,12604

@@ -11,61 +11,60 @@ the front end, the regrid controller and the kernel memory, and four copies
 of the hardened lane `moco_lane`, which hold the ping ring (four
 1024x64 SRAMs each) and the tap sums.
 
-![Routed top after the IR ECO](runs/top_route_2.png)
+![Routed top](runs/top_route_3.png)
 
-The sign-off command says **SIGNOFF PASS** for the lane, the top and the
-IR ECO, each in a whole run. The design is still **not signed off**, because
-one of the project's own checks misses: flat timing across the hierarchy
-finds a lane scan output 43 ps late at the top's port in `func` and `bist`.
-It stands in `signoff/pending` and under Open below.
+The design is signed off. One run of `make signoff` from a clean checkout of
+commit `d02c033` (`runs/release_1.rst`) gave **SIGNOFF PASS** for the lane,
+the top and the IR ECO, and every one of the project's own checks passed:
+flat timing across the hierarchy in every mode at both corners, the scan
+shift and four-state simulations, BIST over stuck memory bits, the bench at
+another kernel length and the floorplan checks. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs on the commits named in the last
-row, the sustained-workload IR run and flat timing on the same builds, all
-made from the tree at commit `e275e36` (the lane's on `8ec86b9`, whose lane
-sources are the same). Each run has a record in `runs/`, with its IR maps.
+Figures come from that run (`release_1`). Later commits add the bench run at
+TAPS 8 to `make bench-taps` and change documents only. The run records in
+`runs/` hold the history, and its IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
-| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.199 ns, TNS 0 | WNS +0.246 ns, TNS 0 | +0.246 ns |
-| hold, fast -40 C | uncertainty 0.05 ns | +0.087 ns | +0.097 ns | +0.097 ns |
-| scan shift, 25 MHz | met | setup +27.3 ns, hold +0.087 ns | setup +2.13 ns, hold +0.097 ns | same |
-| flat timing, top with lanes | met in every mode, lane budgets held | | setup -0.043 ns in `func` and `bist` (open), hold +0.087 ns; lane inputs at most 1.30 of 6 ns | |
+| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.199 ns, TNS 0 | WNS +0.080 ns, TNS 0 | +0.078 ns |
+| hold, fast -40 C | uncertainty 0.05 ns | +0.087 ns | +0.088 ns | +0.088 ns |
+| scan shift, 25 MHz | met | setup +27.3 ns, hold +0.087 ns | setup +2.19 ns, hold +0.088 ns | same |
+| flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.080 ns, hold +0.087 ns; lane inputs at most 1.19 of 6 ns, lane outputs at most 2.72 of 4 ns | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
-| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.018%, VSS 0.015% | VDD 0.861%, VSS 0.857% | VDD 0.745%, VSS 0.754% (ECO goal 0.8%) |
-| static IR drop, sustained workload | same | VDD 0.018%, VSS 0.015% | not run | VDD 0.747%, VSS 0.758% |
-| power, virus | | 15.78 mW | 113.2 mW with the lanes | 113.2 mW |
+| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.018%, VSS 0.015% | VDD 0.858%, VSS 0.861% | VDD 0.742%, VSS 0.757% (ECO goal 0.8%) |
+| static IR drop, sustained workload | same | not run in `release_1` (0.018%, 0.015% in `lane_route_2`) | not run | VDD 0.745%, VSS 0.761% |
+| power, virus | | 15.78 mW | 114.1 mW with the lanes | 114.1 mW |
 | lane utilization | 52% | 52.30% | | |
-| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 39,136 synthesized, 48,156 placed; 108,740 placed in all | same cells |
+| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 39,136 synthesized, 48,436 placed; 109,020 placed in all | same cells |
 | outline | 4:3 top | die 1,588.8 x 1,013.04 um | die 3,575.04 x 2,683.80 um | same |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | mutants, coverage | sign-off bars | 26/30, 16/20; 99.3% lines, 99.2% branches | 28/30, 18/20; 99.9% lines, 99.4% branches | same |
-| own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 12 | pass | pass on commit `e275e36` | pass on commit `e275e36` (placed netlists with the lanes) | floorplan check passes on the ECO |
-| sign-off verdict | SIGNOFF PASS | PASS, commit `8ec86b9` (`lane_route_2`) | PASS, commit `e275e36` (`top_route_2`) | PASS, commit `e275e36` (`eco_1`) |
+| own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check passes on the ECO |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
 specification, take about 14,000 cells, and the double-buffered header and
 the 64-bit delay and phase generators about 7,500 more. TAPS is 6, the length
-that brings the lane nearest its 15,000-cell estimate.
+that brings the lane nearest its 15,000-cell estimate. The bench also runs
+at TAPS 8 and 12 against the model's data (`make bench-taps`).
 
 ## Open
 
-- Flat timing (`flat_timing_3`): lane 0's last scan flop reaches the port
-  `scan_out[4]` 43 ps after the 5 ns output budget at the slow corner in
-  `func` and `bist`. The top's own sign-off times the lane by its Liberty
-  view and passes the path. The port's output buffer, which the flow keeps
-  since timing repair once removed port buffers, needs to be stronger, and
-  the top routed again.
-- `make signoff` has not been run from a clean checkout. The figures above
-  come from the stage-by-stage builds and whole sign-off runs of the commits
-  named, in one build folder.
+- The top's setup margin is 80 ps. Its worst path is a dealer write-data
+  bit to lane 2's port, through a string of small repeaters that the flow's
+  own extraction read 0.35 ns more optimistically than sign-off's.
 - Four lane mutants and two top mutants survive. Each was worked through and
-  is recorded in `runs/lane_route_2.rst`. One of them is caught only by
-  `make bench-faults`, which sign-off does not count.
+  is recorded in `runs/lane_route_2.rst` and `runs/release_1.rst`. One of
+  them is caught only by `make bench-faults`, which sign-off does not count.
+- Metal density is not checked. The block has no metal fill, which the
+  chip's fill step adds.
+- The top's LEF and Liberty views are read by no tool after they are
+  written.
 
 ## Use
 

@@ -111,6 +111,9 @@ Not checked
 
 - Metal density. The block has no metal fill, which the chip's fill step
   adds. Sign-off's DRC leaves the density rules out.
-- The hand-off views were written by the flow and read by sign-off (GDS,
-  netlist) and by the top's own flow (the lane's LEF and Liberty). The top's
-  LEF and Liberty views are read by no second tool.
+- The hand-off views are read by sign-off (GDS, netlist, the lane's LEF and
+  Liberty) and by the top's flow (the lane's views). We read the top's LEF
+  after the ECO and its three Liberty views back into OpenROAD once by hand:
+  the macro is 3,575.04 x 2,683.80 um with 257 pins, every signal pin has its
+  Liberty pin at each corner, and the ten further Liberty names are the
+  buses. No timing was compared between the views and the flat design.

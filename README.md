@@ -63,8 +63,8 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   them is caught only by `make bench-faults`, which sign-off does not count.
 - Metal density is not checked. The block has no metal fill, which the
   chip's fill step adds.
-- The top's LEF and Liberty views are read by no tool after they are
-  written.
+- The top's LEF and Liberty views were read back into OpenROAD once by
+  hand (`runs/release_1.rst`); no script checks them.
 
 ## Use
 

@@ -59,7 +59,10 @@ Outline and pins
   chip's TopMetal2 can cross it from the north.
 - Stream inputs, ``clk`` and ``rst_n`` are on the west edge in the north
   band, ``m_axis_out_*`` on the east edge in the band, and AHB-Lite,
-  ``hclk``, ``hresetn``, test and BIST pins on the south edge.
+  ``hclk``, ``hresetn``, test and BIST pins on the south edge. The scan
+  pins of the lane chains stand below their lane columns, bits 3, 4, 7 and
+  8 between x = 177 and 306 um and bits 5, 6, 9 and 10 between x = 3,254
+  and 3,397 um.
 - Signals are routed on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the
   power grid only.
 

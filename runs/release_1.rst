@@ -13,8 +13,9 @@ had already landed below the lane columns.
 The fix is in the top's floorplan. Each lane chain's scan input and scan
 output are now placed on the south edge within 150 um of their lane column's
 pin edge, found from the netlist by the lane input that each scan input
-feeds. The scan outputs then moved to x = 29 to 329 um and 3,246 to
-3,546 um. No RTL, constraint or lane file changed.
+feeds. The lane scan outputs then landed at x = 303 to 306 um and 3,255 to
+3,258 um, within 130 um of the lane columns' pin edges at 178.56 and
+3,396.00 um. No RTL, constraint or lane file changed.
 
 .. image:: top_route_3.png
 

@@ -71,10 +71,13 @@ lane                           unchanged                  unchanged
 The top's setup margin fell from 0.246 to 0.080 ns. The worst path is now a
 dealer write-data bit from the north band to lane 2's port in the west strip,
 about 2 mm through a string of ``sg13g2_buf_1`` repeaters that the flow's
-wire-length repair inserted. The flow's own extraction read that path at
-+0.43 ns and sign-off's at +0.08 ns, so the flow's repair saw no reason to
-improve it. The same path is the worst one in flat timing. It is met, and we
-left it, since a change would need another full release run.
+wire-length repair inserted, with slews up to 1.17 ns. The flow's own
+extraction read that path at +0.96 ns and sign-off's at +0.08 ns: sign-off
+gives the longest of its nets about 12% more capacitance (186 against
+165 fF), and the weak repeaters turn that into 1.2 ns more delay. The flow's
+repair therefore saw no reason to improve it. The same path is the worst one
+in flat timing. It is met, and we left it, since a change would need another
+full release run.
 
 Survivors at the top
 --------------------

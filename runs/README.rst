@@ -144,11 +144,21 @@ flow's reports.
      - n/a
      - n/a
      - every lane budget met, ``scan_out[4]`` at +0.420
+   * - ``top_wire_cap_1``
+     - top, corner wire capacitance in the flow (not kept)
+     - routing, flow's own timing
+     - -0.090
+     - -0.123
+     - +0.084
+     - 0
+     - not run
+     - 7.24 mm2 design area in the flow's count; repair at global route taken back
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
 ``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
-``flat_timing_2.rst``, ``flat_timing_3.rst`` and ``release_1.rst``. The IR maps of the
+``flat_timing_2.rst``, ``flat_timing_3.rst``, ``release_1.rst`` and
+``top_wire_cap_1.rst``. The IR maps of the
 last runs (``release_1``) are ``ir_*_VDD.png`` and
 ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at each level's share of
 the limit: the lane's run, the top's, the ECO's, and the ECO under the

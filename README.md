@@ -57,9 +57,11 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 
 - The top's setup margin is 80 ps. Its worst path is a dealer write-data
   bit to lane 2's port, through a string of small repeaters on which the
-  flow's own extraction reads 0.9 ns more slack than sign-off's. The flow's
-  wire capacitance on long top nets is about 12% below sign-off's, so its
-  repair does not see such paths.
+  flow's own extraction reads 0.9 ns more slack than sign-off's. The flow
+  times both corners at nominal wire capacitance, where sign-off takes 12%
+  more at the slow corner, so its repair does not see such paths. A trial
+  that scaled the capacitance in every stage also slowed the clock tree and
+  missed on the reset input, and was dropped (`runs/top_wire_cap_1.rst`).
 - Four lane mutants and two top mutants survive. Each was worked through and
   is recorded in `runs/lane_route_2.rst` and `runs/release_1.rst`. One of
   them is caught only by `make bench-faults`, which sign-off does not count.

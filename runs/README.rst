@@ -152,7 +152,7 @@ flow's reports.
      - +0.084
      - 0
      - not run
-     - 7.24 mm2 design area in the flow's count; repair at global route taken back
+     - not compared; repair at global route taken back
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,

@@ -28,14 +28,15 @@ setup at global route, before   not kept                 -0.625 ns
 setup at global route, after    not kept                 -0.789 ns
 setup after routing             +0.429 ns                -0.090 ns (TNS -0.123)
 hold after routing, fast        +0.099 ns                +0.084 ns
-clock reference arrival, slow   about 3.0 ns             3.58 ns
+clock reference arrival, slow   2.76 ns (3.00 sign-off)  3.58 ns
 ==============================  =======================  =======================
 
 The repair at global route ended worse than it began and was taken back.
 The new worst path is ``rst_n`` into the core reset synchronizer. Its input
 delay of 5 ns counts from the clock's mean arrival, so the tree that was
-built on the larger capacitance, 0.5 ns slower, took that much from the
-10 ns bound on the reset input. The run would have missed sign-off, so the
+built on the larger capacitance, 0.58 ns slower than the released tree under
+sign-off's own slow extraction, took that much from the 10 ns bound on the
+reset input. The run would have missed sign-off, so the
 change was dropped and the flow stays as in ``release_1``.
 
 What it shows

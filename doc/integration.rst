@@ -99,3 +99,27 @@ chains in each lane (bits 3 and 4 in ``u_lane0`` up to 9 and 10 in
 high. The memory test is started by a reset with ``bist_en`` high and takes
 about 10,240 cycles of ``clk``. ``bist_done`` and ``bist_fail`` hold the
 result until the next reset.
+
+Fill
+----
+
+The block carries filler cells but no Activ, poly or metal fill, so the
+kit's density rules are left to the chip's fill step, which must cover the
+block too. Without fill the lane reads the following global densities in
+the kit's density deck, against minima of 35% (25% on the top metals):
+
+=========  =======
+layer      density
+=========  =======
+Activ      32.1%
+Metal1     32.4%
+Metal2     28.1%
+Metal3     35.5%
+Metal4     35.3%
+Metal5     16.0%
+TopMetal1  24.5%
+TopMetal2  0%
+=========  =======
+
+The lane also misses the Metal5 coverage that the deck asks for in every
+800 um window. The lane's TopMetal2 comes from the top's grid.

@@ -23,7 +23,8 @@ another kernel length and the floorplan checks. `signoff/pending` is empty.
 ## Targets and results
 
 Figures come from that run (`release_1`). Later commits add the bench run at
-TAPS 8 to `make bench-taps` and change documents only. The run records in
+TAPS 8 to `make bench-taps`, which passes in CI, and change documents and
+records only. The run records in
 `runs/` hold the history, and its IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
@@ -43,7 +44,7 @@ TAPS 8 to `make bench-taps` and change documents only. The run records in
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | mutants, coverage | sign-off bars | 26/30, 16/20; 99.3% lines, 99.2% branches | 28/30, 18/20; 99.9% lines, 99.4% branches | same |
-| own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check passes on the ECO |
+| own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check passes on the ECO |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow

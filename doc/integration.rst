@@ -105,21 +105,23 @@ Fill
 
 The block carries filler cells but no Activ, poly or metal fill, so the
 kit's density rules are left to the chip's fill step, which must cover the
-block too. Without fill the lane reads the following global densities in
-the kit's density deck, against minima of 35% (25% on the top metals):
+block too. Without fill the kit's density deck reads these global densities
+on the lane's GDS and on the top's after the IR ECO, against minima of 35%
+(25% on the top metals):
 
-=========  =======
-layer      density
-=========  =======
-Activ      32.1%
-Metal1     32.4%
-Metal2     28.1%
-Metal3     35.5%
-Metal4     35.3%
-Metal5     16.0%
-TopMetal1  24.5%
-TopMetal2  0%
-=========  =======
+=========  =====  =====
+layer      lane   top
+=========  =====  =====
+Activ      32.1%  30.7%
+Metal1     32.4%  27.6%
+Metal2     28.1%  20.9%
+Metal3     35.5%  26.6%
+Metal4     35.3%  26.2%
+Metal5     16.0%  13.2%
+TopMetal1  24.5%  23.1%
+TopMetal2  0%     38.2%
+=========  =====  =====
 
-The lane also misses the Metal5 coverage that the deck asks for in every
-800 um window. The lane's TopMetal2 comes from the top's grid.
+The top also misses the coverage that the deck asks for in every 800 um
+window on Metal1 to Metal5 and on Activ. The lane's TopMetal2 comes from the
+top's grid.

@@ -113,8 +113,13 @@ changed in a scratch folder and is not part of the project.
 Not checked
 -----------
 
-- Metal density. The block has no metal fill, which the chip's fill step
-  adds. Sign-off's DRC leaves the density rules out.
+- Metal density is not met. Sign-off's DRC leaves the density rules out,
+  and the block has no fill. We ran the kit's density deck once by hand on
+  the lane's GDS (4 minutes) and the ECO's (48 minutes): every global
+  minimum from Activ to TopMetal1 is missed on the top (Metal5 13.2%,
+  Metal2 20.9%, the others 23 to 31%), as are the 800 um window coverages
+  on Metal1 to Metal5. The figures are in the integration notes, which
+  leave the fill to the chip.
 - The hand-off views are read by sign-off (GDS, netlist, the lane's LEF and
   Liberty) and by the top's flow (the lane's views). We read the top's LEF
   after the ECO and its three Liberty views back into OpenROAD once by hand:

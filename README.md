@@ -66,8 +66,9 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 - Four lane mutants and two top mutants survive. Each was worked through and
   is recorded in `runs/lane_route_2.rst` and `runs/release_1.rst`. One of
   them is caught only by `make bench-faults`, which sign-off does not count.
-- Metal density is not checked. The block has no metal fill, which the
-  chip's fill step adds.
+- The block has no Activ or metal fill and misses the kit's density
+  minima, which sign-off does not check. The integration notes give the
+  densities measured by hand and leave the fill to the chip.
 - The top's LEF and Liberty views were read back into OpenROAD once by
   hand (`runs/release_1.rst`); no script checks them.
 

@@ -100,6 +100,30 @@ against the RTL and the specification:
   no test at the ports can tell them apart. The term is redundant logic of
   a few gates, which the frozen RTL keeps.
 
+Survivors in the lane
+---------------------
+
+The lane's draws left 4 of 30 and 4 of 20 survivors. Five are described in
+``lane_route_2``. The other three come from the control draw:
+
+- The write buffer's push with ``taken && (count == 0)`` stuck at 0. Every
+  input is then stored even when it is written straight through, so each
+  sample is written twice to the same word with the same data and mask. A
+  lane receives one sample every four cycles and its banks read at most
+  three cycles in a row, so the extra writes always find a free cycle.
+- The same push with ``count == 0`` stuck at 1, which drops an input that
+  arrives while an entry is being written. That needs an input while the
+  buffer holds an entry, which the lane's input rate never gives: an entry
+  waits at most three read cycles and the next sample comes four cycles
+  after the last.
+- ``bist_select`` loaded on every edge instead of only while reset is held.
+  ``bist_en`` may change only while ``rst_n`` is low, so the register holds
+  the same value either way.
+
+All eight survive only under traffic or mode changes that the specification
+does not allow, or behind the kit's SRAM model, so no test at the ports can
+catch them.
+
 Antennas and density outside sign-off
 -------------------------------------
 

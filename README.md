@@ -63,9 +63,11 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   more at the slow corner, so its repair does not see such paths. A trial
   that scaled the capacitance in every stage also slowed the clock tree and
   missed on the reset input, and was dropped (`runs/top_wire_cap_1.rst`).
-- Four lane mutants and two top mutants survive. Each was worked through and
-  is recorded in `runs/lane_route_2.rst` and `runs/release_1.rst`. One of
-  them is caught only by `make bench-faults`, which sign-off does not count.
+- In the lane 4 of 30 drawn mutants and 4 of 20 control mutants survive,
+  at the top 2 and 2. Each was worked through (`runs/lane_route_2.rst`,
+  `runs/release_1.rst`) and none is observable at the ports under the
+  specification's rules. One is caught by `make bench-faults`, which
+  sign-off does not count.
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.

@@ -120,9 +120,11 @@ The lane's draws left 4 of 30 and 4 of 20 survivors. Five are described in
   ``bist_en`` may change only while ``rst_n`` is low, so the register holds
   the same value either way.
 
-All eight survive only under traffic or mode changes that the specification
-does not allow, or behind the kit's SRAM model, so no test at the ports can
-catch them.
+Seven of the eight survive only under traffic or mode changes that the
+specification does not allow, with ``test_mode`` high, or behind the kit's
+SRAM model, so no test at the ports of a sound design can catch them. The
+eighth, the BIST engine's read enable stuck at 0, shows only with a faulty
+memory and is caught by ``make bench-faults``.
 
 Antennas and density outside sign-off
 -------------------------------------

@@ -65,9 +65,10 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   missed on the reset input, and was dropped (`runs/top_wire_cap_1.rst`).
 - In the lane 4 of 30 drawn mutants and 4 of 20 control mutants survive,
   at the top 2 and 2. Each was worked through (`runs/lane_route_2.rst`,
-  `runs/release_1.rst`) and none is observable at the ports under the
-  specification's rules. One is caught by `make bench-faults`, which
-  sign-off does not count.
+  `runs/release_1.rst`). One, the lane BIST's read enable stuck at 0,
+  shows only with a faulty memory and is caught by `make bench-faults`,
+  which sign-off does not count. No test at the ports can reach the others
+  under the specification's rules.
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.

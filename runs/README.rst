@@ -152,7 +152,9 @@ flow's reports.
      - +0.084
      - 0
      - not run
-     - not compared; repair at global route taken back
+     - not compared; repair at global route taken back. A second trial,
+       scaled after the tree only, read +0.303 ns at sign-off with four slew
+       misses, or +0.054 ns with them repaired
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,

@@ -39,13 +39,48 @@ sign-off's own slow extraction, took that much from the 10 ns bound on the
 reset input. The run would have missed sign-off, so the
 change was dropped and the flow stays as in ``release_1``.
 
+A second trial
+--------------
+
+We then kept the tree at nominal capacitance and scaled it only in the
+stages after the tree: the repair on global routes, the hold repair and the
+final timing. The tree and its arrivals then stayed as released. The top was
+run again from the tree, and sign-off's timing and electrical checks were run
+on it alone (``--only slack,electrical,corners``).
+
+===============================  ==============  ==============  ==============
+figure, slow corner              ``release_1``   trial 2         trial 2 with a
+                                                                 second design
+                                                                 rule repair
+===============================  ==============  ==============  ==============
+flow setup after routing         +0.429 ns       +0.252 ns       +0.174 ns
+sign-off setup                   +0.080 ns       +0.303 ns       +0.054 ns
+sign-off hold, fast              +0.088 ns       +0.083 ns       +0.081 ns
+sign-off slew                    met             4 pins 10 ps    met
+                                                 over the limit
+===============================  ==============  ==============  ==============
+
+With the corner's capacitance in the repair, the flow's final slack came
+within 0.05 ns of sign-off's and sign-off's setup rose to +0.303 ns. Four
+inputs of small inverters that the setup repair had strung along one long net
+then broke the slew limit by 10 ps. A second design rule repair on global
+routes, with 10% of margin, cleared them but moved the dealer's write-data
+paths into lane 2's port, which cross 2 mm through ``sg13g2_buf_1``
+repeaters from placement's wire-length repair, down to +0.054 ns. Neither
+run was better than the released one on every check, so both were dropped.
+
 What it shows
 -------------
 
 - The flow's slow-corner timing is optimistic by the corner's wire
   capacitance. Sign-off's figures, not the flow's, are the ones to read.
 - Scaling the capacitance alone also moves the clock tree, and with it every
-  port budget. A change that carries the corner's capacitance only into the
-  repair steps, after the tree is built, was not tried.
+  port budget. Carried only into the steps after the tree, it brings the
+  flow's slack near sign-off's.
+- The weak repeaters that placement's wire-length repair puts on the long
+  dealer-to-port nets set the top's margin. The next step is stronger
+  repeaters for that repair, with the corner's capacitance in the later
+  stages, and the four slew misses mended by resizing on the routed
+  database.
 - The lane's flow times at nominal capacitance as well. Its sign-off margin
   (+0.199 ns) is on sign-off's extraction.

@@ -60,9 +60,10 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   bit to lane 2's port, through a string of small repeaters on which the
   flow's own extraction reads 0.9 ns more slack than sign-off's. The flow
   times both corners at nominal wire capacitance, where sign-off takes 12%
-  more at the slow corner, so its repair does not see such paths. A trial
-  that scaled the capacitance in every stage also slowed the clock tree and
-  missed on the reset input, and was dropped (`runs/top_wire_cap_1.rst`).
+  more at the slow corner, so its repair does not see such paths. Two
+  trials that gave the flow the corner's capacitance were dropped
+  (`runs/top_wire_cap_1.rst`): one slowed the clock tree, and one reached
+  +0.303 ns at sign-off but broke the slew limit on four pins by 10 ps.
 - In the lane 4 of 30 drawn mutants and 4 of 20 control mutants survive,
   at the top 2 and 2. Each was worked through (`runs/lane_route_2.rst`,
   `runs/release_1.rst`). One, the lane BIST's read enable stuck at 0,

@@ -1,5 +1,5 @@
 Release run 1: make signoff from a clean checkout
-================================================
+=================================================
 
 ``flat_timing_3`` left one miss: lane 0's last scan flop reached the port
 ``scan_out[4]`` 43 ps after the 5 ns output budget in ``func`` and ``bist``.

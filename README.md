@@ -85,6 +85,7 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make eco         # the IR ECO on the routed top, with its GDS and LEF
     make signoff     # both levels and the ECO to GDS, the sign-off command on each,
                      # the sustained-workload IR run and the own checks
+                     # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 
 `make` needs the installed `signoff` command, which is the project's
 sign-off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator

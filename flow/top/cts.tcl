@@ -19,8 +19,10 @@ read_modes
 
 # TIMING REPAIR
 estimate_parasitics -placement
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design
 repair_timing -setup -setup_margin 0.1
+unset_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 # Hold into the SRAM pins needs a margin at both corners, and is the largest share of the hold work.
 repair_timing -hold -hold_margin 0.1
 detailed_placement

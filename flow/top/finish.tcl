@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 set clock_tree_built 1
 source $::env(FLOW_DIR)/top/scenes.tcl
+source $::env(FLOW_DIR)/top/wire_rc.tcl
 
 set reports $::env(REPORTS)
 set result $::env(RESULT)
@@ -23,7 +24,7 @@ write_verilog $result.v
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $result.spef
-read_spef $result.spef
+read_corner_spef $result.spef
 report_scenes $reports/final_slack.rpt
 report_clock_skew > $reports/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 set clock_tree_built 1
 source $::env(FLOW_DIR)/top/scenes.tcl
+source $::env(FLOW_DIR)/top/wire_rc.tcl
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
@@ -13,7 +14,7 @@ set_max_fanout 8 [current_design]
 # corner missed hold by 2 ps that way, so the last misses are repaired here on extracted parasitics.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $::env(RESULT).spef
-read_spef $::env(RESULT).spef
+read_corner_spef $::env(RESULT).spef
 report_scenes $reports/hold_eco_before.rpt
 
 # HOLD REPAIR

@@ -279,6 +279,9 @@ foreach port [$block getBTerms] {
     }
   }
 }
+# The weakest buffer and inverter are kept out of design and setup repair. As repeaters on this die's long nets they
+# gave slews near 1 ns, whose delay grows most with the slow corner's wire capacitance. Hold repair may use them.
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 # scan_en, test_mode and bist_en are held by case analysis in the functional mode but still drive every scan flop,
 # clock gate and reset bypass, so their nets are buffered too.
 repair_design -max_wire_length 500 -case_ports

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 set clock_tree_built 1
 source $::env(FLOW_DIR)/top/scenes.tcl
+source $::env(FLOW_DIR)/top/wire_rc.tcl
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
@@ -62,10 +63,12 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 report_scenes $reports/grt_slack_before.rpt
 global_route -start_incremental
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design
 # Sign-off extracts at maximum RC and read 0.22 ns less setup slack than the flow on the kernel memory's read path
 # into the weight sum, so setup repair keeps 0.3 ns in hand.
 repair_timing -setup -setup_margin 0.3
+unset_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

@@ -128,7 +128,7 @@ $(LANE)/reports/final.png: $(LANE)/6_final.def flow/picture.tcl
 # The views come from the routed lane with its extracted parasitics. Timing views come from an
 # SDC without the input driver, which would be counted into every arc of the view.
 $(LANE)/stamps/abstract: $(LANE)/6_final.odb $(LANE)/6_final.spef FORCE
-	$(call stamp,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/abstract.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/1_synth.sdc flow/kit.tcl flow/wire_cap.tcl flow/lane/abstract.tcl,$(LAYOUT_VERSION))
 
 $(LANE)/abstract/moco_lane.sdc: $(LANE)/stamps/abstract
 	@mkdir -p $(@D)

@@ -102,7 +102,7 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	  $(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log)
 
 $(TOP)/stamps/route: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_SCENES) flow/top/wire_rc.tcl flow/top/route.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
+	$(call stamp,$< $(TOP_SCENES) flow/wire_cap.tcl flow/top/wire_rc.tcl flow/top/route.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(TOP_STAGE_ENV) INPUT=$(TOP)/4_cts.odb RESULT=$@ \
@@ -110,14 +110,14 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 
 # Hold misses left by detailed routing are repaired on the routed database, with extracted parasitics.
 $(TOP)/stamps/hold: $(TOP)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_SCENES) flow/top/wire_rc.tcl flow/top/hold.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
+	$(call stamp,$< $(TOP_SCENES) flow/wire_cap.tcl flow/top/wire_rc.tcl flow/top/hold.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
 
 $(TOP)/5_1_hold.odb: $(TOP)/stamps/hold
 	$(TOP_STAGE_ENV) INPUT=$(TOP)/5_route.odb RESULT=$(TOP)/5_1_hold \
 	  $(call layout,flow/top/hold.tcl,$(TOP)/logs/5_1_hold.log)
 
 $(TOP)/stamps/final: $(TOP)/5_1_hold.odb FORCE
-	$(call stamp,$< $(TOP_SCENES) flow/top/wire_rc.tcl flow/top/finish.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$< $(TOP_SCENES) flow/wire_cap.tcl flow/top/wire_rc.tcl flow/top/finish.tcl,$(LAYOUT_VERSION))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/stamps/final
 	$(TOP_STAGE_ENV) INPUT=$(TOP)/5_1_hold.odb RESULT=$(TOP)/6_final \
@@ -144,7 +144,7 @@ $(TOP)/views/moco_nodriver.sdc: $(MOCO_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP)/views/moco_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc flow/top/views.tcl
+$(TOP)/views/moco_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc flow/wire_cap.tcl flow/top/views.tcl
 	$(TOP_ENV) CORNER=$* INPUT=$< SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc VIEWS=$(TOP)/views \
 	  $(call layout,flow/top/views.tcl,$(TOP)/logs/7_views_$*.log)
 

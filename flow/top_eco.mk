@@ -24,7 +24,7 @@ $(ECO)/6_final.gds: $(ECO)/6_final.def $(TOP_GDS_CELLS) flow/top/gds.py
 	  --blocks moco_lane > $(ECO)/logs/6_gds.log 2>&1 || { cat $(ECO)/logs/6_gds.log; exit 1; }
 
 # The ECO's straps are new TopMetal2 shapes, so the chip needs the block's LEF written again. Timing is unchanged.
-$(ECO)/views/moco.lef: $(ECO)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc flow/top/views.tcl
+$(ECO)/views/moco.lef: $(ECO)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc flow/wire_cap.tcl flow/top/views.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) CORNER=slow INPUT=$(ECO)/6_final.odb SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc \
 	  VIEWS=$(@D) $(call layout,flow/top/views.tcl,$(ECO)/logs/7_views_slow.log)

@@ -51,7 +51,7 @@ $(TOP)/2_3_grid.odb: $(TOP)/stamps/grid
 
 # PLACEMENT
 $(TOP)/stamps/place: $(TOP)/2_3_grid.odb FORCE
-	$(call stamp,$< $(MOCO_SDC) flow/kit.tcl flow/top/place.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
+	$(call stamp,$< $(MOCO_SDC) $(LANE_LIB) flow/kit.tcl flow/top/place.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
 
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/stamps/place
 	$(TOP_ENV) INPUT=$(TOP)/2_3_grid.odb SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) RESULT=$(TOP)/3_place \
@@ -81,6 +81,7 @@ $(TOP)/reports/place.png: $(TOP)/3_place.def flow/top/picture.tcl
 # CLOCK TREE, ROUTING AND FINISH
 # Every stage from the tree on times all three modes at the slow and the fast corner.
 LANE_FAST_LIB = $(subst _slow.lib,_fast.lib,$(LANE_LIB))
+LANE_TYP_LIB = $(subst _slow.lib,_typ.lib,$(LANE_LIB))
 LANE_GDS ?= build/moco_lane/6_final.gds
 TOP_SCENES = flow/kit.tcl flow/top/scenes.tcl $(MOCO_SDC) $(LANE_LIB) $(LANE_FAST_LIB)
 TOP_STAGE_ENV = $(TOP_ENV) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
@@ -94,7 +95,7 @@ top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/moco.gds $(TOP)/views/moco.lef $(TOP)/views/moco.v $(TOP)/views/moco.spef \
   $(foreach corner,slow typ fast,$(TOP)/views/moco_$(corner).lib)
 
-$(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(LANE_FAST_LIB) FORCE
 	$(call stamp,$< $(TOP_SCENES) flow/top/cts.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
@@ -144,7 +145,8 @@ $(TOP)/views/moco_nodriver.sdc: $(MOCO_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP)/views/moco_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc flow/wire_cap.tcl flow/top/views.tcl
+$(TOP)/views/moco_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc $(LANE_LIB) $(LANE_TYP_LIB) \
+  $(LANE_FAST_LIB) flow/wire_cap.tcl flow/top/views.tcl
 	$(TOP_ENV) CORNER=$* INPUT=$< SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc VIEWS=$(TOP)/views \
 	  $(call layout,flow/top/views.tcl,$(TOP)/logs/7_views_$*.log)
 

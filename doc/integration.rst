@@ -44,9 +44,9 @@ CORNER is slow, typ or fast.
 
 Each Liberty view is written in a session that loads only its own corner,
 from an SDC without driving cells, so that the fast view carries the fast
-clock-to-output times. The views come from the nominal extraction, while
-sign-off times each level with maximum RC at the slow corner and minimum RC
-at the fast one.
+clock-to-output times. Each view reads the extracted parasitics at its
+corner's wire capacitance, as sign-off does: 12% over nominal at the slow
+corner, 12% under at the fast one, and nominal at the typical one.
 
 Outline and pins
 ----------------
@@ -112,10 +112,10 @@ on the lane's GDS and on the top's after the IR ECO, against minima of 35%
 =========  =====  =====
 layer      lane   top
 =========  =====  =====
-Activ      32.1%  30.7%
-Metal1     32.4%  27.6%
+Activ      32.1%  30.8%
+Metal1     32.4%  27.7%
 Metal2     28.1%  20.9%
-Metal3     35.5%  26.6%
+Metal3     35.5%  26.9%
 Metal4     35.3%  26.2%
 Metal5     16.0%  13.2%
 TopMetal1  24.5%  23.1%

@@ -155,20 +155,67 @@ flow's reports.
      - not compared; repair at global route taken back. A second trial,
        scaled after the tree only, read +0.303 ns at sign-off with four slew
        misses, or +0.054 ns with them repaired
+   * - ``top_wire_cap_2``
+     - top, no ``sg13g2_buf_1`` in repair, corner wire capacitance after the
+       tree and in the views
+     - routing, sign-off timing and electrical checks
+     - +0.532 (step A)
+     - 0
+     - +0.059 (step A)
+     - not read
+     - not run
+     - step A on ``release_1``'s lane views; kept, with the views, as
+       ``release_2``
+   * - ``top_wire_cap_2``
+     - lane, corner wire capacitance on global routes (not kept)
+     - GDS, sign-off timing and electrical checks
+     - -0.052
+     - -0.074
+     - +0.094
+     - not read
+     - 0
+     - four slew pins and one capacitance pin over their limits
+   * - ``release_2``
+     - top, kept flow of ``top_wire_cap_2``
+     - GDS, whole sign-off PASS
+     - +0.342
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 777,104 um2 of cells, 49,095 placed cells, die 9.59 mm2
+   * - ``release_2``
+     - top after the IR ECO
+     - IR ECO, whole sign-off PASS
+     - +0.342
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - IR 0.720% VDD, 0.757% VSS at virus power
+   * - ``release_2``
+     - top and lanes
+     - flat timing, every mode and corner
+     - +0.120
+     - 0
+     - +0.076
+     - n/a
+     - n/a
+     - every lane budget met, worst ``scan_out[4]``
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
 ``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
-``flat_timing_2.rst``, ``flat_timing_3.rst``, ``release_1.rst`` and
-``top_wire_cap_1.rst``. The IR maps of the
-last runs (``release_1``) are ``ir_*_VDD.png`` and
+``flat_timing_2.rst``, ``flat_timing_3.rst``, ``release_1.rst``,
+``top_wire_cap_1.rst``, ``top_wire_cap_2.rst`` and ``release_2.rst``. The
+IR maps of the last runs (``release_2``) are ``ir_*_VDD.png`` and
 ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at each level's share of
 the limit: the lane's run, the top's, the ECO's, and the ECO under the
 sustained workload. In
 ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_1``.
+figures that ``signoff run --record`` wrote, last in ``release_2``.
 
 RTL freeze
 ----------

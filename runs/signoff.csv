@@ -4,37 +4,37 @@ moco,bench_virus_from_ns,156425
 moco,bench_virus_to_ns,504995
 moco,bench_workload_from_ns,258645
 moco,bench_workload_to_ns,339505
-moco,cell_area_um2,758642
+moco,cell_area_um2,777104
 moco,core_area_um2,9.43563e+06
 moco,die_area_um2,9.59469e+06
 moco,excepted_endpoints,1158
 moco,exceptions,10
-moco,hold_slack_ns,0.087725
+moco,hold_slack_ns,0.076051
 moco,max_delays_ns,10
 moco,period_ns,10
-moco,power_mw,114.089
-moco,setup_slack_ns,0.080437
-moco,synth_cells,39136
+moco,power_mw,114.398
+moco,setup_slack_ns,0.342295
+moco,synth_cells,39137
 moco,timed_endpoints,40254
-moco,wire_length_um,3.66641e+06
+moco,wire_length_um,3.84598e+06
 moco_eco,bench_ping_cycles,2048
 moco_eco,bench_virus_from_ns,156425
 moco_eco,bench_virus_to_ns,504995
 moco_eco,bench_workload_from_ns,258645
 moco_eco,bench_workload_to_ns,339505
-moco_eco,cell_area_um2,758642
+moco_eco,cell_area_um2,777104
 moco_eco,core_area_um2,9.43563e+06
 moco_eco,die_area_um2,9.59469e+06
 moco_eco,excepted_endpoints,1158
 moco_eco,exceptions,10
-moco_eco,hold_slack_ns,0.087797
+moco_eco,hold_slack_ns,0.076145
 moco_eco,max_delays_ns,10
 moco_eco,period_ns,10
-moco_eco,power_mw,114.095
-moco_eco,setup_slack_ns,0.078122
-moco_eco,synth_cells,39136
+moco_eco,power_mw,114.404
+moco_eco,setup_slack_ns,0.341913
+moco_eco,synth_cells,39137
 moco_eco,timed_endpoints,40254
-moco_eco,wire_length_um,3.66641e+06
+moco_eco,wire_length_um,3.84598e+06
 moco_lane,bench_ping_cycles,2048
 moco_lane,bench_virus_from_ns,156425
 moco_lane,bench_virus_to_ns,504995

@@ -11,10 +11,10 @@ the front end, the regrid controller and the kernel memory, and four copies
 of the hardened lane `moco_lane`, which hold the ping ring (four
 1024x64 SRAMs each) and the tap sums.
 
-![Routed top](runs/top_route_3.png)
+![Routed top](runs/top_route_4.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `d02c033` (`runs/release_1.rst`) gave **SIGNOFF PASS** for the lane,
+commit `4de3050` (`runs/release_2.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, BIST over stuck memory bits, the bench at
@@ -22,23 +22,23 @@ another kernel length and the floorplan checks. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from that run (`release_1`). Later commits add the bench run at
-TAPS 8 to `make bench-taps`, which passes in CI, and change documents and
-records only. The run records in
+Figures come from that run (`release_2`). The next commit mends make
+dependencies between the lane's views and the top's stages, and later ones
+change documents and records only. The run records in
 `runs/` hold the history, and its IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
-| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.199 ns, TNS 0 | WNS +0.080 ns, TNS 0 | +0.078 ns |
-| hold, fast -40 C | uncertainty 0.05 ns | +0.087 ns | +0.088 ns | +0.088 ns |
-| scan shift, 25 MHz | met | setup +27.3 ns, hold +0.087 ns | setup +2.19 ns, hold +0.088 ns | same |
-| flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.080 ns, hold +0.087 ns; lane inputs at most 1.19 of 6 ns, lane outputs at most 2.72 of 4 ns | |
+| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.199 ns, TNS 0 | WNS +0.342 ns, TNS 0 | +0.342 ns |
+| hold, fast -40 C | uncertainty 0.05 ns | +0.087 ns | +0.076 ns | +0.076 ns |
+| scan shift, 25 MHz | met | setup +27.3 ns, hold +0.087 ns | setup +2.09 ns, hold +0.076 ns | same |
+| flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.120 ns, hold +0.076 ns; lane inputs at most 1.28 of 6 ns, lane outputs at most 2.51 of 4 ns | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
-| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.018%, VSS 0.015% | VDD 0.858%, VSS 0.861% | VDD 0.742%, VSS 0.757% (ECO goal 0.8%) |
-| static IR drop, sustained workload | same | not run in `release_1` (0.018%, 0.015% in `lane_route_2`) | not run | VDD 0.745%, VSS 0.761% |
-| power, virus | | 15.78 mW | 114.1 mW with the lanes | 114.1 mW |
+| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.018%, VSS 0.015% | VDD 0.845%, VSS 0.860% | VDD 0.720%, VSS 0.757% (ECO goal 0.8%) |
+| static IR drop, sustained workload | same | not run in `release_2` (0.018%, 0.015% in `lane_route_2`) | not run | VDD 0.723%, VSS 0.761% |
+| power, virus | | 15.78 mW | 114.4 mW with the lanes | 114.4 mW |
 | lane utilization | 52% | 52.30% | | |
-| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 39,136 synthesized, 48,436 placed; 109,020 placed in all | same cells |
+| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 39,137 synthesized, 49,095 placed; 109,679 placed in all | same cells |
 | outline | 4:3 top | die 1,588.8 x 1,013.04 um | die 3,575.04 x 2,683.80 um | same |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
@@ -56,14 +56,16 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 
 ## Open
 
-- The top's setup margin is 80 ps. Its worst path is a dealer write-data
-  bit to lane 2's port, through a string of small repeaters on which the
-  flow's own extraction reads 0.9 ns more slack than sign-off's. The flow
-  times both corners at nominal wire capacitance, where sign-off takes 12%
-  more at the slow corner, so its repair does not see such paths. Two
-  trials that gave the flow the corner's capacitance were dropped
-  (`runs/top_wire_cap_1.rst`): one slowed the clock tree, and one reached
-  +0.303 ns at sign-off but broke the slew limit on four pins by 10 ps.
+- The lane's own flow still repairs and reports both corners at nominal
+  wire capacitance, which the top's flow no longer does. One trial with the
+  corner's capacitance on its global routes missed sign-off by 0.052 ns and
+  was dropped (`runs/top_wire_cap_2.rst`). The released lane's margin at
+  sign-off, which extracts at the corners, is +0.199 ns.
+- Flat timing's worst path, lane 0's scan output to `scan_out[4]`, has
+  +0.120 ns. Its top route runs through two `sg13g2_buf_2` repeaters, one
+  with 1.16 ns of delay, and the top's sign-off through the lane's view
+  reads it at +0.342 ns, because it takes its output budget from a later
+  mean clock arrival.
 - In the lane 4 of 30 drawn mutants and 4 of 20 control mutants survive,
   at the top 2 and 2. Each was worked through (`runs/lane_route_2.rst`,
   `runs/release_1.rst`). One, the lane BIST's read enable stuck at 0,
@@ -73,8 +75,8 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.
-- The top's LEF and Liberty views were read back into OpenROAD once by
-  hand (`runs/release_1.rst`); no script checks them.
+- The top's LEF and Liberty views were read back into OpenROAD by hand
+  (`runs/release_2.rst`); no script checks them.
 
 ## Use
 

@@ -32,14 +32,18 @@ step passed::
 The next commit, ``dfb897b``, mends the make rules that let a
 stage-by-stage build time the top with a stale lane view. It changes no
 layout script, and a clean run executes the same stages on the same inputs.
-After it, the stage-by-stage build of the
-same tree gave a routed top DEF identical to this run's.
+We ran ``make signoff SIGNOFF_FLAGS=--record`` again from a clean checkout
+of ``dfb897b`` (95 minutes). Every sign-off passed and every own check
+passed. The routed DEFs of the lane, the top and the ECO, the recorded
+figures, every sign-off figure but the simulation times and the flat timing
+reports were identical to the first run's. The stage-by-stage build of the
+same tree also gave the same routed top DEF.
 
 Before and after
 ----------------
 
 =======================  ===========================  ===========================
-figure                   ``release_1`` (``d02c033``)  ``release_2`` (``4de3050``)
+figure                   ``release_1`` (``d02c033``)  ``release_2`` (``dfb897b``)
 =======================  ===========================  ===========================
 top setup WNS, slow      +0.080 ns                    +0.342 ns
 top hold WNS, fast       +0.088 ns                    +0.076 ns

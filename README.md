@@ -14,17 +14,17 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 ![Routed top](runs/top_route_4.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `4de3050` (`runs/release_2.rst`) gave **SIGNOFF PASS** for the lane,
+commit `dfb897b` (`runs/release_2.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, BIST over stuck memory bits, the bench at
-another kernel length and the floorplan checks. `signoff/pending` is empty.
+TAPS 8 and 12 and the floorplan checks. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from that run (`release_2`). The next commit mends make
-dependencies between the lane's views and the top's stages, and later ones
-change documents and records only. The run records in
+Figures come from that run (`release_2`). An earlier clean run of its
+parent `4de3050` gave the same figures, and later commits change documents
+and records only. The run records in
 `runs/` hold the history, and its IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |

@@ -42,7 +42,8 @@ proc in_columns {flops direction} {
     set height [expr {$index % 2 ? -$y : $y}]
     lappend keyed [list $index $height $flop]
   }
-  lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}
+  # Sorted by height, then by column. The sort is stable, so each column keeps its height order.
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
 }
 proc split_by_height {flops} {
   set sorted [lsort -real -index 2 $flops]

@@ -27,6 +27,7 @@ set kernel_cell RM_IHPSG13_1P_512x16_c2_bm_bist
 set chains(moco) {{scan_in[0]} {scan_out[0]} clk {scan_in[1]} {scan_out[1]} clk {scan_in[2]} {scan_out[2]} hclk}
 set chains(moco_lane) {{scan_in[0]} {scan_out[0]} clk {scan_in[1]} {scan_out[1]} clk}
 set lane_scan_base 3                        ;# top scan port of lane 0, chain 0
+set scan_step_max 60.0                      ;# mean distance between neighbours on a chain, um
 
 # REPORTING
 set failures 0
@@ -132,6 +133,8 @@ foreach {scan_in scan_out clock} $chains($level) {
   set length 0
   set clocks {}
   set ending ""
+  set steps 0.0
+  set previous ""
   while {$net ne "NULL"} {
     set next [lmap pin [reached_pins $net] {
       lassign $pin inst mterm
@@ -148,11 +151,19 @@ foreach {scan_in scan_out clock} $chains($level) {
     dict set chained [$flop getId] $scan_in
     dict set clocks [clock_of $flop] 1
     incr length
+    lassign [$flop getLocation] x y
+    if {$previous ne ""} {
+      lassign $previous previous_x previous_y
+      set steps [expr {$steps + [um [expr {abs($x - $previous_x) + abs($y - $previous_y)}]]}]
+    }
+    set previous [list $x $y]
     set net [[$flop findITerm Q] getNet]
   }
   set ok [expr {$ending eq $scan_out && [dict keys $clocks] eq [list $clock]}]
   check $ok "chain $scan_in to $scan_out on $clock: $length flops, clocks [dict keys $clocks], ends at [expr {$ending eq "" ? "no port" : $ending}]"
   if {$ok} { incr complete }
+  set step [expr {$length > 1 ? $steps / ($length - 1) : 0.0}]
+  check {$length > 1 && $step <= $scan_step_max} [format "chain %s stitched by location, mean step %.1f um (at most %.0f)" $scan_in $step $scan_step_max]
 }
 check {$complete == $expected} "$complete of $expected chains complete"
 check {[dict size $chained] == [llength $scan_flops]} "[dict size $chained] of [llength $scan_flops] scan flops on a chain"

@@ -71,7 +71,7 @@ $(LANE)/4_cts.odb: $(LANE)/stamps/cts
 
 # ROUTING
 $(LANE)/stamps/route: $(LANE)/4_cts.odb FORCE
-	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/lane/route.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/wire_cap.tcl flow/lane/route.tcl,$(LAYOUT_VERSION))
 
 $(LANE)/5_route.odb: $(LANE)/stamps/route
 	$(LANE_ENV) INPUT=$(LANE)/4_cts.odb SDC=$(LANE)/1_synth.sdc RESULT=$@ \
@@ -79,7 +79,7 @@ $(LANE)/5_route.odb: $(LANE)/stamps/route
 
 # FILL, NETLIST AND PARASITICS
 $(LANE)/stamps/finish: $(LANE)/5_route.odb FORCE
-	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/lane/finish.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/wire_cap.tcl flow/lane/finish.tcl,$(LAYOUT_VERSION))
 
 $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: $(LANE)/stamps/finish
 	$(LANE_ENV) INPUT=$(LANE)/5_route.odb SDC=$(LANE)/1_synth.sdc RESULT=$(LANE)/6_final \

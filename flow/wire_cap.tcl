@@ -3,6 +3,23 @@
 # with 12% less, and so does every timing step and view from the routed layout on.
 set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
+# The platform's layer values, with the corner's scale on capacitance, for estimates in one scene
+proc set_corner_rc {corner scene} {
+  set scale [dict get $::wire_cap_scale $corner]
+  set in [open $::platform/setRC.tcl]
+  set commands [read $in]
+  close $in
+  foreach line [split $commands \n] {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+    set words [regexp -all -inline {\S+} $line]
+    set at [lsearch -exact $words -capacitance]
+    if {$at >= 0} {
+      lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $scale}]
+    }
+    {*}$words -corner $scene
+  }
+}
+
 # A copy of an extracted SPEF whose capacitance unit carries the corner's scale
 proc corner_spef {file corner} {
   set copy [file rootname $file]_$corner.spef

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/lane/corners.tcl
+source $::env(FLOW_DIR)/wire_cap.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -20,7 +21,9 @@ write_verilog $::env(RESULT).v
 # PARASITICS AND TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(RESULT).spef
-read_spef $::env(RESULT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner [corner_spef $::env(RESULT).spef $corner]
+}
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $::env(REPORTS)/final_setup_$corner.txt
   report_checks -corner $corner -path_delay min -group_path_count 5 -sort_by_slack > $::env(REPORTS)/final_hold_$corner.txt

@@ -1,9 +1,12 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/lane/corners.tcl
+source $::env(FLOW_DIR)/wire_cap.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+foreach corner {slow fast} {
+  set_corner_rc $corner $corner
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # ROUTING LAYERS
@@ -40,10 +43,15 @@ detailed_placement
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# The weakest buffer and inverter are kept out of design and setup repair. On the long nets
+# from the banks' capture flops to the tap sums they reached 1.85 ns of slew at the slow corner.
+# Hold repair may use them.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design -slew_margin 40 -cap_margin 30
 repair_timing -setup -setup_margin 0.05
+unset_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -66,7 +74,11 @@ if {[file size $::env(REPORTS)/route_drc.rpt] > 0} {
 }
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(REPORTS)/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner [corner_spef $::env(REPORTS)/route.spef $corner]
+}
 report_worst_slack -max > $::env(REPORTS)/route_summary.txt
 report_tns -max >> $::env(REPORTS)/route_summary.txt
 report_worst_slack -min >> $::env(REPORTS)/route_summary.txt

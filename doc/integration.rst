@@ -114,10 +114,10 @@ layer      lane   top
 =========  =====  =====
 Activ      32.1%  30.8%
 Metal1     32.4%  27.7%
-Metal2     28.1%  20.9%
-Metal3     35.5%  26.9%
-Metal4     35.3%  26.2%
-Metal5     16.0%  13.2%
+Metal2     27.8%  20.6%
+Metal3     32.0%  24.3%
+Metal4     34.2%  25.4%
+Metal5     11.9%  10.5%
 TopMetal1  24.5%  23.1%
 TopMetal2  0%     38.2%
 =========  =====  =====

@@ -355,7 +355,10 @@ Test
 
 Every flop is a scan flop. The top has two chains on ``clk`` and one on
 ``hclk``; each lane has two chains stitched inside it, and all eleven go
-straight to top ports. Clock gates sit behind the wrapper ``clock_gate``,
+straight to top ports. Chains are stitched by placed location, so that
+neighbours on a chain stand a few tens of microns apart, because each scan
+input hangs on a functional output. The floorplan check holds the mean step
+along every chain to 60 um. Clock gates sit behind the wrapper ``clock_gate``,
 built on sg13g2_slgcp_1 with its test enable from ``test_mode``. Gated groups
 are the lane capture and tap registers between pairs, the weight shadow
 registers, and the Farrow and rotator while no ping is active.

@@ -202,20 +202,75 @@ flow's reports.
      - n/a
      - n/a
      - every lane budget met, worst ``scan_out[4]``
+   * - ``lane_route_3``
+     - lane, scan chains restitched by column
+     - GDS, sign-off timing and electrical checks
+     - +1.032
+     - 0
+     - +0.049
+     - not read
+     - 0
+     - 228,859 um2 of cells, 51.81% lane utilization
+   * - ``lane_route_3``
+     - lane, restitched, corner wire capacitance on global routes
+     - GDS, sign-off timing and electrical checks
+     - +1.202
+     - 0
+     - +0.074
+     - not read
+     - 0
+     - kept as ``release_3``
+   * - ``release_3``
+     - lane, from a clean checkout
+     - GDS, whole sign-off PASS
+     - +1.202
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 231,360 um2 of cells, 14,790 cells, 52.38% lane utilization
+   * - ``release_3``
+     - top on the new lane
+     - GDS, whole sign-off PASS
+     - +0.737
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 764,365 um2 of cells, 47,477 placed cells, die 9.59 mm2
+   * - ``release_3``
+     - top after the IR ECO
+     - IR ECO, whole sign-off PASS
+     - +0.736
+     - 0
+     - +0.087
+     - n/a
+     - 0
+     - IR 0.676% VDD, 0.699% VSS at virus power
+   * - ``release_3``
+     - top and lanes
+     - flat timing, every mode and corner
+     - +0.798
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - every lane budget met, worst hold ``s_axis_header_tdata[6]``
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
 ``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
 ``flat_timing_2.rst``, ``flat_timing_3.rst``, ``release_1.rst``,
-``top_wire_cap_1.rst``, ``top_wire_cap_2.rst`` and ``release_2.rst``. The
-IR maps of the last runs (``release_2``) are ``ir_*_VDD.png`` and
+``top_wire_cap_1.rst``, ``top_wire_cap_2.rst``, ``release_2.rst``,
+``lane_route_3.rst`` and ``release_3.rst``. The IR maps of the last runs
+(``release_3``) are ``ir_*_VDD.png`` and
 ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at each level's share of
 the limit: the lane's run, the top's, the ECO's, and the ECO under the
 sustained workload. In
 ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_2``.
+figures that ``signoff run --record`` wrote, last in ``release_3``.
 
 RTL freeze
 ----------

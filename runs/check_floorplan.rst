@@ -35,6 +35,8 @@ top, east lane at R0    fail    ``west lanes R0, east lanes MY``, and the lane's
 lane, first placement   fail    ``lane utilization 48.5% (0.246 mm2 of cells in 0.507 mm2),
                                 target 52% +- 3`` and ``signal pins on the west edge beside the
                                 strip (3 misplaced: scan_en scan_in[0] scan_in[1])``
+lane of ``release_2``   fail    ``chain scan_in[0] stitched by location, mean step 470.5 um
+                                (at most 60)`` and the same for ``scan_in[1]`` at 404.7 um
 ======================  ======  ==========================================================
 
 Each bad copy failed on the check that it was made for, and the clean top
@@ -47,6 +49,12 @@ tree and timing repair, which the specification counts, so it will rise at
 the later stages; the tolerance of 3 points is what the check allows at
 every stage. The three scan pins stand outside the height of the standard-cell
 strip.
+
+The scan step check came later, with ``lane_route_3``. It measures the
+distance between neighbours along each chain and fails on a mean above
+60 um. The routed lane of ``release_2`` is a real bad input: its chains
+were ordered by height alone. The restitched lane reads 23.2 and 22.2 um,
+and the top of ``release_2`` 37.2, 43.5 and 44.3 um.
 
 Not covered
 -----------

@@ -11,10 +11,10 @@ the front end, the regrid controller and the kernel memory, and four copies
 of the hardened lane `moco_lane`, which hold the ping ring (four
 1024x64 SRAMs each) and the tap sums.
 
-![Routed top](runs/top_route_4.png)
+![Routed top](runs/top_route_5.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `dfb897b` (`runs/release_2.rst`) gave **SIGNOFF PASS** for the lane,
+commit `78e535d` (`runs/release_3.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, BIST over stuck memory bits, the bench at
@@ -22,23 +22,22 @@ TAPS 8 and 12 and the floorplan checks. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from that run (`release_2`). An earlier clean run of its
-parent `4de3050` gave the same figures, and later commits change documents
-and records only. The run records in
-`runs/` hold the history, and its IR maps are `runs/ir_*.png`.
+Figures come from that run (`release_3`), and later commits change
+documents and records only. The run records in `runs/` hold the history,
+and its IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
-| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.199 ns, TNS 0 | WNS +0.342 ns, TNS 0 | +0.342 ns |
-| hold, fast -40 C | uncertainty 0.05 ns | +0.087 ns | +0.076 ns | +0.076 ns |
-| scan shift, 25 MHz | met | setup +27.3 ns, hold +0.087 ns | setup +2.09 ns, hold +0.076 ns | same |
-| flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.120 ns, hold +0.076 ns; lane inputs at most 1.28 of 6 ns, lane outputs at most 2.51 of 4 ns | |
+| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +1.202 ns, TNS 0 | WNS +0.737 ns, TNS 0 | +0.736 ns |
+| hold, fast -40 C | uncertainty 0.05 ns | +0.074 ns | +0.087 ns | +0.087 ns |
+| scan shift, 25 MHz | met | setup +28.4 ns, hold +0.074 ns | setup +2.00 ns, hold +0.087 ns | same |
+| flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.798 ns, hold +0.054 ns; registered lane inputs at most 1.65 of 6 ns, lane outputs at most 1.93 of 4 ns | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
-| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.018%, VSS 0.015% | VDD 0.845%, VSS 0.860% | VDD 0.720%, VSS 0.757% (ECO goal 0.8%) |
-| static IR drop, sustained workload | same | not run in `release_2` (0.018%, 0.015% in `lane_route_2`) | not run | VDD 0.723%, VSS 0.761% |
-| power, virus | | 15.78 mW | 114.4 mW with the lanes | 114.4 mW |
-| lane utilization | 52% | 52.30% | | |
-| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,146 placed | 39,137 synthesized, 49,095 placed; 109,679 placed in all | same cells |
+| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.012%, VSS 0.012% | VDD 0.793%, VSS 0.793% | VDD 0.676%, VSS 0.699% (ECO goal 0.8%) |
+| static IR drop, sustained workload | same | VDD 0.013%, VSS 0.012% (run by hand on the same build) | not run | VDD 0.679%, VSS 0.703% |
+| power, virus | | 14.30 mW | 108.6 mW with the lanes | 108.6 mW |
+| lane utilization | 52% | 52.38% | | |
+| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 14,790 placed | 38,983 synthesized, 47,477 placed; 106,637 placed in all | same cells |
 | outline | 4:3 top | die 1,588.8 x 1,013.04 um | die 3,575.04 x 2,683.80 um | same |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
@@ -56,16 +55,10 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 
 ## Open
 
-- The lane's own flow still repairs and reports both corners at nominal
-  wire capacitance, which the top's flow no longer does. One trial with the
-  corner's capacitance on its global routes missed sign-off by 0.052 ns and
-  was dropped (`runs/top_wire_cap_2.rst`). The released lane's margin at
-  sign-off, which extracts at the corners, is +0.199 ns.
-- Flat timing's worst path, lane 0's scan output to `scan_out[4]`, has
-  +0.120 ns. Its top route runs through two `sg13g2_buf_2` repeaters, one
-  with 1.16 ns of delay, and the top's sign-off through the lane's view
-  reads it at +0.342 ns, because it takes its output budget from a later
-  mean clock arrival.
+- Flat timing reads the worst hold path, `s_axis_header_tdata[6]` into the
+  header buffer at the fast corner, at +0.054 ns, against +0.099 ns in the
+  top's sign-off. Flat timing takes the port budget from a reference
+  register nearer the mean clock arrival of the top and the lanes together.
 - In the lane 4 of 30 drawn mutants and 4 of 20 control mutants survive,
   at the top 2 and 2. Each was worked through (`runs/lane_route_2.rst`,
   `runs/release_1.rst`). One, the lane BIST's read enable stuck at 0,
@@ -76,7 +69,10 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.
 - The top's LEF and Liberty views were read back into OpenROAD by hand
-  (`runs/release_2.rst`); no script checks them.
+  (`runs/release_3.rst`); no script checks them.
+- The lane's virus run draws 14.30 mW, slightly less than the sustained
+  workload's 14.38 mW, so at the lane level the virus is not the worst
+  load. Both drops are near 0.012%, far under the lane's 0.6% share.
 
 ## Use
 

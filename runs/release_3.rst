@@ -59,7 +59,7 @@ top synthesized cells    39,137                       38,983
 top placed cells         49,095                       47,477
 top cell area            777,104 um2                  764,365 um2
 top wire length          3.85 m                       3.71 m
-power, virus, with lanes 114.4 mW                     108.6 mW
+block power, virus       114.4 mW                     108.6 mW
 IR drop, top             0.845% VDD, 0.860% VSS       0.793% VDD, 0.793% VSS
 ECO setup, hold          +0.342 ns, +0.076 ns         +0.736 ns, +0.087 ns
 IR drop, ECO, virus      0.720% VDD, 0.757% VSS       0.676% VDD, 0.699% VSS

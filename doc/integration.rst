@@ -48,6 +48,13 @@ clock-to-output times. Each view reads the extracted parasitics at its
 corner's wire capacitance, as sign-off does: 12% over nominal at the slow
 corner, 12% under at the fast one, and nominal at the typical one.
 
+``make views-check`` reads the LEF and Liberty views of both levels back
+against the routed levels. It checks the macro size and the pins, and times
+each corner's Liberty view in a wrapper against the routed level at the same
+corner, port by port, within 10 ps. The top's ``rst_n`` bound is a
+``set_max_delay`` in the SDC, which the Liberty view holds as a recovery
+check against ``clk`` instead.
+
 Outline and pins
 ----------------
 

@@ -262,7 +262,7 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
 ``flat_timing_2.rst``, ``flat_timing_3.rst``, ``release_1.rst``,
 ``top_wire_cap_1.rst``, ``top_wire_cap_2.rst``, ``release_2.rst``,
-``lane_route_3.rst`` and ``release_3.rst``. The IR maps of the last runs
+``lane_route_3.rst``, ``release_3.rst`` and ``check_views.rst``. The IR maps of the last runs
 (``release_3``) are ``ir_*_VDD.png`` and
 ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at each level's share of
 the limit: the lane's run, the top's, the ECO's, and the ECO under the

@@ -46,6 +46,11 @@ and its IR maps are `runs/ir_*.png`.
 | own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check passes on the ECO |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
 
+The hand-off views check (`make views-check`, `runs/check_views.rst`) came
+after `release_3` and was run on that run's build: the LEF and Liberty views
+of both levels have the design's pins and size, and each corner's Liberty
+view gives every port slack within 6 ps of the routed level's.
+
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
 specification, take about 14,000 cells, and the double-buffered header and
@@ -68,8 +73,6 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.
-- The top's LEF and Liberty views were read back into OpenROAD by hand
-  (`runs/release_3.rst`); no script checks them.
 - The lane's virus run draws 14.30 mW, slightly less than the sustained
   workload's 14.38 mW, so at the lane level the virus is not the worst
   load. Both drops are near 0.012%, far under the lane's 0.6% share.
@@ -81,6 +84,7 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make lane-views  # lane to GDS, LEF, Liberty, netlist, SPEF and SDC
     make top-views   # top to the same views, with the lanes merged
     make eco         # the IR ECO on the routed top, with its GDS and LEF
+    make views-check # the LEF and Liberty views of both levels against the routed levels
     make signoff     # both levels and the ECO to GDS, the sign-off command on each,
                      # the sustained-workload IR run and the own checks
                      # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)

@@ -25,6 +25,13 @@ proc result {passed item value} {
   puts $::summary $line
 }
 
+# A figure that is reported and not held to a bound
+proc measured {item value} {
+  set line [format "%-4s  %-5s %-4s  %-40s %s" info $::mode $::corner $item $value]
+  puts $line
+  puts $::summary $line
+}
+
 proc finish {} {
   result [expr {$::failures == 0}] verdict "$::failures failed"
   close $::summary
@@ -262,9 +269,9 @@ foreach lane $lanes {
     lassign [spread [dict get $lane_times clk]] lane_min lane_mean lane_max
     set skew [expr {$lane_mean - $top_mean}]
     set worst [expr {max(abs($lane_max - $top_min), abs($top_max - $lane_min))}]
-    result 1 skew_${lane}_${direction}_ns \
+    measured skew_${lane}_${direction}_ns \
       "lane minus top [three $skew], widest pair [three $worst]"
-    result 1 insertion_${lane}_${direction}_ns \
+    measured insertion_${lane}_${direction}_ns \
       "top [three $top_min]..[three $top_max] ([dict size [dict get $top_times clk]]), lane [three $lane_min]..[three $lane_max] ([dict size [dict get $lane_times clk]])"
   }
 }
@@ -327,9 +334,12 @@ foreach lane $lanes {
     foreach kind {registered port} {
       if {$overrun($kind) eq ""} continue
       lassign $overrun($kind) name used limit
-      set judged [expr {$kind eq "registered"}]
-      result [expr {!$judged || $used <= $limit}] budget_${lane}_${direction}_$kind \
-        "$name [three $used] of [three $limit] ns"
+      set text "$name [three $used] of [three $limit] ns"
+      if {$kind eq "registered"} {
+        result [expr {$used <= $limit}] budget_${lane}_${direction}_$kind $text
+      } else {
+        measured budget_${lane}_${direction}_$kind $text
+      }
     }
   }
 }

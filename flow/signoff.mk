@@ -6,11 +6,13 @@ IR_MAPS := build/ir_maps
 .PHONY: signoff ir-maps
 
 # Both levels from RTL to their views, sign-off of the lane before the top (the top's level check reads the lane's
-# report), the IR ECO on the routed top with its own sign-off, the sustained workload's IR run, then the project's
-# own checks.
+# report), the IR ECO on the routed top with its own sign-off, the sustained workload's IR runs on the lane and the
+# ECO, then the project's own checks.
 signoff:
 	$(MAKE) --no-print-directory lane-views lane-check
 	signoff run signoff/moco_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/moco_lane.toml --only power,ir -D workload=test=workload -D workload_name=workload \
+	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_lane.workload
 	$(MAKE) --no-print-directory top-views top-final-check
 	signoff run signoff/moco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco
@@ -25,6 +27,6 @@ ir-maps:
 	for run in moco moco_eco moco_eco.workload; do for net in VDD VSS; do \
 	  python3 scripts/ir_map.py --voltage build/signoff/$$run/ir/$$net.voltage.csv --net $$net --def $(TOP)/6_final.def \
 	    --limit-pct 1.0 --out $(IR_MAPS)/$${run}_$$net.png || exit 1; done; done
-	for net in VDD VSS; do \
-	  python3 scripts/ir_map.py --voltage build/signoff/moco_lane/ir/$$net.voltage.csv --net $$net --def $(LANE)/6_final.def \
-	    --limit-pct 0.6 --out $(IR_MAPS)/moco_lane_$$net.png || exit 1; done
+	for run in moco_lane moco_lane.workload; do for net in VDD VSS; do \
+	  python3 scripts/ir_map.py --voltage build/signoff/$$run/ir/$$net.voltage.csv --net $$net --def $(LANE)/6_final.def \
+	    --limit-pct 0.6 --out $(IR_MAPS)/$${run}_$$net.png || exit 1; done; done

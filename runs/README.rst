@@ -256,21 +256,31 @@ flow's reports.
      - n/a
      - n/a
      - every lane budget met, worst hold ``s_axis_header_tdata[6]``
+   * - ``release_4``
+     - lane, top, ECO and flat, from a clean checkout
+     - GDS, three whole sign-offs PASS, views check PASS
+     - as ``release_3``
+     - 0
+     - as ``release_3``
+     - 0
+     - 0
+     - every figure equal to ``release_3``; lane sustained IR 0.013% VDD, 0.012% VSS
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
 ``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
 ``flat_timing_2.rst``, ``flat_timing_3.rst``, ``release_1.rst``,
 ``top_wire_cap_1.rst``, ``top_wire_cap_2.rst``, ``release_2.rst``,
-``lane_route_3.rst``, ``release_3.rst`` and ``check_views.rst``. The IR maps of the last runs
-(``release_3``) are ``ir_*_VDD.png`` and
-``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at each level's share of
-the limit: the lane's run, the top's, the ECO's, and the ECO under the
-sustained workload. In
+``lane_route_3.rst``, ``release_3.rst``, ``check_views.rst`` and
+``release_4.rst``. The IR maps of the last runs (``release_4``) are
+``ir_*_VDD.png`` and ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at
+each level's share of the limit: the lane's run, the top's, the ECO's, and
+the lane and the ECO under the sustained workload. In
 ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_3``.
+figures that ``signoff run --record`` wrote, last in ``release_4``, which
+wrote the figures of ``release_3`` again.
 
 RTL freeze
 ----------

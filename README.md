@@ -14,17 +14,22 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 ![Routed top](runs/top_route_5.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `78e535d` (`runs/release_3.rst`) gave **SIGNOFF PASS** for the lane,
+commit `729f087` (`runs/release_4.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
-shift and four-state simulations, BIST over stuck memory bits, the bench at
-TAPS 8 and 12 and the floorplan checks. `signoff/pending` is empty.
+shift and four-state simulations, the hand-off views check, BIST over stuck
+memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from that run (`release_3`), and later commits change
-documents and records only. The run records in `runs/` hold the history,
-and its IR maps are `runs/ir_*.png`.
+Figures come from that run (`release_4`), which gave exactly the figures of
+`release_3` (commit `78e535d`), since the design and its flow did not change.
+Two later steps were run alone on its build: flat timing after its
+unbounded figures were relabelled (commit `0cdd4e5`), and the lane's
+sustained-workload IR run, which `make signoff` now holds. Later commits
+change documents and records only. The run records in `runs/` hold the
+history, and the IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
@@ -34,7 +39,7 @@ and its IR maps are `runs/ir_*.png`.
 | flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.798 ns, hold +0.054 ns; registered lane inputs at most 1.65 of 6 ns, lane outputs at most 1.93 of 4 ns | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
 | static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.012%, VSS 0.012% | VDD 0.793%, VSS 0.793% | VDD 0.676%, VSS 0.699% (ECO goal 0.8%) |
-| static IR drop, sustained workload | same | VDD 0.013%, VSS 0.012% (run by hand on the same build) | not run | VDD 0.679%, VSS 0.703% |
+| static IR drop, sustained workload | same | VDD 0.013%, VSS 0.012% at 14.38 mW | not run | VDD 0.679%, VSS 0.703% |
 | power, virus | | 14.30 mW | 108.6 mW with the lanes | 108.6 mW |
 | lane utilization | 52% | 52.38% | | |
 | cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 14,790 placed | 38,983 synthesized, 47,477 placed; 106,637 placed in all | same cells |
@@ -46,10 +51,10 @@ and its IR maps are `runs/ir_*.png`.
 | own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check passes on the ECO |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
 
-The hand-off views check (`make views-check`, `runs/check_views.rst`) came
-after `release_3` and was run on that run's build: the LEF and Liberty views
-of both levels have the design's pins and size, and each corner's Liberty
-view gives every port slack within 6 ps of the routed level's.
+The hand-off views check (`make views-check`, `runs/check_views.rst`) finds
+that the LEF and Liberty views of both levels have the design's pins and
+size, and that each corner's Liberty view gives every port slack within
+6 ps of the routed level's.
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
@@ -86,7 +91,7 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make eco         # the IR ECO on the routed top, with its GDS and LEF
     make views-check # the LEF and Liberty views of both levels against the routed levels
     make signoff     # both levels and the ECO to GDS, the sign-off command on each,
-                     # the sustained-workload IR run and the own checks
+                     # the sustained-workload IR runs and the own checks
                      # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 
 `make` needs the installed `signoff` command, which is the project's

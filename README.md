@@ -80,7 +80,12 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   densities measured by hand and leave the fill to the chip.
 - The lane's virus run draws 14.30 mW, slightly less than the sustained
   workload's 14.38 mW, so at the lane level the virus is not the worst
-  load. Both drops are near 0.012%, far under the lane's 0.6% share.
+  load. Both drops are near 0.012%, far under the lane's 0.6% share. By
+  instance, the virus draws 0.26 mW more in the tap sums and 0.17 mW less
+  in the four banks, 0.08 mW less in the ring's write registers
+  (`release_4`). A likely cause is that full-scale input saturates in the
+  Farrow resampler and the rotator, so fewer data bits toggle on the write
+  path. That cause was not tested.
 
 ## Use
 

@@ -48,7 +48,7 @@ history, and the IR maps are `runs/ir_*.png`.
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | mutants, coverage | sign-off bars | 26/30, 16/20; 99.3% lines, 99.2% branches | 28/30, 18/20; 99.9% lines, 99.4% branches | same |
-| own checks: floorplan and scan, scan shift, four-state, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check passes on the ECO |
+| own checks: floorplan and scan, scan shift, four-state, hand-off views, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check and the LEF in the views check pass on the ECO |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
 
 The hand-off views check (`make views-check`, `runs/check_views.rst`) finds

@@ -51,6 +51,19 @@ We ran that step alone on the same build (4 minutes)::
 The drops are 0.013% on VDD and 0.012% on VSS, as by hand, and the maps are
 ``ir_moco_lane_workload_*.png``.
 
+The kit's extra DRC rules on the ECO
+------------------------------------
+
+The top's and the ECO's sign-off configurations run the kit's main DRC rules
+alone, as a release of this size does. We ran the ECO's ``drc`` check once
+with the extra rules too, from a copy of its configuration with
+``extra_rules = true`` that was not kept, with its own output folder, on the
+build of this run. It passed with no marker in 50 minutes::
+
+    PASS  drc          3 of 3 items passed, 2988 s
+
+The lane's whole sign-off runs the extra rules in every run.
+
 Not checked
 -----------
 

@@ -46,7 +46,7 @@ history, and the IR maps are `runs/ir_*.png`.
 | outline | 4:3 top | die 1,588.8 x 1,013.04 um | die 3,575.04 x 2,683.80 um | same |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
-| DRC, LVS, antennas | clean | clean | clean | clean |
+| DRC, LVS, antennas | clean | clean | clean | clean; also the kit's extra DRC rules, run once (`release_4`) |
 | mutants, coverage | sign-off bars | 26/30, 16/20; 99.3% lines, 99.2% branches | 28/30, 18/20; 99.9% lines, 99.4% branches | same |
 | own checks: floorplan and scan, scan shift, four-state, hand-off views, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check and the LEF in the views check pass on the ECO |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |

@@ -260,8 +260,12 @@ def case_virus(folder, taps):
             if -7.9 < low and high < 7.9 and high - low > 10:
                 break
         phase = [rng.getrandbits(64) for _ in range(4)]
-        jitter = rng.randint(-3277, 3277)
-        headers.append(model.Header(ping * model.ONE_SPACING + jitter,
+
+        # A ping lies up to 5% of a spacing before its grid point and never after it. Jitter to
+        # both sides moves some pings across a grid point, so two lines wait on one ping, the
+        # next ping completes none, and the banks stop reading for a line.
+        jitter = rng.randint(64, 3277)
+        headers.append(model.Header(ping * model.ONE_SPACING - jitter,
                                     polynomial_terms(delay, ping_len, 44), phase))
 
     samples = [random_ping(rng, ping_len, -32768, 32767) for _ in range(pings)]
@@ -272,6 +276,10 @@ def case_virus(folder, taps):
     signs = [[weight > 0 for weight in line.weights if weight] for line in result.lines]
     expect("virus", all(all(a != b for a, b in zip(s, s[1:])) for s in signs),
            "weights alternating in sign")
+    steady = signs[taps // 2 - 1:pings - (taps + 1) // 2]
+    expect("virus", all(len(s) == taps for s in steady), "every tap weighted away from the track's ends")
+    lasts = [line.window[-1] for line in result.lines[:pings - (taps + 1) // 2]]
+    expect("virus", all(b == a + 1 for a, b in zip(lasts, lasts[1:])), "one line completed by each ping")
     write_case(folder, config, header_beats, sample_beats, result, FULL_RATE)
     return result
 

@@ -491,6 +491,12 @@ The limit is 2% (24 mV) per rail at 1.25 times power-virus power, which is
 1.6% at virus power. The drops of the two levels add, so the top is given
 1.0% and the lane 0.6%.
 
+The power virus (bench run ``virus``) drives full-scale random samples every
+cycle, steps delay and phase every bin and alternates the sign of the
+weights. Its pings lie up to 5% of a spacing before their grid points and
+never after them, so every ping completes exactly one line and the banks
+read at the full tap rate throughout.
+
 The IR ECO adds a second set of TopMetal2 pairs halfway between the routed
 ones, with their vias to the top's TopMetal1 and the lanes' pins. It changes
 no cell and no layer below TopMetal2, so timing is that of the routed top.

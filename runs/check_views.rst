@@ -44,7 +44,7 @@ moco       typ     255    496 compared    2.7 ps, hold at ``scan_out[5]``
 moco       fast    255    496 compared    1.7 ps, hold at ``scan_out[3]``
 =========  ======  =====  ==============  ===================================
 
-Every run passed, and the clean run ``release_4`` gave the same six
+Every run passed, and the clean runs ``release_4`` and ``release_5`` gave the same six
 results. The sizes read back as 1,588.800 x 1,013.040 um for the
 lane and 3,575.040 x 2,683.800 um for the top. The largest gaps are on the top's
 scan outputs, whose paths cross a lane view inside the top.

@@ -14,7 +14,7 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 ![Routed top](runs/top_route_5.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `729f087` (`runs/release_4.rst`) gave **SIGNOFF PASS** for the lane,
+commit `baa7314` (`runs/release_5.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, the hand-off views check, BIST over stuck
@@ -23,13 +23,12 @@ memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
 
 ## Targets and results
 
-Figures come from that run (`release_4`), which gave exactly the figures of
-`release_3` (commit `78e535d`), since the design and its flow did not change.
-Two later steps were run alone on its build: flat timing after its
-unbounded figures were relabelled (commit `0cdd4e5`), and the lane's
-sustained-workload IR run, which `make signoff` now holds. Later commits
-change documents and records only. The run records in `runs/` hold the
-history, and the IR maps are `runs/ir_*.png`.
+Figures come from that run (`release_5`). Later commits change documents
+and records only. It rebuilt the layouts of `release_4` exactly, and only the
+figures that follow from the power virus changed, since commit `baa7314`
+keeps the virus's pings on one side of their grid points so that the lanes
+read without a gap. The run records in `runs/` hold the history, and the IR
+maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
@@ -38,15 +37,15 @@ history, and the IR maps are `runs/ir_*.png`.
 | scan shift, 25 MHz | met | setup +28.4 ns, hold +0.074 ns | setup +2.00 ns, hold +0.087 ns | same |
 | flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.798 ns, hold +0.054 ns; registered lane inputs at most 1.65 of 6 ns, lane outputs at most 1.93 of 4 ns | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
-| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.012%, VSS 0.012% | VDD 0.793%, VSS 0.793% | VDD 0.676%, VSS 0.699% (ECO goal 0.8%) |
-| static IR drop, sustained workload | same | VDD 0.013%, VSS 0.012% at 14.38 mW | not run | VDD 0.679%, VSS 0.703% |
-| power, virus | | 14.30 mW | 108.6 mW with the lanes | 108.6 mW |
+| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.0135%, VSS 0.0122% | VDD 0.821%, VSS 0.826% | VDD 0.700%, VSS 0.727% (ECO goal 0.8%) |
+| static IR drop, sustained workload | same | VDD 0.0127%, VSS 0.0120% at 14.38 mW | not run | VDD 0.702%, VSS 0.730% |
+| power, virus | | 15.04 mW | 111.7 mW with the lanes | 111.7 mW |
 | lane utilization | 52% | 52.38% | | |
 | cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 14,790 placed | 38,983 synthesized, 47,477 placed; 106,637 placed in all | same cells |
 | outline | 4:3 top | die 1,588.8 x 1,013.04 um | die 3,575.04 x 2,683.80 um | same |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
-| DRC, LVS, antennas | clean | clean | clean | clean; also the kit's extra DRC rules, run once (`release_4`) |
+| DRC, LVS, antennas | clean | clean | clean | clean; also the kit's extra DRC rules, run once on the same shapes (`release_4`) |
 | mutants, coverage | sign-off bars | 26/30, 16/20; 99.3% lines, 99.2% branches | 28/30, 18/20; 99.9% lines, 99.4% branches | same |
 | own checks: floorplan and scan, scan shift, four-state, hand-off views, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check and the LEF in the views check pass on the ECO |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
@@ -78,14 +77,13 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.
-- The lane's virus run draws 14.30 mW, slightly less than the sustained
-  workload's 14.38 mW, so at the lane level the virus is not the worst
-  load. Both drops are near 0.012%, far under the lane's 0.6% share. By
-  instance, the virus draws 0.26 mW more in the tap sums and 0.17 mW less
-  in the four banks, 0.08 mW less in the ring's write registers
-  (`release_4`). A likely cause is that full-scale input saturates in the
-  Farrow resampler and the rotator, so fewer data bits toggle on the write
-  path. That cause was not tested.
+- At the top after the IR ECO the sustained workload's worst drop is 0.002
+  to 0.003 points above the virus's (VDD 0.702% against 0.700%, VSS 0.730%
+  against 0.727%), although it draws 0.17 mW less. It draws 0.41 mW more in
+  the regrid controller, whose activity depends on the ping positions and
+  weights. The worst VDD points of both loads lie together in the west
+  strip and the worst VSS points at the same lane (`release_5`). The virus remains the larger load in total at
+  both levels.
 
 ## Use
 

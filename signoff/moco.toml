@@ -93,3 +93,10 @@ reason = "address, data and direction, loaded only when a request starts and hel
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the AHB-Lite slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] is read"
+
+# Faults that the project's own checks must catch
+[[fault]]
+name = "skid_valid_no_reset"
+patch = "tests/faults/skid_valid_no_reset.patch"
+command = "make --no-print-directory check-four-state"
+says = "m_axis_out_tvalid unknown"

@@ -57,3 +57,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and the two chains are stitched in the layout"
+
+# Faults that the project's own checks must catch
+[[fault]]
+name = "bist_read_enable_stuck"
+patch = "tests/faults/bist_read_enable_stuck.patch"
+command = "make --no-print-directory bench-faults"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "lane_bank_flipped"
+build = "sh tests/faults/flip_lane_bank.sh"
+needs = ["build/moco_lane/3_place.def"]
+command = "make --no-print-directory lane-place-check"
+says = "FAIL  upper banks R0, lower banks MX"

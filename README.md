@@ -55,6 +55,13 @@ that the LEF and Liberty views of both levels have the design's pins and
 size, and that each corner's Liberty view gives every port slack within
 6 ps of the routed level's.
 
+Three planted faults in `tests/faults/` show that the own checks can fail,
+and sign-off's `faults` check runs them in a copy of the project: a BIST
+engine that never reads (caught by `make bench-faults`), a lane bank turned
+the wrong way (the floorplan check) and output valid flags without reset
+(the four-state simulation). The other own checks were seen to fail once by
+hand, as their run records say.
+
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
 specification, take about 14,000 cells, and the double-buffered header and

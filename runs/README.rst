@@ -274,6 +274,15 @@ flow's reports.
      - 0
      - 0
      - lane virus 15.04 mW, IR 0.0135% VDD, 0.0122% VSS; ECO IR 0.700% VDD, 0.727% VSS
+   * - ``release_6``
+     - lane, top, ECO and flat, from a clean checkout, planted faults
+     - GDS, three whole sign-offs PASS, faults PASS
+     - as ``release_3``
+     - 0
+     - as ``release_3``
+     - 0
+     - 0
+     - every figure equal to ``release_5``
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -281,7 +290,7 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``flat_timing_2.rst``, ``flat_timing_3.rst``, ``release_1.rst``,
 ``top_wire_cap_1.rst``, ``top_wire_cap_2.rst``, ``release_2.rst``,
 ``lane_route_3.rst``, ``release_3.rst``, ``check_views.rst``,
-``release_4.rst`` and ``release_5.rst``. The IR maps of the last runs
+``release_4.rst``, ``release_5.rst`` and ``release_6.rst``. The IR maps of the last runs
 (``release_5``) are
 ``ir_*_VDD.png`` and ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at
 each level's share of the limit: the lane's run, the top's, the ECO's, and
@@ -289,7 +298,8 @@ the lane and the ECO under the sustained workload. In
 ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_5``.
+figures that ``signoff run --record`` wrote, last in ``release_6``, which
+wrote the figures of ``release_5`` again.
 
 RTL freeze
 ----------

@@ -14,7 +14,7 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 ![Routed top](runs/top_route_5.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `baa7314` (`runs/release_5.rst`) gave **SIGNOFF PASS** for the lane,
+commit `e9520dd` (`runs/release_6.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, the hand-off views check, BIST over stuck
@@ -23,8 +23,9 @@ memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
 
 ## Targets and results
 
-Figures come from that run (`release_5`). Later commits change documents
-and records only. It rebuilt the layouts of `release_4` exactly, and only the
+Figures come from that run (`release_6`), which repeated every figure of
+`release_5` (commit `baa7314`). Later commits change documents and records
+only. `release_5` rebuilt the layouts of `release_4` exactly, and only the
 figures that follow from the power virus changed, since commit `baa7314`
 keeps the virus's pings on one side of their grid points so that the lanes
 read without a gap. The run records in `runs/` hold the history, and the IR
@@ -59,8 +60,9 @@ Three planted faults in `tests/faults/` show that the own checks can fail,
 and sign-off's `faults` check runs them in a copy of the project: a BIST
 engine that never reads (caught by `make bench-faults`), a lane bank turned
 the wrong way (the floorplan check) and output valid flags without reset
-(the four-state simulation). The other own checks were seen to fail once by
-hand, as their run records say.
+(the four-state simulation). Flat timing and the views check were seen to
+fail by hand (`runs/flat_timing_1.rst`, `runs/check_views.rst`). No record
+shows the scan shift simulation failing on a bad input, which remains open.
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the

@@ -83,6 +83,8 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   shows only with a faulty memory and is caught by `make bench-faults`,
   which sign-off does not count. No test at the ports can reach the others
   under the specification's rules.
+- The scan shift simulation has not been seen to fail on a bad input, and
+  sign-off's `faults` check has no planted fault for it yet.
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.

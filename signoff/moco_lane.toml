@@ -71,3 +71,10 @@ build = "sh tests/faults/flip_lane_bank.sh"
 needs = ["build/moco_lane/3_place.def"]
 command = "make --no-print-directory lane-place-check"
 says = "FAIL  upper banks R0, lower banks MX"
+
+[[fault]]
+name = "scan_enable_cut"
+build = "sh tests/faults/scan_enable_cut.sh"
+needs = ["build/moco_lane/3_place.v", "build/moco/3_place.v"]
+command = "make --no-print-directory scan-shift"
+says = "scan shift check failed"

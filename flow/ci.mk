@@ -7,7 +7,7 @@ LANE_CHECKS := lock,design
 CI_FLOW = $(MAKE) --no-print-directory THREADS=$(CI_THREADS) LANE=$(CI_LANE) TOP=$(CI_TOP) \
   LANE_LEF=$(CI_LANE)/abstract/moco_lane.lef LANE_LIB=$(CI_LANE)/abstract/moco_lane_slow.lib
 
-.PHONY: ci lane-netlist lane-place-check check-four-state check-scan scan-shift
+.PHONY: ci lane-netlist lane-place-check check-four-state check-scan scan-shift-lane scan-shift-top
 
 # $(call timed,STEP,COMMAND)
 timed = @start=$$(date +%s); $(2); status=$$?; echo "ci: $(1), $$(($$(date +%s) - start)) s, exit $$status"; exit $$status
@@ -46,9 +46,11 @@ check-four-state:
 	SIMULATOR="$(SIMULATOR)" scripts/four_state.sh $(CI)/four_state
 
 check-scan: lane-netlist
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top
 
 # The placed netlists as they stand, without writing the lane's again
-scan-shift:
+scan-shift-lane:
 	GATE_SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $(CI)/scan_lane $(LANE)/3_place.v
+
+scan-shift-top:
 	GATE_SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $(CI)/scan_top $(TOP)/3_place.v $(LANE)/3_place.v

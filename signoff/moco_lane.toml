@@ -75,6 +75,6 @@ says = "FAIL  upper banks R0, lower banks MX"
 [[fault]]
 name = "scan_enable_cut"
 build = "sh tests/faults/scan_enable_cut.sh"
-needs = ["build/moco_lane/3_place.v", "build/moco/3_place.v"]
-command = "make --no-print-directory scan-shift"
+needs = ["build/moco_lane/3_place.v"]
+command = "make --no-print-directory scan-shift-lane"
 says = "scan shift check failed"

@@ -5,11 +5,11 @@ IR_MAPS := build/ir_maps
 
 .PHONY: signoff ir-maps
 
-# Both levels from RTL to their views, sign-off of the lane before the top (the top's level check reads the lane's
-# report), the IR ECO on the routed top with its own sign-off, the sustained workload's IR runs on the lane and the
-# ECO, then the project's own checks.
+# Both levels from RTL to their views with the placed lane's netlist, which the lane's scan fault reads, sign-off
+# of the lane before the top (the top's level check reads the lane's report), the IR ECO on the routed top with its
+# own sign-off, the sustained workload's IR runs on the lane and the ECO, then the project's own checks.
 signoff:
-	$(MAKE) --no-print-directory lane-views lane-check
+	$(MAKE) --no-print-directory lane-views lane-check lane-netlist
 	signoff run signoff/moco_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/moco_lane.toml --only power,ir -D workload=test=workload -D workload_name=workload \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_lane.workload

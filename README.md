@@ -14,7 +14,7 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 ![Routed top](runs/top_route_5.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `e9520dd` (`runs/release_6.rst`) gave **SIGNOFF PASS** for the lane,
+commit `f9e5add` (`runs/release_7.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, the hand-off views check, BIST over stuck
@@ -23,13 +23,13 @@ memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
 
 ## Targets and results
 
-Figures come from that run (`release_6`), which repeated every figure of
-`release_5` (commit `baa7314`). Later commits change documents and records
-only. `release_5` rebuilt the layouts of `release_4` exactly, and only the
-figures that follow from the power virus changed, since commit `baa7314`
-keeps the virus's pings on one side of their grid points so that the lanes
-read without a gap. The run records in `runs/` hold the history, and the IR
-maps are `runs/ir_*.png`.
+Figures come from that run (`release_7`), which repeated every figure of
+`release_5` (commit `baa7314`) and `release_6` (commit `e9520dd`). Later
+commits change documents and records only. `release_5` rebuilt the layouts of
+`release_4` exactly, and only the figures that follow from the power virus
+changed, since commit `baa7314` keeps the virus's pings on one side of their
+grid points so that the lanes read without a gap. The run records in `runs/`
+hold the history, and the IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
@@ -56,13 +56,13 @@ that the LEF and Liberty views of both levels have the design's pins and
 size, and that each corner's Liberty view gives every port slack within
 6 ps of the routed level's.
 
-Three planted faults in `tests/faults/` show that the own checks can fail,
+Four planted faults in `tests/faults/` show that the own checks can fail,
 and sign-off's `faults` check runs them in a copy of the project: a BIST
 engine that never reads (caught by `make bench-faults`), a lane bank turned
-the wrong way (the floorplan check) and output valid flags without reset
+the wrong way (the floorplan check), a lane scan flop whose scan enable is
+tied low (the scan shift simulation) and output valid flags without reset
 (the four-state simulation). Flat timing and the views check were seen to
-fail by hand (`runs/flat_timing_1.rst`, `runs/check_views.rst`). No record
-shows the scan shift simulation failing on a bad input, which remains open.
+fail by hand (`runs/flat_timing_1.rst`, `runs/check_views.rst`).
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
@@ -81,10 +81,11 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   at the top 2 and 2. Each was worked through (`runs/lane_route_2.rst`,
   `runs/release_1.rst`). One, the lane BIST's read enable stuck at 0,
   shows only with a faulty memory and is caught by `make bench-faults`,
-  which sign-off does not count. No test at the ports can reach the others
+  which sign-off does not count. It cannot join sign-off as an extra bench,
+  because the stuck bits are written into the memory models by hierarchical
+  name and sign-off's mutated RTL does not keep the lane's hierarchy (the
+  extra bench did not build there). No test at the ports can reach the others
   under the specification's rules.
-- The scan shift simulation has not been seen to fail on a bad input, and
-  sign-off's `faults` check has no planted fault for it yet.
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand and leave the fill to the chip.

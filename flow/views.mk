@@ -3,10 +3,18 @@
 VIEWS_CHECK := build/views_check
 VIEWS_CORNERS := slow typ fast
 
-.PHONY: views-check
+.PHONY: views-check views-check-lane
 
 views-check: $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(level)_$(corner).txt))
 	@cat $^
+
+# The lane's views as they stand, without remaking the lane
+VIEWS_LANE_BUILT := $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/abstract/moco_lane.sdc $(LANE)/abstract/moco_lane.lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(LANE)/abstract/moco_lane_$(corner).lib)
+
+views-check-lane:
+	$(MAKE) --no-print-directory $(addprefix -o ,$(VIEWS_LANE_BUILT)) \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/moco_lane_$(corner).txt)
 
 VIEWS_DESIGNS := $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(level)_$(corner).design))
 .SECONDARY: $(VIEWS_DESIGNS)

@@ -100,3 +100,10 @@ name = "skid_valid_no_reset"
 patch = "tests/faults/skid_valid_no_reset.patch"
 command = "make --no-print-directory check-four-state"
 says = "m_axis_out_tvalid unknown"
+
+[[fault]]
+name = "lane_clock_root_slow"
+build = "sh tests/faults/lane_clock_root_slow.sh"
+needs = ["build/moco/6_final.v", "build/moco/6_final_fast.spef", "build/moco_lane/6_final.v", "build/moco_lane/6_final_fast.spef"]
+command = "make --no-print-directory flat-timing-flow"
+says = "FAIL  func  fast  hold_into_lane_ns"

@@ -78,3 +78,10 @@ build = "sh tests/faults/scan_enable_cut.sh"
 needs = ["build/moco_lane/3_place.v"]
 command = "make --no-print-directory scan-shift-lane"
 says = "scan shift check failed"
+
+[[fault]]
+name = "lane_fast_view_slow"
+build = "sh tests/faults/lane_fast_view_slow.sh"
+needs = ["build/moco_lane/6_final.odb", "build/moco_lane/6_final.spef", "build/moco_lane/abstract/moco_lane_slow.lib", "build/moco_lane/abstract/moco_lane_typ.lib", "build/moco_lane/abstract/moco_lane_fast.lib", "build/moco_lane/abstract/moco_lane.lef"]
+command = "make --no-print-directory views-check-lane"
+says = "VIEWS FAIL moco_lane fast"

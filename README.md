@@ -14,7 +14,7 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 ![Routed top](runs/top_route_5.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `f9e5add` (`runs/release_7.rst`) gave **SIGNOFF PASS** for the lane,
+commit `47d6938` (`runs/release_9.rst`) gave **SIGNOFF PASS** for the lane,
 the top and the IR ECO, and every one of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, the hand-off views check, BIST over stuck
@@ -23,12 +23,13 @@ memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
 
 ## Targets and results
 
-Figures come from that run (`release_7`), which repeated every figure of
-`release_5` (commit `baa7314`) and `release_6` (commit `e9520dd`). Later
-commits change documents and records only. `release_5` rebuilt the layouts of
-`release_4` exactly, and only the figures that follow from the power virus
-changed, since commit `baa7314` keeps the virus's pings on one side of their
-grid points so that the lanes read without a gap. The run records in `runs/`
+Figures come from that run (`release_9`), which repeated every figure of
+`release_5` (commit `baa7314`), `release_6`, `release_7` and `release_8`, the
+last a clean run on a replaced machine. Later commits change documents and
+records only. `release_5` rebuilt the layouts of `release_4` exactly, and
+only the figures that follow from the power virus changed, since commit
+`baa7314` keeps the virus's pings on one side of their grid points so that
+the lanes read without a gap. The run records in `runs/`
 hold the history, and the IR maps are `runs/ir_*.png`.
 
 | target | specification | lane | top | top after the IR ECO |
@@ -56,13 +57,17 @@ that the LEF and Liberty views of both levels have the design's pins and
 size, and that each corner's Liberty view gives every port slack within
 6 ps of the routed level's.
 
-Four planted faults in `tests/faults/` show that the own checks can fail,
+Six planted faults in `tests/faults/` show that the own checks can fail,
 and sign-off's `faults` check runs them in a copy of the project: a BIST
 engine that never reads (caught by `make bench-faults`), a lane bank turned
 the wrong way (the floorplan check), a lane scan flop whose scan enable is
-tied low (the scan shift simulation) and output valid flags without reset
-(the four-state simulation). Flat timing and the views check were seen to
-fail by hand (`runs/flat_timing_1.rst`, `runs/check_views.rst`).
+tied low (the scan shift simulation), output valid flags without reset
+(the four-state simulation), a delay cell at the lane's clock root (flat
+timing, hold into the lane) and a lane fast view that carries the slow
+corner's delays (the views check). Sign-off copies the project without its
+own folder, so the flat timing fault runs the same script on the flow's
+netlists and fast-corner extraction (`make flat-timing-flow`). On the clean
+build that reads hold +0.054 ns in `func`, and +0.214 ns into the lanes.
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the

@@ -8,11 +8,13 @@ VIEWS_CORNERS := slow typ fast
 views-check: $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(level)_$(corner).txt))
 	@cat $^
 
-# The lane's views as they stand, without remaking the lane
+# The lane's views as they stand, without remaking the lane. The results are removed first, because make -o also
+# keeps make from rechecking a view that changed since the last check.
 VIEWS_LANE_BUILT := $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/abstract/moco_lane.sdc $(LANE)/abstract/moco_lane.lef \
   $(foreach corner,$(VIEWS_CORNERS),$(LANE)/abstract/moco_lane_$(corner).lib)
 
 views-check-lane:
+	rm -f $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/moco_lane_$(corner).txt)
 	$(MAKE) --no-print-directory $(addprefix -o ,$(VIEWS_LANE_BUILT)) \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/moco_lane_$(corner).txt)
 

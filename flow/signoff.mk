@@ -1,6 +1,8 @@
 SIGNOFF_THREADS ?= 8
 # --record writes each whole run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# The release bars: nothing may stand open, and extra benches would not count
+SIGNOFF_RELEASE ?= --release
 IR_MAPS := build/ir_maps
 
 .PHONY: signoff ir-maps
@@ -10,13 +12,13 @@ IR_MAPS := build/ir_maps
 # own sign-off, the sustained workload's IR runs on the lane and the ECO, then the project's own checks.
 signoff:
 	$(MAKE) --no-print-directory lane-views lane-check lane-netlist
-	signoff run signoff/moco_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/moco_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 	signoff run signoff/moco_lane.toml --only power,ir -D workload=test=workload -D workload_name=workload \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_lane.workload
 	$(MAKE) --no-print-directory top-views top-final-check
-	signoff run signoff/moco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/moco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco
-	signoff run signoff/moco_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/moco_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 	signoff run signoff/moco_eco.toml --only power,ir -D workload=test=workload -D workload_name=workload \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_eco.workload
 	$(MAKE) --no-print-directory flat-timing check-four-state check-scan views-check bench-faults bench-taps ir-maps

@@ -1,7 +1,7 @@
 SIGNOFF_THREADS ?= 8
-# --record writes each whole run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# The release bars: nothing may stand open, and extra benches would not count
+# The release bars: nothing may stand open, and the figures must lie near runs/signoff.csv. A release cannot
+# write that file, so a new record is made with SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record.
 SIGNOFF_RELEASE ?= --release
 IR_MAPS := build/ir_maps
 

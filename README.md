@@ -112,7 +112,8 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make views-check # the LEF and Liberty views of both levels against the routed levels
     make signoff     # both levels and the ECO to GDS, the sign-off command on each,
                      # the sustained-workload IR runs and the own checks
-                     # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
+                     # at the release bars; SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record
+                     # writes the figures to runs/signoff.csv instead
 
 `make` needs the installed `signoff` command, which is the project's
 sign-off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator

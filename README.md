@@ -14,8 +14,9 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 ![Routed top](runs/top_route_5.png)
 
 The design is signed off. One run of `make signoff` from a clean checkout of
-commit `47d6938` (`runs/release_9.rst`) gave **SIGNOFF PASS** for the lane,
-the top and the IR ECO, and every one of the project's own checks passed:
+commit `3d00968` (`runs/release_10.rst`) gave **SIGNOFF PASS** for the lane,
+the top and the IR ECO at the sign-off command's release bars, and every one
+of the project's own checks passed:
 flat timing across the hierarchy in every mode at both corners, the scan
 shift and four-state simulations, the hand-off views check, BIST over stuck
 memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
@@ -23,10 +24,10 @@ memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
 
 ## Targets and results
 
-Figures come from that run (`release_9`), which repeated every figure of
-`release_5` (commit `baa7314`), `release_6`, `release_7` and `release_8`, the
-last a clean run on a replaced machine. Later commits change documents and
-records only. `release_5` rebuilt the layouts of `release_4` exactly, and
+Figures come from that run (`release_10`), which repeated every figure of
+`release_5` (commit `baa7314`) and of the release runs since, one of them a
+clean run on a replaced machine. Later commits change documents and records
+only. `release_5` rebuilt the layouts of `release_4` exactly, and
 only the figures that follow from the power virus changed, since commit
 `baa7314` keeps the virus's pings on one side of their grid points so that
 the lanes read without a gap. The run records in `runs/`
@@ -110,10 +111,10 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make top-views   # top to the same views, with the lanes merged
     make eco         # the IR ECO on the routed top, with its GDS and LEF
     make views-check # the LEF and Liberty views of both levels against the routed levels
-    make signoff     # both levels and the ECO to GDS, the sign-off command on each,
-                     # the sustained-workload IR runs and the own checks
-                     # at the release bars; SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record
-                     # writes the figures to runs/signoff.csv instead
+    make signoff     # both levels and the ECO to GDS, the sign-off command on each
+                     # at the release bars, the sustained-workload IR runs and the
+                     # own checks (SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record writes
+                     # the figures to runs/signoff.csv instead)
 
 `make` needs the installed `signoff` command, which is the project's
 sign-off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator

@@ -58,8 +58,9 @@ the same testbench outside sign-off, in CI.
      - TAPS real multipliers per lane, two multiplier cycles a bin, the
        captured read held for both bins of a pair. The 12-edge bound is
        unchanged.
-     - first lane synthesis at TAPS 6, 8 and 12 recorded in runs/, RTL
-       assertion on the 12-edge bound for both bins
+     - lane cells by module at TAPS 6, 8, 10 and 12 recorded in runs/
+       (``make lane-sizing``), RTL assertion on the 12-edge bound for both
+       bins
    * - R5
      - Lane utilization of 52% read as the sign-off figure, which counts
        macros, gives 82%, and with halos counted as placeable the strip

@@ -21,7 +21,9 @@ not supported because every lane multiplier cycle serves two taps of one
 complex sample. The first synthesis of the lane gave 12,520 cells at
 TAPS = 6, 14,850 at 8, 18,671 at 10 and 21,589 at 12, and placement adds
 about 13%. TAPS = 6 comes nearest the 15,000 placed cells planned for a lane,
-so the design is built at 6.
+so the design is built at 6. The routed lane holds about 20% more cells than
+its netlist, once the clock tree and the hold buffers are in, and at that
+growth TAPS = 6 still comes nearest.
 
 Number formats
 --------------

@@ -4,7 +4,7 @@ LANE_SDC ?= constraints/moco_lane.sdc
 LANE_ENV = FLOW_DIR=flow REPORTS=$(LANE)/reports
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-gds lane-views \
-  lane-abstract lane-check lane-early lane-picture
+  lane-abstract lane-check lane-early lane-picture lane-sizing
 
 lane: lane-views lane-check
 lane-synth: $(LANE)/1_synth.v
@@ -26,6 +26,20 @@ $(LANE)/1_synth.v: $(LANE)/stamps/synth
 	@mkdir -p $(LANE)/logs $(LANE)/reports
 	$(call synthesize,moco_lane,rst_n,$@,$(LANE_SDC),$(LANE)/synth_stages,$(LANE_RTL)) > $(LANE)/logs/1_synth.log 2>&1
 	cp $(LANE_SDC) $(LANE)/1_synth.sdc
+
+# SIZING
+# The lane synthesized at other kernel lengths, for the cell counts behind the choice of TAPS.
+# No later stage reads these netlists.
+LANE_SIZING_TAPS := 6 8 10 12
+lane-sizing: $(foreach taps,$(LANE_SIZING_TAPS),build/sizing/moco_lane_taps$(taps)/1_synth.v)
+.PRECIOUS: build/sizing/moco_lane_taps%/stamp
+
+build/sizing/moco_lane_taps%/stamp: FORCE
+	$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(SYNTHESIS_VERSION) $*)
+
+build/sizing/moco_lane_taps%/1_synth.v: build/sizing/moco_lane_taps%/stamp
+	echo '`define MOCO_TAPS $*' > $(@D)/taps.sv
+	$(call synthesize,moco_lane,rst_n,$@,$(LANE_SDC),$(@D)/stages,$(@D)/taps.sv $(LANE_RTL)) > $(@D)/1_synth.log 2>&1
 
 # FLOORPLAN
 $(LANE)/stamps/floorplan: $(LANE)/1_synth.v FORCE

@@ -26,8 +26,9 @@ memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
 
 Figures come from that run (`release_10`), which repeated every figure of
 `release_5` (commit `baa7314`) and of the release runs since, one of them a
-clean run on a replaced machine. Later commits change documents and records
-only. `release_5` rebuilt the layouts of `release_4` exactly, and
+clean run on a replaced machine. Later commits change documents and records,
+and add the lane sizing synthesis (`make lane-sizing`), which no sign-off run
+reads. `release_5` rebuilt the layouts of `release_4` exactly, and
 only the figures that follow from the power virus changed, since commit
 `baa7314` keeps the virus's pings on one side of their grid points so that
 the lanes read without a gap. The run records in `runs/`
@@ -74,7 +75,8 @@ The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
 specification, take about 14,000 cells, and the double-buffered header and
 the 64-bit delay and phase generators about 7,500 more. TAPS is 6, the length
-that brings the lane nearest its 15,000-cell estimate. The bench also runs
+that brings the lane nearest its 15,000-cell estimate (cells by module at
+every allowed length in `runs/lane_sizing_1.rst`). The bench also runs
 at TAPS 8 and 12 against the model's data (`make bench-taps`).
 
 ## Open
@@ -111,6 +113,7 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make top-views   # top to the same views, with the lanes merged
     make eco         # the IR ECO on the routed top, with its GDS and LEF
     make views-check # the LEF and Liberty views of both levels against the routed levels
+    make lane-sizing # the lane synthesized at TAPS 6, 8, 10 and 12 (runs/lane_sizing_1.rst)
     make signoff     # both levels and the ECO to GDS, the sign-off command on each
                      # at the release bars, the sustained-workload IR runs and the
                      # own checks (SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record writes

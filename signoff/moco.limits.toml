@@ -73,3 +73,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_ping_cycles"       # sustained workload, mean cycles per 2,048-bin ping
 max = 2048
+
+[[goal]]
+figure = "die_area_um2"            # 4:3 outline around the four frozen lanes: 3,575.04 x 2,683.80 um
+max = 9600000

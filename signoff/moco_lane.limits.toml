@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 52% lane utilization, frozen with the RTL: 1,588.8 x 1,013.04 um
+max = 1610000

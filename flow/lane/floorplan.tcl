@@ -38,27 +38,50 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set tree_and_repair 0.13
-set utilization 0.52
-set placeable [expr {$cell_area * (1 + $tree_and_repair) / $utilization}]
 
 # OUTLINE
-# Two banks stand side by side in each row with a 10 um gap. The standard-cell strip runs
-# the full core width between the rows, inside a 20 um halo on each side.
+# The outline is frozen at RTL freeze and is part of the hand-off (doc/specification.rst,
+# "Frozen outline"): these are its figures, not derived here. Two banks stand side by side
+# in each row with a 10 um gap. The standard-cell strip runs the full core width between
+# the rows, inside a 20 um halo on each side.
 set site_w 0.48
 set row_h 3.78
 set halo 20.0
 set bank_gap 10.0
-set core_w [expr {ceil((2 * $bank_w + $bank_gap) / $site_w) * $site_w}]
-set strip_h [expr {$placeable / $core_w}]
-set core_h [expr {ceil((2 * $bank_h + 2 * $halo + $strip_h) / $row_h) * $row_h}]
-set margin_x 4.8
-set margin_y 7.56
-set core_x0 $margin_x
-set core_y0 $margin_y
+set core_x0 4.80
+set core_y0 7.56
+set core_w 1579.20
+set core_h 997.92
+set die_w 1588.80
+set die_h 1013.04
 set core_x1 [expr {$core_x0 + $core_w}]
 set core_y1 [expr {$core_y0 + $core_h}]
+set banks_w [expr {ceil((2 * $bank_w + $bank_gap) / $site_w) * $site_w}]
+if {abs($banks_w - $core_w) > 0.001} {
+  error [format "two banks of %.2f um and the %.2f um gap need a core %.2f um wide, not the frozen %.2f um" \
+    $bank_w $bank_gap $banks_w $core_w]
+}
+
+# UTILIZATION
+# The cells must still fit the frozen core at the specification's 52%, within the floorplan
+# check's bound (scripts/check_floorplan.tcl, lane_utilization and its tolerance). Past it the
+# floorplan stops: the outline can't follow synthesis.
+set target_utilization 52.0
+set utilization_tolerance 3.0
+set core_area [expr {$core_w * $core_h}]
+set bank_area [expr {4 * $bank_w * $bank_h}]
+set halo_area [expr {2 * $core_w * $halo}]
+set free_area [expr {$core_area - $bank_area - $halo_area - 2 * $bank_gap * $bank_h}]
+set planned_area [expr {$cell_area * (1 + $tree_and_repair)}]
+set planned_utilization [expr {100 * $planned_area / $free_area}]
+if {abs($planned_utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "planned utilization %.1f%% (cell area with scan flops %.0f um2, with tree and repair %.0f um2, in %.0f um2 placeable) is outside %.0f%% +- %.0f of the frozen lane core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um" \
+    $planned_utilization $cell_area $planned_area $free_area $target_utilization $utilization_tolerance \
+    $core_w $core_h $core_x0 $core_y0 $die_w $die_h]
+}
+
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # TRACKS
@@ -112,18 +135,14 @@ set_io_pin_constraint -pin_names $west_pins -region left:$pin_y0-$pin_y1
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
 # REPORT
-set core_area [expr {$core_w * $core_h}]
-set bank_area [expr {4 * $bank_w * $bank_h}]
-set halo_area [expr {2 * $core_w * $halo}]
-set free_area [expr {$core_area - $bank_area - $halo_area - 2 * $bank_gap * $bank_h}]
 set report [open $::env(REPORTS)/floorplan.txt w]
 puts $report [format "cell area, scan flops      %10.0f um2" $cell_area]
-puts $report [format "planned with tree, repair  %10.0f um2" [expr {$cell_area * (1 + $tree_and_repair)}]]
+puts $report [format "planned with tree, repair  %10.0f um2" $planned_area]
 puts $report [format "core                       %8.2f x %.2f um" $core_w $core_h]
-puts $report [format "die                        %8.2f x %.2f um" [expr {$core_w + 2 * $margin_x}] [expr {$core_h + 2 * $margin_y}]]
+puts $report [format "die                        %8.2f x %.2f um" $die_w $die_h]
 puts $report [format "strip                      %8.2f um high" [expr {$strip_y1 - $strip_y0 - 2 * $halo}]]
 puts $report [format "placeable area             %10.0f um2" $free_area]
-puts $report [format "planned utilization        %10.1f %%" [expr {100 * $cell_area * (1 + $tree_and_repair) / $free_area}]]
+puts $report [format "planned utilization        %10.1f %%" $planned_utilization]
 close $report
 
 write_db $::env(RESULT)

@@ -12,23 +12,34 @@ set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu))}] }
 
-# DIE FROM THE LANE OUTLINE
-# The die is 4:3. Its width follows from the lanes and side strips, unless the north band would then be too low for
-# the keep-out and the 155 um corridor under it, in which case the band sets the height and the side strips widen.
+# DIE
+# The die is frozen at RTL freeze and is part of the hand-off (doc/specification.rst, "Frozen outline"), as are the
+# side strips and the north band, which hold the lanes at their place. These are its figures, not derived here. The
+# lane's LEF must be the frozen lane die, and the strips and the band that follow from it must be the frozen ones;
+# otherwise the floorplan stops.
+set die_w 3575.04
+set die_h 2683.80
+set side_strip 178.56
+set band 557.72
+set frozen_lane_w 1588.80
+set frozen_lane_h 1013.04
+set channel 40.0
+set south_strip 60.0
+set site_w 0.48
+set row_h 3.78
 set lane_master [[ord::get_db] findMaster moco_lane]
 set lane_w [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_h [expr {[$lane_master getHeight] / double($dbu)}]
-set channel 40.0
-set side_strip 100.0
-set south_strip 60.0
-set band_min 555.0                       ;# keep-out and corridor
-set site_w 0.48
-set row_h 3.78
-set die_w [expr {max(2 * $lane_w + $channel + 2 * $side_strip, ($south_strip + 2 * $lane_h + $channel + $band_min) * 4.0 / 3.0)}]
-set die_w [expr {ceil($die_w / $site_w) * $site_w}]
-set die_h [expr {ceil($die_w * 3.0 / 4.0 / $row_h) * $row_h}]
-set band [expr {$die_h - $south_strip - 2 * $lane_h - $channel}]
-set side_strip [expr {floor(($die_w - 2 * $lane_w - $channel) / 2.0 / $site_w) * $site_w}]
+if {[$lane_master getWidth] != [um $frozen_lane_w] || [$lane_master getHeight] != [um $frozen_lane_h]} {
+  error [format "the lane LEF is %.2f x %.2f um, not the frozen lane die %.2f x %.2f um of the top die %.2f x %.2f um" \
+    $lane_w $lane_h $frozen_lane_w $frozen_lane_h $die_w $die_h]
+}
+set lane_band [expr {$die_h - $south_strip - 2 * $lane_h - $channel}]
+set lane_strip [expr {floor(($die_w - 2 * $lane_w - $channel) / 2.0 / $site_w) * $site_w}]
+if {[um $lane_band] != [um $band] || [um $lane_strip] != [um $side_strip]} {
+  error [format "the lanes leave a north band of %.2f um and side strips of %.2f um in the die %.2f x %.2f um, not the frozen %.2f and %.2f um" \
+    $lane_band $lane_strip $die_w $die_h $band $side_strip]
+}
 puts [format "die %.2f x %.2f um, north band %.2f um, side strips %.2f um" $die_w $die_h $band $side_strip]
 
 # The keep-out is fixed in die coordinates by the chip's monitor, not derived from the lanes.

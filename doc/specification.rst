@@ -405,7 +405,8 @@ fill) over the core less the macros and their halos, planned at 52%. With
 15,000 placed cells (1,500 scan flops at 69 um2 and 13,500 other cells at
 11 um2) that is 0.25 mm2 of cells in 0.49 mm2 of placeable area, so the lane
 core is about 1.06 + 0.49 + 0.07 mm2 = 1.62 mm2, about 1,650 x 1,000 um. The
-figures are derived again from the first synthesis.
+figures were derived again from the first synthesis, and the outline was
+frozen at RTL freeze (Frozen outline).
 
 The top die is a rectangle at 4:3. The lanes stand 2 x 2 in the south with
 40 um channels (about 3,340 x 2,040 um), the east pair mirrored about the
@@ -443,14 +444,19 @@ the datapath reset reach the ports a full cycle earlier, from the north band.
 Frozen outline
 --------------
 
-The outline was fixed at RTL freeze from the routed lane of that RTL. Its
-placed standard-cell area, with clock tree and repair and without fill, is
-231,048 um2 (15,146 cells). The lane core is 1,579.2 um wide, two banks of
-784.48 um and a 10 um gap, rounded up to the 0.48 um site. Its height is two
-bank rows of 336.46 um, two 20 um halos and the strip, rounded to the 3.78 um
-row. At 52% the cells need 444,323 um2 of placeable area. The core with
-997.92 um of height gives 441,734 um2 (52.30%), and one row more would give
-447,703 um2 (51.61%), so the lower one is nearest and is kept.
+The outline was fixed at RTL freeze from the routed lane of that RTL and is
+part of the hand-off: the supply taps and every top coordinate given to chip
+integration follow from it. The floorplan scripts (``flow/lane/floorplan.tcl``
+and ``flow/top/floorplan.tcl``) hold the figures of the table below as numbers
+and no longer derive them, so a new synthesis doesn't move them. The
+derivation is kept here. At RTL freeze the lane's placed standard-cell area,
+with clock tree and repair and without fill, is 231,048 um2 (15,146 cells).
+The lane core is 1,579.2 um wide, two banks of 784.48 um and a 10 um gap,
+rounded up to the 0.48 um site. Its height is two bank rows of 336.46 um, two
+20 um halos and the strip, rounded to the 3.78 um row. At 52% the cells need
+444,323 um2 of placeable area. The core with 997.92 um of height gives
+441,734 um2 (52.30%), and one row more would give 447,703 um2 (51.61%), so the
+lower one is nearest and is kept.
 
 =========================  ==========================  =======================
 item                       size (um)                   note
@@ -463,12 +469,23 @@ side strips                178.56                      west and east
 north band                 557.72                      above the lanes
 =========================  ==========================  =======================
 
-The top die follows from the lanes. Side by side with 40 um channels and
+The top die was derived from the lanes. Side by side with 40 um channels and
 100 um strips, they need 3,417.6 um of width. The height, from the 60 um
 south strip, two lanes, the channel and the 555 um that the keep-out and the
 corridor under it need in the north band, is 2,681.1 um, and 4:3 of that is
 3,574.8 um. The height therefore sets the die. Its width is rounded to the
 site and its height to the row, and the spare width goes to the side strips.
+
+The floorplans stop with an error, giving the figures, when the design no
+longer fits the frozen outline. The lane's stops when its synthesized cells,
+each flop as its scan twin and with 13% for clock tree and repair, plan a
+utilization outside 52% +- 3 points, the floorplan check's bound, of the
+placeable area that the script reckons in the frozen core (the core less the
+banks, the 10 um gap between the banks of each row and two 20 um halos across
+the full core width, 450,234 um2). The top's stops when the lane's LEF is not
+the frozen lane die, or when the north band and side strips that the lanes
+leave in the frozen die are not the frozen ones. A larger design then needs a
+new outline, agreed with chip integration, before the figures are changed.
 
 Power grid and IR drop
 ----------------------

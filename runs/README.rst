@@ -328,6 +328,16 @@ flow's reports.
      - n/a
      - n/a
      - 12,291, 14,689, 18,406 and 20,972 cells; TAPS 6 stays nearest
+   * - ``floorplan_fixed_1``
+     - lane and top, frozen outline in the floorplan scripts
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - both odbs byte-identical to ``release_10``'s; 9% more lane cells stop
+       the lane at 55.9% planned, a taller lane LEF stops the top
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -336,8 +346,8 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_wire_cap_1.rst``, ``top_wire_cap_2.rst``, ``release_2.rst``,
 ``lane_route_3.rst``, ``release_3.rst``, ``check_views.rst``,
 ``release_4.rst``, ``release_5.rst``, ``release_6.rst``, ``release_7.rst``,
-``release_8.rst``, ``release_9.rst``, ``release_10.rst`` and
-``lane_sizing_1.rst``. The IR maps of the last runs
+``release_8.rst``, ``release_9.rst``, ``release_10.rst``,
+``lane_sizing_1.rst`` and ``floorplan_fixed_1.rst``. The IR maps of the last runs
 (``release_5``, drawn again byte for byte by every release run since) are
 ``ir_*_VDD.png`` and ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at
 each level's share of the limit: the lane's run, the top's, the ECO's, and

@@ -27,9 +27,13 @@ memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
 Figures come from that run (`release_10`), which repeated every figure of
 `release_5` (commit `baa7314`) and of the release runs since, one of them a
 clean run on a replaced machine. Later commits change documents and records,
-and add the lane sizing synthesis (`make lane-sizing`), which no sign-off run
-reads. `release_5` rebuilt the layouts of `release_4` exactly, and
-only the figures that follow from the power virus changed, since commit
+add the lane sizing synthesis (`make lane-sizing`), which no sign-off run
+reads, and write the frozen outline into the floorplan scripts as numbers
+instead of deriving it from synthesis on every run. Both floorplans stop
+when the design no longer fits the outline, and they rebuilt `release_10`'s
+floorplans byte for byte, so no later stage changed
+(`runs/floorplan_fixed_1.rst`). `release_5` rebuilt the layouts of
+`release_4` exactly, and only the figures that follow from the power virus changed, since commit
 `baa7314` keeps the virus's pings on one side of their grid points so that
 the lanes read without a gap. The run records in `runs/`
 hold the history, and the IR maps are `runs/ir_*.png`.

@@ -48,7 +48,7 @@ from_ns = "${workload_name}_from_ns"
 to_ns = "${workload_name}_to_ns"
 # Six TopMetal2 taps a rail at W/6, W/2 and 5W/6 on the outermost straps of the north and south edges. They follow the
 # die and the grid's strap pitch, and are fixed with the die, which the floorplan scripts hold as frozen at RTL freeze
-# (doc/specification.rst, Frozen outline): a design that no longer fits it stops the floorplan instead of moving them.
+# (specification, Frozen outline): a design that no longer fits it stops the floorplan instead of moving them.
 sources.VDD = [["TopMetal2", 595.84, 40.12], ["TopMetal2", 1787.52, 40.12], ["TopMetal2", 2979.20, 40.12],
                ["TopMetal2", 595.84, 2640.12], ["TopMetal2", 1787.52, 2640.12], ["TopMetal2", 2979.20, 2640.12]]
 sources.VSS = [["TopMetal2", 595.84, 20.12], ["TopMetal2", 1787.52, 20.12], ["TopMetal2", 2979.20, 20.12],

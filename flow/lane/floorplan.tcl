@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
 set tree_and_repair 0.13
 
 # OUTLINE
-# The outline is frozen at RTL freeze and is part of the hand-off (doc/specification.rst,
-# "Frozen outline"): these are its figures, not derived here. Two banks stand side by side
+# The outline is frozen at RTL freeze and is part of the hand-off (specification,
+# Frozen outline): these are its figures, not derived here. Two banks stand side by side
 # in each row with a 10 um gap. The standard-cell strip runs the full core width between
 # the rows, inside a 20 um halo on each side.
 set site_w 0.48
@@ -64,8 +64,8 @@ if {abs($banks_w - $core_w) > 0.001} {
 
 # UTILIZATION
 # The cells must still fit the frozen core at the specification's 52%, within the floorplan
-# check's bound (scripts/check_floorplan.tcl, lane_utilization and its tolerance). Past it the
-# floorplan stops: the outline can't follow synthesis.
+# check's bound of 3 points. Past it the floorplan stops, because the outline must not
+# follow synthesis.
 set target_utilization 52.0
 set utilization_tolerance 3.0
 set core_area [expr {$core_w * $core_h}]

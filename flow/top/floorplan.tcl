@@ -13,7 +13,7 @@ set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu))}] }
 
 # DIE
-# The die is frozen at RTL freeze and is part of the hand-off (doc/specification.rst, "Frozen outline"), as are the
+# The die is frozen at RTL freeze and is part of the hand-off (specification, Frozen outline), as are the
 # side strips and the north band, which hold the lanes at their place. These are its figures, not derived here. The
 # lane's LEF must be the frozen lane die, and the strips and the band that follow from it must be the frozen ones;
 # otherwise the floorplan stops.

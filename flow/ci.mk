@@ -4,6 +4,7 @@ CI_LANE := $(CI)/flow/moco_lane
 CI_TOP := $(CI)/flow/moco
 MOCO_CHECKS := lock,design,bench,mutants
 LANE_CHECKS := lock,design
+# The lane's RTL is covered through the top's bench, which runs the four lanes, so only the top has a coverage step.
 CI_FLOW = $(MAKE) --no-print-directory THREADS=$(CI_THREADS) LANE=$(CI_LANE) TOP=$(CI_TOP) \
   LANE_LEF=$(CI_LANE)/abstract/moco_lane.lef LANE_LIB=$(CI_LANE)/abstract/moco_lane_slow.lib
 
@@ -16,6 +17,7 @@ ci:
 	@mkdir -p $(CI)
 	$(call timed,model self-check,python3 model/selfcheck.py)
 	$(call timed,top design and bench,signoff run signoff/moco.toml --only $(MOCO_CHECKS) -j $(CI_THREADS) --out $(CI)/moco)
+	$(call timed,coverage,signoff run signoff/moco.toml --only coverage -j $(CI_THREADS) --out $(CI)/moco.coverage)
 	$(call timed,lane design,signoff run signoff/moco_lane.toml --only $(LANE_CHECKS) -j $(CI_THREADS) --out $(CI)/moco_lane)
 	$(call timed,lane flow to placement,$(CI_FLOW) lane-place)
 	$(call timed,lane equivalence,$(CI_FLOW) lane-equivalence)

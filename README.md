@@ -111,7 +111,7 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 
 ## Use
 
-    make ci          # the test command: model self-check, bench and mutants, lane flow
+    make ci          # the test command: model self-check, bench, mutants and coverage, lane flow
                      # through placement with equivalence, early sign-off, own checks
     make lane-views  # lane to GDS, LEF, Liberty, netlist, SPEF and SDC
     make top-views   # top to the same views, with the lanes merged

@@ -60,6 +60,25 @@ Outline and pins
 
 - The die is 3,575.04 x 2,683.80 um (4:3). The lanes are 1,588.8 x
   1,013.04 um each, placed 2 x 2 in the south with the east pair mirrored.
+- The outline is fixed. It was frozen with the RTL, and the floorplan
+  scripts hold the die and core of both levels as numbers, so a new
+  synthesis does not move the lanes, the pins or the supply taps. When the
+  design no longer fits it (the lane's cells outside 52% +- 3 points of its
+  placeable area, or a lane of another size at the top), the floorplan
+  stops with the figures instead of moving the outline.
+
+  =====================  ==================================  ==============
+  item                   size and origin (um)                area
+  =====================  ==================================  ==============
+  top die                3,575.04 x 2,683.80 at (0, 0)       9.595 mm2
+  lane die               1,588.80 x 1,013.04                 1.610 mm2
+  lane core              1,579.20 x 997.92 at (4.80, 7.56)
+  ``u_lane0``            at (178.56, 1,111.32), R0
+  ``u_lane1``            at (1,807.20, 1,111.32), MY
+  ``u_lane2``            at (178.56, 60.48), R0
+  ``u_lane3``            at (1,807.20, 60.48), MY
+  =====================  ==================================  ==============
+
 - The keep-out for the chip's process and temperature monitor is
   x 2,300 to 2,700 um against the north edge, 400 um deep. The block puts no
   cell and no shape on any layer from Metal1 to TopMetal2 inside it, so the
@@ -77,10 +96,18 @@ Power
 -----
 
 The chip grid lands on six TopMetal2 taps per rail, three on the north edge
-and three on the south, at about W/6, W/2 and 5W/6 of the die. These are the
-points that sign-off takes as supplies in the IR drop run. The drop limit of
-2% per rail at 1.25 times virus power is shared out as 1.0% for the top and
-0.6% for a lane, since the drops of the two levels add.
+and three on the south, at W/6, W/2 and 5W/6 of the die on the outermost
+straps. These are the points that sign-off takes as supplies in the IR drop
+run, and they are fixed with the outline. The drop limit of 2% per rail at
+1.25 times virus power is shared out as 1.0% for the top and 0.6% for a lane,
+since the drops of the two levels add.
+
+====  =====================================  =====================================
+rail  south taps (x, y in um)                north taps (x, y in um)
+====  =====================================  =====================================
+VDD   595.84, 1,787.52, 2,979.20 at 40.12    the same x at 2,640.12
+VSS   595.84, 1,787.52, 2,979.20 at 20.12    the same x at 2,620.12
+====  =====================================  =====================================
 
 Clocks and resets
 -----------------

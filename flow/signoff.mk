@@ -3,7 +3,6 @@ SIGNOFF_FLAGS ?=
 # The release bars: nothing may stand open, and the figures must lie near runs/signoff.csv. A release cannot
 # write that file, so a new record is made with SIGNOFF_RELEASE= SIGNOFF_FLAGS=--record.
 SIGNOFF_RELEASE ?= --release
-IR_MAPS := build/ir_maps
 
 .PHONY: signoff ir-maps
 
@@ -23,12 +22,31 @@ signoff:
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_eco.workload
 	$(MAKE) --no-print-directory flat-timing check-four-state check-scan views-check bench-faults bench-taps ir-maps
 
+# IR MAPS
+# The maps need matplotlib, which the machine lacks, so it is installed from PyPI into a virtual environment here.
+IR_MAPS := build/ir_maps
+IR_VENV := build/ir_venv
+IR_MATPLOTLIB := matplotlib==3.11.2
+IR_RUN ?= $(shell git rev-parse --short HEAD)
+
+$(IR_VENV)/installed:
+	rm -rf $(IR_VENV)
+	python3 -m venv $(IR_VENV) || { echo "ir-maps: python3 -m venv failed, so the maps cannot be drawn" >&2; exit 1; }
+	$(IR_VENV)/bin/pip install --quiet $(IR_MATPLOTLIB) || \
+	  { echo "ir-maps: $(IR_MATPLOTLIB) did not install from PyPI into $(IR_VENV)" >&2; exit 1; }
+	touch $@
+
+# $(call ir_map,RUN,LEVEL,WORKLOAD,DEF,LIMIT_PCT,OPTIONS)
+ir_map = for net in VDD VSS; do \
+	  $(IR_VENV)/bin/python scripts/ir_map.py --voltage build/signoff/$(1)/ir/$$net.voltage.csv --net $$net --def $(4) \
+	    --level $(2) --workload $(3) --limit-pct $(5) --run $(IR_RUN) $(6) --out $(IR_MAPS)/ir_$(subst .,_,$(1))_$$net.png \
+	    || exit 1; done
+
 # Worst drop per tile of each rail, with red at the level's share of the limit
-ir-maps:
+ir-maps: $(IR_VENV)/installed
 	@mkdir -p $(IR_MAPS)
-	for run in moco moco_eco moco_eco.workload; do for net in VDD VSS; do \
-	  python3 scripts/ir_map.py --voltage build/signoff/$$run/ir/$$net.voltage.csv --net $$net --def $(TOP)/6_final.def \
-	    --limit-pct 1.0 --out $(IR_MAPS)/$${run}_$$net.png || exit 1; done; done
-	for run in moco_lane moco_lane.workload; do for net in VDD VSS; do \
-	  python3 scripts/ir_map.py --voltage build/signoff/$$run/ir/$$net.voltage.csv --net $$net --def $(LANE)/6_final.def \
-	    --limit-pct 0.6 --out $(IR_MAPS)/$${run}_$$net.png || exit 1; done; done
+	$(call ir_map,moco,top,virus,$(TOP)/6_final.def,1.0,--lane-lef $(LANE_LEF))
+	$(call ir_map,moco_eco,eco,virus,$(ECO)/6_final.def,1.0,--lane-lef $(LANE_LEF))
+	$(call ir_map,moco_eco.workload,eco,sustained,$(ECO)/6_final.def,1.0,--lane-lef $(LANE_LEF))
+	$(call ir_map,moco_lane,lane,virus,$(LANE)/6_final.def,0.6)
+	$(call ir_map,moco_lane.workload,lane,sustained,$(LANE)/6_final.def,0.6)

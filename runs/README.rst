@@ -337,12 +337,22 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``lane_route_3.rst``, ``release_3.rst``, ``check_views.rst``,
 ``release_4.rst``, ``release_5.rst``, ``release_6.rst``, ``release_7.rst``,
 ``release_8.rst``, ``release_9.rst``, ``release_10.rst`` and
-``lane_sizing_1.rst``. The IR maps of the last runs
-(``release_5``, drawn again byte for byte by every release run since) are
-``ir_*_VDD.png`` and ``ir_*_VSS.png``, drawn by ``make ir-maps`` with red at
-each level's share of the limit: the lane's run, the top's, the ECO's, and
-the lane and the ECO under the sustained workload. In
-``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
+``lane_sizing_1.rst``.
+
+The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
+``make ir-maps IR_RUN=release_10`` from the voltage files and DEFs of
+``release_10``: the lane's run, the top's, the ECO's, and the lane and the ECO
+under the sustained workload. Each shows the worst drop per 10 um tile on a
+scale in mV and in % of the 1.2 V supply, red at the level's share of the
+limit (1.0% at the top and the ECO, 0.6% in the lane), and circles the worst
+instance with its drop and location. The top's and the ECO's maps outline the
+four lanes and the keep-out. A lane enters the top's run as one instance at
+its centre, and the rest of its area is grey. The lane's maps are dark blue
+throughout, because its worst drop is about 2% of its share. Because the
+title names the run, maps of two runs differ in the title even where the
+drops are equal.
+
+In ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote, last in ``release_6``, which

@@ -32,7 +32,8 @@ reads. `release_5` rebuilt the layouts of `release_4` exactly, and
 only the figures that follow from the power virus changed, since commit
 `baa7314` keeps the virus's pings on one side of their grid points so that
 the lanes read without a gap. The run records in `runs/`
-hold the history, and the IR maps are `runs/ir_*.png`.
+hold the history. The IR maps of `release_10` are `runs/ir_*.png`, each with
+its scale, the level's share of the limit and the worst point marked.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
@@ -113,6 +114,7 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make top-views   # top to the same views, with the lanes merged
     make eco         # the IR ECO on the routed top, with its GDS and LEF
     make views-check # the LEF and Liberty views of both levels against the routed levels
+    make ir-maps     # IR maps of the runs in build/signoff, IR_RUN=NAME for the title
     make lane-sizing # the lane synthesized at TAPS 6, 8, 10 and 12 (runs/lane_sizing_1.rst)
     make signoff     # both levels and the ECO to GDS, the sign-off command on each
                      # at the release bars, the sustained-workload IR runs and the
@@ -121,7 +123,8 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
 
 `make` needs the installed `signoff` command, which is the project's
 sign-off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator
-and the team's tools described in `tools/README.rst`. `.ci/run` installs the
+and the team's tools described in `tools/README.rst`. `make ir-maps` installs
+matplotlib from PyPI into `build/ir_venv`. `.ci/run` installs the
 Debian packages it uses and calls `make ci`.
 
 ## Documents

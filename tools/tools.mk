@@ -8,6 +8,8 @@ synthesize = gatesyn tools/synth.tcl $(1) "$(2)" $(3) $(4) $(5) $(THREADS) $(6)
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
+# Log lines of a clean layout session, for checks that read its log
+LAYOUT_NOTICES := tools/layout_notices.tcl
 
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)

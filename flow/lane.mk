@@ -14,8 +14,10 @@ lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-final: $(LANE)/6_final.def
 lane-gds: $(LANE)/6_final.gds
-lane-abstract: $(foreach corner,slow typ fast,$(LANE)/abstract/moco_lane_$(corner).lib) $(LANE)/abstract/moco_lane.lef
-lane-views: lane-gds lane-abstract $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE)/6_final.sdc
+lane-abstract: $(foreach corner,slow typ fast,$(LANE)/abstract/moco_lane_$(corner).lib) $(LANE)/abstract/moco_lane.lef \
+  $(LANE)/abstract/moco_lane.sdc
+lane-views: lane-gds lane-abstract $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE)/6_final.sdc \
+  $(LANE)/6_final_shift.sdc $(LANE)/6_final_bist.sdc
 lane-check: $(LANE)/reports/floorplan_check.txt
 
 # SYNTHESIS
@@ -99,9 +101,6 @@ $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &
 	$(LANE_ENV) INPUT=$(LANE)/5_route.odb SDC=$(LANE)/1_synth.sdc RESULT=$(LANE)/6_final \
 	  $(call layout,flow/lane/finish.tcl,$(LANE)/logs/6_final.log)
 
-$(LANE)/6_final.sdc: $(LANE_SDC)
-	cp $< $@
-
 # GDS
 # The SRAM layouts come from the kit, as their LEF views do.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -144,12 +143,34 @@ $(LANE)/reports/final.png: $(LANE)/6_final.def flow/picture.tcl
 $(LANE)/stamps/abstract: $(LANE)/6_final.odb $(LANE)/6_final.spef FORCE
 	$(call stamp,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/1_synth.sdc flow/kit.tcl flow/wire_cap.tcl flow/lane/abstract.tcl,$(LAYOUT_VERSION))
 
-$(LANE)/abstract/moco_lane.sdc: $(LANE)/stamps/abstract
+$(LANE)/abstract/moco_lane_nodriver.sdc: $(LANE)/stamps/abstract
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(LANE)/1_synth.sdc > $@
 
-$(LANE)/abstract/moco_lane_%.lib: $(LANE)/abstract/moco_lane.sdc
+$(LANE)/abstract/moco_lane_%.lib: $(LANE)/abstract/moco_lane_nodriver.sdc
 	$(LANE_ENV) CORNER=$* INPUT=$(LANE)/6_final.odb SPEF=$(LANE)/6_final.spef SDC=$< RESULT=$@ LEF=$(LANE)/abstract/moco_lane.lef \
 	  $(call layout,flow/lane/abstract.tcl,$(LANE)/logs/7_abstract_$*.log)
 
 $(LANE)/abstract/moco_lane.lef: $(LANE)/abstract/moco_lane_slow.lib ;
+
+# HAND-OFF SDC
+# The timer writes each from the routed lane, so port delays and clock references are plain values and names. Like
+# the timing views, they carry no driving cells. 6_final.sdc is the func mode and the netlist's other modes get files
+# of their own. The abstract's SDC is func.
+LANE_SDC_ENV = $(LANE_ENV) INPUT=$(LANE)/6_final.odb SDC=$(LANE)/abstract/moco_lane_nodriver.sdc
+
+$(LANE)/6_final.sdc: $(LANE)/6_final.odb $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/sdc.tcl
+	$(LANE_SDC_ENV) SIGNOFF_MODE=func REFERENCE=tree RESULT=$@ \
+	  $(call layout,flow/sdc.tcl,$(LANE)/logs/7_sdc_func.log)
+
+$(LANE)/6_final_shift.sdc $(LANE)/6_final_bist.sdc: $(LANE)/6_final_%.sdc: $(LANE)/6_final.odb \
+  $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/sdc.tcl
+	$(LANE_SDC_ENV) SIGNOFF_MODE=$* REFERENCE=tree RESULT=$@ \
+	  $(call layout,flow/sdc.tcl,$(LANE)/logs/7_sdc_$*.log)
+
+# A Liberty view is timed inside a netlist whose top has another name, so the abstract's SDC names no current design.
+$(LANE)/abstract/moco_lane.sdc: $(LANE)/6_final.odb $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/sdc.tcl
+	$(LANE_SDC_ENV) SIGNOFF_MODE=func REFERENCE=port RESULT=$@.written \
+	  $(call layout,flow/sdc.tcl,$(LANE)/logs/7_sdc_abstract.log)
+	grep -v '^current_design ' $@.written > $@
+	rm $@.written

@@ -10,7 +10,7 @@ views-check: $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS),$(
 
 # The lane's views as they stand, without remaking the lane. The results are removed first, because make -o also
 # keeps make from rechecking a view that changed since the last check.
-VIEWS_LANE_BUILT := $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/abstract/moco_lane.sdc $(LANE)/abstract/moco_lane.lef \
+VIEWS_LANE_BUILT := $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/abstract/moco_lane_nodriver.sdc $(LANE)/abstract/moco_lane.lef \
   $(foreach corner,$(VIEWS_CORNERS),$(LANE)/abstract/moco_lane_$(corner).lib)
 
 views-check-lane:
@@ -23,16 +23,16 @@ VIEWS_DESIGNS := $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS
 
 VIEWS_ENV = FLOW_DIR=flow VIEWS_CORNER=$(lastword $(subst _, ,$*))
 
-$(VIEWS_CHECK)/moco_lane_%.design: $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/abstract/moco_lane.sdc \
+$(VIEWS_CHECK)/moco_lane_%.design: $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/abstract/moco_lane_nodriver.sdc \
   scripts/check_views.tcl flow/kit.tcl flow/wire_cap.tcl
 	@mkdir -p $(@D)
 	$(VIEWS_ENV) VIEWS_STEP=design VIEWS_LEVEL=moco_lane VIEWS_DB=$< VIEWS_SPEF=$(LANE)/6_final.spef \
-	VIEWS_SDC=$(LANE)/abstract/moco_lane.sdc VIEWS_RESULT=$@ \
+	VIEWS_SDC=$(LANE)/abstract/moco_lane_nodriver.sdc VIEWS_RESULT=$@ \
 	  $(call layout,scripts/check_views.tcl,$(VIEWS_CHECK)/moco_lane_$*_design.log)
 
 $(VIEWS_CHECK)/moco_lane_%.txt: $(VIEWS_CHECK)/moco_lane_%.design $(LANE)/abstract/moco_lane_%.lib $(LANE)/abstract/moco_lane.lef
 	$(VIEWS_ENV) VIEWS_STEP=view VIEWS_LEVEL=moco_lane VIEWS_DESIGN=$< VIEWS_LIB=$(word 2,$^) VIEWS_LEF=$(word 3,$^) \
-	VIEWS_SDC=$(LANE)/abstract/moco_lane.sdc VIEWS_RESULT=$@.new \
+	VIEWS_SDC=$(LANE)/abstract/moco_lane_nodriver.sdc VIEWS_RESULT=$@.new \
 	  $(call layout,scripts/check_views.tcl,$(VIEWS_CHECK)/moco_lane_$*_view.log) || { cat $@.new; exit 1; }
 	@grep -q '^VIEWS PASS' $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@

@@ -93,7 +93,7 @@ top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/moco.gds $(TOP)/views/moco.lef $(TOP)/views/moco.v $(TOP)/views/moco.spef \
-  $(foreach corner,slow typ fast,$(TOP)/views/moco_$(corner).lib)
+  $(foreach corner,slow typ fast,$(TOP)/views/moco_$(corner).lib) $(TOP)/views/moco_shift.sdc $(TOP)/views/moco_bist.sdc
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb $(LANE_FAST_LIB) FORCE
 	$(call stamp,$< $(TOP_SCENES) flow/top/cts.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
@@ -150,7 +150,13 @@ $(TOP)/views/moco_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moc
 	$(TOP_ENV) CORNER=$* INPUT=$< SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc VIEWS=$(TOP)/views \
 	  $(call layout,flow/top/views.tcl,$(TOP)/logs/7_views_$*.log)
 
+# The slow session writes the func SDC. The other modes get a session of their own each, from the same SDC.
 $(TOP)/views/moco.lef $(TOP)/views/moco.sdc: $(TOP)/views/moco_slow.lib ;
+
+$(TOP)/views/moco_shift.sdc $(TOP)/views/moco_bist.sdc: $(TOP)/views/moco_%.sdc: $(TOP)/6_final.odb \
+  $(TOP)/views/moco_nodriver.sdc $(LANE_LIB) flow/kit.tcl flow/sdc.tcl
+	$(TOP_ENV) MOCO_MODE=$* INPUT=$< SDC=$(TOP)/views/moco_nodriver.sdc REFERENCE=tree RESULT=$@ \
+	  $(call layout,flow/sdc.tcl,$(TOP)/logs/7_sdc_$*.log)
 
 $(TOP)/views/moco.%: $(TOP)/6_final.%
 	@mkdir -p $(@D)

@@ -1,11 +1,15 @@
-# Hand-off views read back against the routed levels: LEF and Liberty pins against the design's ports, and each
-# corner's Liberty timed in a wrapper against the routed level with that corner's parasitics
+# Hand-off views read back against the routed levels: LEF and Liberty pins against the design's ports, each
+# corner's Liberty timed in a wrapper against the routed level with that corner's parasitics, and each hand-off SDC
+# read on its views alone. The Liberty views are compared under the SDC that they were written from.
 VIEWS_CHECK := build/views_check
 VIEWS_CORNERS := slow typ fast
 
 .PHONY: views-check views-check-lane
 
-views-check: $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(level)_$(corner).txt))
+VIEWS_SDC_CHECKS := moco_lane_func moco_lane_shift moco_lane_bist moco_lane_abstract moco_func moco_shift moco_bist moco_eco
+
+views-check: $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(level)_$(corner).txt)) \
+  $(foreach check,$(VIEWS_SDC_CHECKS),$(VIEWS_CHECK)/sdc_$(check).txt)
 	@cat $^
 
 # The lane's views as they stand, without remaking the lane. The results are removed first, because make -o also
@@ -50,4 +54,32 @@ $(VIEWS_CHECK)/moco_%.txt: $(VIEWS_CHECK)/moco_%.design $(TOP)/views/moco_%.lib 
 	VIEWS_SDC=$(TOP)/views/moco_nodriver.sdc VIEWS_RESULT=$@.new \
 	  $(call layout,scripts/check_views.tcl,$(VIEWS_CHECK)/moco_$*_view.log) || { cat $@.new; exit 1; }
 	@grep -q '^VIEWS PASS' $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# HAND-OFF SDC
+# Each SDC is read in a session that loads only its views, a level's netlist with the slow Liberty of the kit and
+# of the macros below it, or the lane's slow Liberty view alone. The session's log is judged once it has ended.
+$(VIEWS_CHECK)/sdc_moco_lane_func.txt: $(LANE)/6_final.sdc $(LANE)/6_final.v
+$(VIEWS_CHECK)/sdc_moco_lane_shift.txt: $(LANE)/6_final_shift.sdc $(LANE)/6_final.v
+$(VIEWS_CHECK)/sdc_moco_lane_bist.txt: $(LANE)/6_final_bist.sdc $(LANE)/6_final.v
+$(VIEWS_CHECK)/sdc_moco_lane_abstract.txt: $(LANE)/abstract/moco_lane.sdc $(LANE)/abstract/moco_lane_slow.lib
+$(VIEWS_CHECK)/sdc_moco_func.txt: $(TOP)/views/moco.sdc $(TOP)/views/moco.v $(LANE_LIB)
+$(VIEWS_CHECK)/sdc_moco_shift.txt: $(TOP)/views/moco_shift.sdc $(TOP)/views/moco.v $(LANE_LIB)
+$(VIEWS_CHECK)/sdc_moco_bist.txt: $(TOP)/views/moco_bist.sdc $(TOP)/views/moco.v $(LANE_LIB)
+# The ECO leaves the top's netlist as it was.
+$(VIEWS_CHECK)/sdc_moco_eco.txt: $(ECO)/views/moco.sdc $(TOP)/views/moco.v $(LANE_LIB)
+
+$(VIEWS_CHECK)/sdc_moco_lane_%.txt: VIEWS_SDC_LEVEL := moco_lane
+$(VIEWS_CHECK)/sdc_moco_%.txt: VIEWS_SDC_LEVEL := moco
+
+$(VIEWS_CHECK)/sdc_%.txt: scripts/check_views.tcl flow/kit.tcl $(LAYOUT_NOTICES)
+	@mkdir -p $(@D)
+	@rm -f $(@D)/sdc_$*.read $(@D)/sdc_$*.log
+	-FLOW_DIR=flow VIEWS_STEP=sdc VIEWS_LEVEL=$(VIEWS_SDC_LEVEL) VIEWS_CORNER=slow \
+	VIEWS_SDC=$(filter %.sdc,$^) VIEWS_FILES="$(filter %.v %.lib,$^)" VIEWS_RESULT=$(@D)/sdc_$*.read \
+	  $(call layout,scripts/check_views.tcl,$(@D)/sdc_$*.log)
+	FLOW_DIR=flow VIEWS_STEP=sdc_log VIEWS_LEVEL=$(VIEWS_SDC_LEVEL) VIEWS_CORNER=slow VIEWS_NOTICES=$(LAYOUT_NOTICES) \
+	VIEWS_SDC=$(filter %.sdc,$^) VIEWS_FILES="$(filter %.v %.lib,$^)" VIEWS_READ=$(@D)/sdc_$*.read \
+	VIEWS_LOG=$(@D)/sdc_$*.log VIEWS_RESULT=$@.new \
+	  tclsh scripts/check_views.tcl || { cat $@.new; exit 1; }
 	mv $@.new $@

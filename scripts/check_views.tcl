@@ -38,11 +38,275 @@ proc port_slacks {} {
   return $slacks
 }
 
+# A wrapper holds a Liberty view as one instance with every pin taken to a port of the same name
+proc write_wrapper {cell path} {
+  set directions {}
+  set bits {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    set name [get_name $pin]
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend bits $bus $bit
+      dict set directions $bus [get_property $pin direction]
+    } elseif {![dict exists $directions $name]} {
+      dict set directions $name [get_property $pin direction]
+    }
+  }
+  set declarations {}
+  set connections {}
+  dict for {name direction} $directions {
+    set range ""
+    if {[dict exists $bits $name]} {
+      set range "\[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\] "
+    }
+    lappend declarations "  $direction $range$name"
+    lappend connections "    .$name\($name\)"
+  }
+  set out [open $path w]
+  puts $out "module view_wrapper (\n[join $declarations ,\n]\n);\n  [get_name $cell] u_view (\n[join $connections ,\n]\n  );\nendmodule"
+  close $out
+}
+
 # The port budgets count from the clock edge at the port in both sessions, since the view has no register to
 # take the mean clock arrival from. ::clock_tree_built stays unset for that reason.
 proc read_constraints {} {
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# HAND-OFF SDC
+# Each SDC is read twice. An interpreter that knows only the SDC commands below reads it first and records every
+# object name, so that anything else (source, set, if, a proc of the sign-off command) fails with its line number.
+# The timer then reads it on the views alone, and every recorded name must find an object there.
+set sdc_commands {
+  current_design set_units create_clock create_generated_clock set_clock_groups set_clock_latency
+  set_clock_transition set_clock_uncertainty set_propagated_clock set_input_delay set_output_delay
+  set_input_transition set_driving_cell set_load set_case_analysis set_timing_derate set_false_path set_max_delay
+  set_min_delay set_multicycle_path set_max_transition set_max_capacitance set_max_fanout set_disable_timing
+}
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks}
+set sdc_collections {list all_inputs all_outputs all_clocks}
+
+proc record_command {name args} {
+  incr ::sdc_count
+  if {$name eq "set_driving_cell"} {
+    set at [lsearch -exact $args -lib_cell]
+    if {$at >= 0} {
+      lappend ::sdc_objects [list $::sdc_line lib_cell [lindex $args $at+1]]
+    }
+  }
+  return ""
+}
+
+proc record_query {kind args} {
+  if {[llength $args] != 1 || [string match -* [lindex $args 0]]} {
+    error "$kind takes one list of names here, not: $args"
+  }
+  foreach name [lindex $args 0] {
+    lappend ::sdc_objects [list $::sdc_line $kind $name]
+  }
+  return "$kind:[lindex $args 0]"
+}
+
+if {$step eq "sdc"} {
+  set sdc $::env(VIEWS_SDC)
+  set faults {}
+
+  # Plain reading
+  set reader [interp create]
+  foreach command [$reader eval {info commands}] {
+    $reader hide $command
+  }
+  foreach command $sdc_commands {
+    $reader alias $command record_command $command
+  }
+  foreach command $sdc_queries {
+    $reader alias $command record_query $command
+  }
+  foreach command $sdc_collections {
+    $reader alias $command concat
+  }
+  set ::sdc_count 0
+  set ::sdc_objects {}
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  set line_number 0
+  set command ""
+  foreach line [split $text \n] {
+    incr line_number
+    if {$command eq ""} {
+      set ::sdc_line $line_number
+    }
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[catch {$reader eval $command} message]} {
+      lappend faults "line $::sdc_line: [string range [string trim [lindex [split $command \n] 0]] 0 79]: $message"
+    }
+    set command ""
+  }
+  if {[string trim $command] ne ""} {
+    lappend faults "line $::sdc_line: the command never ends"
+  }
+  interp delete $reader
+
+  # Views
+  set netlists [lsearch -all -inline -glob $::env(VIEWS_FILES) *.v]
+  set libraries [lsearch -all -inline -glob $::env(VIEWS_FILES) *.lib]
+  if {[llength $netlists] == 1} {
+    read_kit_liberty $corner
+    foreach library $libraries {
+      read_liberty $library
+    }
+    read_verilog [lindex $netlists 0]
+    link_design $level
+  } elseif {![llength $netlists] && [llength $libraries] == 1} {
+    read_liberty [lindex $libraries 0]
+    set cell [lindex [get_lib_cells -quiet */$level] 0]
+    if {$cell eq ""} {
+      error "[lindex $libraries 0] has no cell $level"
+    }
+    write_wrapper $cell $::env(VIEWS_RESULT).v
+    read_verilog $::env(VIEWS_RESULT).v
+    link_design view_wrapper
+  } else {
+    error "views {$::env(VIEWS_FILES)} are neither one netlist with Liberty nor one Liberty view"
+  }
+
+  # The log step allows nothing between these marks but the timer's notice that it has read this SDC
+  puts "SDC READ BEGIN $sdc"
+  if {[catch {read_sdc $sdc} message]} {
+    lappend faults "the timer stopped reading: $message"
+  }
+  puts "SDC READ END $sdc"
+
+  foreach object $::sdc_objects {
+    lassign $object line kind name
+    if {$kind eq "lib_cell"} {
+      set found [get_lib_cells -quiet */$name]
+    } else {
+      set found [$kind -quiet $name]
+    }
+    if {![llength $found]} {
+      lappend faults "line $line: $kind $name is not in the views"
+    }
+  }
+
+  set out [open $::env(VIEWS_RESULT) w]
+  puts $out [list commands $::sdc_count]
+  puts $out [list objects [llength $::sdc_objects]]
+  foreach fault $faults {
+    puts $out [list fault $fault]
+  }
+  puts $out complete
+  close $out
+  exit 0
+}
+
+# HAND-OFF SDC LOG
+# Plain Tcl, after the session has ended and its log is complete
+if {$step eq "sdc_log"} {
+  source $::env(VIEWS_NOTICES)
+  set sdc $::env(VIEWS_SDC)
+  set name [regsub {^sdc_(.*)\.txt(\.new)?$} [file tail $::env(VIEWS_RESULT)] {\1}]
+  set faults {}
+
+  # Session result
+  set commands 0
+  set objects 0
+  set complete 0
+  if {[file exists $::env(VIEWS_READ)]} {
+    set in [open $::env(VIEWS_READ)]
+    while {[gets $in line] >= 0} {
+      switch [lindex $line 0] {
+        commands {set commands [lindex $line 1]}
+        objects {set objects [lindex $line 1]}
+        fault {lappend faults [lindex $line 1]}
+        complete {set complete 1}
+        default {lappend faults "unparsed line in $::env(VIEWS_READ): $line"}
+      }
+    }
+    close $in
+  }
+  if {!$complete} {
+    lappend faults "the session ended before its result was complete, see $::env(VIEWS_LOG)"
+  }
+
+  # Files that the session may read: the views, the wrapper, the SDC and, beside a netlist, the kit's Liberty
+  set allowed [concat $::env(VIEWS_FILES) [list $::env(VIEWS_READ).v]]
+  if {[llength [lsearch -all -glob $::env(VIEWS_FILES) *.v]]} {
+    lappend allowed $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    foreach sram $sram_cells {
+      lappend allowed $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
+    }
+  }
+
+  # Log
+  set reads {}
+  set marks {}
+  set inside 0
+  set sdc_notices 0
+  set lines {}
+  if {[file exists $::env(VIEWS_LOG)]} {
+    set in [open $::env(VIEWS_LOG)]
+    set lines [split [read $in] \n]
+    close $in
+  }
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {$line eq "SDC READ BEGIN $sdc"} {
+      lappend marks begin
+      set inside 1
+      continue
+    }
+    if {$line eq "SDC READ END $sdc"} {
+      lappend marks end
+      set inside 0
+      continue
+    }
+    if {[regexp [dict get $layout_notices read] $line -> file]} {
+      if {$inside && $file eq $sdc} {
+        incr sdc_notices
+      } elseif {!$inside && $file in $allowed} {
+        dict incr reads $file
+      } else {
+        lappend faults "log, a file outside the views: $line"
+      }
+      continue
+    }
+    if {$inside} {
+      lappend faults "log, while reading the SDC: $line"
+    } elseif {![regexp [dict get $layout_notices banner] $line] && ![regexp [dict get $layout_notices timing_only] $line]} {
+      lappend faults "log: $line"
+    }
+  }
+  if {$marks ne {begin end}} {
+    lappend faults "log: marks around the SDC read are {$marks}, not {begin end}"
+  }
+  if {$sdc_notices != 1} {
+    lappend faults "log: $sdc_notices notices of a completed SDC read, not one"
+  }
+  foreach file $::env(VIEWS_FILES) {
+    if {![dict exists $reads $file]} {
+      lappend faults "log: $file was not read"
+    }
+  }
+  if {!$commands} {
+    lappend faults "no SDC command read"
+  }
+
+  set out [open $::env(VIEWS_RESULT) w]
+  if {[llength $faults]} {
+    puts $out "SDC FAIL $name: $sdc, [llength $faults] faults"
+    foreach fault [lrange $faults 0 19] {
+      puts $out "  $fault"
+    }
+    close $out
+    exit 1
+  }
+  puts $out "SDC PASS $name: $sdc, $commands commands, $objects object names found, read on\
+    [join $::env(VIEWS_FILES) { and }] with no message"
+  close $out
+  exit 0
 }
 
 # DESIGN
@@ -171,31 +435,9 @@ foreach {view ports} [list LEF $lef_ports Liberty $lib_ports] {
 }
 
 # TIMING
-# A wrapper holds the view as one instance with every pin taken to a port of the same name, under the same
-# constraints as the design.
-set ranges {}
-foreach {name direction} $lib_ports {
-  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-    dict set ranges $bus $direction
-  } else {
-    dict set ranges $name $direction
-  }
-}
-set declarations {}
-set connections {}
-dict for {name direction} $ranges {
-  set range ""
-  if {[dict exists $bus_bits $name]} {
-    set bits [dict get $bus_bits $name]
-    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
-  }
-  lappend declarations "  $direction $range$name"
-  lappend connections "    .$name\($name\)"
-}
+# The wrapper is timed under the same constraints as the design.
 set wrapper [file join [file dirname $::env(VIEWS_RESULT)] ${level}_${corner}_wrapper.v]
-set out [open $wrapper w]
-puts $out "module view_wrapper (\n[join $declarations ,\n]\n);\n  $level u_view (\n[join $connections ,\n]\n  );\nendmodule"
-close $out
+write_wrapper $cell $wrapper
 read_verilog $wrapper
 link_design view_wrapper
 read_constraints

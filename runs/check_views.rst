@@ -75,12 +75,149 @@ router's timer on this machine, and ``write_timing_model -corner fast``, the
 view came out right. The flow still writes each corner in a session of its
 own.
 
+Hand-off SDC
+------------
+
+The lane's hand-off SDCs (``6_final.sdc`` and ``abstract/moco_lane.sdc``)
+were copies of ``constraints/moco_lane.sdc``. That file sources the sign-off
+command's SDC procedures by their installed path and switches on
+``SIGNOFF_MODE``, so no timer outside this machine could read it. The timer now writes every
+hand-off SDC from the routed level with ``write_sdc`` (``flow/sdc.tcl``), as
+it already did for the top's ``func`` SDC. The lane's timing views are still
+written from the driverless copy of the constraints, now named
+``abstract/moco_lane_nodriver.sdc``.
+
+``make views-check`` reads each hand-off SDC in a session of its own that
+loads only the views it goes with: a level's netlist with the slow Liberty of
+the kit and of the macros below it, or the lane's slow Liberty view in a
+wrapper. The check fails on any of these:
+
+- a command outside the SDC commands, such as ``source``, ``set`` or ``if``,
+  or a variable, found by a Tcl interpreter that has only those commands and
+  reads the file before the timer does;
+- an object name in ``get_ports``, ``get_pins``, ``get_cells``,
+  ``get_nets``, ``get_clocks`` or a driving cell that the views don't have;
+- an error of the timer's ``read_sdc``;
+- any line in the session's log that is not one of the router's
+  clean-session notices (``tools/layout_notices.tcl``), any line between the
+  marks around the read other than the notice that the SDC was read, and a
+  read of a file outside the views;
+- a session that ends before it writes its result.
+
+The abstract's SDC names no ``current_design``, because a Liberty view is
+timed inside a netlist whose top has another name, and the timer warns on
+that line there.
+
+Results
+~~~~~~~
+
+We ran ``make views-check`` at commit ``01bb63b`` on the signed-off build,
+after ``make lane-abstract`` and ``make top-views`` had rebuilt the views.
+
+======================  ====================================  ========  =======
+check                   SDC                                   commands  objects
+======================  ====================================  ========  =======
+``moco_lane_func``      ``moco_lane/6_final.sdc``             298       793
+``moco_lane_shift``     ``moco_lane/6_final_shift.sdc``       297       792
+``moco_lane_bist``      ``moco_lane/6_final_bist.sdc``        298       793
+``moco_lane_abstract``  ``moco_lane/abstract/moco_lane.sdc``  297       543
+``moco_func``           ``moco/views/moco.sdc``               611       7,465
+``moco_shift``          ``moco/views/moco_shift.sdc``         611       1,620
+``moco_bist``           ``moco/views/moco_bist.sdc``          611       7,465
+``moco_eco``            ``moco_eco/views/moco.sdc``           611       7,465
+======================  ====================================  ========  =======
+
+Every SDC passed, and the six Liberty and LEF checks gave the figures of
+``release_3`` above::
+
+    SDC PASS moco_lane_func: build/moco_lane/6_final.sdc, 298 commands, 793 object names found, read on build/moco_lane/6_final.v with no message
+    SDC PASS moco_lane_abstract: build/moco_lane/abstract/moco_lane.sdc, 297 commands, 543 object names found, read on build/moco_lane/abstract/moco_lane_slow.lib with no message
+    SDC PASS moco_func: build/moco/views/moco.sdc, 611 commands, 7465 object names found, read on build/moco/views/moco.v and build/moco_lane/abstract/moco_lane_slow.lib with no message
+
+The timing views were rebuilt from the renamed input, and each came out
+byte for byte as before (first 16 hex digits of SHA-256):
+
+========================  ================  ================
+file                      before            after
+========================  ================  ================
+``moco_lane_slow.lib``    e262ac7962ee9c07  e262ac7962ee9c07
+``moco_lane_typ.lib``     459b05821ea9bf3a  459b05821ea9bf3a
+``moco_lane_fast.lib``    478f8b04fed32870  478f8b04fed32870
+``moco_lane.lef``         0cdea87b3ee6597b  0cdea87b3ee6597b
+``moco_slow.lib``         99ad1ae69355d0d0  99ad1ae69355d0d0
+``moco_typ.lib``          f7138a2e99956e6c  f7138a2e99956e6c
+``moco_fast.lib``         1509c06530648b98  1509c06530648b98
+``moco.lef``              3b05b876f0bb6c4e  3b05b876f0bb6c4e
+========================  ================  ================
+
+The top's ``func`` SDC, which the slow view's session writes, was also
+unchanged.
+
+Bad SDC inputs
+~~~~~~~~~~~~~~
+
+=============================================================  ======  ======
+input                                                          result  faults
+=============================================================  ======  ======
+the old copy of ``constraints/moco_lane.sdc`` as 6_final.sdc   fail    15
+6_final.sdc with one reference pin renamed from A_CLK to CLK   fail    5
+6_final.sdc in place of the abstract's SDC                     fail    255
+=============================================================  ======  ======
+
+The timer read the old copy without a message, because the file that it
+sources is installed on this machine, so only the first reading caught it::
+
+    SDC FAIL moco_lane_func: build/moco_lane/6_final.sdc, 15 faults
+      line 3: if {[info exists ::env(SIGNOFF_MODE)]} {: invalid command name "if"
+      line 15: create_clock -name clk -period $period [get_ports clk]: can't read "period": no such variable
+      line 58: source /opt/signoff/sdc.tcl: invalid command name "source"
+      line 59: set outside [at_mean_arrival clk]: invalid command name "at_mean_arrival"
+    make: *** [flow/views.mk:79: build/views_check/sdc_moco_lane_func.txt] Error 1
+
+With the renamed pin the timer stopped at the line, and its messages were
+caught in the log as well::
+
+    SDC FAIL moco_lane_func: build/moco_lane/6_final.sdc, 5 faults
+      the timer stopped reading: Error: 6_final.sdc, 41 STA-0130
+      line 41: get_pins u_ring/g_bank[0].u_bank/u_macro/CLK is not in the views
+      log, while reading the SDC: [WARNING STA-0363] pin 'u_ring/g_bank[0].u_bank/u_macro/CLK' not found. ...
+      log, while reading the SDC: [ERROR STA-0130] set_input_delay: -reference_pin names nothing.
+      log: 0 notices of a completed SDC read, not one
+
+The netlist's SDC read on the Liberty view failed on every reference pin,
+and the timer's warning on ``current_design`` was caught in the log::
+
+    SDC FAIL moco_lane_abstract: build/moco_lane/abstract/moco_lane.sdc, 255 faults
+      the timer stopped reading: Error: moco_lane.sdc, 14 STA-0130
+      line 14: get_pins u_ring/g_bank[0].u_bank/u_macro/A_CLK is not in the views
+
+Each bad file was put in place of the built one and removed afterwards, and
+make wrote the SDC again.
+
+Notes
+~~~~~
+
+- The lane's netlist SDCs count port budgets from
+  ``u_ring/g_bank[0].u_bank/u_macro/A_CLK``, an SRAM clock pin, which
+  ``at_mean_arrival`` chose as the clock pin nearest the mean arrival of the
+  lane's tree.
+  The lane's timing views were written with the same choice.
+- ``make top-views`` also rebuilt both levels' GDS, because the GDS rules
+  follow file dates and ``flow/gds.py`` was newer in this clone than the
+  built GDS. The DEF files were not rebuilt. The lane cell in the new top
+  GDS is identical to the one in the ECO's GDS, which was built earlier
+  (KLayout ``LayoutDiff``). The top cell has the same shape count as the
+  ECO's on every layer but TopMetal1, TopVia2 and TopMetal2, where the ECO
+  adds its straps and 3,864 via instances. The shapes were counted, not
+  compared one by one.
+
 Not covered
 -----------
 
-- The check does not time the SDC view (``moco.sdc``), the netlist view or
-  the SPEF view. Those are written by the routed database's own commands and
-  read by sign-off.
-- Each level's views are written from one set of constraints, the top's
-  ``func`` mode and the lane's flow constraints, which leave the test pins
-  free. Only those are compared.
+- The check reads each SDC view on its views but does not time the netlist
+  with it, and it does not read the netlist or SPEF views on their own.
+  Those are written by the routed database's own commands and read by
+  sign-off.
+- Each level's Liberty views are written from one set of constraints, the
+  top's ``func`` mode and the lane's flow constraints, which leave the test
+  pins free. Only those are compared.

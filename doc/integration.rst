@@ -36,11 +36,29 @@ views are those of the routed top.
    * - SPEF
      - ``build/moco/views/moco.spef``
      - ``build/moco_lane/6_final.spef``
-   * - SDC
-     - ``build/moco/views/moco.sdc``
-     - ``build/moco_lane/6_final.sdc``
+   * - SDC, netlist
+     - ``build/moco/views/moco.sdc``, ``moco_shift.sdc``, ``moco_bist.sdc``
+     - ``build/moco_lane/6_final.sdc``, ``6_final_shift.sdc``,
+       ``6_final_bist.sdc``
+   * - SDC, Liberty view
+     -
+     - ``build/moco_lane/abstract/moco_lane.sdc``
 
 CORNER is slow, typ or fast.
+
+Every SDC stands alone. The timer writes each one from the routed level with
+``write_sdc``, so it holds SDC commands only, with port delays as values and
+clock references as names of the netlist. The files without a mode in their
+name hold the ``func`` mode, and the ``_shift`` and ``_bist`` files the
+scan shift and BIST modes. A netlist SDC counts its port budgets from the
+clock arrival at the clock pin nearest the mean arrival of the tree
+(``-reference_pin``), a register's at the top and an SRAM's in the lane, as
+the sign-off constraints do. The lane abstract's SDC is in ``func`` mode and
+goes with the lane's Liberty view. It counts the budgets from the clock edge
+at the pin, since the view holds the tree in its clock arcs, and it names no
+current design, so that it can be read under any top. No SDC has driving
+cells, as no Liberty view has. The constraints that sign-off reads drive
+every input with ``sg13g2_buf_4``.
 
 Each Liberty view is written in a session that loads only its own corner,
 from an SDC without driving cells, so that the fast view carries the fast
@@ -54,6 +72,14 @@ each corner's Liberty view in a wrapper against the routed level at the same
 corner, port by port, within 10 ps. The top's ``rst_n`` bound is a
 ``set_max_delay`` in the SDC, which the Liberty view holds as a recovery
 check against ``clk`` instead.
+
+The same target reads every SDC in a session that loads nothing but the
+views that the SDC goes with: the level's netlist with the slow Liberty of
+the kit and of the macros below it, or the lane's slow Liberty view. It fails
+on any command other than an SDC command (a sourced file, a variable), on an
+object name that the views lack, and on any warning or error while the timer
+reads the file. The IR ECO's LEF session writes a copy of the top's ``func``
+SDC (``build/moco_eco/views/moco.sdc``), which is checked as well.
 
 Outline and pins
 ----------------

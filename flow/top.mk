@@ -155,7 +155,7 @@ $(TOP)/views/moco.lef $(TOP)/views/moco.sdc: $(TOP)/views/moco_slow.lib ;
 
 $(TOP)/views/moco_shift.sdc $(TOP)/views/moco_bist.sdc: $(TOP)/views/moco_%.sdc: $(TOP)/6_final.odb \
   $(TOP)/views/moco_nodriver.sdc $(LANE_LIB) flow/kit.tcl flow/sdc.tcl
-	$(TOP_ENV) MOCO_MODE=$* INPUT=$< SDC=$(TOP)/views/moco_nodriver.sdc REFERENCE=tree RESULT=$@ \
+	$(TOP_ENV) MOCO_MODE=$* INPUT=$< SDC=$(TOP)/views/moco_nodriver.sdc MACRO_LIB=$(LANE_LIB) REFERENCE=tree RESULT=$@ \
 	  $(call layout,flow/sdc.tcl,$(TOP)/logs/7_sdc_$*.log)
 
 $(TOP)/views/moco.%: $(TOP)/6_final.%

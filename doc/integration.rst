@@ -46,14 +46,16 @@ views are those of the routed top.
 
 CORNER is slow, typ or fast.
 
-Every SDC stands alone. The timer writes each one from the routed level with
-``write_sdc``, so it holds SDC commands only, with port delays as values and
-clock references as names of the netlist. The files without a mode in their
-name hold the ``func`` mode, and the ``_shift`` and ``_bist`` files the
-scan shift and BIST modes. A netlist SDC counts its port budgets from the
-clock arrival at the clock pin nearest the mean arrival of the tree
-(``-reference_pin``), a register's at the top and an SRAM's in the lane, as
-the sign-off constraints do. The lane abstract's SDC is in ``func`` mode and
+Every SDC stands alone. The static timer writes each one from the routed
+level, with its netlist and slow-corner parasitics, by ``write_sdc``, so it
+holds SDC commands only, with port delays as values and clock references as
+names of the netlist. The files without a mode in their name hold the
+``func`` mode, and the ``_shift`` and ``_bist`` files the scan shift and
+BIST modes. A netlist SDC counts its port budgets from the clock arrival at
+the register clock pin nearest the mean arrival of the tree at the slow
+corner (``-reference_pin``), as the sign-off constraints do. Sign-off picks
+that pin again at each corner, so its pin can be another register a few
+picoseconds away. The lane abstract's SDC is in ``func`` mode and
 goes with the lane's Liberty view. It counts the budgets from the clock edge
 at the pin, since the view holds the tree in its clock arcs, and it names no
 current design, so that it can be read under any top. No SDC has driving
@@ -78,8 +80,8 @@ views that the SDC goes with: the level's netlist with the slow Liberty of
 the kit and of the macros below it, or the lane's slow Liberty view. It fails
 on any command other than an SDC command (a sourced file, a variable), on an
 object name that the views lack, and on any warning or error while the timer
-reads the file. The IR ECO's LEF session writes a copy of the top's ``func``
-SDC (``build/moco_eco/views/moco.sdc``), which is checked as well.
+reads the file. The IR ECO leaves the netlist as it was, so the top's SDCs
+serve it too.
 
 Outline and pins
 ----------------

@@ -156,21 +156,23 @@ $(LANE)/abstract/moco_lane.lef: $(LANE)/abstract/moco_lane_slow.lib ;
 # HAND-OFF SDC
 # The timer writes each from the routed lane, so port delays and clock references are plain values and names. Like
 # the timing views, they carry no driving cells. 6_final.sdc is the func mode and the netlist's other modes get files
-# of their own. The abstract's SDC is func.
-LANE_SDC_ENV = $(LANE_ENV) INPUT=$(LANE)/6_final.odb SDC=$(LANE)/abstract/moco_lane_nodriver.sdc
+# of their own. The abstract's SDC is func. The reference pin of the port budgets must be a register's, as in
+# sign-off, and the router's timer picked an SRAM clock pin, so the static timer writes these files.
+LANE_SDC_ENV = FLOW_DIR=flow NETLIST=$(LANE)/6_final.v DESIGN=moco_lane SPEF=$(LANE)/6_final.spef \
+  SDC=$(LANE)/abstract/moco_lane_nodriver.sdc
 
-$(LANE)/6_final.sdc: $(LANE)/6_final.odb $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/sdc.tcl
-	$(LANE_SDC_ENV) SIGNOFF_MODE=func REFERENCE=tree RESULT=$@ \
-	  $(call layout,flow/sdc.tcl,$(LANE)/logs/7_sdc_func.log)
+$(LANE)/6_final.sdc: $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl \
+  flow/wire_cap.tcl flow/sdc.tcl
+	$(LANE_SDC_ENV) SIGNOFF_MODE=func REFERENCE=tree RESULT=$@ sta -no_splash -exit flow/sdc.tcl > $(LANE)/logs/7_sdc_func.log 2>&1
 
-$(LANE)/6_final_shift.sdc $(LANE)/6_final_bist.sdc: $(LANE)/6_final_%.sdc: $(LANE)/6_final.odb \
-  $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/sdc.tcl
-	$(LANE_SDC_ENV) SIGNOFF_MODE=$* REFERENCE=tree RESULT=$@ \
-	  $(call layout,flow/sdc.tcl,$(LANE)/logs/7_sdc_$*.log)
+$(LANE)/6_final_shift.sdc $(LANE)/6_final_bist.sdc: $(LANE)/6_final_%.sdc: $(LANE)/6_final.v $(LANE)/6_final.spef \
+  $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/wire_cap.tcl flow/sdc.tcl
+	$(LANE_SDC_ENV) SIGNOFF_MODE=$* REFERENCE=tree RESULT=$@ sta -no_splash -exit flow/sdc.tcl > $(LANE)/logs/7_sdc_$*.log 2>&1
 
 # A Liberty view is timed inside a netlist whose top has another name, so the abstract's SDC names no current design.
-$(LANE)/abstract/moco_lane.sdc: $(LANE)/6_final.odb $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/sdc.tcl
+$(LANE)/abstract/moco_lane.sdc: $(LANE)/6_final.v $(LANE)/abstract/moco_lane_nodriver.sdc flow/kit.tcl flow/wire_cap.tcl \
+  flow/sdc.tcl
 	$(LANE_SDC_ENV) SIGNOFF_MODE=func REFERENCE=port RESULT=$@.written \
-	  $(call layout,flow/sdc.tcl,$(LANE)/logs/7_sdc_abstract.log)
+	  sta -no_splash -exit flow/sdc.tcl > $(LANE)/logs/7_sdc_abstract.log 2>&1
 	grep -v '^current_design ' $@.written > $@
 	rm $@.written

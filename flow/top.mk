@@ -93,7 +93,8 @@ top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/views/moco.gds $(TOP)/views/moco.lef $(TOP)/views/moco.v $(TOP)/views/moco.spef \
-  $(foreach corner,slow typ fast,$(TOP)/views/moco_$(corner).lib) $(TOP)/views/moco_shift.sdc $(TOP)/views/moco_bist.sdc
+  $(foreach corner,slow typ fast,$(TOP)/views/moco_$(corner).lib) $(TOP)/views/moco.sdc $(TOP)/views/moco_shift.sdc \
+  $(TOP)/views/moco_bist.sdc
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb $(LANE_FAST_LIB) FORCE
 	$(call stamp,$< $(TOP_SCENES) flow/top/cts.tcl,$(LAYOUT_VERSION) $(TOP_SIGNAL_LAYERS))
@@ -150,13 +151,21 @@ $(TOP)/views/moco_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moc
 	$(TOP_ENV) CORNER=$* INPUT=$< SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc VIEWS=$(TOP)/views \
 	  $(call layout,flow/top/views.tcl,$(TOP)/logs/7_views_$*.log)
 
-# The slow session writes the func SDC. The other modes get a session of their own each, from the same SDC.
-$(TOP)/views/moco.lef $(TOP)/views/moco.sdc: $(TOP)/views/moco_slow.lib ;
+$(TOP)/views/moco.lef: $(TOP)/views/moco_slow.lib ;
 
-$(TOP)/views/moco_shift.sdc $(TOP)/views/moco_bist.sdc: $(TOP)/views/moco_%.sdc: $(TOP)/6_final.odb \
-  $(TOP)/views/moco_nodriver.sdc $(LANE_LIB) flow/kit.tcl flow/sdc.tcl
-	$(TOP_ENV) MOCO_MODE=$* INPUT=$< SDC=$(TOP)/views/moco_nodriver.sdc MACRO_LIB=$(LANE_LIB) REFERENCE=tree RESULT=$@ \
-	  $(call layout,flow/sdc.tcl,$(TOP)/logs/7_sdc_$*.log)
+# HAND-OFF SDC
+# One file a mode, written by the static timer from the routed top with the slow parasitics, so that the port budgets
+# count from a register clock pin near the tree's mean arrival, as in sign-off.
+TOP_SDC_ENV = FLOW_DIR=flow NETLIST=$(TOP)/6_final.v DESIGN=moco SPEF=$(TOP)/6_final.spef MACRO_LIB=$(LANE_LIB) \
+  SDC=$(TOP)/views/moco_nodriver.sdc REFERENCE=tree
+
+$(TOP)/views/moco.sdc: $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/views/moco_nodriver.sdc $(LANE_LIB) flow/kit.tcl \
+  flow/wire_cap.tcl flow/sdc.tcl
+	$(TOP_SDC_ENV) MOCO_MODE=func RESULT=$@ sta -no_splash -exit flow/sdc.tcl > $(TOP)/logs/7_sdc_func.log 2>&1
+
+$(TOP)/views/moco_shift.sdc $(TOP)/views/moco_bist.sdc: $(TOP)/views/moco_%.sdc: $(TOP)/6_final.v $(TOP)/6_final.spef \
+  $(TOP)/views/moco_nodriver.sdc $(LANE_LIB) flow/kit.tcl flow/wire_cap.tcl flow/sdc.tcl
+	$(TOP_SDC_ENV) MOCO_MODE=$* RESULT=$@ sta -no_splash -exit flow/sdc.tcl > $(TOP)/logs/7_sdc_$*.log 2>&1
 
 $(TOP)/views/moco.%: $(TOP)/6_final.%
 	@mkdir -p $(@D)

@@ -29,9 +29,6 @@ $(ECO)/views/moco.lef: $(ECO)/6_final.odb $(TOP)/6_final.spef $(TOP)/views/moco_
 	$(TOP_ENV) CORNER=slow INPUT=$(ECO)/6_final.odb SPEF=$(TOP)/6_final.spef SDC=$(TOP)/views/moco_nodriver.sdc \
 	  VIEWS=$(@D) $(call layout,flow/top/views.tcl,$(ECO)/logs/7_views_slow.log)
 
-# The same session writes the func SDC, which the views check reads on the top's netlist.
-$(ECO)/views/moco.sdc: $(ECO)/views/moco.lef ;
-
 $(ECO)/reports/final_check.txt: $(ECO)/6_final.def scripts/check_floorplan.tcl
 	@mkdir -p $(@D)
 	FLOORPLAN_LEVEL=moco FLOORPLAN_DEF=$< FLOORPLAN_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \

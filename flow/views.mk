@@ -6,7 +6,7 @@ VIEWS_CORNERS := slow typ fast
 
 .PHONY: views-check views-check-lane
 
-VIEWS_SDC_CHECKS := moco_lane_func moco_lane_shift moco_lane_bist moco_lane_abstract moco_func moco_shift moco_bist moco_eco
+VIEWS_SDC_CHECKS := moco_lane_func moco_lane_shift moco_lane_bist moco_lane_abstract moco_func moco_shift moco_bist
 
 views-check: $(foreach level,moco_lane moco,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(level)_$(corner).txt)) \
   $(foreach check,$(VIEWS_SDC_CHECKS),$(VIEWS_CHECK)/sdc_$(check).txt)
@@ -66,8 +66,6 @@ $(VIEWS_CHECK)/sdc_moco_lane_abstract.txt: $(LANE)/abstract/moco_lane.sdc $(LANE
 $(VIEWS_CHECK)/sdc_moco_func.txt: $(TOP)/views/moco.sdc $(TOP)/views/moco.v $(LANE_LIB)
 $(VIEWS_CHECK)/sdc_moco_shift.txt: $(TOP)/views/moco_shift.sdc $(TOP)/views/moco.v $(LANE_LIB)
 $(VIEWS_CHECK)/sdc_moco_bist.txt: $(TOP)/views/moco_bist.sdc $(TOP)/views/moco.v $(LANE_LIB)
-# The ECO leaves the top's netlist as it was.
-$(VIEWS_CHECK)/sdc_moco_eco.txt: $(ECO)/views/moco.sdc $(TOP)/views/moco.v $(LANE_LIB)
 
 $(VIEWS_CHECK)/sdc_moco_lane_%.txt: VIEWS_SDC_LEVEL := moco_lane
 $(VIEWS_CHECK)/sdc_moco_%.txt: VIEWS_SDC_LEVEL := moco

@@ -124,7 +124,6 @@ check                   SDC                                   commands  objects
 ``moco_func``           ``moco/views/moco.sdc``               611       7,465
 ``moco_shift``          ``moco/views/moco_shift.sdc``         611       1,620
 ``moco_bist``           ``moco/views/moco_bist.sdc``          611       7,465
-``moco_eco``            ``moco_eco/views/moco.sdc``           611       7,465
 ======================  ====================================  ========  =======
 
 Every SDC passed, and the six Liberty and LEF checks gave the figures of
@@ -197,11 +196,34 @@ make wrote the SDC again.
 Notes
 ~~~~~
 
-- The lane's netlist SDCs count port budgets from
-  ``u_ring/g_bank[0].u_bank/u_macro/A_CLK``, an SRAM clock pin, which
-  ``at_mean_arrival`` chose as the clock pin nearest the mean arrival of the
-  lane's tree.
-  The lane's timing views were written with the same choice.
+- In the run above the router's timer wrote the netlist SDCs, and the lane's
+  counted its port budgets from ``u_ring/g_bank[0].u_bank/u_macro/A_CLK``, an
+  SRAM clock pin, where sign-off's timer takes a register at each corner
+  (in ``release_10``
+  ``u_tap_sum/g_tap[1].u_multiplier_i/high_product[4]$_DFF_P_/CLK`` at the
+  slow corner and ``u_ring/g_bank[3].u_bank/dout[45]$_DFF_P_/CLK`` at the
+  fast one). The router's timer did not leave the macros out when it looked
+  for the pin nearest the mean arrival. On the routed lane at the slow corner
+  the SRAM pin is clocked at 1.22 to 1.34 ns and the fast corner's register at
+  1.26 to 1.40 ns, so the lane's budgets were counted about 50 ps early. The netlist SDCs of both
+  levels are now written by the static timer, from the netlist with the slow
+  parasitics, which leaves the macros out as sign-off does. We then ran
+  ``make views-check`` again on the same build: every check passed with the
+  figures above, and the SDCs count from these registers:
+
+  ====================  ======================================================
+  SDC                   reference pins
+  ====================  ======================================================
+  lane, every mode      ``u_tap_sum/g_tap[2].u_multiplier_i/high_product[20]$_DFF_P_/CLK``
+  top, every mode       ``u_ahb/bridge_wdata[7]$_DFFE_PP_/CLK`` (``hclk``),
+                        ``u_front/u_rotator/q_sin_low[23]$_DFF_P_/CLK`` (``clk``)
+  ====================  ======================================================
+
+  The top's ``func`` SDC is now written by the same step as its other modes,
+  not by the slow view's session, and the IR ECO no longer writes a copy of
+  it, since the ECO leaves the netlist as it was. The timing views are
+  written from the source constraints as before and came out byte for byte
+  the same again.
 - ``make top-views`` also rebuilt both levels' GDS, because the GDS rules
   follow file dates and ``flow/gds.py`` was newer in this clone than the
   built GDS. The DEF files were not rebuilt. The lane cell in the new top

@@ -16,5 +16,4 @@ write_timing_model -library_name moco_$corner -cell_name moco $views/moco_$corne
 
 if {$corner eq "slow"} {
   write_abstract_lef $views/moco.lef
-  write_sdc $views/moco.sdc
 }

@@ -41,3 +41,18 @@ bench-taps-%:
 	python3 model/gen_cases.py --taps $* --out $(BENCH_TAPS)/$*/cases grid clean
 	$(call bench_files,$(BENCH_TAPS)/$*,MOCO_TAPS=$*)
 	$(call bench_run,$(BENCH_TAPS)/$*,moco_tb,+test=grid +cases=$(BENCH_TAPS)/$*/cases +clear_memories)
+
+# LATENCY BOUNDS
+# The probes bind into the lanes and the ring banks, and the sign-off bench may not reach into the
+# design, so they are compiled only here. The bench measures both bounds when +latency is given.
+BENCH_LATENCY := build/bench_latency
+BENCH_LATENCY_RUNS := workload virus
+
+.PHONY: bench-latency
+
+bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
+
+bench-latency-%:
+	$(call bench_files,$(BENCH_LATENCY)/$*,,tests/latency_probes.sv)
+	$(call bench_run,$(BENCH_LATENCY)/$*,moco_tb,+test=$* +latency +clear_memories)
+	@grep -E '^(latency|FIGURE [a-z]+_latency)' $(BENCH_LATENCY)/$*/sim.log

@@ -1,5 +1,41 @@
 `timescale 1ns/1ps
 
+// Lane port writes and ring bank accesses, from the probes that the latency runs bind into the design
+package moco_tb_pins;
+
+  typedef struct {
+    realtime     at;
+    int          lane;
+    int          bank;          // -1 at a lane port
+    bit          write;
+    logic [3:0]  slot;          // lane port
+    logic [8:0]  bin;           // lane port
+    logic [9:0]  address;       // bank
+    logic [63:0] mask;          // bank
+    logic [31:0] data;
+  } access_t;
+
+  bit recording = 0;
+  access_t accesses [$];
+
+  // The number after a label in an instance path, such as 0 after u_lane in "dut.u_lane0.u_ring".
+  // Flattened netlists escape the path, and the number is found there all the same.
+  function automatic int path_number(string path, string label);
+    int value;
+
+    for (int i = 0; i + label.len() < path.len(); i++) begin
+      if (path.substr(i, i + label.len() - 1) != label)
+        continue;
+      value = -1;
+      for (int j = i + label.len(); j < path.len() && path[j] >= "0" && path[j] <= "9"; j++)
+        value = (value < 0 ? 0 : 10 * value) + (path[j] - "0");
+      return value;
+    end
+    return -1;
+  endfunction
+
+endpackage
+
 module moco_tb;
 
   // LIMITS AND ADDRESSES
@@ -459,6 +495,287 @@ module moco_tb;
     end
   end
 
+  // LATENCY
+  // With +latency both bounds are measured end to end in the workload and virus runs, from the top's
+  // ports and from probes that tests/latency_probes.sv binds into the lanes' write ports and the ring
+  // banks' pins, which every netlist keeps. Each event counts at the edge that takes it: a sample at
+  // its handshake, a write or read at the bank's clock, and an output bin at the edge that puts it
+  // on m_axis_out_tdata, one before its handshake when tready is high. The last tap read of a bin
+  // is the last of the bank reads of its local bin pair, which serve bin 2k and bin 2k+1 alike.
+  localparam int WRITE_BOUND = 20;
+  localparam int OUTPUT_BOUND = 12;
+  localparam int WINDOW_LOW = -5;            // window delays c[n] for which the write bound holds
+  localparam int WINDOW_HIGH = 1;
+  localparam int READ_CYCLES = (moco_pkg::TAPS + 3) / 4;
+  localparam int LATE_SHOWN = 5;             // late bins printed one by one
+
+  bit latency_probes = 0;                    // +latency: the probes are bound
+  bit latency_on = 0;
+  realtime sample_time [MAX_SAMPLES];
+  int needed_sample [MAX_SAMPLES];           // by ping and bin, the last input sample that the bin needs
+  int window_delay [MAX_SAMPLES];            // by ping and bin, c[n]
+  moco_tb_pins::access_t port_writes [4][$];
+  int lane_writes [4];
+  realtime read_at [4];
+  int read_pair [4];
+  int reads_in_pair [4];
+  realtime pair_read_at [4][$];              // last read of each local bin pair, in order
+  int pair_read_index [4][$];
+  int output_line = -1;
+  int output_bin = 0;
+  realtime previous_edge = 0.0;
+  realtime output_shown_at = 0.0;            // edge that put the beat now on the port there
+  bit output_waiting = 0;
+  int writes_in_range = 0;
+  int writes_out_of_range = 0;
+  int writes_late = 0;
+  int write_latency_max = -1;
+  int write_latency_out_of_range_max = -1;
+  int outputs_measured = 0;
+  int outputs_late = 0;
+  int output_latency_max = -1;
+
+  function automatic int clamp(int value, int low, int high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  function automatic int edges_between(realtime from, realtime to);
+    return $rtoi((to - from) / clk_period_ns + 0.5);
+  endfunction
+
+  // Window delay and last needed sample of every bin, from each ping's delay terms
+  function automatic void plan_windows();
+    int ping_len;
+    int pings;
+    logic [63:0] delay;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] third;
+    int whole;
+    int window;
+    int index;
+
+    ping_len = int'(case_ping_len);
+    pings = header_count / 9;
+    if (ping_len == 0 || pings * ping_len != sample_count || header_count != 9 * pings) begin
+      fail($sformatf("latency: case %s is not whole pings and headers", case_name));
+      return;
+    end
+
+    for (int ping = 0; ping < pings; ping++) begin
+      delay = header_mem[9 * ping + 1][63:0];
+      first = header_mem[9 * ping + 2][63:0];
+      second = header_mem[9 * ping + 3][63:0];
+      third = header_mem[9 * ping + 4][63:0];
+      window = 0;
+      for (int bin = 0; bin < ping_len; bin++) begin
+        index = ping * ping_len + bin;
+        if (sample_mem[index][32] !== (bin == ping_len - 1)) begin
+          fail($sformatf("latency: case %s ping %0d has tlast off its last sample", case_name, ping));
+          return;
+        end
+        whole = int'($signed(delay) >>> 44);
+        window = (bin == 0) ? clamp(whole, -8, 7) : clamp(window + clamp(whole - window, -1, 1), -8, 7);
+        window_delay[index] = window;
+
+        // A window wholly before the ping is timed from its first sample, one past its end from its last.
+        needed_sample[index] = ping * ping_len + clamp(bin + window + 2, 0, ping_len - 1);
+        delay += first;
+        first += second;
+        second += third;
+      end
+    end
+  endfunction
+
+  task automatic start_latency();
+    plan_windows();
+    for (int lane = 0; lane < 4; lane++) begin
+      port_writes[lane].delete();
+      pair_read_at[lane].delete();
+      pair_read_index[lane].delete();
+      lane_writes[lane] = 0;
+      read_at[lane] = -1.0;
+      reads_in_pair[lane] = 0;
+    end
+    moco_tb_pins::accesses.delete();
+    moco_tb_pins::recording = 1;
+  endtask
+
+  always @(posedge clk) begin : latency_ports
+    int line;
+    int bin;
+    int lane;
+    int latency;
+
+    if (latency_on && s_axis_sample_tvalid === 1'b1 && s_axis_sample_tready === 1'b1 && sample_index < MAX_SAMPLES)
+      sample_time[sample_index] <= $realtime;
+
+    if (m_axis_out_tvalid === 1'b1 && !output_waiting)
+      output_shown_at = previous_edge;
+    output_waiting <= m_axis_out_tvalid === 1'b1 && m_axis_out_tready !== 1'b1;
+    previous_edge = $realtime;
+
+    // Bank reads come at least eight edges before their bins leave, so they are all in by now.
+    if (latency_on && m_axis_out_tvalid === 1'b1 && m_axis_out_tready === 1'b1) begin
+      bin = m_axis_out_tuser ? 0 : output_bin;
+      line = m_axis_out_tuser ? output_line + 1 : output_line;
+      output_bin <= bin + 1;
+      output_line <= line;
+      lane = bin % 4;
+      if (pair_read_at[lane].size() == 0) begin
+        fail($sformatf("latency: output bin %0d of line %0d left with no bank read in lane %0d", bin, line, lane));
+      end else if (pair_read_index[lane][0] != (bin / 8) % 256) begin
+        fail($sformatf("latency: output bin %0d of line %0d needs pair %0d of lane %0d, whose next read is of pair %0d",
+                       bin, line, bin / 8, lane, pair_read_index[lane][0]));
+      end else begin
+        latency = edges_between(pair_read_at[lane][0], output_shown_at);
+        outputs_measured++;
+        if (latency > output_latency_max)
+          output_latency_max = latency;
+        if (latency > OUTPUT_BOUND) begin
+          outputs_late++;
+          if (outputs_late <= LATE_SHOWN)
+            $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d",
+                     bin, line, latency, lane);
+        end
+        if ((bin / 4) % 2 == 1) begin
+          void'(pair_read_at[lane].pop_front());
+          void'(pair_read_index[lane].pop_front());
+        end
+      end
+    end
+  end
+
+  function automatic void take_bank_write(moco_tb_pins::access_t access);
+    moco_tb_pins::access_t port;
+    int lane;
+    int lane_bins;
+    int ping;
+    int local_bin;
+    int index;
+    int latency;
+
+    lane = access.lane;
+    if (port_writes[lane].size() == 0) begin
+      fail($sformatf("latency: bank %0d of lane %0d written at %t with no write at the lane's port", access.bank,
+                     lane, access.at));
+      return;
+    end
+    port = port_writes[lane].pop_front();
+    if (access.bank != int'(port.slot[1:0]) || access.address !== {port.slot[3:2], port.bin[8:1]}
+        || access.mask !== (port.bin[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}}) || access.data !== port.data)
+      fail($sformatf("latency: lane %0d wrote bank %0d address %03h mask %016h data %08h for slot %0d local bin %0d data %08h",
+                     lane, access.bank, access.address, access.mask, access.data, port.slot, port.bin, port.data));
+
+    // Bins reach a lane in order, a quarter of each ping.
+    lane_bins = int'(case_ping_len) / 4;
+    ping = lane_writes[lane] / lane_bins;
+    local_bin = lane_writes[lane] % lane_bins;
+    lane_writes[lane]++;
+    if (int'(port.slot) != ping % 16 || int'(port.bin) != local_bin) begin
+      fail($sformatf("latency: write %0d of lane %0d is for slot %0d local bin %0d, not ping %0d local bin %0d",
+                     lane_writes[lane] - 1, lane, port.slot, port.bin, ping, local_bin));
+      return;
+    end
+    index = ping * int'(case_ping_len) + 4 * local_bin + lane;
+    if (index >= sample_count || needed_sample[index] >= sample_index) begin
+      fail($sformatf("latency: ping %0d bin %0d written before its last input sample was taken", ping,
+                     4 * local_bin + lane));
+      return;
+    end
+
+    latency = edges_between(sample_time[needed_sample[index]], access.at);
+    if (window_delay[index] < WINDOW_LOW || window_delay[index] > WINDOW_HIGH) begin
+      writes_out_of_range++;
+      if (latency > write_latency_out_of_range_max)
+        write_latency_out_of_range_max = latency;
+      return;
+    end
+    writes_in_range++;
+    if (latency > write_latency_max)
+      write_latency_max = latency;
+    if (latency > WRITE_BOUND) begin
+      writes_late++;
+      if (writes_late <= LATE_SHOWN)
+        $display("latency: ping %0d bin %0d (window delay %0d) written %0d edges after input sample %0d",
+                 ping, 4 * local_bin + lane, window_delay[index], latency, needed_sample[index] % int'(case_ping_len));
+    end
+  endfunction
+
+  // The four banks of a lane read together, so a read cycle is counted once.
+  function automatic void take_bank_read(moco_tb_pins::access_t access);
+    int lane;
+
+    lane = access.lane;
+    if (access.at == read_at[lane]) begin
+      if (int'(access.address[7:0]) != read_pair[lane])
+        fail($sformatf("latency: the banks of lane %0d read pairs %0d and %0d on one edge", lane, read_pair[lane],
+                       access.address[7:0]));
+      return;
+    end
+    if (reads_in_pair[lane] > 0 && int'(access.address[7:0]) != read_pair[lane])
+      fail($sformatf("latency: lane %0d left pair %0d after %0d of its %0d reads", lane, read_pair[lane],
+                     reads_in_pair[lane], READ_CYCLES));
+    read_at[lane] = access.at;
+    read_pair[lane] = int'(access.address[7:0]);
+    reads_in_pair[lane]++;
+    if (reads_in_pair[lane] == READ_CYCLES) begin
+      pair_read_at[lane].push_back(access.at);
+      pair_read_index[lane].push_back(read_pair[lane]);
+      reads_in_pair[lane] = 0;
+    end
+  endfunction
+
+  // Pin accesses of an edge are taken half a cycle later, once every probe has seen that edge.
+  always @(negedge clk) begin : latency_pins
+    moco_tb_pins::access_t access;
+
+    while (moco_tb_pins::accesses.size() > 0) begin
+      access = moco_tb_pins::accesses.pop_front();
+      if (access.lane < 0 || access.lane > 3 || access.bank > 3) begin
+        fail("latency: a probe cannot tell its lane or bank from its instance path");
+        moco_tb_pins::recording = 0;
+      end else if (access.bank < 0) begin
+        port_writes[access.lane].push_back(access);
+      end else if (access.write) begin
+        take_bank_write(access);
+      end else begin
+        take_bank_read(access);
+      end
+    end
+  end
+
+  task automatic report_latency();
+    moco_tb_pins::recording = 0;
+    $display("latency: %0d bins with window delays from %0d to %0d written at most %0d edges after their last input sample",
+             writes_in_range, WINDOW_LOW, WINDOW_HIGH, write_latency_max);
+    if (writes_out_of_range > 0)
+      $display("latency: %0d bins with other window delays written at most %0d edges after it, outside the bound",
+               writes_out_of_range, write_latency_out_of_range_max);
+    $display("latency: %0d output bins on the port at most %0d edges after their last bank read",
+             outputs_measured, output_latency_max);
+    $display("FIGURE write_latency_cycles %0d", write_latency_max);
+    $display("FIGURE output_latency_cycles %0d", output_latency_max);
+
+    if (writes_in_range + writes_out_of_range != sample_count)
+      fail($sformatf("latency: %0d bins written, expected %0d", writes_in_range + writes_out_of_range, sample_count));
+    if (writes_in_range == 0)
+      fail("latency: no bin had a window delay within the write bound's range");
+    if (outputs_measured != out_count)
+      fail($sformatf("latency: %0d output bins measured, expected %0d", outputs_measured, out_count));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (port_writes[lane].size() != 0 || pair_read_at[lane].size() != 0 || reads_in_pair[lane] != 0)
+        fail($sformatf("latency: lane %0d has %0d port writes, %0d pair reads and %0d reads of a pair left over", lane,
+                       port_writes[lane].size(), pair_read_at[lane].size(), reads_in_pair[lane]));
+    end
+    if (writes_late > 0)
+      fail($sformatf("latency: %0d bins written more than %0d edges after their last input sample, at most %0d",
+                     writes_late, WRITE_BOUND, write_latency_max));
+    if (outputs_late > 0)
+      fail($sformatf("latency: %0d output bins on the port more than %0d edges after their last bank read, at most %0d",
+                     outputs_late, OUTPUT_BOUND, output_latency_max));
+  endtask
+
   // MEMORY FAULTS
   // The faulty BIST passes need a second top module that writes a stuck bit into the memory model
   // that faulty_memory names. The bench itself never reaches into the design.
@@ -880,6 +1197,8 @@ module moco_tb;
   task automatic test_full_rate(input string name);
     reset_both(0);
     load_case(name);
+    if (latency_on)
+      start_latency();
     run_case(100, 100);
   endtask
 
@@ -905,7 +1224,10 @@ module moco_tb;
     realtime from_ns;
     realtime to_ns;
 
+    latency_on = latency_probes;
     test_full_rate("workload");
+    if (latency_on)
+      report_latency();
     if (line_index < 11 || ping_ends < 12) begin
       fail($sformatf("workload: %0d lines and %0d pings, too few to measure", line_index, ping_ends));
       return;
@@ -951,7 +1273,10 @@ module moco_tb;
   endtask
 
   task automatic test_virus();
+    latency_on = latency_probes;
     test_full_rate("virus");
+    if (latency_on)
+      report_latency();
     $display("FIGURE virus_from_ns %0.1f", first_out_time);
     $display("FIGURE virus_to_ns %0.1f", last_sample_time);
   endtask
@@ -1628,6 +1953,7 @@ module moco_tb;
         && cases_folder[cases_folder.len() - 1] != "/")
       cases_folder = {cases_folder, "/"};
     clear_memories = $test$plusargs("clear_memories");
+    latency_probes = $test$plusargs("latency");
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.2f ns, cases in %s, TAPS %0d", test_name, seed, clk_period_ns,
              cases_folder, moco_pkg::TAPS);
@@ -1702,3 +2028,4 @@ module moco_tb;
   end
 
 endmodule
+

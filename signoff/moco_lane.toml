@@ -85,3 +85,15 @@ build = "sh tests/faults/lane_fast_view_slow.sh"
 needs = ["build/moco_lane/6_final.odb", "build/moco_lane/6_final.spef", "build/moco_lane/abstract/moco_lane_slow.lib", "build/moco_lane/abstract/moco_lane_typ.lib", "build/moco_lane/abstract/moco_lane_fast.lib", "build/moco_lane/abstract/moco_lane.lef"]
 command = "make --no-print-directory views-check-lane"
 says = "VIEWS FAIL moco_lane fast"
+
+[[fault]]
+name = "lane_write_register"
+patch = "tests/faults/lane_write_register.patch"
+command = "make --no-print-directory bench-latency"
+says = "bins written more than 20 edges after their last input sample"
+
+[[fault]]
+name = "lane_output_register"
+patch = "tests/faults/lane_output_register.patch"
+command = "make --no-print-directory bench-latency"
+says = "output bins on the port more than 12 edges after their last bank read"

@@ -25,7 +25,7 @@ ci:
 	$(call timed,lane floorplan and scan check,$(CI_FLOW) lane-place-check)
 	$(call timed,top floorplan and scan check,$(CI_FLOW) top-check)
 	$(call timed,four-state and scan shift,$(CI_FLOW) check-four-state check-scan)
-	$(call timed,bench with stuck memory bits and at TAPS 8 and 12,$(MAKE) --no-print-directory bench-faults bench-taps)
+	$(call timed,bench with stuck memory bits and at TAPS 8 and 12 and the latency runs,$(MAKE) --no-print-directory bench-faults bench-taps bench-latency)
 
 # PLACED LANE
 lane-netlist:

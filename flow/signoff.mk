@@ -21,7 +21,7 @@ signoff:
 	signoff run signoff/moco_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 	signoff run signoff/moco_eco.toml --only power,ir -D workload=test=workload -D workload_name=workload \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_eco.workload
-	$(MAKE) --no-print-directory flat-timing check-four-state check-scan views-check bench-faults bench-taps ir-maps
+	$(MAKE) --no-print-directory flat-timing check-four-state check-scan views-check bench-faults bench-taps bench-latency ir-maps
 
 # Worst drop per tile of each rail, with red at the level's share of the limit
 ir-maps:

@@ -41,6 +41,8 @@ hold the history, and the IR maps are `runs/ir_*.png`.
 | scan shift, 25 MHz | met | setup +28.4 ns, hold +0.074 ns | setup +2.00 ns, hold +0.087 ns | same |
 | flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.798 ns, hold +0.054 ns; registered lane inputs at most 1.65 of 6 ns, lane outputs at most 1.93 of 4 ns | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
+| latency, sample to ring write | at most 20 edges for window delays -5 to 1 | | 19 workload, 20 virus (`make bench-latency`, after `release_10`) | not run |
+| latency, last tap read to output | at most 12 edges | | 12 workload and virus (same runs) | not run |
 | static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.0135%, VSS 0.0122% | VDD 0.821%, VSS 0.826% | VDD 0.700%, VSS 0.727% (ECO goal 0.8%) |
 | static IR drop, sustained workload | same | VDD 0.0127%, VSS 0.0120% at 14.38 mW | not run | VDD 0.702%, VSS 0.730% |
 | power, virus | | 15.04 mW | 111.7 mW with the lanes | 111.7 mW |
@@ -59,17 +61,29 @@ that the LEF and Liberty views of both levels have the design's pins and
 size, and that each corner's Liberty view gives every port slack within
 6 ps of the routed level's.
 
-Six planted faults in `tests/faults/` show that the own checks can fail,
+Eight planted faults in `tests/faults/` show that the own checks can fail,
 and sign-off's `faults` check runs them in a copy of the project: a BIST
 engine that never reads (caught by `make bench-faults`), a lane bank turned
 the wrong way (the floorplan check), a lane scan flop whose scan enable is
 tied low (the scan shift simulation), output valid flags without reset
 (the four-state simulation), a delay cell at the lane's clock root (flat
-timing, hold into the lane) and a lane fast view that carries the slow
-corner's delays (the views check). Sign-off copies the project without its
+timing, hold into the lane), a lane fast view that carries the slow
+corner's delays (the views check), and an extra register on the lane's
+write path and another on its output path (`make bench-latency`). Sign-off copies the project without its
 own folder, so the flat timing fault runs the same script on the flow's
 netlists and fast-corner extraction (`make flat-timing-flow`). On the clean
 build that reads hold +0.054 ns in `func`, and +0.214 ns into the lanes.
+
+`make bench-latency` measures both latency bounds end to end in the
+workload and virus runs. Probes bound into the lanes' write ports and the
+ring banks' pins (`tests/latency_probes.sv`) tie each bin's ring write to
+the last input sample that its Farrow window needs, and each output bin to
+the last bank read of its pair. Sign-off's bench may not reach into the
+design, so these runs stay outside it and their figures are not sign-off
+figures. The routed netlists of both levels, run once by hand with the same
+probes, gave the same figures as the RTL. The virus meets the write bound
+with no margin (20 edges), and the output bound is met exactly,
+as the plan has it.
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the

@@ -12,12 +12,15 @@ bench_files = @mkdir -p $(1); \
     $(BENCH_RTL) tb/moco_tb.sv $(3) > $(1)/files.f
 
 # The run passes on a zero exit with BENCH PASS and no BENCH FAIL in its log.
+# $(call bench_run_with,SIMULATOR,FOLDER,TOPS,PLUSARGS)
+bench_run_with = @start=$$(date +%s); status=0; \
+  $(1) -f $(2)/files.f $(addprefix --top ,$(3)) $(4) > $(2)/sim.log 2>&1 || status=$$?; \
+  grep -E '^(test|case|BIST|ERROR|BENCH)' $(2)/sim.log | head -40; \
+  echo "$(2): exit $$status after $$(($$(date +%s) - start)) s, log in $(2)/sim.log"; \
+  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/sim.log && ! grep -q 'BENCH FAIL' $(2)/sim.log
+
 # $(call bench_run,FOLDER,TOPS,PLUSARGS)
-bench_run = @start=$$(date +%s); status=0; \
-  $(SIMULATOR) -f $(1)/files.f $(addprefix --top ,$(2)) $(3) > $(1)/sim.log 2>&1 || status=$$?; \
-  grep -E '^(test|case|BIST|ERROR|BENCH)' $(1)/sim.log | head -40; \
-  echo "$(1): exit $$status after $$(($$(date +%s) - start)) s, log in $(1)/sim.log"; \
-  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q 'BENCH FAIL' $(1)/sim.log
+bench_run = $(call bench_run_with,$(SIMULATOR),$(1),$(2),$(3))
 
 # BIST OVER STUCK BITS
 # The fault module reaches into the design, so it stays out of the sign-off bench.
@@ -56,3 +59,18 @@ bench-latency-%:
 	$(call bench_files,$(BENCH_LATENCY)/$*,,tests/latency_probes.sv)
 	$(call bench_run,$(BENCH_LATENCY)/$*,moco_tb,+test=$* +latency +clear_memories)
 	@grep -E '^(latency|FIGURE [a-z]+_latency)' $(BENCH_LATENCY)/$*/sim.log
+
+# The same runs on the routed netlists of both levels, with the kit's cell and SRAM models. A netlist that is
+# missing stops the simulator, so the run fails.
+.PHONY: bench-latency-netlist
+
+bench-latency-netlist: $(addprefix bench-netlist-latency-,$(BENCH_LATENCY_RUNS))
+
+bench-netlist-latency-%:
+	@mkdir -p $(BENCH_LATENCY)/netlist_$*
+	@printf '%s\n' +define+FUNCTIONAL \
+	  "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v" "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+	  $(foreach memory,$(BENCH_MEMORIES),"-v $(BENCH_KIT)/sg13g2_sram/verilog/$(memory).v") \
+	  rtl/moco_pkg.sv $(TOP)/6_final.v $(LANE)/6_final.v tb/moco_tb.sv tests/latency_probes.sv > $(BENCH_LATENCY)/netlist_$*/files.f
+	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories)
+	@grep -E '^(latency|FIGURE [a-z]+_latency)' $(BENCH_LATENCY)/netlist_$*/sim.log

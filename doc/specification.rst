@@ -268,12 +268,19 @@ this rate at the shortest ping. The bounds, in clock edges:
 - from the last tap read of a bin in its lane to that bin on
   ``m_axis_out_tdata``, with ``m_axis_out_tready`` high: at most 12.
 
+An event counts at the clock edge that performs it: a sample at its
+handshake, a ring write or a tap read at the bank's clock edge, and an
+output bin at the edge that puts it on ``m_axis_out_tdata``. A bin whose
+window reaches past the end of its ping needs the ping's last sample, and
+one whose window lies wholly before the ping needs its first.
+
 The planned pipeline is: skid buffer 1, window 1, Farrow 5, rotator 4,
 transport to the lane 3, lane write buffer 2, write 1, which is 17 for the
 first; read 0, capture 1, multiply 2 and 3, adder tree and accumulate 4,
 round 5, lane output register 6, transport 7, merge and output register 8
 for bin 2k, and bin 2k+1 four cycles later, at 12, for the second. Both
-bounds are held by assertions in the RTL.
+bounds are held by assertions in the RTL, stage by stage, and measured end to
+end at the lanes' ports and the banks' pins by the testbench's latency runs.
 
 The first bound holds for window delays c[n] from -5 to 1 bins. There the
 window leads the output by at most three samples, so a bin never waits for

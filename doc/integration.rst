@@ -54,8 +54,8 @@ names of the netlist. The files without a mode in their name hold the
 BIST modes. A netlist SDC counts its port budgets from the clock arrival at
 the register clock pin nearest the mean arrival of the tree at the slow
 corner (``-reference_pin``), as the sign-off constraints do. Sign-off picks
-that pin again at each corner, so its pin can be another register a few
-picoseconds away. The lane abstract's SDC is in ``func`` mode and
+that pin again at each corner, so at the typical and fast corners its pin
+can be another register near the mean arrival there. The lane abstract's SDC is in ``func`` mode and
 goes with the lane's Liberty view. It counts the budgets from the clock edge
 at the pin, since the view holds the tree in its clock arcs, and it names no
 current design, so that it can be read under any top. No SDC has driving

@@ -319,6 +319,15 @@ flow's reports.
      - 0
      - 0
      - every figure equal to ``release_5``
+   * - ``release_11``
+     - release 1.0: lane, top, ECO and flat, from a clean checkout, at the release bars
+     - GDS, three whole sign-offs PASS with ``--release``, faults PASS
+     - as ``release_3``
+     - 0
+     - as ``release_3``
+     - 0
+     - 0
+     - every figure equal to ``release_10``; latency 20 and 12 edges
    * - ``lane_sizing_1``
      - lane at TAPS 6, 8, 10 and 12
      - synthesis
@@ -347,11 +356,11 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``lane_route_3.rst``, ``release_3.rst``, ``check_views.rst``,
 ``release_4.rst``, ``release_5.rst``, ``release_6.rst``, ``release_7.rst``,
 ``release_8.rst``, ``release_9.rst``, ``release_10.rst``,
-``lane_sizing_1.rst`` and ``floorplan_fixed_1.rst``.
+``lane_sizing_1.rst``, ``floorplan_fixed_1.rst`` and ``release_11.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
-``make ir-maps IR_RUN=release_10`` from the voltage files and DEFs of
-``release_10``: the lane's run, the top's, the ECO's, and the lane and the ECO
+``make signoff IR_RUN=release_11`` in ``release_11``, from the voltage files
+and DEFs of that run: the lane's run, the top's, the ECO's, and the lane and the ECO
 under the sustained workload. Each shows the worst drop per 10 um tile on a
 scale in mV and in % of the 1.2 V supply, red at the level's share of the
 limit (1.0% at the top and the ECO, 0.6% in the lane), and circles the worst

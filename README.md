@@ -13,31 +13,44 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 
 ![Routed top](runs/top_route_5.png)
 
-The design is signed off. One run of `make signoff` from a clean checkout of
-commit `3d00968` (`runs/release_10.rst`) gave **SIGNOFF PASS** for the lane,
-the top and the IR ECO at the sign-off command's release bars, and every one
-of the project's own checks passed:
-flat timing across the hierarchy in every mode at both corners, the scan
-shift and four-state simulations, the hand-off views check, BIST over stuck
-memory bits, the bench at TAPS 8 and 12 and the floorplan checks.
-`signoff/pending` is empty.
+## Status
+
+Release 1.0 is commit `5e9e456`. One run of `make signoff` from a clean
+checkout of that commit with an empty build folder (`runs/release_11.rst`,
+107 minutes on 8 threads) gave **SIGNOFF PASS** for the lane, the top and
+the IR ECO at the sign-off command's release bars, and every one of the
+project's own checks passed: flat timing across the hierarchy in every mode
+at both corners, the scan shift and four-state simulations, the hand-off
+views and SDC check, BIST over stuck memory bits, the bench at TAPS 8 and
+12, the latency runs on RTL and on the routed netlists, and the floorplan
+checks. `signoff/pending` is empty. `make ci` passed on the same commit in
+13 min 42 s.
+
+Closed in release 1.0:
+
+- The frozen outline stands in the specification's limits as die-area goals,
+  which pass at all three levels.
+- The floorplan scripts hold the outline as numbers and stop when the design
+  no longer fits it (`runs/floorplan_fixed_1.rst`).
+- Every hand-off SDC is written by the timer from the routed level and is
+  read on its views alone by the views check (`runs/check_views.rst`).
+- CI runs coverage.
+- Both latency bounds are measured end to end, with two planted faults that
+  the measurement catches.
+- The IR maps carry their scale, limit, worst point, lanes and keep-out.
+
+What stays open is listed under Open below. Nothing of it is a sign-off
+miss.
 
 ## Targets and results
 
-Figures come from that run (`release_10`), which repeated every figure of
-`release_5` (commit `baa7314`) and of the release runs since, one of them a
-clean run on a replaced machine. Later commits change documents and records,
-add the lane sizing synthesis (`make lane-sizing`), which no sign-off run
-reads, and write the frozen outline into the floorplan scripts as numbers
-instead of deriving it from synthesis on every run. Both floorplans stop
-when the design no longer fits the outline, and they rebuilt `release_10`'s
-floorplans byte for byte, so no later stage changed
-(`runs/floorplan_fixed_1.rst`). `release_5` rebuilt the layouts of
-`release_4` exactly, and only the figures that follow from the power virus changed, since commit
-`baa7314` keeps the virus's pings on one side of their grid points so that
-the lanes read without a gap. The run records in `runs/`
-hold the history. The IR maps of `release_10` are `runs/ir_*.png`, each with
-its scale, the level's share of the limit and the worst point marked.
+Figures come from `release_11` (commit `5e9e456`). Its layouts are those of
+`release_10` (commit `3d00968`) by a KLayout comparison of the three GDS,
+and every sign-off figure and flat timing summary is the same, since no RTL
+and no layout setting changed between them. Later commits change only
+documents and records. The run records in `runs/` hold the history. The IR
+maps of `release_11` are `runs/ir_*.png`, each with its scale, the level's
+share of the limit and the worst point marked.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
@@ -46,25 +59,28 @@ its scale, the level's share of the limit and the worst point marked.
 | scan shift, 25 MHz | met | setup +28.4 ns, hold +0.074 ns | setup +2.00 ns, hold +0.087 ns | same |
 | flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.798 ns, hold +0.054 ns; registered lane inputs at most 1.65 of 6 ns, lane outputs at most 1.93 of 4 ns | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048 | 2,048 |
-| latency, sample to ring write | at most 20 edges for window delays -5 to 1 | | 19 workload, 20 virus (`make bench-latency`, after `release_10`) | not run |
-| latency, last tap read to output | at most 12 edges | | 12 workload and virus (same runs) | not run |
+| latency, sample to ring write | at most 20 edges for window delays -5 to 1 | | 19 workload, 20 virus, on RTL and routed netlists (`make bench-latency`, `make bench-latency-netlist`) | same netlist |
+| latency, last tap read to output | at most 12 edges | | 12 workload and virus (same runs) | same netlist |
 | static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.0135%, VSS 0.0122% | VDD 0.821%, VSS 0.826% | VDD 0.700%, VSS 0.727% (ECO goal 0.8%) |
 | static IR drop, sustained workload | same | VDD 0.0127%, VSS 0.0120% at 14.38 mW | not run | VDD 0.702%, VSS 0.730% |
 | power, virus | | 15.04 mW | 111.7 mW with the lanes | 111.7 mW |
 | lane utilization | 52% | 52.38% | | |
 | cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 14,790 placed | 38,983 synthesized, 47,477 placed; 106,637 placed in all | same cells |
-| outline | 4:3 top | die 1,588.8 x 1,013.04 um | die 3,575.04 x 2,683.80 um | same |
+| outline | 4:3 top, frozen at RTL freeze | die 1,588.8 x 1,013.04 um (1,609,518 um2, goal at most 1,610,000) | die 3,575.04 x 2,683.80 um (9,594,692 um2, goal at most 9,600,000) | same |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
 | DRC, LVS, antennas | clean | clean | clean | clean; also the kit's extra DRC rules, run once on the same shapes (`release_4`) |
 | mutants, coverage | sign-off bars | 26/30, 16/20; 99.3% lines, 99.2% branches | 28/30, 18/20; 99.9% lines, 99.4% branches | same |
-| own checks: floorplan and scan, scan shift, four-state, hand-off views, BIST over stuck bits, bench at TAPS 8 and 12 | pass | pass | pass (placed netlists with the lanes) | floorplan check and the LEF in the views check pass on the ECO |
+| own checks: floorplan and scan, scan shift, four-state, hand-off views and SDC, BIST over stuck bits, bench at TAPS 8 and 12, latency | pass | pass | pass (placed netlists with the lanes) | floorplan check and the LEF in the views check pass on the ECO |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
 
 The hand-off views check (`make views-check`, `runs/check_views.rst`) finds
 that the LEF and Liberty views of both levels have the design's pins and
 size, and that each corner's Liberty view gives every port slack within
-6 ps of the routed level's.
+6 ps of the routed level's. It also reads each of the seven hand-off SDCs
+(three modes a level and the lane abstract's) in a session that loads only
+the views it goes with, and fails on any line that is not a plain SDC
+command, on a name that the views lack and on any message of the timer.
 
 Eight planted faults in `tests/faults/` show that the own checks can fail,
 and sign-off's `faults` check runs them in a copy of the project: a BIST
@@ -85,10 +101,11 @@ ring banks' pins (`tests/latency_probes.sv`) tie each bin's ring write to
 the last input sample that its Farrow window needs, and each output bin to
 the last bank read of its pair. Sign-off's bench may not reach into the
 design, so these runs stay outside it and their figures are not sign-off
-figures. The routed netlists of both levels, run once by hand with the same
-probes, gave the same figures as the RTL. The virus meets the write bound
-with no margin (20 edges), and the output bound is met exactly,
-as the plan has it.
+figures. `make bench-latency-netlist` runs the same measurement on the
+routed netlists of both levels, and `make signoff` runs both. The virus
+meets the write bound with no margin (20 edges), and the output bound is met
+exactly, as the plan has it. How the edges are counted is given in the
+specification.
 
 The top's own logic is about twice its 18,000-cell estimate. The Farrow
 resampler and the rotator, built to the bit-exact formulas of the
@@ -121,8 +138,24 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
   against 0.727%), although it draws 0.17 mW less. It draws 0.41 mW more in
   the regrid controller, whose activity depends on the ping positions and
   weights. The worst VDD points of both loads lie together in the west
-  strip and the worst VSS points at the same lane (`release_5`). The virus remains the larger load in total at
-  both levels.
+  strip and the worst VSS points at the same lane (`release_5`). The virus
+  remains the larger load in total at both levels.
+- The latency figures come from the project's own runs, not from sign-off,
+  whose bench may not reach into the design. The write bound has no margin
+  under the virus (20 of 20 edges) and one edge in the sustained workload,
+  so the planted extra write register is caught only by the virus run. The
+  output bound is met at exactly 12 edges. Bins whose window delay lies
+  outside -5 to 1 bins, where the specification sets no bound, reach their
+  ring write up to 25 edges after their last sample in the virus.
+- The hand-off SDCs name one reference pin for the port budgets, the one
+  nearest the tree's mean arrival at the slow corner. Sign-off picks that pin
+  again at each corner, so at the typical and fast corners its pin is another
+  register near the mean arrival there. The difference was not measured.
+- On the top's IR maps each lane is one instance at its centre, as the top's
+  IR run sees it, so the top's worst VSS point is drawn at `u_lane2`'s
+  centre rather than at its supply pins.
+- The kit's extra DRC rules last ran in `release_4`, on the shapes that the
+  later release runs rebuilt.
 
 ## Use
 
@@ -131,7 +164,9 @@ at TAPS 8 and 12 against the model's data (`make bench-taps`).
     make lane-views  # lane to GDS, LEF, Liberty, netlist, SPEF and SDC
     make top-views   # top to the same views, with the lanes merged
     make eco         # the IR ECO on the routed top, with its GDS and LEF
-    make views-check # the LEF and Liberty views of both levels against the routed levels
+    make views-check # the LEF and Liberty views of both levels against the routed levels,
+                     # and every hand-off SDC read on its views alone
+    make bench-latency # both latency bounds measured on RTL (bench-latency-netlist: routed netlists)
     make ir-maps     # IR maps of the runs in build/signoff, IR_RUN=NAME for the title
     make lane-sizing # the lane synthesized at TAPS 6, 8, 10 and 12 (runs/lane_sizing_1.rst)
     make signoff     # both levels and the ECO to GDS, the sign-off command on each

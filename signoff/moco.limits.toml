@@ -77,3 +77,7 @@ max = 2048
 [[goal]]
 figure = "die_area_um2"            # 4:3 outline around the four frozen lanes: 3,575.04 x 2,683.80 um
 max = 9600000
+
+[[goal]]
+figure = "power_mw"                # power virus, four lanes included: 111.7 mW at release 1.0, recovered at the top
+max = 104.0

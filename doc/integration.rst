@@ -158,7 +158,9 @@ There are eleven scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``:
 bits 0 and 1 on ``clk`` at the top, bit 2 on ``hclk`` at the top, and two
 chains in each lane (bits 3 and 4 in ``u_lane0`` up to 9 and 10 in
 ``u_lane3``). Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode``
-high. The memory test is started by a reset with ``bist_en`` high and takes
+high. ``rst_n`` and ``hresetn`` stay high while the chains shift, because
+in ``test_mode`` both bypass their synchronizers and a reset would clear the
+chains. The memory test is started by a reset with ``bist_en`` high and takes
 about 10,240 cycles of ``clk``. ``bist_done`` and ``bist_fail`` hold the
 result until the next reset.
 

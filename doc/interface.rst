@@ -76,18 +76,19 @@ address   name          access  reset         content
 0x004     CTRL          RW      0             0 ENABLE; 1 END_TRACK (write 1, reads 0)
 0x008     STATUS        RO      0             0 RUNNING; 1 DONE; 2 ENDING; 3 BIST_DONE; 4 BIST_FAIL
 0x00C     ERROR         RW1C    0             0 SAMPLE_EARLY; 1 SAMPLE_LATE; 2 HEADER_SHORT; 3 HEADER_LONG; 4 PING_LOST; 5 DELAY_CLAMP
-0x010     PING_LEN      RW      2048          N, bins a ping: 64 to 2,048, a multiple of 8
+0x010     PING_LEN      RW      2048          N, bins a ping, the whole word: 64 to 2,048, a multiple of 8
 0x014     GRID_START    RW      0             G_0, Q16.16 spacings
 0x018     GRID_STEP     RW      0x0001_0000   grid spacing, Q16.16 spacings
 0x01C     GRID_COUNT    RW      0             lines in a track, 15:0
-0x020     PING_COUNT    RO      0             pings written in this track, 15:0
-0x024     LINE_COUNT    RO      0             lines output in this track, 15:0
+0x020     PING_COUNT    RO      0             pings written in this track, 15:0; 0 while ENABLE is clear
+0x024     LINE_COUNT    RO      0             lines output in this track, 15:0; 0 while ENABLE is clear
 0x800     KERNEL[0]     RW      none          kernel word 0 in 15:0, Q1.15
 ...       ...
 0xFFC     KERNEL[511]   RW      none          kernel word 511
 ========  ============  ======  ============  =====================================
 
-Unused bits read as zero and ignore writes. STATUS bits:
+Unused bits read as zero and ignore writes, except in PING_LEN, where the
+whole written word is the value. STATUS bits:
 
 - RUNNING, DONE and ENDING are not defined while ``bist_en`` is high,
   because ENABLE then starts no track.
@@ -96,12 +97,19 @@ Unused bits read as zero and ignore writes. STATUS bits:
 - ENDING: END_TRACK was written and the track is not done.
 - BIST_DONE, BIST_FAIL: copies of the pins.
 
+PING_COUNT, LINE_COUNT and the RUNNING, DONE and ENDING bits read 0 while
+ENABLE is clear, so a track's counts are read before ENABLE is cleared.
+While ``bist_en`` is high, ENABLE reads back as written and starts nothing.
+
 Access rules
 ------------
 
 - PING_LEN, GRID_START, GRID_STEP and GRID_COUNT are written only while
-  ENABLE is clear. A write while it is set, or a PING_LEN value outside the
-  range, gets ERROR and leaves the register unchanged.
+  ENABLE is clear. A write while it is set gets ERROR and leaves the
+  register unchanged.
+- The whole written word is the PING_LEN value, and a PING_LEN write whose
+  value is not a multiple of 8 from 64 to 2,048 gets ERROR and leaves the
+  register unchanged.
 - KERNEL is read and written only while ENABLE is clear and ``bist_en`` is
   low; otherwise ERROR.
 - A write to a read-only register is ignored and gets OKAY.

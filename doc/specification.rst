@@ -152,15 +152,17 @@ written. Ping q goes to slot s = q mod 16. Bin n of a ping goes to lane
 n mod 4 at local bin b = n div 4. In the lane, slot s lives in bank s mod 4
 at word address {s div 4, b div 2} (ten bits), in the low half word for even
 b and the high half word for odd b. Any four consecutive slots, across the
-wrap too, fall into four different banks.
+wrap too, fall into four different banks. A ping is written once its last
+bin is in its slot, which can be before the samples that no window takes
+have arrived.
 
 Regrid
 ------
 
 Grid point i (i = 0 to GRID_COUNT-1) lies at G_i = GRID_START + i GRID_STEP.
 The distance of ping q from it is delta(q, i) = pos[q] - G_i, a signed
-Q16.16 number. Let f_i be the first written ping with delta > 0 and
-j_i = f_i - 1. The window of line i is the pings
+Q16.16 number. Let f_i be the first written ping from f_{i-1} on (from ping
+0 for line 0) with delta > 0, and j_i = f_i - 1. The window of line i is the pings
 q_t = j_i - TAPS/2 + 1 + t for taps t = 0 to TAPS-1, that is, TAPS/2 pings
 at or before G_i and TAPS/2 after it.
 
@@ -215,13 +217,17 @@ once ``STATUS.DONE`` is set. Cleared during a track, it aborts the track like
 a core reset: an output beat may be withdrawn without a handshake and a line
 cut short, so the consumer must be reset too, and the input sources must
 restart at a ping and header boundary. Headers accepted but not used when a
-track ends are discarded.
+track ends are discarded. Writing ENABLE as 1 while it is set changes
+nothing. Pings that arrive after DONE are written and counted, and start no
+line.
+
 Writing ``CTRL.END_TRACK`` ends the track at the next ping boundary: the ping
-being written completes, no further ping or header is accepted, and the
+being written completes, no ping or header is accepted after it, and the
 remaining grid points up to GRID_COUNT-1 are scheduled with the missing pings
 invalid. ``STATUS.DONE`` sets when GRID_COUNT lines have left. Without an
 end-of-track command, the grid points whose windows reach beyond the last
-ping are not output.
+ping are not output. Header beats are still taken until that ping boundary,
+a header cut there included, and are discarded.
 
 Framing
 -------
@@ -246,7 +252,7 @@ Pings and headers pair in order. The cases below each set a sticky bit of
   were dropped after beat 8, floor(B / 9) whole headers were lost with them,
   and that many more pings are dropped. ``HEADER_LONG``.
 
-A dropped ping writes no slot and is not counted. Framing recovers from a
+A dropped ping writes no slot, is not counted and sets no DELAY_CLAMP. Framing recovers from a
 missing ``tlast`` and from a header of the wrong length. A spurious early
 ``tlast`` inside a ping cannot be told from a short ping: the samples after
 it are framed as the next ping, and the pairing stays shifted by one until
@@ -316,7 +322,9 @@ Reset and modes
 
 ``rst_n`` and ``hresetn`` are active low, asserted asynchronously and released
 through a two-flop synchronizer in their own domain. In ``test_mode`` both
-synchronizers are bypassed.
+synchronizers are bypassed. ``test_mode`` is low in ``func`` and ``bist``,
+and with it high only scan test is defined. ``rst_n`` and ``hresetn`` stay
+high while the chains shift.
 
 - While the core is in reset, both streams are not ready, ``m_axis_out_tvalid``
   is low, and an AHB access to any register but ``ID`` gets an ERROR

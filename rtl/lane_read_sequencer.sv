@@ -38,7 +38,7 @@ module lane_read_sequencer
   localparam logic [3:0] STEP_LAST_WORD = 4'(2 * R - 3);
   localparam logic [3:0] STEP_FIRST_MULT = 4'(2 * R - 2);
   localparam logic [3:0] STEP_LAST_MULT = 4'(2 * R + 1);
-  localparam logic [3:0] STEP_READY = 4'(2 * R - 2);
+  localparam logic [3:0] STEP_READY = 4'(2 * R - 1 - READY_REGISTERS);
   localparam logic [2:0] RESERVE_LIMIT = 3'(QUEUE_DEPTH - 2);
 
   logic [3:0] step;
@@ -122,8 +122,8 @@ module lane_read_sequencer
         pair_index <= pair_index + 8'd1;
       reserved <= reserved + (issue ? 3'd2 : 3'd0) - {2'd0, bin_sent};
 
-      // A line start sent in answer passes a register on each side of the boundary both ways, so the
-      // weights it loads land after the last multiplier cycle of the old line.
+      // A line start sent in answer comes back READY_REGISTERS + 2 edges later at the earliest, which is
+      // the last multiplier cycle of the old line, so the weights it loads land after that cycle.
       line_ready <= enable && !line_open_next && (step_next >= STEP_READY);
     end
   end

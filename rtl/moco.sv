@@ -323,14 +323,15 @@ module moco
 
   assign start_wanted = start_pending | {4{line_valid}};
 
-  // A lane's line_ready looks ahead by the three edges from its output register to its
-  // input register, so it is read here through one register.
+  // A lane's line_ready looks ahead by the edges from its output register to its input register,
+  // so it is read here through READY_REGISTERS registers.
   logic [3:0] lane_ready_q;
+  logic [3:0] lane_ready_seen;
 
   always_comb begin
-    start_fire[0] = start_wanted[0] && lane_ready_q[0];
+    start_fire[0] = start_wanted[0] && lane_ready_seen[0];
     for (int lane = 1; lane < LANES; lane++) begin
-      start_fire[lane] = start_wanted[lane] && lane_ready_q[lane] && !start_wanted[lane - 1];
+      start_fire[lane] = start_wanted[lane] && lane_ready_seen[lane] && !start_wanted[lane - 1];
     end
   end
 
@@ -344,6 +345,21 @@ module moco
       start_pending <= start_wanted & ~start_fire;
       lane_ready_q  <= lane_line_ready;
     end
+  end
+
+  if (READY_REGISTERS > 1) begin : g_ready_late
+    logic [3:0] lane_ready_late;
+
+    always_ff @(posedge clk or negedge dp_rst_n) begin
+      if (!dp_rst_n)
+        lane_ready_late <= 4'd0;
+      else
+        lane_ready_late <= lane_ready_q;
+    end
+
+    assign lane_ready_seen = lane_ready_late;
+  end else begin : g_ready_direct
+    assign lane_ready_seen = lane_ready_q;
   end
 
 `ifndef SYNTHESIS

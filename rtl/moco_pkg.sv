@@ -25,4 +25,9 @@ package moco_pkg;
   // LANE OUTPUT CREDITS
   parameter int LANE_CREDITS = 4;
 
+  // LINE START
+  // With three reads a pair a start has one step to land on, so a start held in the top waits as
+  // long as one that the regrid controller sends, which passes a register of its own.
+  parameter int READY_REGISTERS = (READ_CYCLES > 2) ? 2 : 1;   // top registers on line_ready before a held start
+
 endpackage

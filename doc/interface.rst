@@ -181,8 +181,13 @@ after reset and gains one for every ``out_credit`` pulse. The top writes at
 most one sample into a lane every four cycles, and writes all TAPS weights
 of a line before its ``line_valid``.
 
-``line_ready`` looks ahead: it may rise up to four cycles before the lane can
-start, because a start takes at least three edges from the lane's output
-register back to its input register (one top register reading
-``line_ready`` and one driving ``line_valid``). Lane l receives its
+``line_ready`` looks ahead. It rises three cycles before the last multiplier
+cycle of the current line at TAPS 6 and 8, and four cycles before it at
+TAPS 10 and 12. A start must take at least that many edges from the lane's
+output register back to its input register, and the lane keeps one line
+every N cycles only if the start takes at most five edges at TAPS 6 and 8
+and exactly four at TAPS 10 and 12. A start that the regrid controller sends
+passes the top register reading ``line_ready``, the ``line_valid`` register
+and the lane port. A start held in the top passes one register on
+``line_ready`` (two at TAPS 10 and 12) and the lane port. Lane l receives its
 ``line_valid`` at least one cycle after lane l-1.

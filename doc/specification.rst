@@ -307,6 +307,13 @@ multipliers (TAPS/2 complex taps a cycle) take two cycles a bin, so a pair
 uses four of the eight cycles that a lane has for it. Weights are rotated per
 bank, because the tap index of a bank depends on the window start slot.
 
+When the next line is waiting, its first pair issues eight cycles after the
+last pair of the line before, so a line takes N cycles at every TAPS. A line
+start makes the next weight set current, so it must not reach a lane before
+the last multiplier cycle of the current line. At TAPS 10 and 12 that is also
+the cycle in which the next pair issues, so a start that keeps the rate
+arrives in exactly that cycle (*Bearing-MOCO interface*, Lane ports).
+
 Each lane holds two weight sets. The top writes the next line's weights while
 the current line runs, and a line start makes them current. The lane output
 queue is drained by the top's merge with credits: four per lane after reset.

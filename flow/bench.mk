@@ -47,9 +47,11 @@ bench-taps-%:
 
 # LATENCY BOUNDS
 # The probes bind into the lanes and the ring banks, and the sign-off bench may not reach into the
-# design, so they are compiled only here. The bench measures both bounds when +latency is given.
+# design, so they are compiled only here. The bench measures both bounds when +latency is given. The
+# output_stall run holds m_axis_out_tready low in mid-line, so that the output bound is also judged
+# after a stall.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus
+BENCH_LATENCY_RUNS := workload virus output_stall
 
 .PHONY: bench-latency
 

@@ -514,6 +514,37 @@ def case_sample_late(folder, taps):
     return result
 
 
+def rate_track(name, folder, taps, seed, ping_len, delays, grid_start=0):
+    # One line a ping, every stream at full rate, and each ping's delay given as polynomial
+    # coefficients, so that the window delay of every bin is known.
+    rng = random.Random(seed)
+    pings = len(delays)
+    config = model.Config(ping_len=ping_len, grid_start=grid_start, grid_step=model.ONE_SPACING,
+                          grid_count=pings, kernel=windowed_sinc(taps, 0.9))
+    headers = [make_header(ping * model.ONE_SPACING, delay, smooth_phase(rng), ping_len)
+               for ping, delay in enumerate(delays)]
+    samples = [random_ping(rng, ping_len, -16384, 16383) for _ in range(pings)]
+    header_beats = header_stream(headers)
+    sample_beats = sample_stream(samples)
+    result = model.run_track(config, header_beats, sample_beats, taps)
+    expect(name, result.error == 0, "no error bit")
+    expect(name, result.line_count == pings, "every line out")
+    write_case(folder, config, header_beats, sample_beats, result, FULL_RATE)
+    return result
+
+
+def shallow_delays(rng, pings):
+    # Start and end of every ping within (0.1, 0.9) bins, so the window delay stays 0
+    return [[rng.uniform(0.3, 0.5), rng.uniform(-0.2, 0.4), 0, 0] for _ in range(pings)]
+
+
+def case_output_stall(folder, taps):
+    # Grid points halfway between pings
+    rng = random.Random(12)
+    return rate_track("output_stall", folder, taps, 12, 64, shallow_delays(rng, 16),
+                      grid_start=model.ONE_SPACING // 2)
+
+
 CASES = {
     "clean": case_clean,
     "workload": case_workload,
@@ -526,6 +557,7 @@ CASES = {
     "sample_late": case_sample_late,
     "odd_pairs": case_odd_pairs,
     "virus": case_virus,
+    "output_stall": case_output_stall,
 }
 
 

@@ -371,6 +371,23 @@ module moco_tb;
     end
   end
 
+  // OUTPUT STALLS
+  // m_axis_out_tready falls for stall_lengths[0] cycles once stall_beats[0] output beats have been taken.
+  int stall_beats [$];
+  int stall_lengths [$];
+  int stall_left = 0;
+
+  function automatic bit output_stalled(int beats_taken);
+    if (stall_left == 0 && stall_beats.size() > 0 && beats_taken >= stall_beats[0]) begin
+      void'(stall_beats.pop_front());
+      stall_left = stall_lengths.pop_front();
+    end
+    if (stall_left == 0)
+      return 0;
+    stall_left--;
+    return 1;
+  endfunction
+
   // OUTPUT CHECKER
   int checker_epoch = 0;
   int out_index = 0;
@@ -444,7 +461,7 @@ module moco_tb;
       out_stalled <= 0;
     end
 
-    m_axis_out_tready <= chance(ready_percent);
+    m_axis_out_tready <= !output_stalled(out_index + int'(taken)) && chance(ready_percent);
   end
 
   // PORT MONITORS
@@ -532,6 +549,8 @@ module moco_tb;
   int write_latency_max = -1;
   int write_latency_out_of_range_max = -1;
   int outputs_measured = 0;
+  int outputs_stalled = 0;                   // m_axis_out_tready low between last bank read and output
+  realtime ready_low_at = -1.0;              // last edge with m_axis_out_tready low
   int outputs_late = 0;
   int output_latency_max = -1;
 
@@ -588,6 +607,17 @@ module moco_tb;
   endfunction
 
   task automatic start_latency();
+    writes_in_range = 0;
+    writes_out_of_range = 0;
+    writes_late = 0;
+    write_latency_max = -1;
+    write_latency_out_of_range_max = -1;
+    outputs_measured = 0;
+    outputs_stalled = 0;
+    outputs_late = 0;
+    output_latency_max = -1;
+    output_line = -1;
+    output_bin = 0;
     plan_windows();
     for (int lane = 0; lane < 4; lane++) begin
       port_writes[lane].delete();
@@ -614,6 +644,8 @@ module moco_tb;
       output_shown_at = previous_edge;
     output_waiting <= m_axis_out_tvalid === 1'b1 && m_axis_out_tready !== 1'b1;
     previous_edge = $realtime;
+    if (m_axis_out_tready !== 1'b1)
+      ready_low_at = $realtime;
 
     // Bank reads come at least eight edges before their bins leave, so they are all in by now.
     if (latency_on && m_axis_out_tvalid === 1'b1 && m_axis_out_tready === 1'b1) begin
@@ -628,15 +660,19 @@ module moco_tb;
         fail($sformatf("latency: output bin %0d of line %0d needs pair %0d of lane %0d, whose next read is of pair %0d",
                        bin, line, bin / 8, lane, pair_read_index[lane][0]));
       end else begin
-        latency = edges_between(pair_read_at[lane][0], output_shown_at);
-        outputs_measured++;
-        if (latency > output_latency_max)
-          output_latency_max = latency;
-        if (latency > OUTPUT_BOUND) begin
-          outputs_late++;
-          if (outputs_late <= LATE_SHOWN)
-            $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d",
-                     bin, line, latency, lane);
+        if (ready_low_at >= pair_read_at[lane][0]) begin
+          outputs_stalled++;
+        end else begin
+          latency = edges_between(pair_read_at[lane][0], output_shown_at);
+          outputs_measured++;
+          if (latency > output_latency_max)
+            output_latency_max = latency;
+          if (latency > OUTPUT_BOUND) begin
+            outputs_late++;
+            if (outputs_late <= LATE_SHOWN)
+              $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d",
+                       bin, line, latency, lane);
+          end
         end
         if ((bin / 4) % 2 == 1) begin
           void'(pair_read_at[lane].pop_front());
@@ -754,6 +790,9 @@ module moco_tb;
                writes_out_of_range, write_latency_out_of_range_max);
     $display("latency: %0d output bins on the port at most %0d edges after their last bank read",
              outputs_measured, output_latency_max);
+    if (outputs_stalled > 0)
+      $display("latency: %0d output bins with m_axis_out_tready low after their last bank read, not measured",
+               outputs_stalled);
     $display("FIGURE write_latency_cycles %0d", write_latency_max);
     $display("FIGURE output_latency_cycles %0d", output_latency_max);
 
@@ -761,8 +800,9 @@ module moco_tb;
       fail($sformatf("latency: %0d bins written, expected %0d", writes_in_range + writes_out_of_range, sample_count));
     if (writes_in_range == 0)
       fail("latency: no bin had a window delay within the write bound's range");
-    if (outputs_measured != out_count)
-      fail($sformatf("latency: %0d output bins measured, expected %0d", outputs_measured, out_count));
+    if (outputs_measured + outputs_stalled != out_count)
+      fail($sformatf("latency: %0d output bins measured and %0d stalled, expected %0d", outputs_measured,
+                     outputs_stalled, out_count));
     for (int lane = 0; lane < 4; lane++) begin
       if (port_writes[lane].size() != 0 || pair_read_at[lane].size() != 0 || reads_in_pair[lane] != 0)
         fail($sformatf("latency: lane %0d has %0d port writes, %0d pair reads and %0d reads of a pair left over", lane,
@@ -1939,6 +1979,35 @@ module moco_tb;
     ahb_check(ADDR_KERNEL + 12'h3FC, 32'h0000_1234);
   endtask
 
+  // STALLED OUTPUT
+  // m_axis_out_tready falls in the middle of line 4 for 8 cycles in one track and for 2 in the next,
+  // with every stream at full rate otherwise. With +latency the output bound is judged for every bin
+  // whose bank read came after the stall.
+  task automatic test_output_stall();
+    int lengths [2] = '{8, 2};
+
+    latency_on = latency_probes;
+    foreach (lengths[i]) begin
+      reset_both(0);
+      load_case("output_stall");
+      stall_beats = '{4 * int'(case_ping_len) + int'(case_ping_len) / 2};
+      stall_lengths = '{lengths[i]};
+      if (latency_on)
+        start_latency();
+      run_case(100, 100);
+      if (stall_beats.size() != 0 || stall_left != 0)
+        fail($sformatf("output_stall: the stall of %0d cycles did not happen", lengths[i]));
+      if (latency_on) begin
+        $display("latency: output stall of %0d cycles in line 4", lengths[i]);
+        report_latency();
+        if (outputs_stalled == 0 || outputs_measured < out_count / 2)
+          fail($sformatf("output_stall: %0d bins measured and %0d stalled, not a stall in mid-track", outputs_measured,
+                         outputs_stalled));
+      end
+      stop_streams();
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2020,7 +2089,10 @@ module moco_tb;
         watchdog_cycles = 50000;
         test_registers();
       end
-      default: fail({"unknown test ", test_name});
+      "output_stall": begin
+        watchdog_cycles = 100000;
+        test_output_stall();
+      end
     endcase
 
     repeat (10) @(posedge clk);

@@ -545,6 +545,17 @@ def case_output_stall(folder, taps):
                       grid_start=model.ONE_SPACING // 2)
 
 
+def case_delay_drop(folder, taps):
+    # Window delay 0 and -5 in turn, constant inside each ping
+    delays = [[Fraction(1, 2) if ping % 2 == 0 else Fraction(-9, 2), 0, 0, 0] for ping in range(6)]
+    return rate_track("delay_drop", folder, taps, 13, 2048, delays)
+
+
+def case_delay_deep(folder, taps):
+    # Window delay -8 in every ping, the lowest that needs no clamp
+    return rate_track("delay_deep", folder, taps, 14, 64, [[Fraction(-15, 2), 0, 0, 0]] * 12)
+
+
 CASES = {
     "clean": case_clean,
     "workload": case_workload,
@@ -558,6 +569,8 @@ CASES = {
     "odd_pairs": case_odd_pairs,
     "virus": case_virus,
     "output_stall": case_output_stall,
+    "delay_drop": case_delay_drop,
+    "delay_deep": case_delay_deep,
 }
 
 

@@ -2008,6 +2008,42 @@ module moco_tb;
     end
   endtask
 
+  // Every ping after the first must take exactly N cycles at the input, from the end of one ping to
+  // the end of the next, since every stream runs at full rate.
+  task automatic test_ping_rate(input string name);
+    int pings;
+    longint cycles;
+    longint worst;
+    int slow;
+
+    reset_both(0);
+    load_case(name);
+    run_case(100, 100);
+    pings = header_count / 9;
+    if (ping_ends != pings) begin
+      fail($sformatf("%s: %0d pings ended, expected %0d", name, ping_ends, pings));
+      return;
+    end
+
+    worst = 0;
+    slow = 0;
+    for (int ping = 1; ping < pings; ping++) begin
+      cycles = ping_end_cycle[ping] - ping_end_cycle[ping - 1];
+      if (cycles > worst)
+        worst = cycles;
+      if (cycles > longint'(case_ping_len)) begin
+        slow++;
+        $display("%s: ping %0d takes %0d cycles at the input", name, ping, cycles);
+      end
+    end
+    $display("%s: pings 1 to %0d take at most %0d cycles at the input, %0d of them more than %0d", name, pings - 1,
+             worst, slow, case_ping_len);
+    $display("FIGURE %s_ping_cycles %0d", name, worst);
+    if (slow > 0)
+      fail($sformatf("%s: %0d pings take more than %0d cycles, at most %0d", name, slow, case_ping_len, worst));
+    stop_streams();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2092,6 +2128,11 @@ module moco_tb;
       "output_stall": begin
         watchdog_cycles = 100000;
         test_output_stall();
+      end
+      "ping_rate": begin
+        watchdog_cycles = 150000;
+        test_ping_rate("delay_drop");
+        test_ping_rate("delay_deep");
       end
     endcase
 

@@ -2,7 +2,7 @@ BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MEMORIES := RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moco.json"))["files"]))')
 
-.PHONY: bench-faults bench-taps
+.PHONY: bench-faults
 
 # $(call bench_files,FOLDER,DEFINES,MORE_FILES)
 bench_files = @mkdir -p $(1); \
@@ -32,18 +32,27 @@ bench-faults:
 	$(call bench_run,$(BENCH_FAULTS),moco_tb $(basename $(notdir $(BENCH_FAULT_MODULES))),+test=bist +bist_fault)
 
 # OTHER KERNEL LENGTHS
-# The planned length and the largest allowed, each built with its own package value. The grid run needs the clean
-# case too, for its end of track in mid-ping.
+# Every allowed length, each built with its own package value. The grid run needs the clean case too,
+# for its end of track in mid-ping. The rate run fails when a line takes more than N cycles.
 BENCH_TAPS := build/bench_taps
-BENCH_TAP_LENGTHS := 8 12
+BENCH_TAP_LENGTHS := 6 8 10 12
 
-bench-taps: $(addprefix bench-taps-,$(BENCH_TAP_LENGTHS))
+.PHONY: bench-taps
 
-bench-taps-%:
-	rm -rf $(BENCH_TAPS)/$*/cases
-	python3 model/gen_cases.py --taps $* --out $(BENCH_TAPS)/$*/cases grid clean
-	$(call bench_files,$(BENCH_TAPS)/$*,MOCO_TAPS=$*)
-	$(call bench_run,$(BENCH_TAPS)/$*,moco_tb,+test=grid +cases=$(BENCH_TAPS)/$*/cases +clear_memories)
+bench-taps: $(addprefix bench-taps-grid-,$(BENCH_TAP_LENGTHS)) $(addprefix bench-taps-rate-,$(BENCH_TAP_LENGTHS))
+
+bench-taps-grid-%:
+	rm -rf $(BENCH_TAPS)/$*/grid/cases
+	python3 model/gen_cases.py --taps $* --out $(BENCH_TAPS)/$*/grid/cases grid clean
+	$(call bench_files,$(BENCH_TAPS)/$*/grid,MOCO_TAPS=$*)
+	$(call bench_run,$(BENCH_TAPS)/$*/grid,moco_tb,+test=grid +cases=$(BENCH_TAPS)/$*/grid/cases +clear_memories)
+
+bench-taps-rate-%:
+	rm -rf $(BENCH_TAPS)/$*/rate/cases
+	python3 model/gen_cases.py --taps $* --out $(BENCH_TAPS)/$*/rate/cases line_rate line_rate_long
+	$(call bench_files,$(BENCH_TAPS)/$*/rate,MOCO_TAPS=$*)
+	$(call bench_run,$(BENCH_TAPS)/$*/rate,moco_tb,+test=line_rate +cases=$(BENCH_TAPS)/$*/rate/cases +clear_memories) \
+	  ; status=$$?; grep -E '^(line_rate|FIGURE)' $(BENCH_TAPS)/$*/rate/sim.log; exit $$status
 
 # LATENCY BOUNDS
 # The probes bind into the lanes and the ring banks, and the sign-off bench may not reach into the

@@ -556,6 +556,16 @@ def case_delay_deep(folder, taps):
     return rate_track("delay_deep", folder, taps, 14, 64, [[Fraction(-15, 2), 0, 0, 0]] * 12)
 
 
+def case_line_rate(folder, taps):
+    rng = random.Random(15)
+    return rate_track("line_rate", folder, taps, 15, 64, shallow_delays(rng, 24))
+
+
+def case_line_rate_long(folder, taps):
+    rng = random.Random(16)
+    return rate_track("line_rate_long", folder, taps, 16, 256, shallow_delays(rng, 16))
+
+
 CASES = {
     "clean": case_clean,
     "workload": case_workload,
@@ -571,6 +581,8 @@ CASES = {
     "output_stall": case_output_stall,
     "delay_drop": case_delay_drop,
     "delay_deep": case_delay_deep,
+    "line_rate": case_line_rate,
+    "line_rate_long": case_line_rate_long,
 }
 
 

@@ -2044,6 +2044,44 @@ module moco_tb;
     stop_streams();
   endtask
 
+  // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
+  // arrive. From line 3 on each must start at most N cycles after the one before.
+  task automatic test_line_rate(input string name);
+    int last;
+    longint cycles;
+    longint worst;
+    int slow;
+
+    reset_both(0);
+    load_case(name);
+    run_case(100, 100);
+    last = header_count / 9 - moco_pkg::TAPS / 2 - 1;
+    if (last < 4 || line_index <= last) begin
+      fail($sformatf("%s: %0d lines, too few to measure to line %0d", name, line_index, last));
+      return;
+    end
+
+    worst = 0;
+    slow = 0;
+    for (int line = 3; line <= last; line++) begin
+      cycles = line_start_cycle[line] - line_start_cycle[line - 1];
+      if (cycles > worst)
+        worst = cycles;
+      if (cycles > longint'(case_ping_len)) begin
+        slow++;
+        if (slow <= LATE_SHOWN)
+          $display("%s: line %0d starts %0d cycles after line %0d", name, line, cycles, line - 1);
+      end
+    end
+    $display("%s: TAPS %0d, lines 3 to %0d start at most %0d cycles apart, %0d of them more than %0d", name,
+             moco_pkg::TAPS, last, worst, slow, case_ping_len);
+    $display("FIGURE %s_cycles %0d", name, worst);
+    if (slow > 0)
+      fail($sformatf("%s: %0d lines take more than %0d cycles at TAPS %0d, at most %0d", name, slow, case_ping_len,
+                     moco_pkg::TAPS, worst));
+    stop_streams();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2134,6 +2172,12 @@ module moco_tb;
         test_ping_rate("delay_drop");
         test_ping_rate("delay_deep");
       end
+      "line_rate": begin
+        watchdog_cycles = 150000;
+        test_line_rate("line_rate");
+        test_line_rate("line_rate_long");
+      end
+      default: fail({"unknown test ", test_name});
     endcase
 
     repeat (10) @(posedge clk);

@@ -68,8 +68,8 @@ bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
 
 bench-latency-%:
 	$(call bench_files,$(BENCH_LATENCY)/$*,,tests/latency_probes.sv)
-	$(call bench_run,$(BENCH_LATENCY)/$*,moco_tb,+test=$* +latency +clear_memories)
-	@grep -E '^(latency|FIGURE [a-z]+_latency)' $(BENCH_LATENCY)/$*/sim.log
+	$(call bench_run,$(BENCH_LATENCY)/$*,moco_tb,+test=$* +latency +clear_memories) \
+	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/$*/sim.log; exit $$status
 
 # The same runs on the routed netlists of both levels, with the kit's cell and SRAM models. A netlist that is
 # missing stops the simulator, so the run fails.
@@ -83,5 +83,5 @@ bench-netlist-latency-%:
 	  "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v" "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
 	  $(foreach memory,$(BENCH_MEMORIES),"-v $(BENCH_KIT)/sg13g2_sram/verilog/$(memory).v") \
 	  rtl/moco_pkg.sv $(TOP)/6_final.v $(LANE)/6_final.v tb/moco_tb.sv tests/latency_probes.sv > $(BENCH_LATENCY)/netlist_$*/files.f
-	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories)
-	@grep -E '^(latency|FIGURE [a-z]+_latency)' $(BENCH_LATENCY)/netlist_$*/sim.log
+	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories) \
+	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; exit $$status

@@ -552,6 +552,7 @@ module moco_tb;
   int outputs_stalled = 0;                   // m_axis_out_tready low between last bank read and output
   realtime ready_low_at = -1.0;              // last edge with m_axis_out_tready low
   int outputs_late = 0;
+  int late_lines [2];                        // first and last line with a late bin
   int output_latency_max = -1;
 
   function automatic int clamp(int value, int low, int high);
@@ -668,6 +669,9 @@ module moco_tb;
           if (latency > output_latency_max)
             output_latency_max = latency;
           if (latency > OUTPUT_BOUND) begin
+            if (outputs_late == 0)
+              late_lines[0] = line;
+            late_lines[1] = line;
             outputs_late++;
             if (outputs_late <= LATE_SHOWN)
               $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d",
@@ -812,8 +816,8 @@ module moco_tb;
       fail($sformatf("latency: %0d bins written more than %0d edges after their last input sample, at most %0d",
                      writes_late, WRITE_BOUND, write_latency_max));
     if (outputs_late > 0)
-      fail($sformatf("latency: %0d output bins on the port more than %0d edges after their last bank read, at most %0d",
-                     outputs_late, OUTPUT_BOUND, output_latency_max));
+      fail($sformatf("latency: %0d output bins in lines %0d to %0d on the port more than %0d edges after their last bank read, at most %0d",
+                     outputs_late, late_lines[0], late_lines[1], OUTPUT_BOUND, output_latency_max));
   endtask
 
   // MEMORY FAULTS
@@ -1990,6 +1994,7 @@ module moco_tb;
     foreach (lengths[i]) begin
       reset_both(0);
       load_case("output_stall");
+      $display("case output_stall: m_axis_out_tready low for %0d cycles in line 4", lengths[i]);
       stall_beats = '{4 * int'(case_ping_len) + int'(case_ping_len) / 2};
       stall_lengths = '{lengths[i]};
       if (latency_on)
@@ -1998,7 +2003,6 @@ module moco_tb;
       if (stall_beats.size() != 0 || stall_left != 0)
         fail($sformatf("output_stall: the stall of %0d cycles did not happen", lengths[i]));
       if (latency_on) begin
-        $display("latency: output stall of %0d cycles in line 4", lengths[i]);
         report_latency();
         if (outputs_stalled == 0 || outputs_measured < out_count / 2)
           fail($sformatf("output_stall: %0d bins measured and %0d stalled, not a stall in mid-track", outputs_measured,

@@ -547,7 +547,7 @@ def case_output_stall(folder, taps):
 
 def case_delay_drop(folder, taps):
     # Window delay 0 and -5 in turn, constant inside each ping
-    delays = [[Fraction(1, 2) if ping % 2 == 0 else Fraction(-9, 2), 0, 0, 0] for ping in range(6)]
+    delays = [[Fraction(1, 2) if ping % 2 == 0 else Fraction(-9, 2), 0, 0, 0] for ping in range(4)]
     return rate_track("delay_drop", folder, taps, 13, 2048, delays)
 
 

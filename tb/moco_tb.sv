@@ -2013,16 +2013,22 @@ module moco_tb;
   endtask
 
   // Every ping after the first must take exactly N cycles at the input, from the end of one ping to
-  // the end of the next, since every stream runs at full rate.
-  task automatic test_ping_rate(input string name);
+  // the end of the next, since every stream runs at full rate. With +latency both bounds are also
+  // judged where the case has window delays inside the write bound's range.
+  task automatic test_ping_rate(input string name, input bit window_in_range);
     int pings;
     longint cycles;
     longint worst;
     int slow;
 
+    latency_on = latency_probes && window_in_range;
     reset_both(0);
     load_case(name);
+    if (latency_on)
+      start_latency();
     run_case(100, 100);
+    if (latency_on)
+      report_latency();
     pings = header_count / 9;
     if (ping_ends != pings) begin
       fail($sformatf("%s: %0d pings ended, expected %0d", name, ping_ends, pings));
@@ -2173,8 +2179,8 @@ module moco_tb;
       end
       "ping_rate": begin
         watchdog_cycles = 150000;
-        test_ping_rate("delay_drop");
-        test_ping_rate("delay_deep");
+        test_ping_rate("delay_drop", 1);
+        test_ping_rate("delay_deep", 0);
       end
       "line_rate": begin
         watchdog_cycles = 150000;

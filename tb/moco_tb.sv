@@ -371,6 +371,23 @@ module moco_tb;
     end
   end
 
+  // OUTPUT STALLS
+  // m_axis_out_tready falls for stall_lengths[0] cycles once stall_beats[0] output beats have been taken.
+  int stall_beats [$];
+  int stall_lengths [$];
+  int stall_left = 0;
+
+  function automatic bit output_stalled(int beats_taken);
+    if (stall_left == 0 && stall_beats.size() > 0 && beats_taken >= stall_beats[0]) begin
+      void'(stall_beats.pop_front());
+      stall_left = stall_lengths.pop_front();
+    end
+    if (stall_left == 0)
+      return 0;
+    stall_left--;
+    return 1;
+  endfunction
+
   // OUTPUT CHECKER
   int checker_epoch = 0;
   int out_index = 0;
@@ -444,7 +461,7 @@ module moco_tb;
       out_stalled <= 0;
     end
 
-    m_axis_out_tready <= chance(ready_percent);
+    m_axis_out_tready <= !output_stalled(out_index + int'(taken)) && chance(ready_percent);
   end
 
   // PORT MONITORS
@@ -532,7 +549,10 @@ module moco_tb;
   int write_latency_max = -1;
   int write_latency_out_of_range_max = -1;
   int outputs_measured = 0;
+  int outputs_stalled = 0;                   // m_axis_out_tready low between last bank read and output
+  realtime ready_low_at = -1.0;              // last edge with m_axis_out_tready low
   int outputs_late = 0;
+  int late_lines [2];                        // first and last line with a late bin
   int output_latency_max = -1;
 
   function automatic int clamp(int value, int low, int high);
@@ -588,6 +608,17 @@ module moco_tb;
   endfunction
 
   task automatic start_latency();
+    writes_in_range = 0;
+    writes_out_of_range = 0;
+    writes_late = 0;
+    write_latency_max = -1;
+    write_latency_out_of_range_max = -1;
+    outputs_measured = 0;
+    outputs_stalled = 0;
+    outputs_late = 0;
+    output_latency_max = -1;
+    output_line = -1;
+    output_bin = 0;
     plan_windows();
     for (int lane = 0; lane < 4; lane++) begin
       port_writes[lane].delete();
@@ -614,6 +645,8 @@ module moco_tb;
       output_shown_at = previous_edge;
     output_waiting <= m_axis_out_tvalid === 1'b1 && m_axis_out_tready !== 1'b1;
     previous_edge = $realtime;
+    if (m_axis_out_tready !== 1'b1)
+      ready_low_at = $realtime;
 
     // Bank reads come at least eight edges before their bins leave, so they are all in by now.
     if (latency_on && m_axis_out_tvalid === 1'b1 && m_axis_out_tready === 1'b1) begin
@@ -628,15 +661,22 @@ module moco_tb;
         fail($sformatf("latency: output bin %0d of line %0d needs pair %0d of lane %0d, whose next read is of pair %0d",
                        bin, line, bin / 8, lane, pair_read_index[lane][0]));
       end else begin
-        latency = edges_between(pair_read_at[lane][0], output_shown_at);
-        outputs_measured++;
-        if (latency > output_latency_max)
-          output_latency_max = latency;
-        if (latency > OUTPUT_BOUND) begin
-          outputs_late++;
-          if (outputs_late <= LATE_SHOWN)
-            $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d",
-                     bin, line, latency, lane);
+        if (ready_low_at >= pair_read_at[lane][0]) begin
+          outputs_stalled++;
+        end else begin
+          latency = edges_between(pair_read_at[lane][0], output_shown_at);
+          outputs_measured++;
+          if (latency > output_latency_max)
+            output_latency_max = latency;
+          if (latency > OUTPUT_BOUND) begin
+            if (outputs_late == 0)
+              late_lines[0] = line;
+            late_lines[1] = line;
+            outputs_late++;
+            if (outputs_late <= LATE_SHOWN)
+              $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d",
+                       bin, line, latency, lane);
+          end
         end
         if ((bin / 4) % 2 == 1) begin
           void'(pair_read_at[lane].pop_front());
@@ -754,6 +794,9 @@ module moco_tb;
                writes_out_of_range, write_latency_out_of_range_max);
     $display("latency: %0d output bins on the port at most %0d edges after their last bank read",
              outputs_measured, output_latency_max);
+    if (outputs_stalled > 0)
+      $display("latency: %0d output bins with m_axis_out_tready low after their last bank read, not measured",
+               outputs_stalled);
     $display("FIGURE write_latency_cycles %0d", write_latency_max);
     $display("FIGURE output_latency_cycles %0d", output_latency_max);
 
@@ -761,8 +804,9 @@ module moco_tb;
       fail($sformatf("latency: %0d bins written, expected %0d", writes_in_range + writes_out_of_range, sample_count));
     if (writes_in_range == 0)
       fail("latency: no bin had a window delay within the write bound's range");
-    if (outputs_measured != out_count)
-      fail($sformatf("latency: %0d output bins measured, expected %0d", outputs_measured, out_count));
+    if (outputs_measured + outputs_stalled != out_count)
+      fail($sformatf("latency: %0d output bins measured and %0d stalled, expected %0d", outputs_measured,
+                     outputs_stalled, out_count));
     for (int lane = 0; lane < 4; lane++) begin
       if (port_writes[lane].size() != 0 || pair_read_at[lane].size() != 0 || reads_in_pair[lane] != 0)
         fail($sformatf("latency: lane %0d has %0d port writes, %0d pair reads and %0d reads of a pair left over", lane,
@@ -772,8 +816,8 @@ module moco_tb;
       fail($sformatf("latency: %0d bins written more than %0d edges after their last input sample, at most %0d",
                      writes_late, WRITE_BOUND, write_latency_max));
     if (outputs_late > 0)
-      fail($sformatf("latency: %0d output bins on the port more than %0d edges after their last bank read, at most %0d",
-                     outputs_late, OUTPUT_BOUND, output_latency_max));
+      fail($sformatf("latency: %0d output bins in lines %0d to %0d on the port more than %0d edges after their last bank read, at most %0d",
+                     outputs_late, late_lines[0], late_lines[1], OUTPUT_BOUND, output_latency_max));
   endtask
 
   // MEMORY FAULTS
@@ -1939,6 +1983,115 @@ module moco_tb;
     ahb_check(ADDR_KERNEL + 12'h3FC, 32'h0000_1234);
   endtask
 
+  // STALLED OUTPUT
+  // m_axis_out_tready falls in the middle of line 4 for 8 cycles in one track and for 2 in the next,
+  // with every stream at full rate otherwise. With +latency the output bound is judged for every bin
+  // whose bank read came after the stall.
+  task automatic test_output_stall();
+    int lengths [2] = '{8, 2};
+
+    latency_on = latency_probes;
+    foreach (lengths[i]) begin
+      reset_both(0);
+      load_case("output_stall");
+      $display("case output_stall: m_axis_out_tready low for %0d cycles in line 4", lengths[i]);
+      stall_beats = '{4 * int'(case_ping_len) + int'(case_ping_len) / 2};
+      stall_lengths = '{lengths[i]};
+      if (latency_on)
+        start_latency();
+      run_case(100, 100);
+      if (stall_beats.size() != 0 || stall_left != 0)
+        fail($sformatf("output_stall: the stall of %0d cycles did not happen", lengths[i]));
+      if (latency_on) begin
+        report_latency();
+        if (outputs_stalled == 0 || outputs_measured < out_count / 2)
+          fail($sformatf("output_stall: %0d bins measured and %0d stalled, not a stall in mid-track", outputs_measured,
+                         outputs_stalled));
+      end
+      stop_streams();
+    end
+  endtask
+
+  // Every ping after the first must take exactly N cycles at the input, from the end of one ping to
+  // the end of the next, since every stream runs at full rate. With +latency both bounds are also
+  // judged where the case has window delays inside the write bound's range.
+  task automatic test_ping_rate(input string name, input bit window_in_range);
+    int pings;
+    longint cycles;
+    longint worst;
+    int slow;
+
+    latency_on = latency_probes && window_in_range;
+    reset_both(0);
+    load_case(name);
+    if (latency_on)
+      start_latency();
+    run_case(100, 100);
+    if (latency_on)
+      report_latency();
+    pings = header_count / 9;
+    if (ping_ends != pings) begin
+      fail($sformatf("%s: %0d pings ended, expected %0d", name, ping_ends, pings));
+      return;
+    end
+
+    worst = 0;
+    slow = 0;
+    for (int ping = 1; ping < pings; ping++) begin
+      cycles = ping_end_cycle[ping] - ping_end_cycle[ping - 1];
+      if (cycles > worst)
+        worst = cycles;
+      if (cycles > longint'(case_ping_len)) begin
+        slow++;
+        $display("%s: ping %0d takes %0d cycles at the input", name, ping, cycles);
+      end
+    end
+    $display("%s: pings 1 to %0d take at most %0d cycles at the input, %0d of them more than %0d", name, pings - 1,
+             worst, slow, case_ping_len);
+    $display("FIGURE %s_ping_cycles %0d", name, worst);
+    if (slow > 0)
+      fail($sformatf("%s: %0d pings take more than %0d cycles, at most %0d", name, slow, case_ping_len, worst));
+    stop_streams();
+  endtask
+
+  // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
+  // arrive. From line 3 on each must start at most N cycles after the one before.
+  task automatic test_line_rate(input string name);
+    int last;
+    longint cycles;
+    longint worst;
+    int slow;
+
+    reset_both(0);
+    load_case(name);
+    run_case(100, 100);
+    last = header_count / 9 - moco_pkg::TAPS / 2 - 1;
+    if (last < 4 || line_index <= last) begin
+      fail($sformatf("%s: %0d lines, too few to measure to line %0d", name, line_index, last));
+      return;
+    end
+
+    worst = 0;
+    slow = 0;
+    for (int line = 3; line <= last; line++) begin
+      cycles = line_start_cycle[line] - line_start_cycle[line - 1];
+      if (cycles > worst)
+        worst = cycles;
+      if (cycles > longint'(case_ping_len)) begin
+        slow++;
+        if (slow <= LATE_SHOWN)
+          $display("%s: line %0d starts %0d cycles after line %0d", name, line, cycles, line - 1);
+      end
+    end
+    $display("%s: TAPS %0d, lines 3 to %0d start at most %0d cycles apart, %0d of them more than %0d", name,
+             moco_pkg::TAPS, last, worst, slow, case_ping_len);
+    $display("FIGURE %s_cycles %0d", name, worst);
+    if (slow > 0)
+      fail($sformatf("%s: %0d lines take more than %0d cycles at TAPS %0d, at most %0d", name, slow, case_ping_len,
+                     moco_pkg::TAPS, worst));
+    stop_streams();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2019,6 +2172,20 @@ module moco_tb;
       "registers": begin
         watchdog_cycles = 50000;
         test_registers();
+      end
+      "output_stall": begin
+        watchdog_cycles = 100000;
+        test_output_stall();
+      end
+      "ping_rate": begin
+        watchdog_cycles = 150000;
+        test_ping_rate("delay_drop", 1);
+        test_ping_rate("delay_deep", 0);
+      end
+      "line_rate": begin
+        watchdog_cycles = 150000;
+        test_line_rate("line_rate");
+        test_line_rate("line_rate_long");
       end
       default: fail({"unknown test ", test_name});
     endcase

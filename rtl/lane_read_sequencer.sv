@@ -26,8 +26,9 @@ module lane_read_sequencer
   output logic             hold_load,        // the capture registers load a later word on this edge
   output logic [1:0]       window_phase,     // window start slot mod 4
 
-  // OUTPUT RESERVATION
-  input  logic             bin_sent
+  // OUTPUT RESERVATION AND PACE
+  input  logic             bin_sent,
+  input  logic             bin_taken         // the merge took the oldest of this lane's bins
 );
 
   // A pair issues its reads every second cycle from step 0 and its four multiplier cycles right
@@ -54,14 +55,42 @@ module lane_read_sequencer
   logic [3:0] issue_slot;
   logic [7:0] issue_pairs;
   logic [1:0] mult_cycle_next;
+  logic       credit_odd;                    // the next credit is for bin 2k+1
+  logic [2:0] first_credit;                  // bit d: the merge took a pair's bin 2k d edges ago
+  logic [2:1] first_credit_q;
+  logic [1:0] pairs_ahead;                   // pairs issued whose bin 2k is not yet counted back
+  logic       pace_credit;
+  logic       paced;
 
   // ISSUE
   assign issue_slot = line_start ? start_slot : window_slot;
   assign issue_pairs = line_start ? start_pairs : pairs_left;
-  assign issue = enable && (line_open || line_start) && (step >= STEP_NEXT_PAIR) && (reserved <= RESERVE_LIMIT);
+  assign issue = enable && (line_open || line_start) && (step >= STEP_NEXT_PAIR) && (reserved <= RESERVE_LIMIT) && paced;
   assign word_read = step[0] && (step <= STEP_LAST_WORD);
   assign read_valid = issue || word_read;
   assign last_read = (step == STEP_FIRST_MULT);
+
+  // READ PACE
+  // Pair p issues 6 - 2R edges after the credit for bin 2k of pair p - 2 arrives, which puts its bin 2k
+  // on the merge in its turn while the output runs. The reservation alone would let the reads keep
+  // the lead that they take during an output stall.
+  localparam int CREDIT_DELAY = 6 - 2 * R;
+
+  assign first_credit = {first_credit_q, bin_taken && !credit_odd};
+  assign pace_credit = first_credit[CREDIT_DELAY];
+  assign paced = (pairs_ahead <= 2'd1) || ((pairs_ahead == 2'd2) && pace_credit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_odd <= 1'b0;
+      first_credit_q <= '0;
+      pairs_ahead <= '0;
+    end else begin
+      credit_odd <= credit_odd ^ bin_taken;
+      first_credit_q <= first_credit[1:0];
+      pairs_ahead <= pairs_ahead + {1'b0, issue} - {1'b0, pace_credit};
+    end
+  end
 
   // BANK ADDRESSES
   // The window takes slot start + 4w + ((bank - start) mod 4) from each bank, which is one row further
@@ -146,6 +175,11 @@ module lane_read_sequencer
   a_reserve_bound: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
     reserved <= 3'(QUEUE_DEPTH)
+  );
+
+  a_pace_count: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    pace_credit |-> (pairs_ahead != 2'd0)
   );
 `endif
 

@@ -165,7 +165,8 @@ module moco_lane
     .mult_odd     (mult_odd),
     .hold_load    (hold_load),
     .window_phase (window_phase),
-    .bin_sent     (bin_sent)
+    .bin_sent     (bin_sent),
+    .bin_taken    (out_credit_q)
   );
 
   // PING RING

@@ -177,7 +177,10 @@ port               dir   width  use
 =================  ====  =====  ==================================================
 
 A lane sends ``out_valid`` only while it holds a credit. It starts with four
-after reset and gains one for every ``out_credit`` pulse. The top writes at
+after reset and gains one for every ``out_credit`` pulse. A pulse must follow
+the merge taking the lane's oldest bin not yet taken, because the lane also
+paces its reads on the pulses for bin 2k (*Bearing-MOCO specification*, Lane
+operation). The top writes at
 most one sample into a lane every four cycles, and writes all TAPS weights
 of a line before its ``line_valid``.
 

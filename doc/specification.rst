@@ -292,7 +292,10 @@ one cycle after lane l-1, so that its bins reach the merge in their turn: a
 lane's bin 2k passes straight through the merge and its bin 2k+1 waits there
 for the other lanes' bin 2k, at most three cycles. The top holds each lane's
 line start until that lane is ready, and the regrid controller sends the next
-line's weights only once every lane has taken the current start.
+line's weights only once every lane has taken the current start. The bound
+also needs every pair read just in time for its merge slot, which the lanes
+keep by pacing their reads on the merge's credits, as described under Lane
+operation.
 
 Lane operation
 --------------
@@ -310,6 +313,15 @@ bank, because the tap index of a bank depends on the window start slot.
 Each lane holds two weight sets. The top writes the next line's weights while
 the current line runs, and a line start makes them current. The lane output
 queue is drained by the top's merge with credits: four per lane after reset.
+
+The merge returns a credit for each bin that it takes, in bin order, so a
+lane can tell which credits are for bin 2k. A lane issues a pair's reads at
+most every eight cycles, and only while at most one earlier pair waits for
+the credit of its bin 2k. A credit counts 6 - 2 ceil(TAPS/4) edges after it
+arrives (two edges at TAPS 6 and 8, none at 10 and 12). While the output
+runs, this reads every pair just in time for its merge slot. During an output
+stall the credits stop and the reads wait, and once the output runs again
+the reads follow it on the same schedule instead of keeping a lead.
 
 Reset and modes
 ---------------

@@ -323,6 +323,13 @@ runs, this reads every pair just in time for its merge slot. During an output
 stall the credits stop and the reads wait, and once the output runs again
 the reads follow it on the same schedule instead of keeping a lead.
 
+A lane commits to a pair when it issues the reads, and it learns of a stall
+only from the credits that stop coming. A pair whose last read comes after a
+stall of S cycles, but within eight edges of the stall's first edge with
+``m_axis_out_tready`` low, therefore still waits in the merge for the rest of
+the stall, up to 12 + S edges from its last read. Every pair read later is
+back on the schedule.
+
 Reset and modes
 ---------------
 

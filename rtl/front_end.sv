@@ -129,9 +129,9 @@ module front_end (
   );
 
   // BIN ISSUE
-  // A valid tap lies at most eight entries back: three taps, the input lead of three, one for
-  // the estimate of c in the throttle and one for the registered ready. Ten entries leave
-  // margin, and the window control asserts it.
+  // A valid tap lies at most ten entries back. Below c = -5 the input keeps the lead of c = -5
+  // over the bin index, so at c = -8 the oldest tap is the tenth entry. Ten entries hold that
+  // with no spare, and the window control asserts it.
   localparam int WINDOW_DEPTH = 10;
 
   logic       desc_valid;

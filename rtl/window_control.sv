@@ -161,10 +161,13 @@ module window_control #(
 
   // INPUT THROTTLE
   // The input runs at most LEAD entries ahead of the next bin's need, which absorbs swings of c
-  // on both streams and grows only while a bin issues every cycle. The next ping's entries also
-  // wait while a finished ping's oldest tap would leave the window, because its tail bins may
-  // advance by zero.
+  // on both streams and grows only while a bin issues every cycle. Below LEAD_C_MIN it keeps the
+  // lead of c = LEAD_C_MIN, so a ping with a low c follows the previous one without a gap, and
+  // its bins meet the write bound again once c climbs back. The next ping's entries also wait
+  // while a finished ping's oldest tap would leave the window, because its tail bins may advance
+  // by zero.
   localparam int LEAD = 3;
+  localparam int LEAD_C_MIN = -5;
 
   logic signed [4:0]  head_c;
   logic signed [4:0]  estimate_c;
@@ -172,28 +175,35 @@ module window_control #(
   logic signed [13:0] owed;
   logic signed [13:0] own_entries;
   logic signed [13:0] allowed;
+  logic signed [13:0] allowed_floor;
   logic               same_ping;
   logic               tail_room;
 
   assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
+  // The larger of two limits holds, one at the estimated c and one at LEAD_C_MIN. Two compares
+  // keep a clamp off the timing path from issue to room.
   always_comb begin
     entries     = shift_count_next + $signed({13'd0, entry_next});
     same_ping   = active_next && (entries < length_signed);
     estimate_c  = (!active_next || bin_next == 11'd0) ? head_c : 5'(c_last_next);
     if (same_ping) begin
-      own_entries = entries;
-      owed        = 14'sd0;
-      allowed     = $signed({3'b000, bin_next}) + 14'(estimate_c) + 14'sd4 + 14'(LEAD);
+      own_entries   = entries;
+      owed          = 14'sd0;
+      allowed       = $signed({3'b000, bin_next}) + 14'(estimate_c) + 14'sd4 + 14'(LEAD);
+      allowed_floor = $signed({3'b000, bin_next}) + 14'(LEAD_C_MIN + 4 + LEAD);
     end else begin
-      own_entries = active_next ? entries - length_signed : entries;
-      owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
-      allowed     = 14'(head_c) + 14'sd4 + 14'(LEAD);
+      own_entries   = active_next ? entries - length_signed : entries;
+      owed          = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
+      allowed       = 14'(head_c) + 14'sd4 + 14'(LEAD);
+      allowed_floor = 14'(LEAD_C_MIN + 4 + LEAD);
     end
-    tail_room = !active_next || same_ping
+
+    // The last bin of a ping issues on the next edge, before the entry asked for now shifts in
+    tail_room = !active_next || same_ping || (12'(bin_next) == ping_len - 12'd1)
                 || (owed + own_entries + 14'sd1 - 14'(c_last_next) <= 14'(WINDOW_DEPTH - 3));
-    // The first entry of a ping is always taken, or a ping that starts with c below -3 would stall
-    room = ((own_entries + 14'sd1 + owed <= allowed) && tail_room) || (own_entries <= 14'sd0 && owed == 14'sd0);
+    room      = ((own_entries + 14'sd1 + owed <= allowed) || (own_entries + 14'sd1 + owed <= allowed_floor))
+                && tail_room;
   end
 
   // DESCRIPTOR

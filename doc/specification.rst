@@ -282,10 +282,37 @@ for bin 2k, and bin 2k+1 four cycles later, at 12, for the second. Both
 bounds are held by assertions in the RTL, stage by stage, and measured end to
 end at the lanes' ports and the banks' pins by the testbench's latency runs.
 
-The first bound holds for window delays c[n] from -5 to 1 bins. There the
-window leads the output by at most three samples, so a bin never waits for
-more than the samples it needs. Outside that range every bin is still
-resampled exactly and only the latency grows.
+The first bound holds for window delays c[n] from -5 to 1 bins. The input is
+let in at most three samples ahead of the last sample that the next bin
+needs, so a bin waits at most three cycles on top of the 17 edges of the
+pipeline. Below -5 the input keeps the lead that c = -5 gets over the bin
+index, and a bin meets the bound again as soon as c climbs back to -5. At
+c = -8 the oldest tap is then the tenth entry of the sample window, which
+holds exactly ten. Outside the range every bin is still resampled exactly
+and the latency grows, to 22 edges at a steady c = -8. A steady c anywhere
+from -8 to 7 keeps one sample a cycle.
+
+A drop of c from one ping to the next can cost input cycles. While both
+streams run at one a cycle, samples taken less bins issued stays fixed, so D,
+the samples of a bin's ping taken when the bin issues (counting on into the
+next ping) less its index n, is the same for every bin. A bin with window
+delay c issues only once x[n+c+2] is in, so D is at least c + 3, and the bin
+then issues D - c - 3 cycles after that sample. A ping that ends at c_A hands
+on a D of at least c_A + 3, while a bin of the next ping, at c_B, may wait
+three cycles, which allows a D of at most max(c_B, -5) + 6. The input
+therefore stops at the boundary for
+
+    c_A - max(c_B, -5) - 3
+
+cycles where that is positive. A track of 2,048-bin pings whose delay start
+alternates between 0.5 and -4.5 bins (c = 0 and -5) stops for two cycles at
+every drop, so each pair of pings takes 4,098 cycles. Letting the input run
+five samples ahead in a 14-entry window kept 2,048 cycles a ping there, but
+wrote 2,048 bins of the c = -5 pings 21 edges after their last sample.
+Within -5 to 1 both figures hold through a drop of up to three bins. Holding
+both through a larger one, up to six from 1 to -5, would take a path from
+sample to ring write shorter by the drop less three edges, so the write bound
+is kept and the input stops instead.
 
 The second bound needs the lanes staggered. Lane l starts every line at least
 one cycle after lane l-1, so that its bins reach the merge in their turn: a

@@ -347,6 +347,16 @@ flow's reports.
      - n/a
      - both odbs byte-identical to ``release_10``'s; 9% more lane cells stop
        the lane at 55.9% planned, a taller lane LEF stops the top
+   * - ``window_rate_1``
+     - top, RTL bench and front-end synthesis
+     - simulation
+     - not run (front end alone estimated at +0.14)
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - pings at c = -8 take 64 cycles, not 67; a drop of c from 0 to -5
+       between pings still stops the input for two cycles
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -356,7 +366,8 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``lane_route_3.rst``, ``release_3.rst``, ``check_views.rst``,
 ``release_4.rst``, ``release_5.rst``, ``release_6.rst``, ``release_7.rst``,
 ``release_8.rst``, ``release_9.rst``, ``release_10.rst``,
-``lane_sizing_1.rst``, ``floorplan_fixed_1.rst`` and ``release_11.rst``.
+``lane_sizing_1.rst``, ``floorplan_fixed_1.rst``, ``release_11.rst`` and
+``window_rate_1.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
 ``make signoff IR_RUN=release_11`` in ``release_11``, from the voltage files
@@ -409,3 +420,7 @@ Changes after the freeze
        reset, and a define that sets TAPS for a bench build
      - ``top_route_2``: recovery miss into the south-east port; finding R1
        asks for a bench run at the largest TAPS
+   * - ``5d87d76``
+     - the input throttle keeps the lead of c = -5 below -5 bins, and its
+       window check leaves out a ping's last bin
+     - ``window_rate_1``: every ping at c = -8 took 67 cycles, not 64

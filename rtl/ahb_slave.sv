@@ -3,7 +3,7 @@ module ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,          // pin reset, for the address phase registers
   input  logic        hrst_n,           // synchronized reset for the rest
-  input  logic        core_ready,       // core out of reset, seen in the hclk domain
+  input  logic        core_ready,       // core out of reset, synchronized to hclk
 
   // AHB-LITE
   input  logic        hsel,
@@ -131,17 +131,20 @@ module ahb_slave (
         end
 
         ERROR_FIRST: begin
-          state <= FINISH;
+          state      <= FINISH;
+          bridge_req <= 1'b0;
         end
 
         FINISH: begin
-          state   <= IDLE;
-          error_q <= 1'b0;
-          hrdata  <= 32'd0;
+          state      <= IDLE;
+          error_q    <= 1'b0;
+          hrdata     <= 32'd0;
+          bridge_req <= 1'b0;
         end
 
         default: begin
-          state <= IDLE;
+          state      <= IDLE;
+          bridge_req <= 1'b0;
         end
       endcase
     end

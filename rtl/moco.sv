@@ -50,30 +50,41 @@ module moco
 
   // RESETS
   logic core_rst_n;
+  logic core_stage_n;
   logic hrst_n;
   logic core_ready;
   logic dp_rst_n;
 
   reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_n),
+    .stage_out_n (core_stage_n)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   reset_sync u_ahb_reset (
-    .clk       (hclk),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (hrst_n)
+    .clk         (hclk),
+    .rst_in_n    (hresetn),
+    .test_mode   (test_mode),
+    .rst_out_n   (hrst_n),
+    .stage_out_n ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
-  // The core reset seen from hclk asserts at once and releases two hclk edges later
-  reset_sync u_core_ready (
-    .clk       (hclk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ready)
+  // The AHB slave reads the core reset as data, so both its edges pass a two-flop synchronizer and
+  // arrive two or three hclk edges late. It takes the reset flop rather than the scan bypass, so that
+  // its first stage is fed by a flop and never ends a scan chain. It resets high, because an access
+  // just after an AHB reset alone must find the core ready. While the core is in reset, ack_seen
+  // keeps such an access from starting a request.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_core_ready (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (core_stage_n),
+    .q     (core_ready)
   );
 
   // AHB SLAVE AND BRIDGE

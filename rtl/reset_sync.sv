@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic stage_out_n          // last stage without the scan bypass, for a synchronizer in another domain
 );
 
   logic [1:0] stages;
@@ -18,5 +19,6 @@ module reset_sync (
 
   // Scan controls the reset straight from the pin
   assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  assign stage_out_n = stages[1];
 
 endmodule

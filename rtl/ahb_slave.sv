@@ -80,6 +80,16 @@ module ahb_slave (
     .q     (ack_seen)
   );
 
+  // ACKNOWLEDGE ERROR FLAG
+  // Sampled only while the synchronized acknowledge is low and then held, because a core reset sets
+  // bridge_error at any time, and the state, error_q and hrdata must all take one value of it.
+  logic ack_error;
+
+  always_ff @(posedge hclk) begin
+    if (!ack_seen)
+      ack_error <= bridge_error;
+  end
+
   // DATA PHASE
   state_t state;
   logic   error_q;
@@ -120,7 +130,7 @@ module ahb_slave (
             bridge_req <= 1'b0;
           end else if (ack_seen) begin
             bridge_req <= 1'b0;
-            if (bridge_error) begin
+            if (ack_error) begin
               state   <= ERROR_FIRST;
               error_q <= 1'b1;
             end else begin

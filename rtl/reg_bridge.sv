@@ -35,7 +35,8 @@ module reg_bridge (
   );
 
   // HANDSHAKE
-  // The acknowledge resets high and falls only once the request is seen low.
+  // The acknowledge resets high and falls only once the request is seen low. The error flag resets
+  // high with it, so an access cut by a core reset is answered with ERROR.
   logic busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,7 +44,6 @@ module reg_bridge (
       busy         <= 1'b0;
       bridge_ack   <= 1'b1;
       bridge_error <= 1'b1;
-      bridge_rdata <= 32'd0;
     end else begin
       if (!busy && !bridge_ack && req_seen) begin
         busy <= 1'b1;
@@ -53,13 +53,18 @@ module reg_bridge (
         busy         <= 1'b0;
         bridge_ack   <= 1'b1;
         bridge_error <= access_error;
-        bridge_rdata <= access_rdata;
       end
 
       if (bridge_ack && !req_seen) begin
         bridge_ack <= 1'b0;
       end
     end
+  end
+
+  // No reset, so that a core reset cannot change read data that the hclk side is taking.
+  always_ff @(posedge clk) begin
+    if (busy && access_done)
+      bridge_rdata <= access_rdata;
   end
 
   // Operands are held stable by the hclk side while the request is high.

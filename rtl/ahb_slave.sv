@@ -94,8 +94,10 @@ module ahb_slave (
   state_t state;
   logic   error_q;
   logic   is_id;
+  logic   start_request;
 
   assign is_id = (pending_word == 10'd0);
+  assign start_request = (state == IDLE) && pending && pending_legal && !is_id && core_ready && !ack_seen;
 
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
@@ -162,8 +164,17 @@ module ahb_slave (
 
   // BRIDGE HOLDING REGISTERS
   // No reset, and loaded only as a request starts, so an access cut by hresetn keeps its operands.
+  // request_open has no reset either and keeps the load shut while the core may still use them,
+  // because the state and pending flops clear at slightly different times as hresetn asserts, which
+  // can look like a new request.
+  logic request_open;
+
   always_ff @(posedge hclk) begin
-    if (state == IDLE && pending && pending_legal && !is_id && core_ready && !ack_seen) begin
+    request_open <= start_request || (state == REQUEST);
+  end
+
+  always_ff @(posedge hclk) begin
+    if (start_request && !request_open) begin
       bridge_addr  <= pending_word;
       bridge_wdata <= hwdata;
       bridge_write <= pending_write;

@@ -73,6 +73,7 @@ module regrid_kernel (
   logic       port_men;
   logic       port_wen;
   logic       port_ren;
+  logic       port_select;
   logic [8:0] port_addr;
   logic [15:0] port_din;
   logic [READ_LATENCY:0] read_pending;
@@ -87,8 +88,6 @@ module regrid_kernel (
       port_men <= 1'b0;
       port_wen <= 1'b0;
       port_ren <= 1'b0;
-      port_addr <= '0;
-      port_din <= '0;
       read_pending <= '0;
       port_busy <= 1'b0;
       ack_recent <= 1'b0;
@@ -98,10 +97,6 @@ module regrid_kernel (
       port_men <= port_start;
       port_wen <= port_start && kern_write;
       port_ren <= port_start && !kern_write;
-      if (port_start) begin
-        port_addr <= kern_addr;
-        port_din <= kern_wdata;
-      end
       read_pending <= {read_pending[READ_LATENCY-1:0], port_start && !kern_write};
       ack_recent <= kern_ack;
 
@@ -113,6 +108,17 @@ module regrid_kernel (
       kern_ack <= port_wen || read_pending[READ_LATENCY];
       if (read_pending[READ_LATENCY])
         kern_rdata <= read_data;
+    end
+  end
+
+  // The address, data and address select have no reset. A core reset clears the enables at any
+  // point of the cycle, so the macro may still see a write at that edge, and it must then see the
+  // write's own word.
+  always_ff @(posedge clk) begin
+    port_select <= port_start;
+    if (port_start) begin
+      port_addr <= kern_addr;
+      port_din <= kern_wdata;
     end
   end
 
@@ -132,7 +138,7 @@ module regrid_kernel (
   assign mem_men = fetch_read || port_men;
   assign mem_wen = port_wen;
   assign mem_ren = fetch_read || port_ren;
-  assign mem_addr = port_men ? port_addr : fetch_addr;
+  assign mem_addr = port_select ? port_addr : fetch_addr;
 
   sram_512x16 u_memory (
     .clk       (clk),

@@ -109,7 +109,8 @@ Access rules
   the same cycle wins, and its bit stays set.
 - END_TRACK is taken only when ENABLE was already set before the write, so
   a write that sets both starts a track without ending it.
-- A kernel word whose write is cut by a core reset holds an undefined value.
+- A kernel word whose write is cut by a core reset holds an undefined value,
+  and every other kernel word keeps its value.
 
 Outcomes where requests meet
 ----------------------------
@@ -121,10 +122,11 @@ kernel write against the weight fetch      cannot meet: the kernel is open to AH
                                            ENABLE is clear, and the fetch runs only while it is set
 AHB access while ``rst_n`` is low          ERROR for every register but ID, which reads normally
 configuration write during a ping          ERROR while ENABLE is set; the ping is unaffected
-access in flight when ``rst_n`` asserts    completes with ERROR; a register write may or may not
-                                           have taken effect, and the register is then at its
-                                           reset value (``rst_n`` low for at least four ``hclk``
-                                           periods)
+access in flight when ``rst_n`` asserts    completes with ERROR, or with OKAY if the core
+                                           completed it just before the reset; a register write
+                                           may or may not have taken effect, and the register is
+                                           then at its reset value (``rst_n`` low for at least
+                                           four ``hclk`` periods)
 access in flight when ``hresetn`` asserts  the transfer is abandoned by the AHB protocol; a core
                                            register write takes effect completely or not at all
 first cycle after ``rst_n`` ends           the core is not out of reset until its synchronizer

@@ -321,10 +321,16 @@ synchronizers are bypassed.
 - While the core is in reset, both streams are not ready, ``m_axis_out_tvalid``
   is low, and an AHB access to any register but ``ID`` gets an ERROR
   response. The configuration registers return to their reset values.
-  ``rst_n`` must stay low for at least four ``hclk`` periods, so that the
-  AHB side sees every core reset. An access in flight when the core reset
-  asserts is answered with ERROR, and after the release the core ignores a
-  bridge request until it has fallen.
+  The AHB slave sees the core reset through a two-flop synchronizer on
+  ``hclk``, so both its assertion and its release reach the slave two or
+  three ``hclk`` edges late. ``rst_n`` must stay low for at least four
+  ``hclk`` periods, so that the AHB side sees every core reset. A core
+  register access that the core has not completed when its reset asserts,
+  or that starts before the slave sees the reset, is answered with ERROR.
+  One that the core completed just before the reset can still end OKAY,
+  with its read data, if the slave takes the acknowledge before it sees the
+  reset. After the release the core ignores a bridge request until it has
+  fallen.
 - While ``hresetn`` is low, the core keeps running on its last configuration.
   The AHB address-phase registers are reset directly by ``hresetn``, whose
   release must be synchronous to ``hclk`` as the AHB protocol requires. A

@@ -76,14 +76,15 @@ from = ["u_ahb.bridge_req", "u_bridge.bridge_ack"]
 reason = "request and acknowledge of the four-phase register bridge, each into a two-flop synchronizer of the other domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.stages[1]"]
-reason = "the synchronized core reset, asserted at once on the AHB side and released there through its own synchronizer u_core_ready"
+to = ["u_core_ready.meta"]
+reason = "the synchronized core reset, which the AHB slave reads as data only through the two-flop synchronizer u_core_ready, so both its assertion and its release are synchronized to hclk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.bridge_rdata", "u_bridge.bridge_error"]
-reason = "read data and error flag, held in core registers while the acknowledge is high and taken by the AHB side only after its synchronized acknowledge"
+reason = "read data and error flag, loaded by the core as it raises the acknowledge. The AHB side samples the flag only while its synchronized acknowledge is low and takes the data only once it is high. A core reset sets the flag with the acknowledge and leaves the data, which has no reset, unchanged"
 
 [[crossing]]
 scheme = "qualified"

@@ -74,15 +74,13 @@ module moco
   // verilator lint_on PINCONNECTEMPTY
 
   // The AHB slave reads the core reset as data, so both its edges pass a two-flop synchronizer and
-  // arrive two or three hclk edges late. It takes the reset flop rather than the scan bypass, so that
-  // its first stage is fed by a flop and never ends a scan chain. It resets high, because an access
-  // just after an AHB reset alone must find the core ready. While the core is in reset, ack_seen
-  // keeps such an access from starting a request.
-  sync_2ff #(
-    .RESET_VALUE (1'b1)
-  ) u_core_ready (
+  // arrive two or three hclk edges late. It takes the reset flop rather than the scan bypass and has
+  // no reset, so that its first stage is fed straight by a flop and never ends a scan chain. A reset
+  // to 1 would be built as an inverted flop behind an inverter. It follows the core through an AHB
+  // reset, so a transfer held over an AHB reset alone finds the core ready.
+  sync_2ff u_core_ready (
     .clk   (hclk),
-    .rst_n (hrst_n),
+    .rst_n (1'b1),
     .d     (core_stage_n),
     .q     (core_ready)
   );

@@ -3,7 +3,7 @@ module ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,          // pin reset, for the address phase registers
   input  logic        hrst_n,           // synchronized reset for the rest
-  input  logic        core_ready,       // core out of reset, seen in the hclk domain
+  input  logic        core_ready,       // core out of reset, synchronized to hclk
 
   // AHB-LITE
   input  logic        hsel,
@@ -80,12 +80,24 @@ module ahb_slave (
     .q     (ack_seen)
   );
 
+  // ACKNOWLEDGE ERROR FLAG
+  // Sampled only while the synchronized acknowledge is low and then held, because a core reset sets
+  // bridge_error at any time, and the state, error_q and hrdata must all take one value of it.
+  logic ack_error;
+
+  always_ff @(posedge hclk) begin
+    if (!ack_seen)
+      ack_error <= bridge_error;
+  end
+
   // DATA PHASE
   state_t state;
   logic   error_q;
   logic   is_id;
+  logic   start_request;
 
   assign is_id = (pending_word == 10'd0);
+  assign start_request = (state == IDLE) && pending && pending_legal && !is_id && core_ready && !ack_seen;
 
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
@@ -120,7 +132,7 @@ module ahb_slave (
             bridge_req <= 1'b0;
           end else if (ack_seen) begin
             bridge_req <= 1'b0;
-            if (bridge_error) begin
+            if (ack_error) begin
               state   <= ERROR_FIRST;
               error_q <= 1'b1;
             end else begin
@@ -131,17 +143,20 @@ module ahb_slave (
         end
 
         ERROR_FIRST: begin
-          state <= FINISH;
+          state      <= FINISH;
+          bridge_req <= 1'b0;
         end
 
         FINISH: begin
-          state   <= IDLE;
-          error_q <= 1'b0;
-          hrdata  <= 32'd0;
+          state      <= IDLE;
+          error_q    <= 1'b0;
+          hrdata     <= 32'd0;
+          bridge_req <= 1'b0;
         end
 
         default: begin
-          state <= IDLE;
+          state      <= IDLE;
+          bridge_req <= 1'b0;
         end
       endcase
     end
@@ -149,8 +164,17 @@ module ahb_slave (
 
   // BRIDGE HOLDING REGISTERS
   // No reset, and loaded only as a request starts, so an access cut by hresetn keeps its operands.
+  // request_open has no reset either and keeps the load shut while the core may still use them,
+  // because the state and pending flops clear at slightly different times as hresetn asserts, which
+  // can look like a new request.
+  logic request_open;
+
   always_ff @(posedge hclk) begin
-    if (state == IDLE && pending && pending_legal && !is_id && core_ready && !ack_seen) begin
+    request_open <= start_request || (state == REQUEST);
+  end
+
+  always_ff @(posedge hclk) begin
+    if (start_request && !request_open) begin
       bridge_addr  <= pending_word;
       bridge_wdata <= hwdata;
       bridge_write <= pending_write;

@@ -224,67 +224,158 @@ def process_ping(samples, header, ping_len):
 
 # FRAMING
 
+class Ping:
+    def __init__(self, start, samples, lost):
+        self.start = start                 # stream index of its first sample
+        self.samples = samples
+        self.lost = lost                   # whole pings lost in the late run before it
+
+
 def frame_samples(beats, ping_len):
-    # A lost ping stands in the list as None, so that it takes its header.
-    frames = []
+    pings = []
     errors = 0
     current = []
+    start = 0
+    lost = 0
     dropping = False
     dropped = 0
-    for last, data in beats:
+    for index, (last, data) in enumerate(beats):
         if dropping:
             dropped += 1
-            if last:
-                dropping = False
-                lost = dropped // ping_len
-                if lost:
-                    errors |= PING_LOST
-                frames.extend([None] * lost)
+            if dropped % ping_len == 0:
+                lost += 1
+                errors |= PING_LOST
+            dropping = not last
             continue
 
+        if not current:
+            start = index
         current.append(unpack_sample(data))
         if len(current) == ping_len:
-            frames.append(current)
+            pings.append(Ping(start, current, lost))
             current = []
+            lost = 0
             if not last:
                 errors |= SAMPLE_LATE
                 dropping = True
                 dropped = 0
         elif last:
-            frames.append(current)
+            pings.append(Ping(start, current, lost))
             current = []
+            lost = 0
             errors |= SAMPLE_EARLY
-    return frames, errors
+    return pings, errors
 
 
-def frame_headers(beats):
-    frames = []
+def header_events(beats):
+    # Each event is (beat index, kind, header): an entry, holding None for a malformed header,
+    # a lost header for every nine beats dropped after a long one, or a partial one for a
+    # shorter rest before its tlast.
+    events = []
     errors = 0
     current = []
-    for last, data in beats:
+    discarding = False
+    dropped = 0
+    for index, (last, data) in enumerate(beats):
+        if discarding:
+            dropped += 1
+            if dropped == HEADER_BEATS:
+                events.append((index, "lost", None))
+                dropped = 0
+            if last:
+                if dropped:
+                    events.append((index, "partial", None))
+                discarding = False
+            continue
+
         current.append(data)
-        if not last:
-            continue
-        if len(current) < HEADER_BEATS:
+        if last and len(current) < HEADER_BEATS:
             errors |= HEADER_SHORT
-            frames.append(None)
-        elif len(current) > HEADER_BEATS:
-            errors |= HEADER_LONG
-            lost = (len(current) - HEADER_BEATS) // HEADER_BEATS
-            frames.extend([None] * (1 + lost))
-        else:
-            frames.append(Header.from_beats(current))
-        current = []
-    return frames, errors
+            events.append((index, "entry", None))
+            current = []
+        elif len(current) == HEADER_BEATS:
+            if last:
+                events.append((index, "entry", Header.from_beats(current)))
+            else:
+                errors |= HEADER_LONG
+                events.append((index, "entry", None))
+                discarding = True
+                dropped = 0
+            current = []
+    return events, errors
 
 
-def pair_pings(ping_frames, header_frames):
+class Entry:
+    def __init__(self, header):
+        self.header = header
+        self.skip = 0                      # lost headers after it, each of which drops a ping
+        self.partial = False
+        self.waiting = True
+
+
+class Stall(Exception):
+    pass
+
+
+def pair_pings(pings, header_beats, headers_sent=None):
+    # headers_sent(start) gives the header beats that the source has sent before it offers the
+    # sample at stream index start; by default the header stream runs as far ahead as it can.
+    events, errors = header_events(header_beats)
+    entries = []
+    newest = None
+    skip = 0
+    skip_partial = False
+    taken = 0
     written = []
-    for samples, header in zip(ping_frames, header_frames):
-        if samples is None or header is None:
+    for ping in pings:
+        sent = len(header_beats) if headers_sent is None else headers_sent(ping.start)
+        lost = ping.lost
+
+        # Headers enter while an entry is free. A lost ping discards the oldest of two.
+        while True:
+            while lost and len(entries) == 2:
+                discarded = entries.pop(0)
+                discarded.waiting = False
+                skip += discarded.skip
+                skip_partial |= discarded.partial
+                lost -= 1
+            if taken == len(events) or events[taken][0] >= sent:
+                break
+            _, kind, header = events[taken]
+            if kind == "entry":
+                if len(entries) == 2:
+                    break
+                newest = Entry(header)
+                entries.append(newest)
+            elif kind == "lost" and newest.waiting:
+                newest.skip += 1
+            elif kind == "lost":
+                skip += 1
+            elif newest.waiting:
+                newest.partial = True
+            else:
+                skip_partial = True
+            taken += 1
+
+        # First sample
+        if (skip and len(entries) == 2) or ((skip or skip_partial) and not entries):
+            if skip:
+                skip -= 1
+            else:
+                skip_partial = False
             continue
-        written.append((header, samples))
-    return written
+        if not entries:
+            if headers_sent is None:
+                break
+            raise Stall(f"the ping at sample {ping.start} waits for a header that its source "
+                        "sends only after it")
+        entry = entries.pop(0)
+        entry.waiting = False
+        skip = entry.skip
+        skip_partial = entry.partial
+        if entry.header is not None:
+            written.append((entry.header, ping.samples))
+    return written, errors
 
 
 # REGRID
@@ -396,14 +487,13 @@ class Result:
         self.clamped_pings = []
 
 
-def run_track(config, header_beats, sample_beats, taps, end_track=True):
+def run_track(config, header_beats, sample_beats, taps, end_track=True, headers_sent=None):
     result = Result()
 
     # Framing and pairing
-    ping_frames, sample_errors = frame_samples(sample_beats, config.ping_len)
-    header_frames, header_errors = frame_headers(header_beats)
+    pings, sample_errors = frame_samples(sample_beats, config.ping_len)
+    written, header_errors = pair_pings(pings, header_beats, headers_sent)
     result.error = sample_errors | header_errors
-    written = pair_pings(ping_frames, header_frames)
 
     # Front end
     positions = []

@@ -251,9 +251,8 @@ def check_framing(rng):
                + header(6, 12) + header(7) + header(8, last=False) + header(9)
                + header(10) + header(11))
 
-    ping_frames, sample_errors = model.frame_samples(samples, ping_len)
-    header_frames, header_errors = model.frame_headers(headers)
-    written = model.pair_pings(ping_frames, header_frames)
+    pings, sample_errors = model.frame_samples(samples, ping_len)
+    written, header_errors = model.pair_pings(pings, headers)
     pairs = [(h.position // model.ONE_SPACING, s[0][0], len(s)) for h, s in written]
     expected = [(0, 0, 64), (1, 1, 40), (2, 2, 64), (4, 4, 64), (7, 7, 64), (10, 10, 64),
                 (11, 11, 64)]
@@ -262,9 +261,39 @@ def check_framing(rng):
     check("framing errors", errors == 0x1F, f"{errors:#x}")
 
     # Five extra samples lose no ping
-    _, errors = model.frame_samples(ping(0, last_at=-1) + ping(1, 5), ping_len)
-    check("late tlast", errors == model.SAMPLE_LATE, f"{errors:#x}")
-    print("framing pairs headers and pings as specified on a twelve-ping example")
+    pings, errors = model.frame_samples(ping(0, last_at=-1) + ping(1, 5), ping_len)
+    check("late tlast", errors == model.SAMPLE_LATE and pings[0].lost == 0, f"{errors:#x}")
+
+    # A source that sends header k, waits until it is taken, then ping k, and waits again
+    def handshake(header_frames, ping_frames):
+        ends = [len(header_frames[0])]
+        starts = [0]
+        for frame in header_frames[1:]:
+            ends.append(ends[-1] + len(frame))
+        for frame in ping_frames[:-1]:
+            starts.append(starts[-1] + len(frame))
+        pings, _ = model.frame_samples(sum(ping_frames, []), ping_len)
+        sent = lambda start: ends[sum(first <= start for first in starts) - 1]
+        written, _ = model.pair_pings(pings, sum(header_frames, []), sent)
+        return [(h.position // model.ONE_SPACING, s[0][0]) for h, s in written]
+
+    # Header 1 runs to 27 beats and ping 3 to twice its length, and each following ping keeps
+    # its own header
+    pairs = handshake([header(k, 27 if k == 1 else 9) for k in range(6)],
+                      [ping(k, 2 * ping_len if k == 3 else ping_len) for k in range(6)])
+    check("handshake pairing", pairs == [(0, 0), (2, 2), (3, 3), (4, 4), (5, 5)], f"{pairs}")
+
+    # Header 1 misses its tlast, so header 2 is dropped with it and ping 2 goes without one
+    pairs = handshake([header(k, last=k != 1) for k in range(5)], [ping(k) for k in range(5)])
+    check("handshake lost header", pairs == [(0, 0), (3, 3), (4, 4)], f"{pairs}")
+
+    # Five beats without tlast look like a header still arriving, which this source never ends
+    try:
+        handshake([header(0), header(1, 5, last=False), header(2)], [ping(k) for k in range(3)])
+        check("handshake stall", False, "no stall")
+    except model.Stall:
+        pass
+    print("framing pairs headers and pings as specified on a twelve-ping example and a handshake source")
 
 
 # TRACK

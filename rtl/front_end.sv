@@ -38,6 +38,11 @@ module front_end (
   // HEADERS
   logic             head_valid;
   logic             head_drop;
+  logic [7:0]       head_skip;
+  logic             head_partial;
+  logic             next_valid;
+  logic             skip_late;
+  logic             partial_late;
   logic [31:0]      head_position;
   logic [3:0][63:0] head_delay;
   logic [3:0][47:0] head_phase;
@@ -56,10 +61,15 @@ module front_end (
     .s_tlast       (s_axis_header_tlast),
     .head_valid    (head_valid),
     .head_drop     (head_drop),
+    .head_skip     (head_skip),
+    .head_partial  (head_partial),
     .head_position (head_position),
     .head_delay    (head_delay),
     .head_phase    (head_phase),
+    .next_valid    (next_valid),
     .pop           (head_pop),
+    .skip_late     (skip_late),
+    .partial_late  (partial_late),
     .header_short  (header_short),
     .header_long   (header_long)
   );
@@ -96,6 +106,11 @@ module front_end (
     .hold           (bist_en),
     .head_valid     (head_valid),
     .head_drop      (head_drop),
+    .head_skip      (head_skip),
+    .head_partial   (head_partial),
+    .next_valid     (next_valid),
+    .skip_late      (skip_late),
+    .partial_late   (partial_late),
     .head_pop_other (issue_pop),
     .room           (room),
     .drop_pop       (drop_pop),

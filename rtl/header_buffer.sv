@@ -17,10 +17,17 @@ module header_buffer
   // HEAD ENTRY
   output logic             head_valid,
   output logic             head_drop,       // header was malformed, its ping is dropped
+  output logic [7:0]       head_skip,       // lost headers after it, one ping dropped for each
+  output logic             head_partial,    // a partial header was dropped after it
   output logic [31:0]      head_position,
   output logic [3:0][63:0] head_delay,
   output logic [3:0][47:0] head_phase,
+  output logic             next_valid,      // a second complete header waits behind the head
   input  logic             pop,
+
+  // LOST HEADERS AFTER A POPPED ENTRY
+  output logic             skip_late,
+  output logic             partial_late,
 
   // FRAMING ERRORS
   output logic             header_short,
@@ -42,8 +49,9 @@ module header_buffer
   logic [3:0][47:0] phase_second;
 
   // PARSER STATE
-  // A long header is marked dropped at its beat 8, and every further nine beats dropped
-  // stand for one more lost header, each of which drops one more ping.
+  // A long header is marked dropped at its beat 8. The beats dropped after it take no entry:
+  // every nine of them count as one lost header, and a shorter rest before the tlast as a
+  // partial one, so the header stream is never held for them.
   logic [3:0] beat;
   logic       discarding;
   logic [3:0] discarded;                    // beats dropped after beat 8, modulo 9
@@ -53,10 +61,14 @@ module header_buffer
   logic       push;
   logic       push_drop;
   logic       to_second;
+  logic       lost_whole;
+  logic       lost_partial;
 
-  assign accept    = s_tvalid && s_tready;
-  assign push      = accept && (discarding ? (discarded == LAST_BEAT) : (s_tlast || beat == LAST_BEAT));
-  assign push_drop = discarding || !s_tlast || (beat != LAST_BEAT);
+  assign accept       = s_tvalid && s_tready;
+  assign push         = accept && !discarding && (s_tlast || beat == LAST_BEAT);
+  assign push_drop    = !s_tlast || (beat != LAST_BEAT);
+  assign lost_whole   = accept && discarding && (discarded == LAST_BEAT);
+  assign lost_partial = accept && discarding && s_tlast && (discarded != LAST_BEAT);
 
   // A pop moves the second entry, finished or not, into the first
   assign to_second = pop ? valid_second : valid_first;
@@ -97,8 +109,7 @@ module header_buffer
   end
 
   // ENTRY FLAGS
-  // Beats dropped inside a long header need no entry, except every ninth, which stands for a
-  // lost header. Only a beat that may push an entry waits for a free one.
+  // Only a beat that may push an entry waits for a free one.
   logic valid_first_next;
   logic valid_second_next;
 
@@ -134,7 +145,57 @@ module header_buffer
         drop_second <= push_drop;
       end
 
-      s_tready <= !stop && (!(valid_first_next && valid_second_next) || (discarding_next && discarded_next != LAST_BEAT));
+      s_tready <= !stop && (!(valid_first_next && valid_second_next) || discarding_next);
+    end
+  end
+
+  // LOST HEADER COUNTS
+  // No entry is pushed while beats are dropped, so the long header's entry is the newest one
+  // as long as any waits. Counts found after it has been popped go straight to the framer.
+  logic       kept;
+  logic       kept_second;
+  logic [7:0] skip_first;
+  logic [7:0] skip_second;
+  logic [7:0] skip_moved;
+  logic       partial_first;
+  logic       partial_second;
+  logic       partial_moved;
+
+  assign kept        = valid_first_next;
+  assign kept_second = valid_second_next;
+  assign skip_moved    = pop ? skip_second : skip_first;
+  assign partial_moved = pop ? partial_second : partial_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_first     <= 8'd0;
+      skip_second    <= 8'd0;
+      partial_first  <= 1'b0;
+      partial_second <= 1'b0;
+      skip_late      <= 1'b0;
+      partial_late   <= 1'b0;
+    end else begin
+      skip_late    <= lost_whole && !kept;
+      partial_late <= lost_partial && !kept;
+
+      if (push && !to_second) begin
+        skip_first    <= 8'd0;
+        partial_first <= 1'b0;
+      end else if (kept && !kept_second && (lost_whole || lost_partial)) begin
+        skip_first    <= (lost_whole && skip_moved != 8'hFF) ? skip_moved + 8'd1 : skip_moved;
+        partial_first <= partial_moved || lost_partial;
+      end else if (pop) begin
+        skip_first    <= skip_second;
+        partial_first <= partial_second;
+      end
+
+      if (push && to_second) begin
+        skip_second    <= 8'd0;
+        partial_second <= 1'b0;
+      end else if (kept_second && (lost_whole || lost_partial)) begin
+        skip_second    <= (lost_whole && skip_second != 8'hFF) ? skip_second + 8'd1 : skip_second;
+        partial_second <= partial_second || lost_partial;
+      end
     end
   end
 
@@ -181,6 +242,9 @@ module header_buffer
 
   assign head_valid    = valid_first;
   assign head_drop     = drop_first;
+  assign head_skip     = skip_first;
+  assign head_partial  = partial_first;
+  assign next_valid    = valid_second;
   assign head_position = position_first;
   assign head_delay    = delay_first;
   assign head_phase    = phase_first;

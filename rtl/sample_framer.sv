@@ -16,6 +16,11 @@ module sample_framer (
   input  logic        hold,             // BIST: take nothing
   input  logic        head_valid,
   input  logic        head_drop,
+  input  logic [7:0]  head_skip,
+  input  logic        head_partial,
+  input  logic        next_valid,       // a second complete header waits
+  input  logic        skip_late,        // a lost header counted after its entry left
+  input  logic        partial_late,
   input  logic        head_pop_other,   // the window side pops the head this cycle
   input  logic        room,             // the window can take one more entry next cycle
   output logic        drop_pop,         // a dropped ping takes its header
@@ -50,10 +55,16 @@ module sample_framer (
   logic [11:0]  late_count_next;
   logic [15:0]  lost_pending;
   logic [15:0]  lost_pending_next;
+  logic [7:0]   skip;
+  logic [7:0]   skip_next;
+  logic         skip_partial;
+  logic         skip_partial_next;
+  logic         skip_armed;             // the next first sample is dropped without a header
   logic         dropped;
   logic         dropped_next;
   logic         fill_go;
   logic         accept;
+  logic         start;
   logic         fill_entry;
   logic         early_now;
   logic         late_now;
@@ -62,6 +73,7 @@ module sample_framer (
 
   assign last_index = ping_len - 12'd1;
   assign accept     = s_tvalid && s_tready;
+  assign start      = accept && (state == BOUNDARY);
   assign fill_entry = (state == FILL) && fill_go;
 
   // FRAMING
@@ -79,13 +91,13 @@ module sample_framer (
     case (state)
       BOUNDARY: begin
         if (accept) begin
-          dropped_next = head_drop;
-          drop_pop     = head_drop;
-          entry_next   = !head_drop;
+          dropped_next = skip_armed || head_drop;
+          drop_pop     = !skip_armed && head_drop;
+          entry_next   = !skip_armed && !head_drop;
           count_next   = 12'd1;
           if (s_tlast) begin
             early_now  = 1'b1;
-            state_next = head_drop ? BOUNDARY : FILL;
+            state_next = dropped_next ? BOUNDARY : FILL;
           end else begin
             state_next = RECEIVE;
           end
@@ -142,7 +154,11 @@ module sample_framer (
   end
 
   // LOST PING HEADERS
-  assign discard_pop = (lost_pending != 16'd0) && head_valid && !head_pop_other;
+  // A lost ping discards the head only while a newer complete header waits behind it. What is
+  // left over when the next ping starts had no header here and is forgotten. No discard is
+  // made while the sample port is ready at a boundary, since the head is promised to that ping.
+  assign discard_pop = (lost_pending != 16'd0) && head_valid && next_valid && !head_pop_other
+                       && !((state == BOUNDARY) && s_tready);
 
   always_comb begin
     lost_pending_next = lost_pending;
@@ -152,19 +168,59 @@ module sample_framer (
     if (discard_pop) begin
       lost_pending_next = lost_pending_next - 16'd1;
     end
+    if (start) begin
+      lost_pending_next = 16'd0;
+    end
+  end
+
+  // LOST HEADERS
+  // A ping paired with a head entry takes over that entry's lost headers. Each of them drops
+  // one later ping, without a header, if two headers wait or if none waits when its first
+  // sample is offered. A ping that finds exactly one header pairs with it and clears them.
+  always_comb begin
+    skip_next         = skip;
+    skip_partial_next = skip_partial;
+    if (start && !skip_armed) begin
+      skip_next         = head_skip;
+      skip_partial_next = head_partial;
+    end else if (start && skip != 8'd0) begin
+      skip_next = skip - 8'd1;
+    end else if (start) begin
+      skip_partial_next = 1'b0;
+    end
+    if (discard_pop) begin
+      skip_next         = (skip_next > 8'hFF - head_skip) ? 8'hFF : skip_next + head_skip;
+      skip_partial_next = skip_partial_next || head_partial;
+    end
+    if (skip_late && skip_next != 8'hFF) begin
+      skip_next = skip_next + 8'd1;
+    end
+    if (partial_late) begin
+      skip_partial_next = 1'b1;
+    end
   end
 
   // FLOW CONTROL
   // A new ping waits for its header, a free ring slot and room in the window.
   // The head is judged one cycle late whenever it moves, to avoid pairing with a stale entry.
+  // While lost pings or headers are pending, a ping is judged only once its first sample is
+  // offered, so that a header taken in the same cycle counts as waiting.
   logic start_ok;
+  logic pending;
+  logic skip_start;
+  logic discard_due;
   logic end_now;
   logic head_moves;
 
-  assign head_moves = drop_pop || discard_pop || head_pop_other;
-  assign end_now    = (state == BOUNDARY) && !accept && end_request && !end_taken;
-  assign start_ok   = head_valid && !head_moves && (lost_pending_next == 16'd0) && ping_ready
-                      && !end_request && (head_drop || room);
+  assign head_moves  = drop_pop || discard_pop || head_pop_other;
+  assign end_now     = (state == BOUNDARY) && !accept && end_request && !end_taken;
+  assign pending     = (lost_pending_next != 16'd0) || (skip_next != 8'd0) || skip_partial_next;
+  assign discard_due = (lost_pending_next != 16'd0) && head_valid && next_valid;
+  assign skip_start  = (skip_next != 8'd0) ? (head_valid ? next_valid : 1'b1)
+                                           : (skip_partial_next && !head_valid);
+  assign start_ok    = !head_moves && !discard_due && ping_ready && !end_request
+                       && (!pending || (s_tvalid && state == BOUNDARY))
+                       && (skip_start || (head_valid && (head_drop || room)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,6 +228,9 @@ module sample_framer (
       count        <= 12'd0;
       late_count   <= 12'd0;
       lost_pending <= 16'd0;
+      skip         <= 8'd0;
+      skip_partial <= 1'b0;
+      skip_armed   <= 1'b0;
       dropped      <= 1'b0;
       s_tready     <= 1'b0;
       fill_go      <= 1'b0;
@@ -185,6 +244,9 @@ module sample_framer (
       count        <= count_next;
       late_count   <= late_count_next;
       lost_pending <= lost_pending_next;
+      skip         <= skip_next;
+      skip_partial <= skip_partial_next;
+      skip_armed   <= skip_start;
       dropped      <= dropped_next;
       end_track    <= end_now;
       sample_early <= early_now;

@@ -22,6 +22,11 @@ FULL_RATE = 1 << 0
 RANDOM_STALLS = 1 << 1
 HEADER_IN_PING = 1 << 2      # header k is offered only once ping k-1 has started
 
+# The sources below count their own frames, whose last beats carry flag bit 1 in the case files
+SAMPLE_AFTER_HEADER = 1 << 3     # ping k is offered only once header k has been taken
+HEADER_AFTER_PING = 1 << 4       # header k is offered only once ping k-1 has been taken
+HEADER_AFTER_START = 1 << 5      # header k is offered only once ping k-1 has started
+
 
 # KERNELS
 
@@ -145,7 +150,7 @@ def write_lines(path, lines):
 
 
 def write_case(folder, config, header_beats, sample_beats, result, flags,
-               setup=None, finish=None):
+               setup=None, finish=None, header_ends=(), sample_ends=()):
     folder.mkdir(parents=True, exist_ok=True)
     setup = setup if setup is not None else setup_actions(config)
     finish = finish if finish is not None else finish_actions(result)
@@ -157,8 +162,12 @@ def write_case(folder, config, header_beats, sample_beats, result, flags,
 
     write_lines(folder / "setup.hex", actions_text(setup))
     write_lines(folder / "finish.hex", actions_text(finish))
-    write_lines(folder / "header.hex", [f"{int(last):01x}{data:016x}" for last, data in header_beats])
-    write_lines(folder / "sample.hex", [f"{int(last):01x}{data:08x}" for last, data in sample_beats])
+    header_marks = [int(last) | 2 * (index in header_ends) for index, (last, _) in enumerate(header_beats)]
+    sample_marks = [int(last) | 2 * (index in sample_ends) for index, (last, _) in enumerate(sample_beats)]
+    write_lines(folder / "header.hex", [f"{mark:01x}{data:016x}" for mark, (_, data)
+                                        in zip(header_marks, header_beats)])
+    write_lines(folder / "sample.hex", [f"{mark:01x}{data:08x}" for mark, (_, data)
+                                        in zip(sample_marks, sample_beats)])
     write_lines(folder / "out.hex", [f"{flag:01x}{data:08x}" for flag, data in result.outputs])
     write_lines(folder / "count.hex", [f"{len(header_beats):08x}", f"{len(sample_beats):08x}",
                                        f"{len(result.outputs):08x}", f"{flags:08x}"])
@@ -180,6 +189,27 @@ def plain_track(name, folder, taps, seed, ping_len, pings, flags, delay_limit, l
     expect(name, result.line_count == pings, "every line out")
     write_case(folder, config, header_beats, sample_beats, result, flags)
     return result
+
+
+def source_order(flags, ping_len, header_beats, sample_beats, header_ends=None, sample_ends=None):
+    # Header beats that the bench's source has sent before it offers a given sample. A source
+    # that waits for the port counts frames by their marks, or else by tlast and, for samples,
+    # by N.
+    if header_ends is None:
+        header_ends = [index for index, (last, _) in enumerate(header_beats) if last]
+    sample_ends = sample_ends or []
+    sample_starts = [0] + [index + 1 for index in sample_ends]
+
+    def beats_through(frame):
+        return header_ends[frame] + 1 if frame < len(header_ends) else len(header_beats)
+
+    if flags & HEADER_IN_PING:
+        return lambda start: beats_through(0 if start == 0 else (start - 1) // ping_len + 1)
+    if flags & HEADER_AFTER_PING:
+        return lambda start: beats_through(sum(end < start for end in sample_ends))
+    if flags & HEADER_AFTER_START:
+        return lambda start: beats_through(sum(first < start for first in sample_starts))
+    return None
 
 
 def expect(name, condition, what):
@@ -482,7 +512,8 @@ def paired_track(name, folder, taps, seed, short_header=None, late_ping=None):
             beats = beats[:7] + [(True, beats[7][1])]
         header_beats.extend(beats)
 
-    result = model.run_track(config, header_beats, sample_beats, taps)
+    headers_sent = source_order(RANDOM_STALLS | HEADER_IN_PING, ping_len, header_beats, sample_beats)
+    result = model.run_track(config, header_beats, sample_beats, taps, headers_sent=headers_sent)
     expect(name, result.ping_count == inputs - 1 and result.line_count == inputs,
            "one ping dropped and every line out")
     write_case(folder, config, header_beats, sample_beats, result, RANDOM_STALLS | HEADER_IN_PING)
@@ -514,6 +545,72 @@ def case_sample_late(folder, taps):
     return result
 
 
+def ordered_track(name, folder, taps, seed, flags):
+    rng = random.Random(seed)
+    ping_len = 64
+    inputs = 16
+    config = model.Config(ping_len=ping_len, grid_start=0, grid_step=model.ONE_SPACING,
+                          grid_count=inputs, kernel=windowed_sinc(taps, 0.9))
+    headers = [make_header(ping * model.ONE_SPACING, smooth_delay(rng, 1.9), smooth_phase(rng),
+                           ping_len)
+               for ping in range(inputs)]
+    samples = [random_ping(rng, ping_len, -16384, 16383) for _ in range(inputs)]
+
+    # Ping 4 runs to twice its length and ping 6 misses its tlast, so the samples of 7 are
+    # dropped as a lost ping
+    sample_beats = []
+    sample_ends = []
+    for ping, values in enumerate(samples):
+        if ping == 4:
+            values = values + random_ping(rng, ping_len, -16384, 16383)
+        beats = sample_stream([values])
+        if ping == 6:
+            beats[-1] = (False, beats[-1][1])
+        sample_beats.extend(beats)
+        sample_ends.append(len(sample_beats) - 1)
+
+    # Header 1 is 27 beats long, and headers 9 and 12 miss their tlast, so that the beats of
+    # header 10 and the five of a short header 13 are dropped with them
+    header_beats = []
+    header_ends = []
+    for ping, header in enumerate(headers):
+        beats = header_stream([header])
+        if ping == 1:
+            beats[-1] = (False, beats[-1][1])
+            beats += [(index == 17, rng.getrandbits(64)) for index in range(18)]
+        if ping in (9, 12):
+            beats[-1] = (False, beats[-1][1])
+        if ping == 13:
+            beats = beats[:4] + [(True, beats[4][1])]
+        header_beats.extend(beats)
+        header_ends.append(len(header_beats) - 1)
+
+    headers_sent = source_order(flags, ping_len, header_beats, sample_beats, header_ends, sample_ends)
+    result = model.run_track(config, header_beats, sample_beats, taps, headers_sent=headers_sent)
+    errors = model.SAMPLE_LATE | model.PING_LOST | model.HEADER_LONG
+    expect(name, result.error == errors, "late samples, lost pings and long headers alone")
+    expect(name, written_pings(result) == [0, 2, 3, 4, 5, 6, 8, 11, 14, 15],
+           "each ping after a fault paired with its own header")
+    expect(name, result.line_count == inputs, "every line out")
+    finish = finish_actions(result, [(WRITE, model.ADDR_ERROR, model.ERROR_ALL),
+                                     (READ, model.ADDR_ERROR, 0)])
+    write_case(folder, config, header_beats, sample_beats, result, flags, finish=finish,
+               header_ends=header_ends, sample_ends=sample_ends)
+    return result
+
+
+def case_framing_handshake(folder, taps):
+    # Each frame waits until the port has taken the one before it: header k, ping k, header k+1
+    return ordered_track("framing_handshake", folder, taps, 12,
+                         RANDOM_STALLS | SAMPLE_AFTER_HEADER | HEADER_AFTER_PING)
+
+
+def case_framing_overlap(folder, taps):
+    # Header k+1 follows the start of ping k, and ping k+1 waits until header k+1 has been taken
+    return ordered_track("framing_overlap", folder, taps, 13,
+                         RANDOM_STALLS | SAMPLE_AFTER_HEADER | HEADER_AFTER_START)
+
+
 CASES = {
     "clean": case_clean,
     "workload": case_workload,
@@ -524,6 +621,8 @@ CASES = {
     "framing_edges": case_framing_edges,
     "header_short": case_header_short,
     "sample_late": case_sample_late,
+    "framing_handshake": case_framing_handshake,
+    "framing_overlap": case_framing_overlap,
     "odd_pairs": case_odd_pairs,
     "virus": case_virus,
 }

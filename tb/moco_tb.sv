@@ -300,6 +300,9 @@ module moco_tb;
   int ping_ends = 0;
   int sample_held_cycles = 0;
   int samples_first = 0;       // pings whose first sample was taken before their header started
+  int header_marks = 0;        // source frames taken, each closed by flag bit 1 of its last beat
+  int sample_marks = 0;
+  bit sample_open = 0;         // the source's current ping has started
   longint ping_end_cycle [MAX_LINES];
   realtime ping_end_time [MAX_LINES];
   realtime last_sample_time = 0.0;
@@ -310,12 +313,18 @@ module moco_tb;
     int next_header;
     int next_sample;
     int next_ended;
+    int next_header_marks;
+    int next_sample_marks;
+    bit next_open;
 
     header_taken = s_axis_header_tvalid && s_axis_header_tready;
     sample_taken = s_axis_sample_tvalid && s_axis_sample_tready;
     next_header = header_index + int'(header_taken);
     next_sample = sample_index + int'(sample_taken);
     next_ended = headers_ended + int'(header_taken && s_axis_header_tlast);
+    next_header_marks = header_marks + int'(header_taken && header_mem[header_index][65]);
+    next_sample_marks = sample_marks + int'(sample_taken && sample_mem[sample_index][33]);
+    next_open = sample_taken ? !sample_mem[sample_index][33] : sample_open;
 
     if (sample_taken) begin
       last_sample_time <= $realtime;
@@ -334,21 +343,30 @@ module moco_tb;
       next_header = 0;
       next_sample = 0;
       next_ended = 0;
+      next_header_marks = 0;
+      next_sample_marks = 0;
+      next_open = 0;
       ping_ends <= 0;
       driver_epoch <= stream_epoch;
     end
     header_index <= next_header;
     sample_index <= next_sample;
     headers_ended <= next_ended;
+    header_marks <= next_header_marks;
+    sample_marks <= next_sample_marks;
+    sample_open <= next_open;
 
     // Header stream. With case flag 2 header k waits, with no way out, until the first sample
-    // of ping k-1 has been taken, counting pings by N and headers by tlast.
+    // of ping k-1 has been taken, counting pings by N and headers by tlast. Flags 3 to 5 count
+    // the source's own frames by their marks.
     if (!streams_on || driver_epoch != stream_epoch) begin
       s_axis_header_tvalid <= 1'b0;
     end else if (!s_axis_header_tvalid || header_taken) begin
       if (next_header < header_count && chance(valid_percent)
           && (!header_late || next_header / 9 * int'(case_ping_len) < next_sample || sample_held_cycles >= 8)
-          && (!case_flags[2] || next_ended == 0 || (next_ended - 1) * int'(case_ping_len) < next_sample)) begin
+          && (!case_flags[2] || next_ended == 0 || (next_ended - 1) * int'(case_ping_len) < next_sample)
+          && (!case_flags[4] || next_header_marks <= next_sample_marks)
+          && (!case_flags[5] || next_header_marks <= next_sample_marks + int'(next_open))) begin
         s_axis_header_tvalid <= 1'b1;
         s_axis_header_tdata <= header_mem[next_header][63:0];
         s_axis_header_tlast <= header_mem[next_header][64];
@@ -361,7 +379,8 @@ module moco_tb;
     if (!streams_on || driver_epoch != stream_epoch) begin
       s_axis_sample_tvalid <= 1'b0;
     end else if (!s_axis_sample_tvalid || sample_taken) begin
-      if (next_sample < sample_count && chance(valid_percent)) begin
+      if (next_sample < sample_count && chance(valid_percent)
+          && (!case_flags[3] || next_sample_marks < next_header_marks)) begin
         s_axis_sample_tvalid <= 1'b1;
         s_axis_sample_tdata <= sample_mem[next_sample][31:0];
         s_axis_sample_tlast <= sample_mem[next_sample][32];
@@ -1771,6 +1790,12 @@ module moco_tb;
     end
   endtask
 
+  // Sources that wait for the port to take each frame before the next
+  task automatic test_framing_ordered();
+    test_stalls("framing_handshake", 70, 70);
+    test_stalls("framing_overlap", 70, 70);
+  endtask
+
   // A header with its tlast misplaced, sent alone on the header stream
   task automatic send_bad_header(input int beats);
     for (int i = 0; i < beats; i++)
@@ -1995,6 +2020,10 @@ module moco_tb;
         test_stalls("framing_edges", 70, 70);
         test_stalls("header_short", 70, 70);
         test_stalls("sample_late", 70, 70);
+      end
+      "framing_ordered": begin
+        watchdog_cycles = 100000;
+        test_framing_ordered();
       end
       "backpressure": begin
         watchdog_cycles = 250000;

@@ -124,9 +124,8 @@ the same testbench outside sign-off, in CI.
        for the ping after.
      - high
      - Fixed in the specification (Framing). A discarded header drops its
-       ping, and a run of dropped samples drops one header per N samples
-       lost, and a long header drops one further ping for every nine beats lost
-       (R12).
+       ping, and pings and headers lost in a run of dropped samples or beats
+       are made up from the frames that wait (R12, R21).
      - ``+test=framing``, ``model/selfcheck.py``
    * - S2
      - TAPS 8, pings and grid points at 0 to 99. Lines 96 to 99 wait for
@@ -168,7 +167,8 @@ the same testbench outside sign-off, in CI.
        from then on ping k takes header k+1 with only HEADER_LONG set.
      - medium
      - Fixed in the specification (Framing). The beats dropped after beat 8
-       are counted and one further ping is dropped for every nine.
+       are counted, and every nine stand for a lost header that drops a
+       later ping (R21).
      - ``+test=framing``
    * - R13
      - ``bist_en`` high after reset. CTRL.ENABLE has no effect, so the
@@ -239,3 +239,15 @@ the same testbench outside sign-off, in CI.
        source must not send a spurious ``tlast``. A ping number in header
        beat 0 bits 63:32 would detect it and is not built.
      - ``+test=framing``
+   * - R21
+     - A source that sends header k, waits until it is taken, then ping k.
+       Header 1 has 27 beats: its two lost headers each take an entry, the
+       buffer fills and header 1 is never taken. Ping 1 has 2N samples: the
+       lost ping discards header 2, and ping 2 waits for header 3, which
+       this source sends only after ping 2.
+     - high
+     - Fixed in the specification (Framing, Recovery). Lost headers take no
+       entry, and lost pings and headers are made up only from headers that
+       wait when the next ping starts. Which pairing follows each source is
+       stated, with the two faults that can still stall such a source.
+     - ``+test=framing_ordered``, ``model/selfcheck.py``

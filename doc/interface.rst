@@ -138,7 +138,13 @@ END_TRACK while a ping is being written    the ping completes; no later ping or 
 ENABLE cleared during a track              the datapath resets and the track is abandoned;
                                            configuration registers keep their values
 header and sample of one ping              free order at the ports; the ping's first sample is
-                                           accepted only once its header is complete
+                                           accepted only once its header is complete, or
+                                           without one when a lost header drops the ping
+headers and samples after a framing error  free order as above; pairing as in the
+                                           specification (Framing, Recovery), and neither
+                                           stream stalls for good unless a frame has a
+                                           spurious early ``tlast`` or header beats stop
+                                           without ``tlast`` before a ninth
 =========================================  ====================================================
 
 Lane ports

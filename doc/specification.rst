@@ -228,32 +228,99 @@ Framing
 
 Both streams are framed by count. A ping is N samples (``PING_LEN``) with
 ``tlast`` on sample N-1, and a header is nine beats with ``tlast`` on beat 8.
-Pings and headers pair in order. The cases below each set a sticky bit of
-``ERROR``, and the pairing holds after them:
+Pings and headers pair in order, each ping with the oldest header that
+waits. The first sample of a ping is accepted only once the ping's header is
+complete, so a ping never waits in the input buffers for its header.
+
+Each framing error sets a sticky bit of ``ERROR``:
+
+================  ==========================================================
+bit               sets when
+================  ==========================================================
+``SAMPLE_EARLY``  a sample before sample N-1 is accepted with ``tlast``
+``SAMPLE_LATE``   sample N-1 is accepted without ``tlast``
+``PING_LOST``     N samples have been dropped after ``SAMPLE_LATE`` (a
+                  whole ping lost), and again for every N more
+``HEADER_SHORT``  a header beat before beat 8 is accepted with ``tlast``
+``HEADER_LONG``   beat 8 is accepted without ``tlast``
+================  ==========================================================
+
+The block handles them as follows:
 
 - Early ``tlast`` on a sample: the ping ends there with M < N samples.
   Samples at and beyond M read as zero in the Farrow, so the slot is filled
-  with the filter's response to zeros. ``SAMPLE_EARLY``.
+  with the filter's response to zeros.
 - No ``tlast`` on sample N-1: the ping is complete, and later samples are
   dropped up to and including the next sample with ``tlast``. If D samples
-  were dropped, floor(D / N) whole pings were lost, and that many headers are
-  discarded with them. ``SAMPLE_LATE``, and ``PING_LOST`` when floor(D / N)
-  is one or more.
+  were dropped, floor(D / N) pings were lost.
 - Early ``tlast`` on a header: the header is discarded, and so is the next
-  ping, which is framed as usual and dropped. ``HEADER_SHORT``.
+  ping, which is framed as usual and dropped.
 - No ``tlast`` on beat 8: the header is discarded, beats are dropped up to
   and including the next ``tlast``, and the next ping is dropped. If B beats
-  were dropped after beat 8, floor(B / 9) whole headers were lost with them,
-  and that many more pings are dropped. ``HEADER_LONG``.
+  were dropped after beat 8, floor(B / 9) headers were lost, and a partial
+  header was lost as well when B is not a multiple of nine.
 
-A dropped ping writes no slot and is not counted. Framing recovers from a
-missing ``tlast`` and from a header of the wrong length. A spurious early
-``tlast`` inside a ping cannot be told from a short ping: the samples after
-it are framed as the next ping, and the pairing stays shifted by one until
-the track ends. The source must not send one.
+Dropped beats and samples set no further bit, so a short header among the
+beats dropped after a long one is not reported. A dropped ping writes no
+slot and is not counted.
 
-The first sample of a ping is accepted only once the ping's header is
-complete, so a ping never waits in the input buffers for its header.
+Recovery
+~~~~~~~~
+
+A lost ping leaves a header without a ping, and a lost header leaves a ping
+without a header. The block makes up for them only with frames that have
+already arrived, so that it never waits for a frame that the source may not
+send:
+
+- A lost ping discards the oldest waiting header, but only while a newer
+  complete header waits behind it. Lost pings still pending when the next
+  ping's first sample is accepted are forgotten.
+- Lost headers follow the ping that the long header drops. Each one drops a
+  later ping without taking a header, if two headers wait or if none waits
+  when that ping's first sample is offered. Such a ping is accepted without
+  a header. A partial header does the same, but only when none waits. A
+  ping that finds exactly one header waiting is paired with it, and lost
+  headers still pending are forgotten.
+
+While lost pings or headers are pending, the block judges a ping only once
+its first sample is offered. A header whose last beat has been accepted by
+then counts as waiting.
+
+Beats dropped after beat 8 take no header entry, so a lost or partial
+header never counts as one of the two that wait, and the header stream is
+not stalled for them. A short header, and a long one up to its beat 8, hold
+an entry like a correct header until the ping that they drop starts.
+
+The block cannot tell an over-long ping or header from a frame that lost its
+``tlast`` between two correct ones. It decides from the headers that wait
+when the next ping starts. Two complete headers mean that the source sent
+the partners of the lost frames, and one or none mean that it did not. The
+pairing that follows:
+
+=============================  ===========================  ==========================
+source                         fault                        pairing afterwards
+=============================  ===========================  ==========================
+header k+1 sent once ping k    lost ``tlast``, over-long    holds
+has started, and complete      ping, over-long header
+before ping k+1 is offered
+headers sent as far ahead as   lost ``tlast``               holds
+the block takes them
+headers sent as far ahead as   over-long ping or header     shifted by the frames
+the block takes them                                        counted as lost, until the
+                                                            track ends
+=============================  ===========================  ==========================
+
+A source between the two gets one pairing or the other, depending on which
+headers are complete when each ping starts.
+
+A spurious early ``tlast`` inside a ping or a header cannot be told from a
+short frame: the samples or beats after it are framed as the next frame,
+and the pairing stays shifted until the track ends. Header beats that stop
+without ``tlast`` before a ninth beat look like a header that is still
+arriving. The source must send none of these. A source that waits for each
+frame to be taken before it sends the next can stall on them, and with the
+orders of *Bearing-MOCO interface* no other framing error can stall the
+streams.
 
 Throughput and latency
 ----------------------

@@ -284,7 +284,10 @@ send:
 
 While lost pings or headers are pending, the block judges a ping only once
 its first sample is offered. A header whose last beat has been accepted by
-then counts as waiting.
+then counts as waiting. If exactly one header waits and a further header is
+being offered or received, the block first lets that header complete,
+because a source that runs ahead may still be refilling an entry that a
+discard has just freed.
 
 Beats dropped after beat 8 take no header entry, so a lost or partial
 header never counts as one of the two that wait, and the header stream is

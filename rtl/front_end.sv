@@ -41,6 +41,7 @@ module front_end (
   logic [7:0]       head_skip;
   logic             head_partial;
   logic             next_valid;
+  logic             arriving;
   logic             skip_late;
   logic             partial_late;
   logic [31:0]      head_position;
@@ -67,6 +68,7 @@ module front_end (
     .head_delay    (head_delay),
     .head_phase    (head_phase),
     .next_valid    (next_valid),
+    .arriving      (arriving),
     .pop           (head_pop),
     .skip_late     (skip_late),
     .partial_late  (partial_late),
@@ -109,6 +111,7 @@ module front_end (
     .head_skip      (head_skip),
     .head_partial   (head_partial),
     .next_valid     (next_valid),
+    .arriving       (arriving),
     .skip_late      (skip_late),
     .partial_late   (partial_late),
     .head_pop_other (issue_pop),

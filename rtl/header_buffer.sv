@@ -23,6 +23,7 @@ module header_buffer
   output logic [3:0][63:0] head_delay,
   output logic [3:0][47:0] head_phase,
   output logic             next_valid,      // a second complete header waits behind the head
+  output logic             arriving,        // a further header is offered or partly taken
   input  logic             pop,
 
   // LOST HEADERS AFTER A POPPED ENTRY
@@ -161,8 +162,8 @@ module header_buffer
   logic       partial_second;
   logic       partial_moved;
 
-  assign kept        = valid_first_next;
-  assign kept_second = valid_second_next;
+  assign kept          = valid_first_next;
+  assign kept_second   = valid_second_next;
   assign skip_moved    = pop ? skip_second : skip_first;
   assign partial_moved = pop ? partial_second : partial_first;
 
@@ -245,6 +246,7 @@ module header_buffer
   assign head_skip     = skip_first;
   assign head_partial  = partial_first;
   assign next_valid    = valid_second;
+  assign arriving      = !discarding && (s_tvalid || beat != 4'd0);
   assign head_position = position_first;
   assign head_delay    = delay_first;
   assign head_phase    = phase_first;

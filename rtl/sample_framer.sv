@@ -19,6 +19,7 @@ module sample_framer (
   input  logic [7:0]  head_skip,
   input  logic        head_partial,
   input  logic        next_valid,       // a second complete header waits
+  input  logic        arriving,         // a further header is on its way
   input  logic        skip_late,        // a lost header counted after its entry left
   input  logic        partial_late,
   input  logic        head_pop_other,   // the window side pops the head this cycle
@@ -204,9 +205,12 @@ module sample_framer (
   // A new ping waits for its header, a free ring slot and room in the window.
   // The head is judged one cycle late whenever it moves, to avoid pairing with a stale entry.
   // While lost pings or headers are pending, a ping is judged only once its first sample is
-  // offered, so that a header taken in the same cycle counts as waiting.
+  // offered, so that a header taken in the same cycle counts as waiting. With exactly one
+  // header waiting it is judged only once no further header is on its way, because a source
+  // that runs ahead may be refilling the entry that a discard has just freed.
   logic start_ok;
   logic pending;
+  logic settling;
   logic skip_start;
   logic discard_due;
   logic end_now;
@@ -215,10 +219,12 @@ module sample_framer (
   assign head_moves  = drop_pop || discard_pop || head_pop_other;
   assign end_now     = (state == BOUNDARY) && !accept && end_request && !end_taken;
   assign pending     = (lost_pending_next != 16'd0) || (skip_next != 8'd0) || skip_partial_next;
+  assign settling    = ((lost_pending_next != 16'd0) || (skip_next != 8'd0)) && head_valid && !next_valid
+                       && arriving;
   assign discard_due = (lost_pending_next != 16'd0) && head_valid && next_valid;
   assign skip_start  = (skip_next != 8'd0) ? (head_valid ? next_valid : 1'b1)
                                            : (skip_partial_next && !head_valid);
-  assign start_ok    = !head_moves && !discard_due && ping_ready && !end_request
+  assign start_ok    = !head_moves && !discard_due && !settling && ping_ready && !end_request
                        && (!pending || (s_tvalid && state == BOUNDARY))
                        && (skip_start || (head_valid && (head_drop || room)));
 

@@ -545,7 +545,13 @@ def case_sample_late(folder, taps):
     return result
 
 
-def ordered_track(name, folder, taps, seed, flags):
+def faulty_track(name, folder, taps, seed, flags, long_pings=(), open_pings=(), long_headers=None,
+                 open_headers=(), short_headers=None):
+    # Pings in long_pings carry N more samples and those in open_pings miss their tlast.
+    # long_headers and short_headers give a header's extra beats or its length, and headers in
+    # open_headers miss their tlast. The source marks the end of each of its own frames.
+    long_headers = long_headers or {}
+    short_headers = short_headers or {}
     rng = random.Random(seed)
     ping_len = 64
     inputs = 16
@@ -556,46 +562,53 @@ def ordered_track(name, folder, taps, seed, flags):
                for ping in range(inputs)]
     samples = [random_ping(rng, ping_len, -16384, 16383) for _ in range(inputs)]
 
-    # Ping 4 runs to twice its length and ping 6 misses its tlast, so the samples of 7 are
-    # dropped as a lost ping
     sample_beats = []
     sample_ends = []
     for ping, values in enumerate(samples):
-        if ping == 4:
+        if ping in long_pings:
             values = values + random_ping(rng, ping_len, -16384, 16383)
         beats = sample_stream([values])
-        if ping == 6:
+        if ping in open_pings:
             beats[-1] = (False, beats[-1][1])
         sample_beats.extend(beats)
         sample_ends.append(len(sample_beats) - 1)
 
-    # Header 1 is 27 beats long, and headers 9 and 12 miss their tlast, so that the beats of
-    # header 10 and the five of a short header 13 are dropped with them
     header_beats = []
     header_ends = []
     for ping, header in enumerate(headers):
         beats = header_stream([header])
-        if ping == 1:
+        if ping in long_headers:
+            extra = long_headers[ping]
             beats[-1] = (False, beats[-1][1])
-            beats += [(index == 17, rng.getrandbits(64)) for index in range(18)]
-        if ping in (9, 12):
+            beats += [(index == extra - 1, rng.getrandbits(64)) for index in range(extra)]
+        if ping in open_headers:
             beats[-1] = (False, beats[-1][1])
-        if ping == 13:
-            beats = beats[:4] + [(True, beats[4][1])]
+        if ping in short_headers:
+            length = short_headers[ping]
+            beats = beats[:length - 1] + [(True, beats[length - 1][1])]
         header_beats.extend(beats)
         header_ends.append(len(header_beats) - 1)
 
     headers_sent = source_order(flags, ping_len, header_beats, sample_beats, header_ends, sample_ends)
     result = model.run_track(config, header_beats, sample_beats, taps, headers_sent=headers_sent)
-    errors = model.SAMPLE_LATE | model.PING_LOST | model.HEADER_LONG
-    expect(name, result.error == errors, "late samples, lost pings and long headers alone")
-    expect(name, written_pings(result) == [0, 2, 3, 4, 5, 6, 8, 11, 14, 15],
-           "each ping after a fault paired with its own header")
     expect(name, result.line_count == inputs, "every line out")
     finish = finish_actions(result, [(WRITE, model.ADDR_ERROR, model.ERROR_ALL),
                                      (READ, model.ADDR_ERROR, 0)])
     write_case(folder, config, header_beats, sample_beats, result, flags, finish=finish,
                header_ends=header_ends, sample_ends=sample_ends)
+    return result
+
+
+def ordered_track(name, folder, taps, seed, flags):
+    # Header 1 is 27 beats long, ping 4 runs to twice its length and ping 6 misses its tlast,
+    # so the samples of 7 are dropped as a lost ping. Headers 9 and 12 miss their tlast, so the
+    # beats of header 10 and the five of a short header 13 are dropped with them.
+    result = faulty_track(name, folder, taps, seed, flags, long_pings=(4,), open_pings=(6,),
+                          long_headers={1: 18}, open_headers=(9, 12), short_headers={13: 5})
+    errors = model.SAMPLE_LATE | model.PING_LOST | model.HEADER_LONG
+    expect(name, result.error == errors, "late samples, lost pings and long headers alone")
+    expect(name, written_pings(result) == [0, 2, 3, 4, 5, 6, 8, 11, 14, 15],
+           "each ping after a fault paired with its own header")
     return result
 
 
@@ -611,6 +624,19 @@ def case_framing_overlap(folder, taps):
                          RANDOM_STALLS | SAMPLE_AFTER_HEADER | HEADER_AFTER_START)
 
 
+def case_framing_ahead(folder, taps):
+    # Headers run as far ahead as the buffer takes them. Ping 3 runs to twice its length, and
+    # its lost ping discards header 4, an 18-beat header whose lost header then drops ping 4
+    # once header 6 has refilled the freed entry. Ping 5 keeps its own header.
+    result = faulty_track("framing_ahead", folder, taps, 14, RANDOM_STALLS, long_pings=(3,),
+                          long_headers={4: 9})
+    errors = model.SAMPLE_LATE | model.PING_LOST | model.HEADER_LONG
+    expect("framing_ahead", result.error == errors, "late samples, lost pings and long headers alone")
+    expect("framing_ahead", written_pings(result) == [0, 1, 2, 3] + list(range(5, 16)),
+           "ping 4 dropped and every other ping with its own header")
+    return result
+
+
 CASES = {
     "clean": case_clean,
     "workload": case_workload,
@@ -623,6 +649,7 @@ CASES = {
     "sample_late": case_sample_late,
     "framing_handshake": case_framing_handshake,
     "framing_overlap": case_framing_overlap,
+    "framing_ahead": case_framing_ahead,
     "odd_pairs": case_odd_pairs,
     "virus": case_virus,
 }

@@ -1790,10 +1790,11 @@ module moco_tb;
     end
   endtask
 
-  // Sources that wait for the port to take each frame before the next
+  // Framing recovery with sources that wait for the port, and with one that runs ahead
   task automatic test_framing_ordered();
     test_stalls("framing_handshake", 70, 70);
     test_stalls("framing_overlap", 70, 70);
+    test_stalls("framing_ahead", 70, 70);
   endtask
 
   // A header with its tlast misplaced, sent alone on the header stream

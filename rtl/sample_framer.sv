@@ -204,10 +204,9 @@ module sample_framer (
   // FLOW CONTROL
   // A new ping waits for its header, a free ring slot and room in the window.
   // The head is judged one cycle late whenever it moves, to avoid pairing with a stale entry.
-  // While lost pings or headers are pending, a ping is judged only once its first sample is
-  // offered, so that a header taken in the same cycle counts as waiting. With exactly one
-  // header waiting it is judged only once no further header is on its way, because a source
-  // that runs ahead may be refilling the entry that a discard has just freed.
+  // With lost pings or headers pending, a ping is judged only once its first sample is offered,
+  // so that a header taken in that cycle still counts, and with one header waiting only once no
+  // further header is on its way into an entry that a discard may just have freed.
   logic start_ok;
   logic pending;
   logic settling;
@@ -219,8 +218,8 @@ module sample_framer (
   assign head_moves  = drop_pop || discard_pop || head_pop_other;
   assign end_now     = (state == BOUNDARY) && !accept && end_request && !end_taken;
   assign pending     = (lost_pending_next != 16'd0) || (skip_next != 8'd0) || skip_partial_next;
-  assign settling    = ((lost_pending_next != 16'd0) || (skip_next != 8'd0)) && head_valid && !next_valid
-                       && arriving;
+  assign settling    = ((lost_pending_next != 16'd0) || (skip_next != 8'd0))
+                       && head_valid && !next_valid && arriving;
   assign discard_due = (lost_pending_next != 16'd0) && head_valid && next_valid;
   assign skip_start  = (skip_next != 8'd0) ? (head_valid ? next_valid : 1'b1)
                                            : (skip_partial_next && !head_valid);

@@ -296,9 +296,10 @@ an entry like a correct header until the ping that they drop starts.
 
 The block cannot tell an over-long ping or header from a frame that lost its
 ``tlast`` between two correct ones. It decides from the headers that wait
-when the next ping starts. Two complete headers mean that the source sent
-the partners of the lost frames, and one or none mean that it did not. The
-pairing that follows:
+when the next ping starts. With exactly one waiting, it takes that header
+as the ping's own and the lost frames as having had no partners. With two
+waiting, or with lost headers and none waiting, it takes the lost frames as
+whole frames whose partners were sent. The pairing that follows:
 
 =============================  ===========================  ==========================
 source                         fault                        pairing afterwards

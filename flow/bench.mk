@@ -74,3 +74,14 @@ bench-netlist-latency-%:
 	  rtl/moco_pkg.sv $(TOP)/6_final.v $(LANE)/6_final.v tb/moco_tb.sv tests/latency_probes.sv > $(BENCH_LATENCY)/netlist_$*/files.f
 	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories)
 	@grep -E '^(latency|FIGURE [a-z]+_latency)' $(BENCH_LATENCY)/netlist_$*/sim.log
+
+# FRAMING LIVENESS
+BENCH_RECOVERY := build/bench_recovery
+
+.PHONY: bench-recovery bench-framing-liveness
+
+bench-recovery: bench-framing-liveness
+
+bench-framing-liveness:
+	$(call bench_files,$(BENCH_RECOVERY)/framing_liveness)
+	$(call bench_run,$(BENCH_RECOVERY)/framing_liveness,moco_tb,+test=framing_liveness +clear_memories)

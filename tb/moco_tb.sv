@@ -74,6 +74,8 @@ module moco_tb;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h10;
   localparam logic [31:0] ERROR_HEADER_SHORT = 32'h04;
   localparam logic [31:0] ERROR_HEADER_LONG = 32'h08;
+  localparam logic [31:0] ERROR_SAMPLE_LATE = 32'h02;
+  localparam logic [31:0] ERROR_PING_LOST = 32'h10;
 
   logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h400, 12'h7FC, 12'h006};   // 12'h006 is a misaligned word
 
@@ -282,9 +284,17 @@ module moco_tb;
   bit compare_data = 1;        // clear to check only tuser and tlast
   int valid_percent = 100;
   bit header_late = 0;         // a header waits for its ping to start or the samples to stall
+  int frame_order = 0;         // one of the source orders below
   int ready_percent = 100;
   int stream_epoch = 0;        // a change restarts both drivers and the checker
   bit enable_requested = 0;    // CTRL.ENABLE written since the last core reset
+
+  // Source orders, with headers and pings counted by tlast. In step, header k is sent once ping k-1 has
+  // been taken and ping k once header k has been taken. With overlap, header k is sent once ping k-1 has
+  // started, and ping k still waits for header k to be taken.
+  localparam int FRAMES_FREE = 0;
+  localparam int FRAMES_IN_STEP = 1;
+  localparam int FRAMES_OVERLAP = 2;
 
   function automatic bit chance(int percent);
     if (percent >= 100)
@@ -299,6 +309,10 @@ module moco_tb;
   int headers_ended = 0;       // header beats with tlast taken
   int ping_ends = 0;
   int sample_held_cycles = 0;
+  int header_held_cycles = 0;
+  int ping_frames_started = 0;
+  int ping_frames_ended = 0;
+  bit ping_frame_open = 0;
   int samples_first = 0;       // pings whose first sample was taken before their header started
   longint ping_end_cycle [MAX_LINES];
   realtime ping_end_time [MAX_LINES];
@@ -310,12 +324,18 @@ module moco_tb;
     int next_header;
     int next_sample;
     int next_ended;
+    int next_started;
+    int next_ping_ended;
 
     header_taken = s_axis_header_tvalid && s_axis_header_tready;
     sample_taken = s_axis_sample_tvalid && s_axis_sample_tready;
     next_header = header_index + int'(header_taken);
     next_sample = sample_index + int'(sample_taken);
     next_ended = headers_ended + int'(header_taken && s_axis_header_tlast);
+    next_started = ping_frames_started + int'(sample_taken && !ping_frame_open);
+    next_ping_ended = ping_frames_ended + int'(sample_taken && s_axis_sample_tlast);
+    if (sample_taken)
+      ping_frame_open <= !s_axis_sample_tlast;
 
     if (sample_taken) begin
       last_sample_time <= $realtime;
@@ -327,6 +347,7 @@ module moco_tb;
     end
 
     sample_held_cycles <= (s_axis_sample_tvalid && !s_axis_sample_tready) ? sample_held_cycles + 1 : 0;
+    header_held_cycles <= (s_axis_header_tvalid && !s_axis_header_tready) ? header_held_cycles + 1 : 0;
     if (header_taken && header_index % 9 == 0 && sample_index > header_index / 9 * int'(case_ping_len))
       samples_first <= samples_first + 1;
 
@@ -334,12 +355,17 @@ module moco_tb;
       next_header = 0;
       next_sample = 0;
       next_ended = 0;
+      next_started = 0;
+      next_ping_ended = 0;
+      ping_frame_open <= 0;
       ping_ends <= 0;
       driver_epoch <= stream_epoch;
     end
     header_index <= next_header;
     sample_index <= next_sample;
     headers_ended <= next_ended;
+    ping_frames_started <= next_started;
+    ping_frames_ended <= next_ping_ended;
 
     // Header stream. With case flag 2 header k waits, with no way out, until the first sample
     // of ping k-1 has been taken, counting pings by N and headers by tlast.
@@ -348,7 +374,9 @@ module moco_tb;
     end else if (!s_axis_header_tvalid || header_taken) begin
       if (next_header < header_count && chance(valid_percent)
           && (!header_late || next_header / 9 * int'(case_ping_len) < next_sample || sample_held_cycles >= 8)
-          && (!case_flags[2] || next_ended == 0 || (next_ended - 1) * int'(case_ping_len) < next_sample)) begin
+          && (!case_flags[2] || next_ended == 0 || (next_ended - 1) * int'(case_ping_len) < next_sample)
+          && (frame_order != FRAMES_IN_STEP || next_ping_ended >= next_ended)
+          && (frame_order != FRAMES_OVERLAP || next_started >= next_ended)) begin
         s_axis_header_tvalid <= 1'b1;
         s_axis_header_tdata <= header_mem[next_header][63:0];
         s_axis_header_tlast <= header_mem[next_header][64];
@@ -361,7 +389,8 @@ module moco_tb;
     if (!streams_on || driver_epoch != stream_epoch) begin
       s_axis_sample_tvalid <= 1'b0;
     end else if (!s_axis_sample_tvalid || sample_taken) begin
-      if (next_sample < sample_count && chance(valid_percent)) begin
+      if (next_sample < sample_count && chance(valid_percent)
+          && (frame_order == FRAMES_FREE || next_ended > next_ping_ended)) begin
         s_axis_sample_tvalid <= 1'b1;
         s_axis_sample_tdata <= sample_mem[next_sample][31:0];
         s_axis_sample_tlast <= sample_mem[next_sample][32];
@@ -1939,6 +1968,145 @@ module moco_tb;
     ahb_check(ADDR_KERNEL + 12'h3FC, 32'h0000_1234);
   endtask
 
+  // FRAMING LIVENESS
+  // A source that keeps headers and pings in step must never be left waiting after a framing error,
+  // whichever pairing the block then follows. So every beat offered must be taken within
+  // LIVENESS_WAIT cycles, the last ping of the track must be written, and END_TRACK must bring
+  // the track to DONE. Lines are checked for framing only, because their pings depend on the pairing.
+  localparam int LIVENESS_PINGS = 10;
+  localparam int LIVENESS_PING_LEN = 64;
+  localparam int LIVENESS_WAIT = 1000;
+  localparam int LIVENESS_SETTLE = 200;     // cycles for a ping to reach the ring and the count
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_HEADER_LONG = 1;     // header 1 as 27 beats, tlast on beat 26
+  localparam int FAULT_PING_LONG = 2;       // ping 1 as 2N samples, tlast on the last
+
+  int longest_wait = 0;
+  bit stalled = 0;
+
+  // Until the source has sent up to header_count and sample_count, or a beat waits too long
+  task automatic wait_source_taken(input string step);
+    string waiting;
+
+    while (header_index < header_count || sample_index < sample_count) begin
+      @(posedge clk);
+      if (header_held_cycles > longest_wait)
+        longest_wait = header_held_cycles;
+      if (sample_held_cycles > longest_wait)
+        longest_wait = sample_held_cycles;
+      if (header_held_cycles > LIVENESS_WAIT || sample_held_cycles > LIVENESS_WAIT) begin
+        waiting = header_held_cycles > LIVENESS_WAIT ? "header beat" : "sample";
+        fail($sformatf("%s, %s: a %s waits for %0d cycles, after %0d header beats and %0d samples were taken",
+                       case_name, step, waiting, LIVENESS_WAIT, header_index, sample_index));
+        stalled = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_framing_liveness(input int order, input int fault);
+    int header_total;
+    int sample_total;
+    int beats;
+    int samples;
+    logic [31:0] pings_before;
+    logic [31:0] pings_after;
+    logic [31:0] pings_written;
+    logic [31:0] errors;
+    logic [31:0] expected_errors;
+    logic [31:0] optional_errors;
+    string source;
+    string outcome;
+
+    reset_both(0);
+    source = order == FRAMES_IN_STEP ? "headers and pings in step" : "overlapping headers";
+    case (fault)
+      FAULT_HEADER_LONG: case_name = {source, " with a 27-beat header 1"};
+      FAULT_PING_LONG: case_name = {source, " with a 2N-sample ping 1"};
+      default: case_name = {source, " with no fault"};
+    endcase
+
+    // Track
+    header_total = 0;
+    sample_total = 0;
+    for (int ping = 0; ping < LIVENESS_PINGS; ping++) begin
+      beats = (ping == 1 && fault == FAULT_HEADER_LONG) ? 3 * moco_pkg::HEADER_BEATS : moco_pkg::HEADER_BEATS;
+      for (int beat = 0; beat < beats; beat++)
+        header_mem[header_total + beat] = {3'b000, beat == beats - 1, beat == 0 ? 64'(ping) << 16 : 64'h0};
+      header_total += beats;
+      samples = (ping == 1 && fault == FAULT_PING_LONG) ? 2 * LIVENESS_PING_LEN : LIVENESS_PING_LEN;
+      for (int bin = 0; bin < samples; bin++)
+        sample_mem[sample_total + bin] = {3'b000, bin == samples - 1, $urandom};
+      sample_total += samples;
+    end
+    out_count = LIVENESS_PINGS * LIVENESS_PING_LEN;
+    for (int i = 0; i < out_count; i++)
+      out_mem[i] = {2'b00, i % LIVENESS_PING_LEN == 0, i % LIVENESS_PING_LEN == LIVENESS_PING_LEN - 1, 32'h0};
+    case_ping_len = LIVENESS_PING_LEN;
+    case_grid_count = LIVENESS_PINGS;
+    compare_data = 0;
+    frame_order = order;
+    longest_wait = 0;
+    stalled = 0;
+
+    // Every frame but the last pair
+    header_count = header_total - moco_pkg::HEADER_BEATS;
+    sample_count = sample_total - LIVENESS_PING_LEN;
+    start_streams(100, 100);
+    ahb_write(ADDR_PING_LEN, LIVENESS_PING_LEN, 0);
+    ahb_write(ADDR_GRID_START, 32'h0, 0);
+    ahb_write(ADDR_GRID_STEP, 32'h0001_0000, 0);
+    ahb_write(ADDR_GRID_COUNT, LIVENESS_PINGS, 0);
+    ahb_write(ADDR_CTRL, 32'h1, 0);
+    wait_source_taken("before the last ping");
+
+    // The last header and ping
+    if (!stalled) begin
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      ahb_read(ADDR_PING_COUNT, pings_before);
+      header_count = header_total;
+      sample_count = sample_total;
+      wait_source_taken("the last ping");
+    end
+    if (!stalled) begin
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      ahb_read(ADDR_PING_COUNT, pings_after);
+      if (pings_after != pings_before + 1)
+        fail($sformatf("%s: ping count %0d before the last ping and %0d after it", case_name, pings_before,
+                       pings_after));
+    end
+
+    // End of track
+    if (!stalled) begin
+      ahb_write(ADDR_CTRL, 32'h3, 0);
+      wait_outputs();
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      if (out_index != out_count)
+        fail($sformatf("%s: %0d output beats after END_TRACK, expected %0d", case_name, out_index, out_count));
+      ahb_check(ADDR_STATUS, STATUS_DONE);
+      ahb_check(ADDR_LINE_COUNT, LIVENESS_PINGS);
+    end
+
+    // Sticky errors. Whether an over-long ping also counts as lost depends on the pairing.
+    expected_errors = fault == FAULT_HEADER_LONG ? ERROR_HEADER_LONG : fault == FAULT_PING_LONG ? ERROR_SAMPLE_LATE : 32'h0;
+    optional_errors = fault == FAULT_PING_LONG ? ERROR_PING_LOST : 32'h0;
+    ahb_read(ADDR_ERROR, errors);
+    if ((errors & ~optional_errors) !== expected_errors)
+      fail($sformatf("%s: ERROR reads %02h, expected %02h", case_name, errors, expected_errors));
+    ahb_read(ADDR_PING_COUNT, pings_written);
+    outcome = stalled ? "stalled" : "completed";
+    $display("%s: %s, longest wait for a beat %0d cycles, %0d pings written, ERROR %02h", case_name, outcome,
+             longest_wait, pings_written, errors);
+
+    stop_streams();
+    frame_order = FRAMES_FREE;
+    compare_data = 1;
+
+    // The next reset then falls between clk edges, so the port monitor sees it after the flops.
+    @(negedge clk);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2019,6 +2187,13 @@ module moco_tb;
       "registers": begin
         watchdog_cycles = 50000;
         test_registers();
+      end
+      "framing_liveness": begin
+        watchdog_cycles = 60000;
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_NONE);
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_HEADER_LONG);
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
+        test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -75,13 +75,19 @@ bench-netlist-latency-%:
 	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories)
 	@grep -E '^(latency|FIGURE [a-z]+_latency)' $(BENCH_LATENCY)/netlist_$*/sim.log
 
-# FRAMING LIVENESS
+# FRAMING LIVENESS AND CORE RESET SKEW
+# The skew module forces flops inside the design, so its runs stay out of the sign-off bench.
 BENCH_RECOVERY := build/bench_recovery
+BENCH_SKEW_RUNS := bridge_skew
 
 .PHONY: bench-recovery bench-framing-liveness
 
-bench-recovery: bench-framing-liveness
+bench-recovery: bench-framing-liveness $(addprefix bench-skew-,$(BENCH_SKEW_RUNS))
 
 bench-framing-liveness:
 	$(call bench_files,$(BENCH_RECOVERY)/framing_liveness)
 	$(call bench_run,$(BENCH_RECOVERY)/framing_liveness,moco_tb,+test=framing_liveness +clear_memories)
+
+bench-skew-%:
+	$(call bench_files,$(BENCH_RECOVERY)/$*,,tests/reset_skew.sv)
+	$(call bench_run,$(BENCH_RECOVERY)/$*,moco_tb,+test=$*)

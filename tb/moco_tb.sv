@@ -36,6 +36,22 @@ package moco_tb_pins;
 
 endpackage
 
+// Flop skew at a core reset, applied where tests/reset_skew.sv is bound
+package moco_tb_skew;
+
+  typedef enum int {
+    NONE,
+    BRIDGE_REQUEST_LATE,     // the AHB bridge request keeps its value at the hclk edge after the fall
+    STATE_SPLIT_ERROR,       // bit 0 of the AHB state does
+    STATE_SPLIT_OKAY         // bit 0 of the AHB state and the error flag do
+  } skew_t;
+
+  skew_t armed = NONE;
+  bit access_seen = 0;       // the access to cut is at the flops that skew, seen at a falling clock edge
+  int applied = 0;
+
+endpackage
+
 module moco_tb;
 
   // LIMITS AND ADDRESSES
@@ -2107,6 +2123,95 @@ module moco_tb;
     @(negedge clk);
   endtask
 
+  // CORE RESET SKEW
+  // In these runs tests/reset_skew.sv lets chosen flops keep their old value at the first edge after
+  // rst_n falls, as placement skew can where a flop reads an asynchronously reset signal as data.
+  // Without it bound, no skew is applied and the tests fail.
+  localparam realtime RESET_LEAD = 0.3;       // ns from the rst_n fall to the hclk edge it cuts
+  localparam int BRIDGE_WAITS = 40;           // wait states allowed to a core register access after the reset
+
+  // Until the skew module sees the access to cut, or for the given cycles without it
+  task automatic wait_skew_access(input int cycles);
+    fork
+      wait (moco_tb_skew::access_seen);
+      repeat (cycles) @(posedge clk);
+    join_any
+    disable fork;
+  endtask
+
+  task automatic release_after_cut();
+    repeat (4) @(posedge hclk);
+    release_core_reset();
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // Accesses after the reset, each answered within BRIDGE_WAITS wait states
+  task automatic check_bridge_after_cut(input string cut);
+    bit error;
+    bit abandoned;
+    logic [31:0] value;
+    int waits;
+    logic [31:0] start;
+    string outcome;
+
+    start = 32'h0001_0000 + 32'(moco_tb_skew::applied);
+    for (int access = 0; access < 3; access++) begin
+      case (access)
+        0: ahb_transfer(0, ADDR_CTRL, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+        1: ahb_transfer(1, ADDR_GRID_START, start, HSIZE_WORD, error, value, waits, abandoned);
+        default: ahb_transfer(0, ADDR_GRID_START, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+      endcase
+      outcome = abandoned ? "without a response" : error ? "with ERROR" : "with OKAY";
+      if (abandoned || error || waits > BRIDGE_WAITS)
+        fail($sformatf("%s: access %0d after the reset ended %s after %0d wait states", cut, access, outcome, waits));
+      else if (access == 0 && value !== 32'h0)
+        fail($sformatf("%s: CTRL reads %08h after the reset", cut, value));
+      else if (access == 2 && value !== start)
+        fail($sformatf("%s: GRID_START reads %08h after writing %08h", cut, value, start));
+    end
+  endtask
+
+  // A read of CTRL waits in REQUEST when rst_n falls RESET_LEAD before an hclk edge. The cut falls
+  // on the first edge after the request rises, two edges before the acknowledge can return.
+  task automatic cut_bridge_read(input moco_tb_skew::skew_t skew, input string cut);
+    bit error;
+    bit abandoned;
+    logic [31:0] value;
+    int waits;
+    int applied;
+
+    applied = moco_tb_skew::applied;
+    moco_tb_skew::access_seen = 0;
+    moco_tb_skew::armed = skew;
+    fork
+      ahb_transfer(0, ADDR_CTRL, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+      begin
+        wait_skew_access(BRIDGE_WAITS);
+        #(10.0 - RESET_LEAD);
+        rst_n = 1'b0;
+        enable_requested = 0;
+      end
+    join
+    moco_tb_skew::armed = moco_tb_skew::NONE;
+
+    if (moco_tb_skew::applied != applied + 1)
+      fail($sformatf("%s: no skew applied, so the case was not reached", cut));
+    if (abandoned)
+      fail($sformatf("%s: the cut read of CTRL ended without a response, expected a two-cycle ERROR", cut));
+    else if (!error)
+      fail($sformatf("%s: the cut read of CTRL ended OKAY with hrdata %08h, expected a two-cycle ERROR", cut, value));
+    release_after_cut();
+    check_bridge_after_cut(cut);
+    $display("%s: done", cut);
+  endtask
+
+  task automatic test_bridge_skew();
+    reset_both(0);
+    cut_bridge_read(moco_tb_skew::STATE_SPLIT_OKAY, "state split to FINISH, error flag late");
+    cut_bridge_read(moco_tb_skew::STATE_SPLIT_ERROR, "state split to FINISH");
+    cut_bridge_read(moco_tb_skew::BRIDGE_REQUEST_LATE, "bridge request late");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2194,6 +2299,10 @@ module moco_tb;
         test_framing_liveness(FRAMES_IN_STEP, FAULT_HEADER_LONG);
         test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
+      end
+      "bridge_skew": begin
+        watchdog_cycles = 20000;
+        test_bridge_skew();
       end
       default: fail({"unknown test ", test_name});
     endcase

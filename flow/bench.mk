@@ -78,7 +78,7 @@ bench-netlist-latency-%:
 # FRAMING LIVENESS AND CORE RESET SKEW
 # The skew module forces flops inside the design, so its runs stay out of the sign-off bench.
 BENCH_RECOVERY := build/bench_recovery
-BENCH_SKEW_RUNS := bridge_skew
+BENCH_SKEW_RUNS := bridge_skew kernel_skew
 
 .PHONY: bench-recovery bench-framing-liveness
 

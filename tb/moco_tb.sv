@@ -43,7 +43,8 @@ package moco_tb_skew;
     NONE,
     BRIDGE_REQUEST_LATE,     // the AHB bridge request keeps its value at the hclk edge after the fall
     STATE_SPLIT_ERROR,       // bit 0 of the AHB state does
-    STATE_SPLIT_OKAY         // bit 0 of the AHB state and the error flag do
+    STATE_SPLIT_OKAY,        // bit 0 of the AHB state and the error flag do
+    KERNEL_ENABLES_LATE      // the kernel macro enables clear after the address and data registers
   } skew_t;
 
   skew_t armed = NONE;
@@ -2129,6 +2130,13 @@ module moco_tb;
   // Without it bound, no skew is applied and the tests fail.
   localparam realtime RESET_LEAD = 0.3;       // ns from the rst_n fall to the hclk edge it cuts
   localparam int BRIDGE_WAITS = 40;           // wait states allowed to a core register access after the reset
+  localparam int KERNEL_CUT_WORD = 341;
+  localparam realtime KERNEL_RESET_LEAD = 0.25;   // ns from the rst_n fall to the kernel memory's edge
+  localparam int KERNEL_WRITE_CYCLES = 200;   // from the data phase of a kernel write to its macro write
+
+  function automatic logic [15:0] kernel_pattern(int word);
+    return 16'(word * 40503) ^ 16'h5A5A;
+  endfunction
 
   // Until the skew module sees the access to cut, or for the given cycles without it
   task automatic wait_skew_access(input int cycles);
@@ -2210,6 +2218,64 @@ module moco_tb;
     cut_bridge_read(moco_tb_skew::STATE_SPLIT_OKAY, "state split to FINISH, error flag late");
     cut_bridge_read(moco_tb_skew::STATE_SPLIT_ERROR, "state split to FINISH");
     cut_bridge_read(moco_tb_skew::BRIDGE_REQUEST_LATE, "bridge request late");
+  endtask
+
+  // Every kernel word is loaded, and a write of one more is cut by a core reset that falls just
+  // before the kernel memory's edge of that write, with the macro enables late. Afterwards every
+  // other word must hold its value, and the cut word either value.
+  task automatic test_kernel_skew();
+    bit error;
+    bit abandoned;
+    logic [31:0] value;
+    int waits;
+    int applied;
+    int wrong;
+    logic [15:0] expected;
+    logic [15:0] cut_value;
+    string other;
+    string kept;
+
+    reset_both(0);
+    for (int word = 0; word < 512; word++)
+      ahb_write(ADDR_KERNEL + 12'(4 * word), {16'h0, kernel_pattern(word)}, 0);
+
+    cut_value = ~kernel_pattern(KERNEL_CUT_WORD);
+    applied = moco_tb_skew::applied;
+    moco_tb_skew::access_seen = 0;
+    moco_tb_skew::armed = moco_tb_skew::KERNEL_ENABLES_LATE;
+    fork
+      ahb_transfer(1, ADDR_KERNEL + 12'(4 * KERNEL_CUT_WORD), {16'h0, cut_value}, HSIZE_WORD, error, value, waits,
+                   abandoned);
+      begin
+        wait_skew_access(KERNEL_WRITE_CYCLES);
+        #(clk_period_ns / 2.0 - KERNEL_RESET_LEAD);
+        rst_n = 1'b0;
+        enable_requested = 0;
+      end
+    join
+    moco_tb_skew::armed = moco_tb_skew::NONE;
+
+    if (moco_tb_skew::applied != applied + 1)
+      fail("kernel write cut by a core reset: no skew applied, so the case was not reached");
+    if (abandoned || !error)
+      fail("kernel write cut by a core reset did not end with ERROR");
+    release_after_cut();
+
+    wrong = 0;
+    for (int word = 0; word < 512; word++) begin
+      ahb_read(ADDR_KERNEL + 12'(4 * word), value);
+      expected = kernel_pattern(word);
+      if (word == KERNEL_CUT_WORD)
+        kept = value === {16'h0, expected} ? "its old value" : value === {16'h0, cut_value} ? "the new value" : "neither value";
+      if (value !== {16'h0, expected} && !(word == KERNEL_CUT_WORD && value === {16'h0, cut_value})) begin
+        wrong++;
+        other = word == KERNEL_CUT_WORD ? $sformatf(" or %04h", cut_value) : "";
+        fail($sformatf("KERNEL[%0d] reads %08h after a write to KERNEL[%0d] was cut by a core reset, expected %04h%s",
+                       word, value, KERNEL_CUT_WORD, expected, other));
+      end
+    end
+    $display("kernel write cut by a core reset: %0d of 512 words wrong, KERNEL[%0d] holds %s", wrong, KERNEL_CUT_WORD,
+             kept);
   endtask
 
   // MAIN
@@ -2303,6 +2369,10 @@ module moco_tb;
       "bridge_skew": begin
         watchdog_cycles = 20000;
         test_bridge_skew();
+      end
+      "kernel_skew": begin
+        watchdog_cycles = 60000;
+        test_kernel_skew();
       end
       default: fail({"unknown test ", test_name});
     endcase

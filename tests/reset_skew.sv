@@ -4,6 +4,8 @@ bind moco_tb moco_tb_reset_skew u_reset_skew ();
 
 module moco_tb_reset_skew;
 
+  localparam realtime ENABLE_SKEW = 0.5;     // ns by which the kernel macro enables clear late
+
   // AHB SLAVE
   // The flops named by the armed skew keep the value that they held before rst_n fell. Each is set
   // back 0.1 ns after the edge, when nothing samples it, and released, so the design goes on from
@@ -66,6 +68,29 @@ module moco_tb_reset_skew;
         #0.1;
         release moco_tb.dut.u_ahb.error_q;
       end
+    end
+  end
+
+  // KERNEL PORT
+  // The enables stay high for ENABLE_SKEW after the rst_n fall, so the macro edge inside that time
+  // sees them with the address and data registers already reset.
+  always @(negedge moco_tb.clk) begin : kernel_write_seen
+    if (moco_tb_skew::armed == moco_tb_skew::KERNEL_ENABLES_LATE && moco_tb.dut.u_regrid.u_kernel.port_men === 1'b1
+        && moco_tb.dut.u_regrid.u_kernel.port_wen === 1'b1)
+      moco_tb_skew::access_seen = 1;
+  end
+
+  always @(negedge moco_tb.rst_n) begin : kernel_skew
+    if (moco_tb_skew::armed == moco_tb_skew::KERNEL_ENABLES_LATE && moco_tb_skew::access_seen) begin
+      force moco_tb.dut.u_regrid.u_kernel.port_men = 1'b1;
+      force moco_tb.dut.u_regrid.u_kernel.port_wen = 1'b1;
+      #ENABLE_SKEW;
+      force moco_tb.dut.u_regrid.u_kernel.port_men = 1'b0;
+      force moco_tb.dut.u_regrid.u_kernel.port_wen = 1'b0;
+      release moco_tb.dut.u_regrid.u_kernel.port_men;
+      release moco_tb.dut.u_regrid.u_kernel.port_wen;
+      moco_tb_skew::applied++;
+      $display("skew: kernel macro enables clear %0.1f ns after the rst_n fall", ENABLE_SKEW);
     end
   end
 

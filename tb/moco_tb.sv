@@ -2364,6 +2364,7 @@ module moco_tb;
         test_framing_liveness(FRAMES_IN_STEP, FAULT_NONE);
         test_framing_liveness(FRAMES_IN_STEP, FAULT_HEADER_LONG);
         test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
+        test_framing_liveness(FRAMES_OVERLAP, FAULT_HEADER_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
       end
       "bridge_skew": begin

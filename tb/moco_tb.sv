@@ -2130,9 +2130,9 @@ module moco_tb;
   // Without it bound, no skew is applied and the tests fail.
   localparam realtime RESET_LEAD = 0.3;       // ns from the rst_n fall to the hclk edge it cuts
   localparam int BRIDGE_WAITS = 40;           // wait states allowed to a core register access after the reset
+  localparam int SKEW_ACCESS_CYCLES = 200;    // from the start of the access to cut to its skewed flops
   localparam int KERNEL_CUT_WORD = 341;
   localparam realtime KERNEL_RESET_LEAD = 0.25;   // ns from the rst_n fall to the kernel memory's edge
-  localparam int KERNEL_WRITE_CYCLES = 200;   // from the data phase of a kernel write to its macro write
 
   function automatic logic [15:0] kernel_pattern(int word);
     return 16'(word * 40503) ^ 16'h5A5A;
@@ -2194,7 +2194,7 @@ module moco_tb;
     fork
       ahb_transfer(0, ADDR_CTRL, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
       begin
-        wait_skew_access(BRIDGE_WAITS);
+        wait_skew_access(SKEW_ACCESS_CYCLES);
         #(10.0 - RESET_LEAD);
         rst_n = 1'b0;
         enable_requested = 0;
@@ -2247,7 +2247,7 @@ module moco_tb;
       ahb_transfer(1, ADDR_KERNEL + 12'(4 * KERNEL_CUT_WORD), {16'h0, cut_value}, HSIZE_WORD, error, value, waits,
                    abandoned);
       begin
-        wait_skew_access(KERNEL_WRITE_CYCLES);
+        wait_skew_access(SKEW_ACCESS_CYCLES);
         #(clk_period_ns / 2.0 - KERNEL_RESET_LEAD);
         rst_n = 1'b0;
         enable_requested = 0;

@@ -8,9 +8,7 @@ module moco_tb_reset_skew;
 
   // AHB SLAVE
   // The flops named by the armed skew keep the value that they held before rst_n fell. Each is set
-  // back 0.1 ns after the edge, when nothing samples it, and released, so the design goes on from
-  // it. Forces take constants, because a simulator may follow a forced variable's operands.
-  logic       request_before;
+  // back 0.1 ns after the edge, when nothing samples it, and released, so the design goes on from it.
   logic [1:0] state_before;
   logic       error_before;
   logic [1:0] state_after;
@@ -25,7 +23,6 @@ module moco_tb_reset_skew;
   always @(negedge moco_tb.rst_n) begin : bridge_skew
     if (moco_tb_skew::armed inside {moco_tb_skew::BRIDGE_REQUEST_LATE, moco_tb_skew::STATE_SPLIT_ERROR,
                                     moco_tb_skew::STATE_SPLIT_OKAY} && moco_tb_skew::access_seen) begin
-      request_before = moco_tb.dut.u_ahb.bridge_req;
       state_before = moco_tb.dut.u_ahb.state;
       error_before = moco_tb.dut.u_ahb.error_q;
       @(posedge moco_tb.hclk);

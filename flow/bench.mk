@@ -85,3 +85,20 @@ bench-netlist-latency-%:
 	  rtl/moco_pkg.sv $(TOP)/6_final.v $(LANE)/6_final.v tb/moco_tb.sv tests/latency_probes.sv > $(BENCH_LATENCY)/netlist_$*/files.f
 	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories) \
 	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; exit $$status
+
+# FRAMING LIVENESS AND CORE RESET SKEW
+# The skew module forces flops inside the design, so its runs stay out of the sign-off bench.
+BENCH_RECOVERY := build/bench_recovery
+BENCH_SKEW_RUNS := bridge_skew kernel_skew
+
+.PHONY: bench-recovery bench-framing-liveness
+
+bench-recovery: bench-framing-liveness $(addprefix bench-skew-,$(BENCH_SKEW_RUNS))
+
+bench-framing-liveness:
+	$(call bench_files,$(BENCH_RECOVERY)/framing_liveness)
+	$(call bench_run,$(BENCH_RECOVERY)/framing_liveness,moco_tb,+test=framing_liveness +clear_memories)
+
+bench-skew-%:
+	$(call bench_files,$(BENCH_RECOVERY)/$*,,tests/reset_skew.sv)
+	$(call bench_run,$(BENCH_RECOVERY)/$*,moco_tb,+test=$*)

@@ -36,6 +36,23 @@ package moco_tb_pins;
 
 endpackage
 
+// Flop skew at a core reset, applied where tests/reset_skew.sv is bound
+package moco_tb_skew;
+
+  typedef enum int {
+    NONE,
+    BRIDGE_REQUEST_LATE,     // the AHB bridge request keeps its value at the hclk edge after the fall
+    STATE_SPLIT_ERROR,       // bit 0 of the AHB state does
+    STATE_SPLIT_OKAY,        // bit 0 of the AHB state and the error flag do
+    KERNEL_ENABLES_LATE      // the kernel macro enables clear after the address and data registers
+  } skew_t;
+
+  skew_t armed = NONE;
+  bit access_seen = 0;       // the access to cut is at the flops that skew, seen at a falling clock edge
+  int applied = 0;
+
+endpackage
+
 module moco_tb;
 
   // LIMITS AND ADDRESSES
@@ -74,6 +91,8 @@ module moco_tb;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h10;
   localparam logic [31:0] ERROR_HEADER_SHORT = 32'h04;
   localparam logic [31:0] ERROR_HEADER_LONG = 32'h08;
+  localparam logic [31:0] ERROR_SAMPLE_LATE = 32'h02;
+  localparam logic [31:0] ERROR_PING_LOST = 32'h10;
 
   logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h400, 12'h7FC, 12'h006};   // 12'h006 is a misaligned word
 
@@ -282,9 +301,17 @@ module moco_tb;
   bit compare_data = 1;        // clear to check only tuser and tlast
   int valid_percent = 100;
   bit header_late = 0;         // a header waits for its ping to start or the samples to stall
+  int frame_order = 0;         // one of the source orders below
   int ready_percent = 100;
   int stream_epoch = 0;        // a change restarts both drivers and the checker
   bit enable_requested = 0;    // CTRL.ENABLE written since the last core reset
+
+  // Source orders, with headers and pings counted by tlast. In step, header k is sent once ping k-1 has
+  // been taken and ping k once header k has been taken. With overlap, header k is sent once ping k-1 has
+  // started, and ping k still waits for header k to be taken.
+  localparam int FRAMES_FREE = 0;
+  localparam int FRAMES_IN_STEP = 1;
+  localparam int FRAMES_OVERLAP = 2;
 
   function automatic bit chance(int percent);
     if (percent >= 100)
@@ -299,6 +326,10 @@ module moco_tb;
   int headers_ended = 0;       // header beats with tlast taken
   int ping_ends = 0;
   int sample_held_cycles = 0;
+  int header_held_cycles = 0;
+  int ping_frames_started = 0;
+  int ping_frames_ended = 0;
+  bit ping_frame_open = 0;
   int samples_first = 0;       // pings whose first sample was taken before their header started
   int header_marks = 0;        // source frames taken, each closed by flag bit 1 of its last beat
   int sample_marks = 0;
@@ -316,6 +347,8 @@ module moco_tb;
     int next_header_marks;
     int next_sample_marks;
     bit next_open;
+    int next_started;
+    int next_ping_ended;
 
     header_taken = s_axis_header_tvalid && s_axis_header_tready;
     sample_taken = s_axis_sample_tvalid && s_axis_sample_tready;
@@ -325,6 +358,10 @@ module moco_tb;
     next_header_marks = header_marks + int'(header_taken && header_mem[header_index][65]);
     next_sample_marks = sample_marks + int'(sample_taken && sample_mem[sample_index][33]);
     next_open = sample_taken ? !sample_mem[sample_index][33] : sample_open;
+    next_started = ping_frames_started + int'(sample_taken && !ping_frame_open);
+    next_ping_ended = ping_frames_ended + int'(sample_taken && s_axis_sample_tlast);
+    if (sample_taken)
+      ping_frame_open <= !s_axis_sample_tlast;
 
     if (sample_taken) begin
       last_sample_time <= $realtime;
@@ -336,6 +373,7 @@ module moco_tb;
     end
 
     sample_held_cycles <= (s_axis_sample_tvalid && !s_axis_sample_tready) ? sample_held_cycles + 1 : 0;
+    header_held_cycles <= (s_axis_header_tvalid && !s_axis_header_tready) ? header_held_cycles + 1 : 0;
     if (header_taken && header_index % 9 == 0 && sample_index > header_index / 9 * int'(case_ping_len))
       samples_first <= samples_first + 1;
 
@@ -346,6 +384,9 @@ module moco_tb;
       next_header_marks = 0;
       next_sample_marks = 0;
       next_open = 0;
+      next_started = 0;
+      next_ping_ended = 0;
+      ping_frame_open <= 0;
       ping_ends <= 0;
       driver_epoch <= stream_epoch;
     end
@@ -355,6 +396,8 @@ module moco_tb;
     header_marks <= next_header_marks;
     sample_marks <= next_sample_marks;
     sample_open <= next_open;
+    ping_frames_started <= next_started;
+    ping_frames_ended <= next_ping_ended;
 
     // Header stream. With case flag 2 header k waits, with no way out, until the first sample
     // of ping k-1 has been taken, counting pings by N and headers by tlast. Flags 3 to 5 count
@@ -366,7 +409,9 @@ module moco_tb;
           && (!header_late || next_header / 9 * int'(case_ping_len) < next_sample || sample_held_cycles >= 8)
           && (!case_flags[2] || next_ended == 0 || (next_ended - 1) * int'(case_ping_len) < next_sample)
           && (!case_flags[4] || next_header_marks <= next_sample_marks)
-          && (!case_flags[5] || next_header_marks <= next_sample_marks + int'(next_open))) begin
+          && (!case_flags[5] || next_header_marks <= next_sample_marks + int'(next_open))
+          && (frame_order != FRAMES_IN_STEP || next_ping_ended >= next_ended)
+          && (frame_order != FRAMES_OVERLAP || next_started >= next_ended)) begin
         s_axis_header_tvalid <= 1'b1;
         s_axis_header_tdata <= header_mem[next_header][63:0];
         s_axis_header_tlast <= header_mem[next_header][64];
@@ -380,7 +425,8 @@ module moco_tb;
       s_axis_sample_tvalid <= 1'b0;
     end else if (!s_axis_sample_tvalid || sample_taken) begin
       if (next_sample < sample_count && chance(valid_percent)
-          && (!case_flags[3] || next_sample_marks < next_header_marks)) begin
+          && (!case_flags[3] || next_sample_marks < next_header_marks)
+          && (frame_order == FRAMES_FREE || next_ended > next_ping_ended)) begin
         s_axis_sample_tvalid <= 1'b1;
         s_axis_sample_tdata <= sample_mem[next_sample][31:0];
         s_axis_sample_tlast <= sample_mem[next_sample][32];
@@ -2118,6 +2164,299 @@ module moco_tb;
     stop_streams();
   endtask
 
+  // FRAMING LIVENESS
+  // A source that keeps headers and pings in step must never be left waiting after a framing error,
+  // whichever pairing the block then follows. So every beat offered must be taken within
+  // LIVENESS_WAIT cycles, the last ping of the track must be written, and END_TRACK must bring
+  // the track to DONE. Lines are checked for framing only, because their pings depend on the pairing.
+  localparam int LIVENESS_PINGS = 10;
+  localparam int LIVENESS_PING_LEN = 64;
+  localparam int LIVENESS_WAIT = 1000;
+  localparam int LIVENESS_SETTLE = 200;     // cycles for a ping to reach the ring and the count
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_HEADER_LONG = 1;     // header 1 as 27 beats, tlast on beat 26
+  localparam int FAULT_PING_LONG = 2;       // ping 1 as 2N samples, tlast on the last
+
+  int longest_wait = 0;
+  bit stalled = 0;
+
+  // Until the source has sent up to header_count and sample_count, or a beat waits too long
+  task automatic wait_source_taken(input string step);
+    string waiting;
+
+    while (header_index < header_count || sample_index < sample_count) begin
+      @(posedge clk);
+      if (header_held_cycles > longest_wait)
+        longest_wait = header_held_cycles;
+      if (sample_held_cycles > longest_wait)
+        longest_wait = sample_held_cycles;
+      if (header_held_cycles > LIVENESS_WAIT || sample_held_cycles > LIVENESS_WAIT) begin
+        waiting = header_held_cycles > LIVENESS_WAIT ? "header beat" : "sample";
+        fail($sformatf("%s, %s: a %s waits for %0d cycles, after %0d header beats and %0d samples were taken",
+                       case_name, step, waiting, LIVENESS_WAIT, header_index, sample_index));
+        stalled = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_framing_liveness(input int order, input int fault);
+    int header_total;
+    int sample_total;
+    int beats;
+    int samples;
+    logic [31:0] pings_before;
+    logic [31:0] pings_after;
+    logic [31:0] pings_written;
+    logic [31:0] errors;
+    logic [31:0] expected_errors;
+    logic [31:0] optional_errors;
+    string source;
+    string outcome;
+
+    reset_both(0);
+    source = order == FRAMES_IN_STEP ? "headers and pings in step" : "overlapping headers";
+    case (fault)
+      FAULT_HEADER_LONG: case_name = {source, " with a 27-beat header 1"};
+      FAULT_PING_LONG: case_name = {source, " with a 2N-sample ping 1"};
+      default: case_name = {source, " with no fault"};
+    endcase
+
+    // Track
+    header_total = 0;
+    sample_total = 0;
+    for (int ping = 0; ping < LIVENESS_PINGS; ping++) begin
+      beats = (ping == 1 && fault == FAULT_HEADER_LONG) ? 3 * moco_pkg::HEADER_BEATS : moco_pkg::HEADER_BEATS;
+      for (int beat = 0; beat < beats; beat++)
+        header_mem[header_total + beat] = {3'b000, beat == beats - 1, beat == 0 ? 64'(ping) << 16 : 64'h0};
+      header_total += beats;
+      samples = (ping == 1 && fault == FAULT_PING_LONG) ? 2 * LIVENESS_PING_LEN : LIVENESS_PING_LEN;
+      for (int bin = 0; bin < samples; bin++)
+        sample_mem[sample_total + bin] = {3'b000, bin == samples - 1, $urandom};
+      sample_total += samples;
+    end
+    out_count = LIVENESS_PINGS * LIVENESS_PING_LEN;
+    for (int i = 0; i < out_count; i++)
+      out_mem[i] = {2'b00, i % LIVENESS_PING_LEN == 0, i % LIVENESS_PING_LEN == LIVENESS_PING_LEN - 1, 32'h0};
+    case_ping_len = LIVENESS_PING_LEN;
+    case_grid_count = LIVENESS_PINGS;
+    compare_data = 0;
+    frame_order = order;
+    longest_wait = 0;
+    stalled = 0;
+
+    // Every frame but the last pair
+    header_count = header_total - moco_pkg::HEADER_BEATS;
+    sample_count = sample_total - LIVENESS_PING_LEN;
+    start_streams(100, 100);
+    ahb_write(ADDR_PING_LEN, LIVENESS_PING_LEN, 0);
+    ahb_write(ADDR_GRID_START, 32'h0, 0);
+    ahb_write(ADDR_GRID_STEP, 32'h0001_0000, 0);
+    ahb_write(ADDR_GRID_COUNT, LIVENESS_PINGS, 0);
+    ahb_write(ADDR_CTRL, 32'h1, 0);
+    wait_source_taken("before the last ping");
+
+    // The last header and ping
+    if (!stalled) begin
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      ahb_read(ADDR_PING_COUNT, pings_before);
+      header_count = header_total;
+      sample_count = sample_total;
+      wait_source_taken("the last ping");
+    end
+    if (!stalled) begin
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      ahb_read(ADDR_PING_COUNT, pings_after);
+      if (pings_after != pings_before + 1)
+        fail($sformatf("%s: ping count %0d before the last ping and %0d after it", case_name, pings_before,
+                       pings_after));
+    end
+
+    // End of track
+    if (!stalled) begin
+      ahb_write(ADDR_CTRL, 32'h3, 0);
+      wait_outputs();
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      if (out_index != out_count)
+        fail($sformatf("%s: %0d output beats after END_TRACK, expected %0d", case_name, out_index, out_count));
+      ahb_check(ADDR_STATUS, STATUS_DONE);
+      ahb_check(ADDR_LINE_COUNT, LIVENESS_PINGS);
+    end
+
+    // Sticky errors. Whether an over-long ping also counts as lost depends on the pairing.
+    expected_errors = fault == FAULT_HEADER_LONG ? ERROR_HEADER_LONG : fault == FAULT_PING_LONG ? ERROR_SAMPLE_LATE : 32'h0;
+    optional_errors = fault == FAULT_PING_LONG ? ERROR_PING_LOST : 32'h0;
+    ahb_read(ADDR_ERROR, errors);
+    if ((errors & ~optional_errors) !== expected_errors)
+      fail($sformatf("%s: ERROR reads %02h, expected %02h", case_name, errors, expected_errors));
+    ahb_read(ADDR_PING_COUNT, pings_written);
+    outcome = stalled ? "stalled" : "completed";
+    $display("%s: %s, longest wait for a beat %0d cycles, %0d pings written, ERROR %02h", case_name, outcome,
+             longest_wait, pings_written, errors);
+
+    stop_streams();
+    frame_order = FRAMES_FREE;
+    compare_data = 1;
+
+    // The next reset then falls between clk edges, so the port monitor sees it after the flops.
+    @(negedge clk);
+  endtask
+
+  // CORE RESET SKEW
+  // In these runs tests/reset_skew.sv lets chosen flops keep their old value at the first edge after
+  // rst_n falls, as placement skew can where a flop reads an asynchronously reset signal as data.
+  // Without it bound, no skew is applied and the tests fail.
+  localparam realtime RESET_LEAD = 0.3;       // ns from the rst_n fall to the hclk edge it cuts
+  localparam int BRIDGE_WAITS = 40;           // wait states allowed to a core register access after the reset
+  localparam int SKEW_ACCESS_CYCLES = 200;    // from the start of the access to cut to its skewed flops
+  localparam int KERNEL_CUT_WORD = 341;
+  localparam realtime KERNEL_RESET_LEAD = 0.25;   // ns from the rst_n fall to the kernel memory's edge
+
+  function automatic logic [15:0] kernel_pattern(int word);
+    return 16'(word * 40503) ^ 16'h5A5A;
+  endfunction
+
+  // Until the skew module sees the access to cut, or for the given cycles without it
+  task automatic wait_skew_access(input int cycles);
+    fork
+      wait (moco_tb_skew::access_seen);
+      repeat (cycles) @(posedge clk);
+    join_any
+    disable fork;
+  endtask
+
+  task automatic release_after_cut();
+    repeat (4) @(posedge hclk);
+    release_core_reset();
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // Accesses after the reset, each answered within BRIDGE_WAITS wait states
+  task automatic check_bridge_after_cut(input string cut);
+    bit error;
+    bit abandoned;
+    logic [31:0] value;
+    int waits;
+    logic [31:0] start;
+    string outcome;
+
+    start = 32'h0001_0000 + 32'(moco_tb_skew::applied);
+    for (int access = 0; access < 3; access++) begin
+      case (access)
+        0: ahb_transfer(0, ADDR_CTRL, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+        1: ahb_transfer(1, ADDR_GRID_START, start, HSIZE_WORD, error, value, waits, abandoned);
+        default: ahb_transfer(0, ADDR_GRID_START, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+      endcase
+      outcome = abandoned ? "without a response" : error ? "with ERROR" : "with OKAY";
+      if (abandoned || error || waits > BRIDGE_WAITS)
+        fail($sformatf("%s: access %0d after the reset ended %s after %0d wait states", cut, access, outcome, waits));
+      else if (access == 0 && value !== 32'h0)
+        fail($sformatf("%s: CTRL reads %08h after the reset", cut, value));
+      else if (access == 2 && value !== start)
+        fail($sformatf("%s: GRID_START reads %08h after writing %08h", cut, value, start));
+    end
+  endtask
+
+  // A read of CTRL waits in REQUEST when rst_n falls RESET_LEAD before an hclk edge. The cut falls
+  // on the first edge after the request rises, two edges before the acknowledge can return.
+  task automatic cut_bridge_read(input moco_tb_skew::skew_t skew, input string cut);
+    bit error;
+    bit abandoned;
+    logic [31:0] value;
+    int waits;
+    int applied;
+
+    applied = moco_tb_skew::applied;
+    moco_tb_skew::access_seen = 0;
+    moco_tb_skew::armed = skew;
+    fork
+      ahb_transfer(0, ADDR_CTRL, 32'h0, HSIZE_WORD, error, value, waits, abandoned);
+      begin
+        wait_skew_access(SKEW_ACCESS_CYCLES);
+        #(10.0 - RESET_LEAD);
+        rst_n = 1'b0;
+        enable_requested = 0;
+      end
+    join
+    moco_tb_skew::armed = moco_tb_skew::NONE;
+
+    if (moco_tb_skew::applied != applied + 1)
+      fail($sformatf("%s: no skew applied, so the case was not reached", cut));
+    if (abandoned)
+      fail($sformatf("%s: the cut read of CTRL ended without a response, expected a two-cycle ERROR", cut));
+    else if (!error)
+      fail($sformatf("%s: the cut read of CTRL ended OKAY with hrdata %08h, expected a two-cycle ERROR", cut, value));
+    release_after_cut();
+    check_bridge_after_cut(cut);
+    $display("%s: done", cut);
+  endtask
+
+  task automatic test_bridge_skew();
+    reset_both(0);
+    cut_bridge_read(moco_tb_skew::STATE_SPLIT_OKAY, "state split to FINISH, error flag late");
+    cut_bridge_read(moco_tb_skew::STATE_SPLIT_ERROR, "state split to FINISH");
+    cut_bridge_read(moco_tb_skew::BRIDGE_REQUEST_LATE, "bridge request late");
+  endtask
+
+  // Every kernel word is loaded, and a write of one more is cut by a core reset that falls just
+  // before the kernel memory's edge of that write, with the macro enables late. Afterwards every
+  // other word must hold its value, and the cut word either value.
+  task automatic test_kernel_skew();
+    bit error;
+    bit abandoned;
+    logic [31:0] value;
+    int waits;
+    int applied;
+    int wrong;
+    logic [15:0] expected;
+    logic [15:0] cut_value;
+    string other;
+    string kept;
+
+    reset_both(0);
+    for (int word = 0; word < 512; word++)
+      ahb_write(ADDR_KERNEL + 12'(4 * word), {16'h0, kernel_pattern(word)}, 0);
+
+    cut_value = ~kernel_pattern(KERNEL_CUT_WORD);
+    applied = moco_tb_skew::applied;
+    moco_tb_skew::access_seen = 0;
+    moco_tb_skew::armed = moco_tb_skew::KERNEL_ENABLES_LATE;
+    fork
+      ahb_transfer(1, ADDR_KERNEL + 12'(4 * KERNEL_CUT_WORD), {16'h0, cut_value}, HSIZE_WORD, error, value, waits,
+                   abandoned);
+      begin
+        wait_skew_access(SKEW_ACCESS_CYCLES);
+        #(clk_period_ns / 2.0 - KERNEL_RESET_LEAD);
+        rst_n = 1'b0;
+        enable_requested = 0;
+      end
+    join
+    moco_tb_skew::armed = moco_tb_skew::NONE;
+
+    if (moco_tb_skew::applied != applied + 1)
+      fail("kernel write cut by a core reset: no skew applied, so the case was not reached");
+    if (abandoned || !error)
+      fail("kernel write cut by a core reset did not end with ERROR");
+    release_after_cut();
+
+    wrong = 0;
+    for (int word = 0; word < 512; word++) begin
+      ahb_read(ADDR_KERNEL + 12'(4 * word), value);
+      expected = kernel_pattern(word);
+      if (word == KERNEL_CUT_WORD)
+        kept = value === {16'h0, expected} ? "its old value" : value === {16'h0, cut_value} ? "the new value" : "neither value";
+      if (value !== {16'h0, expected} && !(word == KERNEL_CUT_WORD && value === {16'h0, cut_value})) begin
+        wrong++;
+        other = word == KERNEL_CUT_WORD ? $sformatf(" or %04h", cut_value) : "";
+        fail($sformatf("KERNEL[%0d] reads %08h after a write to KERNEL[%0d] was cut by a core reset, expected %04h%s",
+                       word, value, KERNEL_CUT_WORD, expected, other));
+      end
+    end
+    $display("kernel write cut by a core reset: %0d of 512 words wrong, KERNEL[%0d] holds %s", wrong, KERNEL_CUT_WORD,
+             kept);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2216,6 +2555,22 @@ module moco_tb;
         watchdog_cycles = 150000;
         test_line_rate("line_rate");
         test_line_rate("line_rate_long");
+      end
+      "framing_liveness": begin
+        watchdog_cycles = 60000;
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_NONE);
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_HEADER_LONG);
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
+        test_framing_liveness(FRAMES_OVERLAP, FAULT_HEADER_LONG);
+        test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
+      end
+      "bridge_skew": begin
+        watchdog_cycles = 20000;
+        test_bridge_skew();
+      end
+      "kernel_skew": begin
+        watchdog_cycles = 60000;
+        test_kernel_skew();
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -88,7 +88,7 @@
       "+test=grid",
       "+test=precision",
       "+test=framing",
-      "+test=framing_ordered",
+      "+test=rate",
       "+test=backpressure",
       "+test=core_reset",
       "+test=ahb_reset",

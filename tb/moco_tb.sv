@@ -2508,11 +2508,24 @@ module moco_tb;
         test_stalls("precision", 70, 70);
       end
       "framing": begin
-        watchdog_cycles = 200000;
+        watchdog_cycles = 400000;
         test_stalls("framing", 70, 70);
         test_stalls("framing_edges", 70, 70);
         test_stalls("header_short", 70, 70);
         test_stalls("sample_late", 70, 70);
+        test_framing_ordered();
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_NONE);
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_HEADER_LONG);
+        test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
+        test_framing_liveness(FRAMES_OVERLAP, FAULT_HEADER_LONG);
+        test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
+      end
+      "rate": begin
+        watchdog_cycles = 400000;
+        test_output_stall();
+        test_ping_rate("delay_deep", 0);
+        test_line_rate("line_rate");
+        test_line_rate("line_rate_long");
       end
       "framing_ordered": begin
         watchdog_cycles = 100000;

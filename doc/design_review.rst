@@ -30,7 +30,7 @@ the same testbench outside sign-off, in CI.
        clear at reset and track start, and the index scale keeps it at 511
        or below for every TAPS.
      - ``+test=grid`` with G on pings and 2% spacing jitter at the built
-       TAPS 6, and at TAPS 8 and 12 in ``make bench-taps``. Also
+       TAPS 6, and at TAPS 6, 8, 10 and 12 in ``make bench-taps``. Also
        ``+test=core_reset`` and RTL assertions on the kernel address and on
        slot validity.
    * - R2

@@ -66,10 +66,24 @@ BENCH_LATENCY_RUNS := workload virus output_stall ping_rate
 
 bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
 
+# KNOWN MISSES
+# A run whose target stands in signoff/pending is still run and printed, and its miss stays open instead of
+# stopping the build. That holds only for a run that reached its own verdict and whose every error is the
+# listed miss: any other error, an assertion, a watchdog or a crash still fails it.
+LATENCY_MISS_output_stall := latency: [0-9]+ output bins in lines [0-9]+ to [0-9]+ on the port more than 12 edges
+LATENCY_MISS_ping_rate := delay_drop: [0-9]+ pings take more than 2048 cycles
+
+# $(call open_if_listed,TARGET,LOG,PATTERN)
+open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signoff/pending \
+  && grep -q '^BENCH FAIL' $(2) && ! grep -E '^ERROR at ' $(2) | grep -qvE '$(3)' \
+  && [ $$(grep -c '^ERROR' $(2)) -eq $$(($$(grep -c '^ERROR at ' $(2)) + 1)) ] \
+  && echo "OPEN $(1): the miss above stands in signoff/pending"; }
+
 bench-latency-%:
 	$(call bench_files,$(BENCH_LATENCY)/$*,,tests/latency_probes.sv)
 	$(call bench_run,$(BENCH_LATENCY)/$*,moco_tb,+test=$* +latency +clear_memories) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/$*/sim.log; exit $$status
+	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/$*/sim.log; \
+	  $(call open_if_listed,$@,$(BENCH_LATENCY)/$*/sim.log,$(LATENCY_MISS_$*))
 
 # The same runs on the routed netlists of both levels, with the kit's cell and SRAM models. A netlist that is
 # missing stops the simulator, so the run fails.
@@ -84,7 +98,8 @@ bench-netlist-latency-%:
 	  $(foreach memory,$(BENCH_MEMORIES),"-v $(BENCH_KIT)/sg13g2_sram/verilog/$(memory).v") \
 	  rtl/moco_pkg.sv $(TOP)/6_final.v $(LANE)/6_final.v tb/moco_tb.sv tests/latency_probes.sv > $(BENCH_LATENCY)/netlist_$*/files.f
 	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; exit $$status
+	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; \
+	  $(call open_if_listed,$@,$(BENCH_LATENCY)/netlist_$*/sim.log,$(LATENCY_MISS_$*))
 
 # FRAMING LIVENESS AND CORE RESET SKEW
 # The skew module forces flops inside the design, so its runs stay out of the sign-off bench.

@@ -27,7 +27,7 @@ ci:
 	$(call timed,lane floorplan and scan check,$(CI_FLOW) lane-place-check)
 	$(call timed,top floorplan and scan check,$(CI_FLOW) top-check)
 	$(call timed,four-state and scan shift,$(CI_FLOW) check-four-state check-scan)
-	$(call timed,bench with stuck memory bits and at TAPS 8 and 12 and the latency runs,$(MAKE) --no-print-directory bench-faults bench-taps bench-latency)
+	$(call timed,bench with stuck memory bits at every allowed TAPS and the latency and recovery runs,$(MAKE) --no-print-directory bench-faults bench-taps bench-latency bench-recovery)
 
 # PLACED LANE
 lane-netlist:

@@ -20,7 +20,7 @@ signoff:
 	signoff run signoff/moco_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 	signoff run signoff/moco_eco.toml --only power,ir -D workload=test=workload -D workload_name=workload \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_eco.workload
-	$(MAKE) --no-print-directory flat-timing check-four-state check-scan views-check bench-faults bench-taps bench-latency bench-latency-netlist ir-maps
+	$(MAKE) --no-print-directory flat-timing check-four-state check-scan views-check bench-faults bench-taps bench-latency bench-latency-netlist bench-recovery ir-maps
 
 # IR MAPS
 # The maps need matplotlib, which the machine lacks, so it is installed from PyPI into a virtual environment here.

@@ -96,4 +96,4 @@ says = "bins written more than 20 edges after their last input sample"
 name = "lane_output_register"
 patch = "tests/faults/lane_output_register.patch"
 command = "make --no-print-directory bench-latency"
-says = "output bins on the port more than 12 edges after their last bank read"
+says = "on the port more than 12 edges after their last bank read"

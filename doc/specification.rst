@@ -383,10 +383,7 @@ therefore stops at the boundary for
 
 cycles where that is positive. A track of 2,048-bin pings whose delay start
 alternates between 0.5 and -4.5 bins (c = 0 and -5) stops for two cycles at
-every drop, so each pair of pings takes 4,098 cycles. Letting the input run
-five samples ahead in a 14-entry window kept 2,048 cycles a ping there, but
-wrote 2,048 bins of the c = -5 pings 21 edges after their last sample.
-Within -5 to 1 both figures hold through a drop of up to three bins. Holding
+every drop, so each pair of pings takes 4,098 cycles. Within -5 to 1 both figures hold through a drop of up to three bins. Holding
 both through a larger one, up to six from 1 to -5, would take a path from
 sample to ring write shorter by the drop less three edges, so the write bound
 is kept and the input stops instead.

@@ -86,14 +86,16 @@ needs = ["build/moco_lane/6_final.odb", "build/moco_lane/6_final.spef", "build/m
 command = "make --no-print-directory views-check-lane"
 says = "VIEWS FAIL moco_lane fast"
 
+# The latency faults run only the workload and virus runs, because the output_stall run prints the output
+# bound's message without a fault too (a miss that stands in signoff/pending).
 [[fault]]
 name = "lane_write_register"
 patch = "tests/faults/lane_write_register.patch"
-command = "make --no-print-directory bench-latency"
+command = "make --no-print-directory bench-latency-workload bench-latency-virus"
 says = "bins written more than 20 edges after their last input sample"
 
 [[fault]]
 name = "lane_output_register"
 patch = "tests/faults/lane_output_register.patch"
-command = "make --no-print-directory bench-latency"
+command = "make --no-print-directory bench-latency-workload bench-latency-virus"
 says = "on the port more than 12 edges after their last bank read"

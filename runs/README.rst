@@ -424,3 +424,29 @@ Changes after the freeze
      - the input throttle keeps the lead of c = -5 below -5 bins, and its
        window check leaves out a ping's last bin
      - ``window_rate_1``: every ping at c = -8 took 67 cycles, not 64
+   * - ``902eec3``
+     - a second register on the lanes' ready at TAPS 10 and 12, so a held
+       line start takes four edges like a sent one
+     - ``make bench-taps``: every line took N + 1 cycles at TAPS 10 and 12
+   * - ``f233607``
+     - each lane issues a pair only while at most one earlier pair waits for
+       its bin 2k credit
+     - ``make bench-latency``, ``output_stall`` run: after a stall of 8
+       cycles, every later bin left 16 or 20 edges after its last read
+   * - ``72083ef``, ``26def50``
+     - lost headers take no header entry, and lost pings and headers are
+       made up only from headers that wait when the next ping starts
+     - ``+test=framing_ordered`` and ``make bench-recovery``: a 27-beat
+       header or a 2N-sample ping stalled a source that waits for the ports
+   * - ``9450b26``, ``c0e19f1``, ``4cda297``, ``3666079``
+     - the AHB slave sees the core reset through a two-flop synchronizer,
+       takes the acknowledge's error flag once, and loads the bridge
+       operands only once a request opens
+     - ``make bench-recovery``, ``bridge_skew``: a core reset with
+       placement skew left the bus in wait states or ended an access OKAY
+       with zero data
+   * - ``b350d0f``
+     - the kernel write port's address, data and address select have no
+       reset
+     - ``make bench-recovery``, ``kernel_skew``: a kernel write cut by a core
+       reset wrote word 0

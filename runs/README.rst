@@ -357,6 +357,27 @@ flow's reports.
      - n/a
      - pings at c = -8 take 64 cycles, not 67; a drop of c from 0 to -5
        between pings still stops the input for two cycles
+   * - ``known_misses_1``
+     - RTL latency runs
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - a latency run listed in ``signoff/pending`` ends open only when every
+       error is the listed miss; seen to fail unlisted, with another
+       pattern and on release 1.0's RTL
+   * - ``release_12``
+     - lane, top, ECO and flat, mended RTL, from an empty build folder
+     - GDS, lane PASS, top and ECO OPEN on the power goal alone
+     - lane +1.038, top +0.610, ECO +0.610, flat +0.633
+     - 0
+     - lane +0.057, top +0.089, ECO +0.089, flat +0.057
+     - 0
+     - 0
+     - lane 15,048 cells at 52.59%, top 48,730 placed cells; virus power
+       112.4 mW; two latency runs open
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -366,11 +387,11 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``lane_route_3.rst``, ``release_3.rst``, ``check_views.rst``,
 ``release_4.rst``, ``release_5.rst``, ``release_6.rst``, ``release_7.rst``,
 ``release_8.rst``, ``release_9.rst``, ``release_10.rst``,
-``lane_sizing_1.rst``, ``floorplan_fixed_1.rst``, ``release_11.rst`` and
-``window_rate_1.rst``.
+``lane_sizing_1.rst``, ``floorplan_fixed_1.rst``, ``release_11.rst``,
+``window_rate_1.rst``, ``known_misses_1.rst`` and ``release_12.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
-``make signoff IR_RUN=release_11`` in ``release_11``, from the voltage files
+``make signoff IR_RUN=release_12`` in ``release_12``, from the voltage files
 and DEFs of that run: the lane's run, the top's, the ECO's, and the lane and the ECO
 under the sustained workload. Each shows the worst drop per 10 um tile on a
 scale in mV and in % of the 1.2 V supply, red at the level's share of the
@@ -378,15 +399,14 @@ limit (1.0% at the top and the ECO, 0.6% in the lane), and circles the worst
 instance with its drop and location. The top's and the ECO's maps outline the
 four lanes and the keep-out. A lane enters the top's run as one instance at
 its centre, and the rest of its area is grey. The lane's maps are dark blue
-throughout, because its worst drop is about 2% of its share. Because the
+throughout, because its worst drop is about 3% of its share. Because the
 title names the run, maps of two runs differ in the title even where the
 drops are equal.
 
 In ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_6``, which
-wrote the figures of ``release_5`` again.
+figures that ``signoff run --record`` wrote, last in ``release_12``.
 
 RTL freeze
 ----------

@@ -170,22 +170,22 @@ Fill
 The block carries filler cells but no Activ, poly or metal fill, so the
 kit's density rules are left to the chip's fill step, which must cover the
 block too. Without fill the kit's density deck reads these global densities
-on the lane's GDS and on the top's after the IR ECO, against minima of 35%
-(25% on the top metals):
+on the lane's GDS and on the top's after the IR ECO (``release_12``), against
+minima of 35% (25% on the top metals):
 
 =========  =====  =====
 layer      lane   top
 =========  =====  =====
 Activ      32.1%  30.8%
 Metal1     32.4%  27.7%
-Metal2     27.8%  20.6%
-Metal3     32.0%  24.3%
-Metal4     34.2%  25.4%
-Metal5     11.9%  10.5%
+Metal2     27.8%  20.7%
+Metal3     32.1%  24.5%
+Metal4     34.0%  25.5%
+Metal5     11.9%  10.6%
 TopMetal1  24.5%  23.1%
 TopMetal2  0%     38.2%
 =========  =====  =====
 
 The top also misses the coverage that the deck asks for in every 800 um
-window on Metal1 to Metal5 and on Activ. The lane's TopMetal2 comes from the
-top's grid.
+window on Metal1 to Metal5 and on Activ, and the lane on Metal2 and
+Metal5. The lane's TopMetal2 comes from the top's grid.

@@ -140,12 +140,23 @@ folder, in 568 s.
 The IR maps of this run are the committed ``ir_*.png``, and
 ``top_route_6.png`` and ``lane_route_4.png`` show the routed top and lane.
 
+Antennas and density outside sign-off
+-------------------------------------
+
+We ran the stricter copy of the kit's antenna deck (``signoff help
+closing``) on the lane's GDS (4 minutes) and on the ECO's (20 minutes).
+Neither has a marker. The kit's density deck ran on both (4 and 33
+minutes). The global densities moved by at most 0.2 points from the
+integration notes' earlier figures, and the notes now give this run's. The
+lane also misses the 800 um window coverage on Metal2 and Metal5.
+
 Not checked
 -----------
 
 - The kit's extra DRC rules are left out, as before. They last ran in
   ``release_4``, on earlier shapes.
 - Metal and Activ density are not met, and sign-off does not check them.
+  The block has no fill.
 - The latency and recovery runs are the project's own checks. Sign-off's
   bench may not reach into the design, so its figures do not include them.
 - The mutant survivors are those described in ``release_1`` and

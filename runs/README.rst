@@ -378,6 +378,16 @@ flow's reports.
      - 0
      - lane 15,048 cells at 52.59%, top 48,730 placed cells; virus power
        112.4 mW; two latency runs open
+   * - ``release_13``
+     - ``release_12`` repeated from an empty build folder in one invocation
+     - as ``release_12``
+     - as ``release_12``
+     - 0
+     - as ``release_12``
+     - 0
+     - 0
+     - every sign-off figure, GDS and flat timing report equal to
+       ``release_12``'s; 3,864 s
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,

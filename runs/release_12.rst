@@ -27,6 +27,16 @@ planted faults no longer failed on the mended design:
   commits, so it rebuilt only the ECO, which the second invocation had not
   reached.
 
+``release_13`` then ran the same command, with ``IR_RUN=release_13``, in
+a fresh clone of ``af241f4`` with an empty build folder, in one invocation:
+3,864 s on 8 threads, exit 0. It gave the same verdicts, and every sign-off
+figure of the five reports (lane, top, ECO and the two sustained-workload
+runs) equals ``release_12``'s, apart from the simulators' run times. The
+three GDS are equal by a KLayout layout comparison, the flat timing reports
+of the three modes at both corners are byte for byte the same, and the
+recorded ``signoff.csv`` is the same file. The figures below therefore stand
+for a clean run of ``af241f4``.
+
 What changed since ``release_11``
 ---------------------------------
 

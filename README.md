@@ -15,15 +15,17 @@ of the hardened lane `moco_lane`, which hold the ping ring (four
 
 ## Status
 
-The block is not signed off at the top. Commit `af241f4` mends six defects
-found on release 1.0's RTL, and both levels and the IR ECO were laid out
-again from it. One `make signoff` of that commit (`runs/release_12.rst`,
-started from an empty build folder) gave **SIGNOFF PASS** for the lane and
-**SIGNOFF OPEN** for the top and the IR ECO. Every check of the top and the
+The block is not signed off at the top. Commit `af241f4` mends four defects
+found on release 1.0's RTL and two more in part, and both levels and the IR
+ECO were laid out again from it. `make signoff` of that commit in a fresh clone with an empty
+build folder (`release_13`, 64 minutes on 8 threads, recorded with
+`release_12` in `runs/release_12.rst`) gave **SIGNOFF PASS** for the lane
+and **SIGNOFF OPEN** for the top and the IR ECO. Every check of the top and the
 ECO passed except the power goal of the specification's limits, at most
 104 mW on the virus, which reads 112.4 mW and waits for power work at the
 top. It stands in `signoff/pending` with its figure. `make ci` passed on
-`2f52c60`, whose RTL and flow are those of `af241f4`, in 568 s.
+`2a339e7`, which changes only documents and records after `af241f4`, in
+570 s.
 
 Mended since release 1.0, each with a test that failed before the mend:
 
@@ -56,8 +58,9 @@ The rest that stays open is listed under Open below.
 
 ## Targets and results
 
-Figures come from `release_12` (commit `af241f4`). Later commits change only
-documents and records. The run records in `runs/` hold the history. The IR
+Figures come from `release_12` (commit `af241f4`), which `release_13`
+repeated figure for figure from an empty build folder. Later commits change
+only documents and records. The run records in `runs/` hold the history. The IR
 maps of `release_12` are `runs/ir_*.png`, each with its scale, the level's
 share of the limit and the worst point marked.
 

@@ -54,6 +54,8 @@ module sample_framer (
   logic [11:0]  count_next;
   logic [11:0]  late_count;
   logic [11:0]  late_count_next;
+  logic         late_whole;             // a whole ping has been lost in this run of dropped samples
+  logic         late_whole_next;
   logic [15:0]  lost_pending;
   logic [15:0]  lost_pending_next;
   logic [7:0]   skip;
@@ -70,6 +72,7 @@ module sample_framer (
   logic         early_now;
   logic         late_now;
   logic         lost_now;
+  logic         rest_now;
   logic [11:0]  last_index;
 
   assign last_index = ping_len - 12'd1;
@@ -82,12 +85,14 @@ module sample_framer (
     state_next      = state;
     count_next      = count;
     late_count_next = late_count;
+    late_whole_next = late_whole;
     dropped_next    = dropped;
     entry_next      = 1'b0;
     drop_pop        = 1'b0;
     early_now       = 1'b0;
     late_now        = 1'b0;
     lost_now        = 1'b0;
+    rest_now        = 1'b0;
 
     case (state)
       BOUNDARY: begin
@@ -115,6 +120,7 @@ module sample_framer (
             end else begin
               late_now        = 1'b1;
               late_count_next = 12'd0;
+              late_whole_next = 1'b0;
               state_next      = LATE;
             end
           end else if (s_tlast) begin
@@ -139,10 +145,12 @@ module sample_framer (
           if (late_count == last_index) begin
             lost_now        = 1'b1;
             late_count_next = 12'd0;
+            late_whole_next = 1'b1;
           end else begin
             late_count_next = late_count + 12'd1;
           end
           if (s_tlast) begin
+            rest_now   = !lost_now && !late_whole && !(head_valid && next_valid && arriving);
             state_next = BOUNDARY;
           end
         end
@@ -158,12 +166,15 @@ module sample_framer (
   // A lost ping discards the head only while a newer complete header waits behind it. What is
   // left over when the next ping starts had no header here and is forgotten. No discard is
   // made while the sample port is ready at a boundary, since the head is promised to that ping.
+  // A run of fewer than N dropped samples counts as a lost ping too, because it may be a short
+  // ping whose header already waits. It does not count when two headers wait and a third is
+  // offered as it ends: a source that runs that far ahead more likely sent an over-long ping.
   assign discard_pop = (lost_pending != 16'd0) && head_valid && next_valid && !head_pop_other
                        && !((state == BOUNDARY) && s_tready);
 
   always_comb begin
     lost_pending_next = lost_pending;
-    if (lost_now && lost_pending != 16'hFFFF) begin
+    if ((lost_now || rest_now) && lost_pending != 16'hFFFF) begin
       lost_pending_next = lost_pending_next + 16'd1;
     end
     if (discard_pop) begin
@@ -221,7 +232,7 @@ module sample_framer (
   assign settling    = ((lost_pending_next != 16'd0) || (skip_next != 8'd0))
                        && head_valid && !next_valid && arriving;
   assign discard_due = (lost_pending_next != 16'd0) && head_valid && next_valid;
-  assign skip_start  = (skip_next != 8'd0) ? (head_valid ? next_valid : 1'b1)
+  assign skip_start  = (skip_next != 8'd0) ? (head_valid ? (next_valid && arriving) : 1'b1)
                                            : (skip_partial_next && !head_valid);
   assign start_ok    = !head_moves && !discard_due && !settling && ping_ready && !end_request
                        && (!pending || (s_tvalid && state == BOUNDARY))
@@ -232,6 +243,7 @@ module sample_framer (
       state        <= BOUNDARY;
       count        <= 12'd0;
       late_count   <= 12'd0;
+      late_whole   <= 1'b0;
       lost_pending <= 16'd0;
       skip         <= 8'd0;
       skip_partial <= 1'b0;
@@ -248,6 +260,7 @@ module sample_framer (
       state        <= state_next;
       count        <= count_next;
       late_count   <= late_count_next;
+      late_whole   <= late_whole_next;
       lost_pending <= lost_pending_next;
       skip         <= skip_next;
       skip_partial <= skip_partial_next;

@@ -89,6 +89,7 @@ module moco_tb;
   localparam logic [31:0] STATUS_ENDING = 32'h04;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h08;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h10;
+  localparam logic [31:0] ERROR_SAMPLE_EARLY = 32'h01;
   localparam logic [31:0] ERROR_HEADER_SHORT = 32'h04;
   localparam logic [31:0] ERROR_HEADER_LONG = 32'h08;
   localparam logic [31:0] ERROR_SAMPLE_LATE = 32'h02;
@@ -2303,6 +2304,151 @@ module moco_tb;
     @(negedge clk);
   endtask
 
+  // FAULTS IN A ROW
+  // The source sends header k whole and waits until it has been taken, then sends ping k and waits until
+  // it has been taken, counting its own frames by their marks. Two or three faulty frames come in a row,
+  // and every correct pair after them must be taken. Which pings are written then depends on the pairing,
+  // so besides liveness only the sticky errors, the end of track and the framing of the lines are judged.
+  localparam int WAITING_PINGS = 12;
+  localparam int HEADER_FRAME = 0;
+  localparam int PING_FRAME = 1;
+  localparam logic [31:0] FLAGS_WAIT_FOR_FRAMES = 32'h18;   // ping k after header k, header k after ping k-1
+
+  int frame_beats [2][WAITING_PINGS];
+  int frame_last [2][WAITING_PINGS];        // beat with tlast, -1 for none
+
+  function automatic void correct_frames();
+    for (int frame = 0; frame < WAITING_PINGS; frame++) begin
+      frame_beats[HEADER_FRAME][frame] = moco_pkg::HEADER_BEATS;
+      frame_last[HEADER_FRAME][frame] = moco_pkg::HEADER_BEATS - 1;
+      frame_beats[PING_FRAME][frame] = LIVENESS_PING_LEN;
+      frame_last[PING_FRAME][frame] = LIVENESS_PING_LEN - 1;
+    end
+  endfunction
+
+  function automatic void faulty_frame(int kind, int frame, int beats, int last);
+    frame_beats[kind][frame] = beats;
+    frame_last[kind][frame] = last;
+  endfunction
+
+  task automatic test_faults_in_a_row(input string faults, input logic [31:0] expected_errors);
+    int header_total;
+    int sample_total;
+    int beats;
+    logic [31:0] saved_flags;
+    logic [31:0] errors;
+    logic [31:0] pings_written;
+    string outcome;
+
+    reset_both(0);
+    case_name = {"a source that waits for each frame, with ", faults};
+
+    // Track
+    header_total = 0;
+    sample_total = 0;
+    for (int frame = 0; frame < WAITING_PINGS; frame++) begin
+      beats = frame_beats[HEADER_FRAME][frame];
+      for (int beat = 0; beat < beats; beat++)
+        header_mem[header_total + beat] = {2'b00, beat == beats - 1, beat == frame_last[HEADER_FRAME][frame],
+                                           beat == 0 ? 64'(frame) << 16 : 64'h0};
+      header_total += beats;
+      beats = frame_beats[PING_FRAME][frame];
+      for (int bin = 0; bin < beats; bin++)
+        sample_mem[sample_total + bin] = {2'b00, bin == beats - 1, bin == frame_last[PING_FRAME][frame], $urandom};
+      sample_total += beats;
+    end
+    header_count = header_total;
+    sample_count = sample_total;
+    out_count = WAITING_PINGS * LIVENESS_PING_LEN;
+    for (int i = 0; i < out_count; i++)
+      out_mem[i] = {2'b00, i % LIVENESS_PING_LEN == 0, i % LIVENESS_PING_LEN == LIVENESS_PING_LEN - 1, 32'h0};
+    case_ping_len = LIVENESS_PING_LEN;
+    case_grid_count = WAITING_PINGS;
+    saved_flags = case_flags;
+    case_flags = FLAGS_WAIT_FOR_FRAMES;
+    compare_data = 0;
+    longest_wait = 0;
+    stalled = 0;
+
+    start_streams(100, 100);
+    ahb_write(ADDR_PING_LEN, LIVENESS_PING_LEN, 0);
+    ahb_write(ADDR_GRID_START, 32'h0, 0);
+    ahb_write(ADDR_GRID_STEP, 32'h0001_0000, 0);
+    ahb_write(ADDR_GRID_COUNT, WAITING_PINGS, 0);
+    ahb_write(ADDR_CTRL, 32'h1, 0);
+    wait_source_taken("every frame");
+
+    // End of track
+    if (!stalled) begin
+      ahb_write(ADDR_CTRL, 32'h3, 0);
+      wait_outputs();
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      if (out_index != out_count)
+        fail($sformatf("%s: %0d output beats after END_TRACK, expected %0d", case_name, out_index, out_count));
+      ahb_check(ADDR_STATUS, STATUS_DONE);
+      ahb_check(ADDR_LINE_COUNT, WAITING_PINGS);
+    end
+
+    ahb_read(ADDR_ERROR, errors);
+    if (errors !== expected_errors)
+      fail($sformatf("%s: ERROR reads %02h, expected %02h", case_name, errors, expected_errors));
+    ahb_read(ADDR_PING_COUNT, pings_written);
+    outcome = stalled ? "stalled" : "completed";
+    $display("%s: %s, longest wait for a beat %0d cycles, %0d pings written, ERROR %02h", case_name, outcome,
+             longest_wait, pings_written, errors);
+
+    stop_streams();
+    case_flags = saved_flags;
+    compare_data = 1;
+    @(negedge clk);
+  endtask
+
+  // Errors follow from each stream's framing alone: a ping without tlast drops the samples up to the
+  // next tlast, and every N of them count as a lost ping.
+  task automatic test_faults_in_sequence();
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(PING_FRAME, 2, 16, 15);
+    faulty_frame(HEADER_FRAME, 5, 18, 17);
+    test_faults_in_a_row("ping 1 without tlast, a 16-sample ping 2 and an 18-beat header 5",
+                         ERROR_SAMPLE_LATE | ERROR_HEADER_LONG);
+
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(PING_FRAME, 2, 16, 15);
+    faulty_frame(HEADER_FRAME, 3, 27, 26);
+    test_faults_in_a_row("ping 1 without tlast, a 16-sample ping 2 and a 27-beat header 3",
+                         ERROR_SAMPLE_LATE | ERROR_HEADER_LONG);
+
+    correct_frames();
+    faulty_frame(HEADER_FRAME, 1, 27, 26);
+    faulty_frame(PING_FRAME, 2, 2 * LIVENESS_PING_LEN, 2 * LIVENESS_PING_LEN - 1);
+    faulty_frame(HEADER_FRAME, 3, 5, 4);
+    test_faults_in_a_row("a 27-beat header 1, a 2N-sample ping 2 and a 5-beat header 3",
+                         ERROR_HEADER_LONG | ERROR_SAMPLE_LATE | ERROR_PING_LOST | ERROR_HEADER_SHORT);
+
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, 16, 15);
+    faulty_frame(HEADER_FRAME, 2, moco_pkg::HEADER_BEATS, -1);
+    faulty_frame(PING_FRAME, 3, LIVENESS_PING_LEN, -1);
+    test_faults_in_a_row("a 16-sample ping 1, header 2 and ping 3 without tlast",
+                         ERROR_SAMPLE_EARLY | ERROR_HEADER_LONG | ERROR_SAMPLE_LATE | ERROR_PING_LOST);
+
+    correct_frames();
+    faulty_frame(HEADER_FRAME, 1, 5, 4);
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(HEADER_FRAME, 3, moco_pkg::HEADER_BEATS, -1);
+    test_faults_in_a_row("a 5-beat header 1, ping 1 and header 3 without tlast",
+                         ERROR_HEADER_SHORT | ERROR_SAMPLE_LATE | ERROR_PING_LOST | ERROR_HEADER_LONG);
+
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(PING_FRAME, 2, LIVENESS_PING_LEN, -1);
+    faulty_frame(HEADER_FRAME, 4, 27, 26);
+    test_faults_in_a_row("pings 1 and 2 without tlast and a 27-beat header 4",
+                         ERROR_SAMPLE_LATE | ERROR_PING_LOST | ERROR_HEADER_LONG);
+  endtask
+
   // CORE RESET SKEW
   // In these runs tests/reset_skew.sv lets chosen flops keep their old value at the first edge after
   // rst_n falls, as placement skew can where a flop reads an asynchronously reset signal as data.
@@ -2576,6 +2722,7 @@ module moco_tb;
         test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_HEADER_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
+        test_faults_in_sequence();
       end
       "bridge_skew": begin
         watchdog_cycles = 20000;

@@ -58,9 +58,10 @@ bench-taps-rate-%:
 # The probes bind into the lanes and the ring banks, and the sign-off bench may not reach into the
 # design, so they are compiled only here. The bench measures both bounds when +latency is given. The
 # output_stall run holds m_axis_out_tready low in mid-line, so that the output bound is also judged
-# after a stall, and the ping_rate run drops the window delay from 0 to -5 between pings.
+# after a stall, and the short_stalls run does so after six stalls of one to six cycles in one track.
+# The ping_rate run drops the window delay from 0 to -5 between pings.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus output_stall ping_rate
+BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate
 
 .PHONY: bench-latency
 

@@ -620,6 +620,8 @@ module moco_tb;
   int outputs_late = 0;
   int late_lines [2];                        // first and last line with a late bin
   int output_latency_max = -1;
+  int line_outputs_late [MAX_LINES];
+  int line_latency_max [MAX_LINES];
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : (value > high ? high : value);
@@ -685,6 +687,10 @@ module moco_tb;
     output_latency_max = -1;
     output_line = -1;
     output_bin = 0;
+    for (int line = 0; line < MAX_LINES; line++) begin
+      line_outputs_late[line] = 0;
+      line_latency_max[line] = -1;
+    end
     plan_windows();
     for (int lane = 0; lane < 4; lane++) begin
       port_writes[lane].delete();
@@ -734,6 +740,12 @@ module moco_tb;
           outputs_measured++;
           if (latency > output_latency_max)
             output_latency_max = latency;
+          if (line >= 0 && line < MAX_LINES) begin
+            if (latency > line_latency_max[line])
+              line_latency_max[line] = latency;
+            if (latency > OUTPUT_BOUND)
+              line_outputs_late[line]++;
+          end
           if (latency > OUTPUT_BOUND) begin
             if (outputs_late == 0)
               late_lines[0] = line;
@@ -2085,6 +2097,42 @@ module moco_tb;
     end
   endtask
 
+  // m_axis_out_tready falls in the middle of lines 4, 6, 8, 10, 12 and 14 for 2, 1, 3, 4, 5 and 6 cycles of
+  // one track. With +latency the output bound is judged for every bin of every line, unless
+  // m_axis_out_tready was low between its last bank read and its output.
+  task automatic test_short_stalls();
+    int lengths [6] = '{2, 1, 3, 4, 5, 6};
+    int line;
+
+    latency_on = latency_probes;
+    reset_both(0);
+    load_case("output_stall");
+    stall_beats.delete();
+    stall_lengths.delete();
+    foreach (lengths[i]) begin
+      stall_beats.push_back((4 + 2 * i) * int'(case_ping_len) + int'(case_ping_len) / 2);
+      stall_lengths.push_back(lengths[i]);
+    end
+    $display("case output_stall: m_axis_out_tready low for 2, 1, 3, 4, 5 and 6 cycles in lines 4 to 14");
+    if (latency_on)
+      start_latency();
+    run_case(100, 100);
+    if (stall_beats.size() != 0 || stall_left != 0)
+      fail($sformatf("short_stalls: %0d of the 6 stalls did not happen", stall_beats.size() + int'(stall_left != 0)));
+    if (latency_on) begin
+      foreach (lengths[i]) begin
+        line = 4 + 2 * i;
+        $display("short_stalls: %0d-cycle stall in line %0d, %0d bins of the line over %0d edges, at most %0d",
+                 lengths[i], line, line_outputs_late[line], OUTPUT_BOUND, line_latency_max[line]);
+      end
+      report_latency();
+      if (outputs_stalled == 0 || outputs_measured < out_count / 2)
+        fail($sformatf("short_stalls: %0d bins measured and %0d stalled, not short stalls in mid-track",
+                       outputs_measured, outputs_stalled));
+    end
+    stop_streams();
+  endtask
+
   // Every ping after the first must take exactly N cycles at the input, from the end of one ping to
   // the end of the next, since every stream runs at full rate. With +latency both bounds are also
   // judged where the case has window delays inside the write bound's range.
@@ -2669,6 +2717,7 @@ module moco_tb;
       "rate": begin
         watchdog_cycles = 400000;
         test_output_stall();
+        test_short_stalls();
         test_ping_rate("delay_deep", 0);
         test_line_rate("line_rate");
         test_line_rate("line_rate_long");
@@ -2704,6 +2753,10 @@ module moco_tb;
       "output_stall": begin
         watchdog_cycles = 100000;
         test_output_stall();
+      end
+      "short_stalls": begin
+        watchdog_cycles = 100000;
+        test_short_stalls();
       end
       "ping_rate": begin
         watchdog_cycles = 150000;

@@ -59,9 +59,10 @@ bench-taps-rate-%:
 # design, so they are compiled only here. The bench measures both bounds when +latency is given. The
 # output_stall run holds m_axis_out_tready low in mid-line, so that the output bound is also judged
 # after a stall, and the short_stalls run does so after six stalls of one to six cycles in one track.
-# The ping_rate run drops the window delay from 0 to -5 between pings.
+# The ping_rate run drops the window delay from 0 to -5 between pings, and the delay_falls run from 1 to -5
+# in steps of two bins from ping to ping and in a ramp inside every ping.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate
+BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls
 
 .PHONY: bench-latency
 
@@ -73,6 +74,7 @@ bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
 # listed miss: any other error, an assertion, a watchdog or a crash still fails it.
 LATENCY_MISS_output_stall := latency: [0-9]+ output bins in lines [0-9]+ to [0-9]+ on the port more than 12 edges
 LATENCY_MISS_ping_rate := delay_drop: [0-9]+ pings take more than 2048 cycles
+LATENCY_MISS_delay_falls := delay_(steps|ramp)(: [0-9]+ pings take more than 64 cycles| latency: [0-9]+ bins written more than 20 edges)
 
 # $(call open_if_listed,TARGET,LOG,PATTERN)
 open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signoff/pending \

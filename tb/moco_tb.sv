@@ -863,7 +863,8 @@ module moco_tb;
     end
   end
 
-  task automatic report_latency();
+  // A run of several cases names the case in the bound's error line.
+  task automatic report_latency(input string label = "latency");
     moco_tb_pins::recording = 0;
     $display("latency: %0d bins with window delays from %0d to %0d written at most %0d edges after their last input sample",
              writes_in_range, WINDOW_LOW, WINDOW_HIGH, write_latency_max);
@@ -891,11 +892,11 @@ module moco_tb;
                        port_writes[lane].size(), pair_read_at[lane].size(), reads_in_pair[lane]));
     end
     if (writes_late > 0)
-      fail($sformatf("latency: %0d bins written more than %0d edges after their last input sample, at most %0d",
-                     writes_late, WRITE_BOUND, write_latency_max));
+      fail($sformatf("%s: %0d bins written more than %0d edges after their last input sample, at most %0d",
+                     label, writes_late, WRITE_BOUND, write_latency_max));
     if (outputs_late > 0)
-      fail($sformatf("latency: %0d output bins in lines %0d to %0d on the port more than %0d edges after their last bank read, at most %0d",
-                     outputs_late, late_lines[0], late_lines[1], OUTPUT_BOUND, output_latency_max));
+      fail($sformatf("%s: %0d output bins in lines %0d to %0d on the port more than %0d edges after their last bank read, at most %0d",
+                     label, outputs_late, late_lines[0], late_lines[1], OUTPUT_BOUND, output_latency_max));
   endtask
 
   // MEMORY FAULTS
@@ -2136,7 +2137,7 @@ module moco_tb;
   // Every ping after the first must take exactly N cycles at the input, from the end of one ping to
   // the end of the next, since every stream runs at full rate. With +latency both bounds are also
   // judged where the case has window delays inside the write bound's range.
-  task automatic test_ping_rate(input string name, input bit window_in_range);
+  task automatic test_ping_rate(input string name, input bit window_in_range, input bit built = 0);
     int pings;
     longint cycles;
     longint worst;
@@ -2144,12 +2145,13 @@ module moco_tb;
 
     latency_on = latency_probes && window_in_range;
     reset_both(0);
-    load_case(name);
+    if (!built)
+      load_case(name);
     if (latency_on)
       start_latency();
     run_case(100, 100);
     if (latency_on)
-      report_latency();
+      report_latency(built ? {name, " latency"} : "latency");
     pings = header_count / 9;
     if (ping_ends != pings) begin
       fail($sformatf("%s: %0d pings ended, expected %0d", name, ping_ends, pings));
@@ -2173,6 +2175,77 @@ module moco_tb;
     if (slow > 0)
       fail($sformatf("%s: %0d pings take more than %0d cycles, at most %0d", name, slow, case_ping_len, worst));
     stop_streams();
+  endtask
+
+  // WINDOW DELAY FALLS
+  // Tracks of one line a ping at full rate, whose delay the bench sets itself: each ping's delay start and
+  // first difference in Q20.44 bins, inside [-8, 8) bins so that no clamp acts. The model has no case for
+  // them, so lines are checked for framing only. The kernel gets the words that taps at whole spacings
+  // read, so that the lines are not all zero.
+  localparam int FALL_PING_LEN = 64;
+  localparam longint HALF_BIN = longint'(1) << 43;
+
+  task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings);
+    int action;
+    int index;
+
+    header_count = moco_pkg::HEADER_BEATS * pings;
+    sample_count = FALL_PING_LEN * pings;
+    out_count = FALL_PING_LEN * pings;
+    for (int ping = 0; ping < pings; ping++) begin
+      for (int beat = 0; beat < moco_pkg::HEADER_BEATS; beat++)
+        header_mem[moco_pkg::HEADER_BEATS * ping + beat] = {3'b000, beat == moco_pkg::HEADER_BEATS - 1, 64'h0};
+      header_mem[moco_pkg::HEADER_BEATS * ping][63:0] = 64'(ping) << 16;
+      header_mem[moco_pkg::HEADER_BEATS * ping + 1][63:0] = starts[ping % starts.size()];
+      header_mem[moco_pkg::HEADER_BEATS * ping + 2][63:0] = step;
+    end
+    for (int i = 0; i < sample_count; i++)
+      sample_mem[i] = {3'b000, i % FALL_PING_LEN == FALL_PING_LEN - 1, $urandom};
+    for (int i = 0; i < out_count; i++)
+      out_mem[i] = {2'b00, i % FALL_PING_LEN == 0, i % FALL_PING_LEN == FALL_PING_LEN - 1, 32'h0};
+
+    // Setup and end of track
+    action = 0;
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h0};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_ERROR), 32'h3F};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_PING_LEN), 32'(FALL_PING_LEN)};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_START), 32'h0};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_STEP), 32'h0001_0000};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_COUNT), 32'(pings)};
+    for (int distance = 0; distance < moco_pkg::TAPS / 2; distance++) begin
+      index = int'((longint'(distance) * 65536 * ((1 << 18) / moco_pkg::TAPS)) >> 24);
+      setup_mem[action++] = {OP_WRITE, 32'(ADDR_KERNEL) + 32'(4 * index), 32'(16384 >> distance)};
+    end
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h1};
+    setup_mem[action] = '0;
+    action = 0;
+    finish_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h3};
+    finish_mem[action++] = {8'h05, 64'h0};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_ERROR), 32'h0};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_PING_COUNT), 32'(pings)};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_LINE_COUNT), 32'(pings)};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_STATUS), STATUS_DONE};
+    finish_mem[action] = '0;
+
+    case_name = name;
+    case_ping_len = FALL_PING_LEN;
+    case_grid_count = pings;
+    case_flags = 32'h1;
+    $display("case %s: %0d pings of %0d bins built by the bench", name, pings, FALL_PING_LEN);
+  endtask
+
+  task automatic test_delay_falls();
+    compare_data = 0;
+
+    // Delay starts 1.5, -0.5, -2.5 and -4.5 bins in turn, constant in each ping, so c = 1, -1, -3 and -5
+    build_delay_track("delay_steps", '{3 * HALF_BIN, -1 * HALF_BIN, -5 * HALF_BIN, -9 * HALF_BIN}, 0, 32);
+    test_ping_rate("delay_steps", 1, 1);
+
+    // Delay start 1.5 bins and first difference -6/64 bin in every ping, so c falls from 1 to -5 in each
+    build_delay_track("delay_ramp", '{3 * HALF_BIN}, -3 * (longint'(1) << 39), 30);
+    test_ping_rate("delay_ramp", 1, 1);
+
+    compare_data = 1;
   endtask
 
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
@@ -2762,6 +2835,10 @@ module moco_tb;
         watchdog_cycles = 150000;
         test_ping_rate("delay_drop", 1);
         test_ping_rate("delay_deep", 0);
+      end
+      "delay_falls": begin
+        watchdog_cycles = 100000;
+        test_delay_falls();
       end
       "line_rate": begin
         watchdog_cycles = 150000;

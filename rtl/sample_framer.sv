@@ -63,6 +63,7 @@ module sample_framer (
   logic         skip_partial;
   logic         skip_partial_next;
   logic         skip_armed;             // the next first sample is dropped without a header
+  logic         waited;                 // first sample offered while fewer than two headers waited
   logic         dropped;
   logic         dropped_next;
   logic         fill_go;
@@ -232,8 +233,9 @@ module sample_framer (
   assign settling    = ((lost_pending_next != 16'd0) || (skip_next != 8'd0))
                        && head_valid && !next_valid && arriving;
   assign discard_due = (lost_pending_next != 16'd0) && head_valid && next_valid;
-  assign skip_start  = (skip_next != 8'd0) ? (head_valid ? (next_valid && arriving) : 1'b1)
-                                           : (skip_partial_next && !head_valid);
+  assign skip_start  = (skip_next != 8'd0)
+                       ? (head_valid ? (next_valid && (arriving || waited)) : 1'b1)
+                       : (skip_partial_next && !head_valid);
   assign start_ok    = !head_moves && !discard_due && !settling && ping_ready && !end_request
                        && (!pending || (s_tvalid && state == BOUNDARY))
                        && (skip_start || (head_valid && (head_drop || room)));
@@ -248,6 +250,7 @@ module sample_framer (
       skip         <= 8'd0;
       skip_partial <= 1'b0;
       skip_armed   <= 1'b0;
+      waited       <= 1'b0;
       dropped      <= 1'b0;
       s_tready     <= 1'b0;
       fill_go      <= 1'b0;
@@ -265,6 +268,7 @@ module sample_framer (
       skip         <= skip_next;
       skip_partial <= skip_partial_next;
       skip_armed   <= skip_start;
+      waited       <= (state == BOUNDARY) && !accept && (waited || (s_tvalid && !next_valid));
       dropped      <= dropped_next;
       end_track    <= end_now;
       sample_early <= early_now;

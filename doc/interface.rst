@@ -153,8 +153,10 @@ header and sample of one ping              free order at the ports; the ping's f
 headers and samples after a framing error  free order as above; pairing as in the
                                            specification (Framing, Recovery), and neither
                                            stream stalls for good unless a frame has a
-                                           spurious early ``tlast`` or header beats stop
-                                           without ``tlast`` before a ninth
+                                           spurious early ``tlast``, a frame stops without
+                                           ``tlast`` before its length, or a source that
+                                           holds ping k until header k has been taken
+                                           sends header k+1 before ping k has started
 =========================================  ====================================================
 
 Lane ports

@@ -278,15 +278,20 @@ without a header. The block makes up for them only with frames that have
 already arrived, so that it never waits for a frame that the source may not
 send:
 
+- Every N samples dropped after ``SAMPLE_LATE`` count as a lost ping. A
+  dropped run shorter than N counts as one as well, because it may be a
+  short ping whose header already waits. It does not count if two headers
+  wait and a third is being offered when its ``tlast`` is accepted. The rest
+  of a longer run is not counted.
 - A lost ping discards the oldest waiting header, but only while a newer
   complete header waits behind it. Lost pings still pending when the next
   ping's first sample is accepted are forgotten.
 - Lost headers follow the ping that the long header drops. Each one drops a
-  later ping without taking a header, if two headers wait or if none waits
-  when that ping's first sample is offered. Such a ping is accepted without
-  a header. A partial header does the same, but only when none waits. A
-  ping that finds exactly one header waiting is paired with it, and lost
-  headers still pending are forgotten.
+  later ping without a header if none waits when that ping's first sample is
+  offered, or if two wait and either a third is being offered or the sample
+  was offered before the second was complete. A partial header drops a ping
+  only when none waits. Otherwise the ping pairs with the oldest header, and
+  lost headers still pending are forgotten.
 
 While lost pings or headers are pending, the block judges a ping only once
 its first sample is offered. A header whose last beat has been accepted by
@@ -301,36 +306,65 @@ not stalled for them. A short header, and a long one up to its beat 8, hold
 an entry like a correct header until the ping that they drop starts.
 
 The block cannot tell an over-long ping or header from a frame that lost its
-``tlast`` between two correct ones. It decides from the headers that wait
-when the next ping starts. With exactly one waiting, it takes that header
-as the ping's own and the lost frames as having had no partners. With two
-waiting, or with lost headers and none waiting, it takes the lost frames as
-whole frames whose partners were sent. The pairing that follows:
+``tlast`` between two correct ones, and it cannot see the source's order.
+What it can see is how far the headers run ahead. A source that waits for
+its frames to be taken never offers a third header, and never offers a
+ping's first sample before the second of two waiting headers is complete.
+With these orders the rule keeps both streams moving:
 
-=============================  ===========================  ==========================
-source                         fault                        pairing afterwards
-=============================  ===========================  ==========================
-header k+1 sent once ping k    lost ``tlast``, over-long    holds
-has started, and complete      ping, over-long header
-before ping k+1 is offered
-headers sent as far ahead as   lost ``tlast``               holds
-the block takes them
-headers sent as far ahead as   over-long ping or header     shifted by the frames
-the block takes them                                        counted as lost, until the
-                                                            track ends
-=============================  ===========================  ==========================
+- In step: header k once ping k-1 has been taken, and ping k once header k
+  has been taken.
+- Overlapped: header k+1 once ping k has started, and ping k once header k
+  has been taken.
+- Ahead: headers as far ahead as the block takes them, and pings offered
+  without waiting for their header to be taken.
+- Ping first: ping k offered before header k, each frame once the one
+  before it has been taken.
 
-A source between the two gets one pairing or the other, depending on which
-headers are complete when each ping starts.
+A source that holds ping k until header k has been taken must not send
+header k+1 before ping k has started. Such a source looks like one that runs
+ahead, and after two over-long headers it can be left with two headers
+waiting whose pings it has already sent.
+
+The pairing that follows a single fault is given below. "Restored" means
+that the next correct pair is paired and written as sent. "One behind"
+means that ping j takes header j-1 and "one ahead" that ping j takes header
+j+1, from then until the track ends or another fault shifts it back.
+
+====================  ============================  ==========================
+source                fault                         pairing afterwards
+====================  ============================  ==========================
+in step, overlapped   any of the framing errors     restored
+ahead                 short frame, lost ``tlast``,  restored
+                      ping up to 2N-1 samples,
+                      header up to 17 beats
+ahead                 ping of 2N samples or more    one ahead for each whole
+                                                    ping counted lost
+ahead                 header of 18 beats or more    one behind for each lost
+                                                    header
+ping first            short frame, over-long ping,  restored
+                      lost ``tlast`` on a header
+ping first            lost ``tlast`` on a ping,     one behind
+                      over-long header
+====================  ============================  ==========================
+
+In step and overlapped sources are also restored after faults in
+consecutive frames, with two exceptions that leave the pairing one behind.
+Two pings without ``tlast`` followed by a short ping end a dropped run
+longer than N, whose rest is not counted. A ping without ``tlast`` and a
+short ping followed by an over-long header can do the same for an
+overlapped source, depending on when its next header completes. A source
+between two of the orders gets the pairing of one or the other, depending
+on which headers are complete and offered when each ping starts.
 
 A spurious early ``tlast`` inside a ping or a header cannot be told from a
 short frame: the samples or beats after it are framed as the next frame,
-and the pairing stays shifted until the track ends. Header beats that stop
-without ``tlast`` before a ninth beat look like a header that is still
-arriving. The source must send none of these. A source that waits for each
-frame to be taken before it sends the next can stall on them, and with the
-orders of *Bearing-MOCO interface* no other framing error can stall the
-streams.
+and the pairing stays shifted until the track ends. A frame that stops
+without ``tlast`` before its length is joined to the next one, and header
+beats that stop before a ninth look like a header that is still arriving.
+The source must send none of these. A source that waits for each frame to
+be taken can stall on them, and with the orders above no other framing
+error can stall the streams.
 
 Throughput and latency
 ----------------------

@@ -2786,6 +2786,7 @@ module moco_tb;
         test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_HEADER_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
+        test_faults_in_sequence();
       end
       "rate": begin
         watchdog_cycles = 400000;

@@ -169,7 +169,7 @@ module sample_framer (
   // made while the sample port is ready at a boundary, since the head is promised to that ping.
   // A run of fewer than N dropped samples counts as a lost ping too, because it may be a short
   // ping whose header already waits. It does not count when two headers wait and a third is
-  // offered as it ends: a source that runs that far ahead more likely sent an over-long ping.
+  // offered as it ends, since a source that runs that far ahead more likely sent an over-long ping.
   assign discard_pop = (lost_pending != 16'd0) && head_valid && next_valid && !head_pop_other
                        && !((state == BOUNDARY) && s_tready);
 

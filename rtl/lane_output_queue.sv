@@ -9,7 +9,6 @@ module lane_output_queue
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic        credit_return,
-  output logic        bin_sent,       // a bin leaves on this edge
   output logic        out_valid,
   output logic [31:0] out_data
 );
@@ -21,6 +20,7 @@ module lane_output_queue
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W:0]   count;
   logic [2:0]           credits;
+  logic                 bin_sent;       // a bin leaves on this edge
   logic                 queued;
   logic                 push;
   logic                 pop;

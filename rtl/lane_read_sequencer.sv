@@ -1,9 +1,7 @@
-// Line control and the read and multiplier schedule of each local bin pair.
+// Line control and the read and multiplier schedule of each local bin.
 module lane_read_sequencer
   import moco_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 4
-) (
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             enable,
@@ -17,129 +15,138 @@ module lane_read_sequencer
   // BANK READS
   output logic             read_valid,       // load a read of all four banks on this edge
   output logic [3:0][9:0]  read_addr,
-  output logic             last_read,        // the banks read the pair's last word at the end of this cycle
+  output logic             last_read,        // the banks read a bin's last word at the end of this cycle
 
   // TAP SUM CONTROL
   output logic             mult_valid,       // load the first multiplier stage on this edge
   output logic             mult_half,        // 0: first half of the taps, 1: second half
   output logic             mult_odd,         // 0: bin 2k, 1: bin 2k+1
+  output logic             mult_tail,        // the second half of bin 2k+1 takes the weights of the line before
   output logic             hold_load,        // the capture registers load a later word on this edge
   output logic [1:0]       window_phase,     // window start slot mod 4
 
-  // OUTPUT RESERVATION AND PACE
-  input  logic             bin_sent,
+  // OUTPUT PACE
   input  logic             bin_taken         // the merge took the oldest of this lane's bins
 );
 
-  // A pair issues its reads every second cycle from step 0 and its four multiplier cycles right
-  // after the last capture. Pairs are eight cycles apart, the rate of one bin in four.
+  // A pair reads its leading words, then its last word for bin 2k, and the last word again for
+  // bin 2k+1, so that every bin has a last read of its own. The second half of the taps is the only
+  // one that uses the last word, so bin 2k+1 runs its first half beside bin 2k.
   localparam int R = READ_CYCLES;
-  localparam logic [3:0] STEP_IDLE = 4'd8;
-  localparam logic [3:0] STEP_NEXT_PAIR = 4'd7;
-  localparam logic [3:0] STEP_LAST_WORD = 4'(2 * R - 3);
-  localparam logic [3:0] STEP_FIRST_MULT = 4'(2 * R - 2);
-  localparam logic [3:0] STEP_LAST_MULT = 4'(2 * R + 1);
-  localparam logic [3:0] STEP_READY = 4'(2 * R - 1 - READY_REGISTERS);
-  localparam logic [2:0] RESERVE_LIMIT = 3'(QUEUE_DEPTH - 2);
+  localparam logic [1:0] STAGE_LEADING = 2'd0;
+  localparam logic [1:0] STAGE_EVEN = 2'd1;
+  localparam logic [1:0] STAGE_ODD = 2'd2;
+  localparam logic [1:0] LAST_WORD = 2'(R - 1);
+  localparam logic [1:0] LAST_LEADING = 2'(R - 2);
 
-  logic [3:0] step;
-  logic [3:0] step_next;
+  logic [1:0] stage;
+  logic [1:0] stage_next;
+  logic [1:0] word;                          // next leading word
+  logic [1:0] word_next;
   logic       line_open;
   logic       line_open_next;
   logic [7:0] pairs_left;
   logic [7:0] pair_index;
   logic [3:0] window_slot;
-  logic [2:0] reserved;
-  logic       issue;
-  logic       word_read;
+  logic [3:0] odd_slot;                      // window and pair of the bin 2k+1 still to read
+  logic [7:0] odd_pair;
+  logic       odd_stale;                     // a line start has replaced the weights of bin 2k+1
+  logic       leading_free;
+  logic       leading_read;
+  logic       even_read;
+  logic       odd_read;
+  logic       leading_q;
+  logic       even_q1;
+  logic       even_q2;
+  logic       odd_q1;
+  logic       odd_q2;
+  logic       hold_q;
+  logic [1:0] since_last;                    // edges since a bin's last read, up to three
+  logic [1:0] in_flight;                     // bins read whose credit has not come back
+  logic       paced;
   logic [3:0] issue_slot;
   logic [7:0] issue_pairs;
-  logic [1:0] mult_cycle_next;
-  logic       credit_odd;                    // the next credit is for bin 2k+1
-  logic [2:0] first_credit;                  // bit d: the merge took a pair's bin 2k d edges ago
-  logic [2:1] first_credit_q;
-  logic [1:0] pairs_ahead;                   // pairs issued whose bin 2k is not yet counted back
-  logic       pace_credit;
-  logic       paced;
-
-  // ISSUE
-  assign issue_slot = line_start ? start_slot : window_slot;
-  assign issue_pairs = line_start ? start_pairs : pairs_left;
-  assign issue = enable && (line_open || line_start) && (step >= STEP_NEXT_PAIR) && (reserved <= RESERVE_LIMIT) && paced;
-  assign word_read = step[0] && (step <= STEP_LAST_WORD);
-  assign read_valid = issue || word_read;
-  assign last_read = (step == STEP_FIRST_MULT);
 
   // READ PACE
-  // Pair p issues 6 - 2R edges after the credit for bin 2k of pair p - 2 arrives, which puts its bin 2k
-  // on the merge in its turn while the output runs. The reservation alone would let the reads keep
-  // the lead that they take during an output stall.
-  localparam int CREDIT_DELAY = 6 - 2 * R;
+  // Lane bins are four merge beats apart, so the credit of bin m - 3 comes back twelve beats before
+  // bin m is due. Its last read then goes to the banks four edges after that take, eight before the
+  // bin's turn, and every stall that the lane cannot yet see at that read lies in those four edges.
+  assign paced = (in_flight <= 2'd2) || ((in_flight == 2'd3) && bin_taken);
 
-  assign first_credit = {first_credit_q, bin_taken && !credit_odd};
-  assign pace_credit = first_credit[CREDIT_DELAY];
-  assign paced = (pairs_ahead <= 2'd1) || ((pairs_ahead == 2'd2) && pace_credit);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      credit_odd <= 1'b0;
-      first_credit_q <= '0;
-      pairs_ahead <= '0;
-    end else begin
-      credit_odd <= credit_odd ^ bin_taken;
-      first_credit_q <= first_credit[1:0];
-      pairs_ahead <= pairs_ahead + {1'b0, issue} - {1'b0, pace_credit};
-    end
-  end
+  // ISSUE
+  // With two reads a pair the leading word keeps a free cycle after the last read of bin 2k+1, so that
+  // a waiting ring write never finds two read cycles in a row. With three, both leading words must
+  // follow that read at once to be captured in time for bin 2k.
+  assign leading_free = (R > 2) || (since_last != 2'd0);
+  assign issue_slot = line_start ? start_slot : window_slot;
+  assign issue_pairs = line_start ? start_pairs : pairs_left;
+  assign leading_read = enable && (stage == STAGE_LEADING) && ((word != 2'd0) || line_open || line_start) && leading_free;
+  assign even_read = enable && (stage == STAGE_EVEN) && (since_last == 2'd3) && !leading_q && paced;
+  assign odd_read = enable && (stage == STAGE_ODD) && (since_last == 2'd3) && paced;
+  assign read_valid = leading_read || even_read || odd_read;
 
   // BANK ADDRESSES
   // The window takes slot start + 4w + ((bank - start) mod 4) from each bank, which is one row further
   // for the banks below the start phase.
   always_comb begin
-    logic [1:0] word;
+    logic [1:0] read_word;
     logic [1:0] row;
     logic [3:0] slot;
     logic [7:0] pair;
 
-    word = issue ? 2'd0 : 2'(step[3:1] + 3'd1);
-    slot = issue ? issue_slot : window_slot;
-    pair = (issue && line_start) ? 8'd0 : pair_index;
+    read_word = leading_read ? word : LAST_WORD;
+    slot = odd_read ? odd_slot : issue_slot;
+    if (odd_read)
+      pair = odd_pair;
+    else if (line_start)
+      pair = 8'd0;
+    else
+      pair = pair_index;
     for (int bank = 0; bank < 4; bank++) begin
-      row = slot[3:2] + word + ((2'(bank) < slot[1:0]) ? 2'd1 : 2'd0);
+      row = slot[3:2] + read_word + ((2'(bank) < slot[1:0]) ? 2'd1 : 2'd0);
       read_addr[bank] = {row, pair};
     end
   end
 
-  // MULTIPLIER CYCLES
-  // Decoded a cycle ahead from the next step, because the half and bin selects fan out to every
-  // multiplier operand.
-  assign mult_cycle_next = 2'(step_next - STEP_FIRST_MULT);
-  assign hold_load = step[0] && (step >= 4'd3) && (step <= STEP_FIRST_MULT + 4'd1);
-  assign window_phase = window_slot[1:0];
-
   // LINE STATE
-  assign step_next = issue ? 4'd0 : ((step == STEP_IDLE) ? STEP_IDLE : step + 4'd1);
-  assign line_open_next = issue ? (issue_pairs != 8'd0) : (line_open || line_start);
+  always_comb begin
+    stage_next = stage;
+    word_next = word;
+    if (leading_read) begin
+      if (word == LAST_LEADING) begin
+        stage_next = STAGE_EVEN;
+        word_next = 2'd0;
+      end else begin
+        word_next = word + 2'd1;
+      end
+    end
+    if (even_read)
+      stage_next = STAGE_ODD;
+    if (odd_read)
+      stage_next = STAGE_LEADING;
+  end
+
+  assign line_open_next = (leading_read && (word == 2'd0)) ? (issue_pairs != 8'd0) : (line_open || line_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= STEP_IDLE;
-      mult_valid <= 1'b0;
-      mult_half <= 1'b0;
-      mult_odd <= 1'b0;
+      stage <= STAGE_LEADING;
+      word <= '0;
       line_open <= 1'b0;
       pairs_left <= '0;
       pair_index <= '0;
       window_slot <= '0;
-      reserved <= '0;
+      odd_slot <= '0;
+      odd_pair <= '0;
+      odd_stale <= 1'b0;
+      in_flight <= '0;
+      since_last <= 2'd3;
       line_ready <= 1'b0;
     end else begin
-      step <= step_next;
-      mult_valid <= (step_next >= STEP_FIRST_MULT) && (step_next <= STEP_LAST_MULT);
-      mult_half <= mult_cycle_next[1];
-      mult_odd <= mult_cycle_next[0];
+      stage <= stage_next;
+      word <= word_next;
       line_open <= line_open_next;
-      if (issue)
+      if (leading_read && (word == 2'd0))
         pairs_left <= issue_pairs - 8'd1;
       else if (line_start)
         pairs_left <= start_pairs;
@@ -147,13 +154,60 @@ module lane_read_sequencer
         window_slot <= start_slot;
       if (line_start)
         pair_index <= '0;
-      else if (step == STEP_LAST_WORD)
+      else if (even_read)
         pair_index <= pair_index + 8'd1;
-      reserved <= reserved + (issue ? 3'd2 : 3'd0) - {2'd0, bin_sent};
+      if (even_read) begin
+        odd_slot <= window_slot;
+        odd_pair <= pair_index;
+      end
+      if (odd_q2)
+        odd_stale <= 1'b0;
+      else if (line_start && ((stage == STAGE_ODD) || odd_q1))
+        odd_stale <= 1'b1;
+      in_flight <= in_flight + {1'b0, even_read || odd_read} - {1'b0, bin_taken};
+      if (even_read || odd_read)
+        since_last <= 2'd0;
+      else if (since_last != 2'd3)
+        since_last <= since_last + 2'd1;
 
-      // A line start sent in answer comes back READY_REGISTERS + 2 edges later at the earliest, which is
-      // the last multiplier cycle of the old line, so the weights it loads land after that cycle.
-      line_ready <= enable && !line_open_next && (step_next >= STEP_READY);
+      // A start sent in answer lands at least four edges after the last read of the line's bin 2k,
+      // once that bin has sampled its weights. Bin 2k+1 may still be waiting for its read.
+      line_ready <= enable && !line_open_next && (stage_next != STAGE_EVEN) && (word_next == 2'd0);
+    end
+  end
+
+  // MULTIPLIER CYCLES
+  // Bin 2k runs both halves and bin 2k+1 its first half from the last read of bin 2k on. The
+  // second half of bin 2k+1 follows its own read of the last word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leading_q <= 1'b0;
+      even_q1 <= 1'b0;
+      even_q2 <= 1'b0;
+      odd_q1 <= 1'b0;
+      odd_q2 <= 1'b0;
+      hold_q <= 1'b0;
+      hold_load <= 1'b0;
+      last_read <= 1'b0;
+      mult_valid <= 1'b0;
+      mult_half <= 1'b0;
+      mult_odd <= 1'b0;
+      mult_tail <= 1'b0;
+      window_phase <= '0;
+    end else begin
+      leading_q <= leading_read;
+      even_q1 <= even_read;
+      even_q2 <= even_q1;
+      odd_q1 <= odd_read;
+      odd_q2 <= odd_q1;
+      hold_q <= (leading_read && (word != 2'd0)) || even_read;
+      hold_load <= hold_q;
+      last_read <= even_read || odd_read;
+      mult_valid <= even_read || even_q1 || even_q2 || odd_q2;
+      mult_half <= even_q2 || odd_q2;
+      mult_odd <= even_q1 || odd_q2;
+      mult_tail <= odd_q2 && (odd_stale || line_start);
+      window_phase <= odd_q2 ? odd_slot[1:0] : window_slot[1:0];
     end
   end
 
@@ -167,19 +221,20 @@ module lane_read_sequencer
       reset_seen <= 1'b1;
   end
 
+  // The weights of bin 2k change only after its second half has sampled them.
   a_line_start_ready: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-    line_start |-> (!line_open && (step >= STEP_LAST_MULT))
-  );
-
-  a_reserve_bound: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_seen)
-    reserved <= 3'(QUEUE_DEPTH)
+    line_start |-> (!line_open && (stage != STAGE_EVEN) && (word == 2'd0) && !even_q1 && !even_q2)
   );
 
   a_pace_count: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-    pace_credit |-> (pairs_ahead != 2'd0)
+    bin_taken |-> (in_flight != 2'd0)
+  );
+
+  a_read_spacing: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    (even_read || odd_read) |-> (since_last == 2'd3)
   );
 `endif
 

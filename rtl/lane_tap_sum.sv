@@ -17,9 +17,11 @@ module lane_tap_sum
 
   // WEIGHTS AND SCHEDULE
   input  logic [TAPS-1:0][15:0] weight,
+  input  logic                  line_start,     // the current weights change on this edge
   input  logic                  mult_valid,
   input  logic                  mult_half,
   input  logic                  mult_odd,
+  input  logic                  mult_tail,
 
   // BIN SUMS
   output logic                  sum_valid,
@@ -49,6 +51,8 @@ module lane_tap_sum
   endfunction
 
   logic [3:0][63:0]      hold;
+  logic [HALF-1:0][15:0] tail;
+  logic                  tail_clk;
   logic [TAPS-1:0][63:0] source;
   logic                  partial_clk;
   logic                  stage1_valid;
@@ -89,6 +93,20 @@ module lane_tap_sum
     end else begin : g_unused
       assign hold[bank] = '0;
     end
+  end
+
+  // TAIL WEIGHTS
+  // The next line may start while bin 2k+1 of the last pair still waits for its read, so its second
+  // half keeps the weights that the start replaced.
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (line_start),
+    .test_enable (test_mode),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail <= weight[TAPS-1:HALF];
   end
 
   // SOURCE OF EACH ENTRY
@@ -140,7 +158,7 @@ module lane_tap_sum
 
     assign word = mult_half ? source[HALF + tap] : source[tap];
     assign sample = mult_odd ? word[63:32] : word[31:0];
-    assign tap_weight = mult_half ? weight[HALF + tap] : weight[tap];
+    assign tap_weight = mult_half ? (mult_tail ? tail[tap] : weight[HALF + tap]) : weight[tap];
 
     lane_multiplier u_multiplier_i (
       .clk          (partial_clk),

@@ -116,35 +116,25 @@ module merge
     if (!rst_n)
       reset_seen <= 1'b1;
   end
-  // While the output takes a beat every cycle, a lane's bin 2k goes straight through and its
-  // bin 2k+1 waits alone, at most three cycles, for the other lanes' bin 2k. Together with the lane's
-  // own figures this holds the bound from last tap read to output.
+  // Once the output has taken a beat every cycle for a while, every lane bin arrives in its turn
+  // and goes straight through. A bin read before the lane could see a stall waits here for the
+  // stall, at most four cycles, and the check leaves those out by waiting for 31 ready cycles.
   logic [4:0] ready_run;
-  logic [3:0] head_wait [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ready_run <= '0;
-      for (int lane = 0; lane < LANES; lane++)
-        head_wait[lane] <= '0;
-    end else begin
-      if (!merge_ready)
-        ready_run <= '0;
-      else if (ready_run != 5'd31)
-        ready_run <= ready_run + 5'd1;
-      for (int lane = 0; lane < LANES; lane++)
-        if (count[lane] == 3'd0 || dequeue[lane])
-          head_wait[lane] <= '0;
-        else if (head_wait[lane] != 4'd15)
-          head_wait[lane] <= head_wait[lane] + 4'd1;
-    end
+    else if (!merge_ready)
+      ready_run <= '0;
+    else if (ready_run != 5'd31)
+      ready_run <= ready_run + 5'd1;
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
       if (rst_n && ready_run == 5'd31)
-        assert (!reset_seen || count[lane] <= 3'd1 && head_wait[lane] <= 4'd3)
-        else $error("lane %0d bin waits in the merge with the output running (%0d queued, %0d cycles)", lane, count[lane], head_wait[lane]);
+        assert (!reset_seen || count[lane] == 3'd0)
+        else $error("lane %0d bin waits in the merge with the output running (%0d queued)", lane, count[lane]);
   end
 
   // A lane sends only while it holds a credit, so its queue never overflows.

@@ -76,6 +76,7 @@ module moco_lane
   logic                  mult_valid;
   logic                  mult_half;
   logic                  mult_odd;
+  logic                  mult_tail;
   logic                  hold_load;
   logic [1:0]            window_phase;
   logic [TAPS-1:0][15:0] weight;
@@ -84,9 +85,7 @@ module moco_lane
   logic [ACC_W-1:0]      sum_i;
   logic [ACC_W-1:0]      sum_q;
   logic                  round_valid;
-  logic                  round_odd;
   logic [31:0]           round_data;
-  logic                  bin_sent;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,9 +146,7 @@ module moco_lane
   );
 
   // READ SCHEDULE
-  lane_read_sequencer #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_read_sequencer (
+  lane_read_sequencer u_read_sequencer (
     .clk          (clk),
     .rst_n        (rst_n),
     .enable       (!bist_mode),
@@ -163,9 +160,9 @@ module moco_lane
     .mult_valid   (mult_valid),
     .mult_half    (mult_half),
     .mult_odd     (mult_odd),
+    .mult_tail    (mult_tail),
     .hold_load    (hold_load),
     .window_phase (window_phase),
-    .bin_sent     (bin_sent),
     .bin_taken    (out_credit_q)
   );
 
@@ -210,15 +207,19 @@ module moco_lane
     .hold_load    (hold_load),
     .window_phase (window_phase),
     .weight       (weight),
+    .line_start   (line_start),
     .mult_valid   (mult_valid),
     .mult_half    (mult_half),
     .mult_odd     (mult_odd),
+    .mult_tail    (mult_tail),
     .sum_valid    (sum_valid),
     .sum_odd      (sum_odd),
     .sum_i        (sum_i),
     .sum_q        (sum_q)
   );
 
+  // Every bin has its own last read, so the bin's parity is not needed after rounding.
+  // verilator lint_off PINCONNECTEMPTY
   lane_round #(
     .ACC_W (ACC_W)
   ) u_round (
@@ -229,9 +230,10 @@ module moco_lane
     .sum_i       (sum_i),
     .sum_q       (sum_q),
     .round_valid (round_valid),
-    .round_odd   (round_odd),
+    .round_odd   (),
     .round_data  (round_data)
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // OUTPUT
   lane_output_queue #(
@@ -242,7 +244,6 @@ module moco_lane
     .in_valid      (round_valid),
     .in_data       (round_data),
     .credit_return (out_credit_q),
-    .bin_sent      (bin_sent),
     .out_valid     (out_valid),
     .out_data      (out_data)
   );
@@ -270,17 +271,17 @@ module moco_lane
   end
 
   // LATENCY BOUND
-  // The round register takes bin 2k five edges after the edge that reads its pair's last word, and bin
-  // 2k+1 one edge later. The output queue passes a bin on to the output register at the next edge
-  // while a credit is held, so the output register follows the last read by six and seven edges.
-  a_even_bin_latency: assert property (
+  // The round register takes every bin five edges after the edge that reads its own last word. The
+  // output queue passes a bin on to the output register at the next edge while a credit is held,
+  // so the output register follows the bin's last read by six edges.
+  a_bin_latency: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-    (round_valid && !round_odd) |-> $past(last_read, 6)
+    round_valid |-> $past(last_read, 6)
   );
 
-  a_odd_bin_latency: assert property (
+  a_last_read_latency: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-    (round_valid && round_odd) |-> $past(last_read, 7)
+    $past(last_read, 7) |-> out_valid
   );
 `endif
 

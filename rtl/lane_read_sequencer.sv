@@ -15,6 +15,7 @@ module lane_read_sequencer
   // BANK READS
   output logic             read_valid,       // load a read of all four banks on this edge
   output logic [3:0][9:0]  read_addr,
+  output logic [3:0]       read_banks,       // banks that the read takes
   output logic             last_read,        // the banks read a bin's last word at the end of this cycle
 
   // TAP SUM CONTROL
@@ -38,6 +39,7 @@ module lane_read_sequencer
   localparam logic [1:0] STAGE_ODD = 2'd2;
   localparam logic [1:0] LAST_WORD = 2'(R - 1);
   localparam logic [1:0] LAST_LEADING = 2'(R - 2);
+  localparam bit PART_WORD = (TAPS % 4) != 0;    // the last word holds two taps
 
   logic [1:0] stage;
   logic [1:0] stage_next;
@@ -87,7 +89,8 @@ module lane_read_sequencer
 
   // BANK ADDRESSES
   // The window takes slot start + 4w + ((bank - start) mod 4) from each bank, which is one row further
-  // for the banks below the start phase.
+  // for the banks below the start phase. A part word reads only the two banks that hold its taps,
+  // and the other two stay free for a ring write.
   always_comb begin
     logic [1:0] read_word;
     logic [1:0] row;
@@ -105,6 +108,7 @@ module lane_read_sequencer
     for (int bank = 0; bank < 4; bank++) begin
       row = slot[3:2] + read_word + ((2'(bank) < slot[1:0]) ? 2'd1 : 2'd0);
       read_addr[bank] = {row, pair};
+      read_banks[bank] = !PART_WORD || leading_read || ((2'(bank) - slot[1:0]) <= 2'd1);
     end
   end
 

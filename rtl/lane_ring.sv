@@ -11,6 +11,7 @@ module lane_ring (
   // READS AND WRITES
   input  logic            read_valid,
   input  logic [3:0][9:0] read_addr,
+  input  logic [3:0]      read_banks,
   input  logic            write_valid,
   input  logic [3:0]      write_slot,
   input  logic [8:0]      write_bin,
@@ -22,6 +23,7 @@ module lane_ring (
   output logic            bist_fail
 );
 
+  logic [3:0]      bank_read;
   logic [3:0]      bank_men;
   logic [3:0]      bank_wen;
   logic [3:0]      bank_ren;
@@ -39,8 +41,10 @@ module lane_ring (
   // REQUEST REGISTERS
   // A slot lives in bank slot mod 4 at row slot div 4, and a sample is one half of the word of its pair.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++)
-      write_here[bank] = write_valid && !read_valid && (write_slot[1:0] == 2'(bank));
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read[bank] = read_valid && read_banks[bank];
+      write_here[bank] = write_valid && !bank_read[bank] && (write_slot[1:0] == 2'(bank));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,15 +53,15 @@ module lane_ring (
       bank_wen <= '0;
       bank_ren <= '0;
     end else begin
-      bank_men <= {4{read_valid}} | write_here;
+      bank_men <= bank_read | write_here;
       bank_wen <= write_here;
-      bank_ren <= {4{read_valid}};
+      bank_ren <= bank_read;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (read_valid)
+      if (bank_read[bank])
         bank_addr[bank] <= read_addr[bank];
       else if (write_here[bank])
         bank_addr[bank] <= {write_slot[3:2], write_bin[8:1]};

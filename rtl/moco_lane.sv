@@ -68,6 +68,8 @@ module moco_lane
   logic [31:0]           write_data;
   logic                  read_valid;
   logic [3:0][9:0]       read_addr;
+  logic [3:0]            read_banks;
+  logic                  write_blocked;
   logic                  last_read;
   logic [3:0][63:0]      capture;
   logic                  ring_bist_done;
@@ -138,12 +140,15 @@ module moco_lane
     .in_slot     (wr_slot_q),
     .in_bin      (wr_bin_q),
     .in_data     (wr_data_q),
-    .banks_busy  (read_valid),
+    .banks_busy  (write_blocked),
     .write_valid (write_valid),
     .write_slot  (write_slot),
     .write_bin   (write_bin),
     .write_data  (write_data)
   );
+
+  // A write waits only while a read takes the bank of its slot.
+  assign write_blocked = read_valid && read_banks[write_slot[1:0]];
 
   // READ SCHEDULE
   lane_read_sequencer u_read_sequencer (
@@ -156,6 +161,7 @@ module moco_lane
     .line_ready   (line_ready),
     .read_valid   (read_valid),
     .read_addr    (read_addr),
+    .read_banks   (read_banks),
     .last_read    (last_read),
     .mult_valid   (mult_valid),
     .mult_half    (mult_half),
@@ -175,6 +181,7 @@ module moco_lane
     .bist_mode    (bist_mode && !mode_load),
     .read_valid   (read_valid),
     .read_addr    (read_addr),
+    .read_banks   (read_banks),
     .write_valid  (write_valid),
     .write_slot   (write_slot),
     .write_bin    (write_bin),

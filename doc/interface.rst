@@ -193,20 +193,22 @@ port               dir   width  use
 =================  ====  =====  ==================================================
 
 A lane sends ``out_valid`` only while it holds a credit. It starts with four
-after reset and gains one for every ``out_credit`` pulse. A pulse must follow
-the merge taking the lane's oldest bin not yet taken, because the lane also
-paces its reads on the pulses for bin 2k (*Bearing-MOCO specification*, Lane
-operation). The top writes at
-most one sample into a lane every four cycles, and writes all TAPS weights
-of a line before its ``line_valid``.
+after reset and gains one for every ``out_credit`` pulse. A pulse must
+follow the merge taking the lane's oldest bin not yet taken, because the
+lane also times the last read of each bin on the pulses (*Bearing-MOCO
+specification*, Lane operation). The pulse reaches the lane's pin one edge
+after the merge's credit register, and the bound from last tap read to
+output rests on that path. The top writes at most one sample into a lane
+every four cycles, and writes all TAPS weights of a line before its
+``line_valid``.
 
-``line_ready`` looks ahead. It rises three cycles before the last multiplier
-cycle of the current line at TAPS 6 and 8, and four cycles before it at
-TAPS 10 and 12. A start must take at least that many edges from the lane's
-output register back to its input register, and the lane keeps one line
-every N cycles only if the start takes at most five edges at TAPS 6 and 8
-and exactly four at TAPS 10 and 12. A start that the regrid controller sends
-passes the top register reading ``line_ready``, the ``line_valid`` register
-and the lane port. A start held in the top passes one register on
-``line_ready`` (two at TAPS 10 and 12) and the lane port. Lane l receives its
-``line_valid`` at least one cycle after lane l-1.
+``line_ready`` looks ahead. It rises on the edge that requests the last read
+of bin 2k of the line's last pair, one cycle before that read. A start must
+take at least two edges from the lane's output register back to its input
+register, so that it lands after that bin has sampled its weights, and the
+lane keeps one line every N cycles only if the start takes at most five
+edges at TAPS 6 and 8 and at most four at TAPS 10 and 12. A start that the
+regrid controller sends passes the top register reading ``line_ready``, the
+``line_valid`` register and the lane port. A start held in the top passes
+one register on ``line_ready`` (two at TAPS 10 and 12) and the lane port.
+Lane l receives its ``line_valid`` at least one cycle after lane l-1.

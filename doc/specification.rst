@@ -349,13 +349,16 @@ An event counts at the clock edge that performs it: a sample at its
 handshake, a ring write or a tap read at the bank's clock edge, and an
 output bin at the edge that puts it on ``m_axis_out_tdata``. A bin whose
 window reaches past the end of its ping needs the ping's last sample, and
-one whose window lies wholly before the ping needs its first.
+one whose window lies wholly before the ping needs its first. The last tap
+read of a bin is the last bank read whose word feeds one of its taps. Each
+bin of a local pair has its own (Lane operation).
 
 The planned pipeline is: skid buffer 1, window 1, Farrow 5, rotator 4,
 transport to the lane 3, lane write buffer 2, write 1, which is 17 for the
 first; read 0, capture 1, multiply 2 and 3, adder tree and accumulate 4,
 round 5, lane output register 6, transport 7, merge and output register 8
-for bin 2k, and bin 2k+1 four cycles later, at 12, for the second. Both
+for the second, for bin 2k and bin 2k+1 alike. That leaves four edges for
+an output stall that the lane cannot see yet. Both
 bounds are held by assertions in the RTL, stage by stage, and measured end to
 end at the lanes' ports and the banks' pins by the testbench's latency runs.
 
@@ -389,54 +392,75 @@ sample to ring write shorter by the drop less three edges, so the write bound
 is kept and the input stops instead.
 
 The second bound needs the lanes staggered. Lane l starts every line at least
-one cycle after lane l-1, so that its bins reach the merge in their turn: a
-lane's bin 2k passes straight through the merge and its bin 2k+1 waits there
-for the other lanes' bin 2k, at most three cycles. The top holds each lane's
-line start until that lane is ready, and the regrid controller sends the next
-line's weights only once every lane has taken the current start. The bound
-also needs every pair read just in time for its merge slot, which the lanes
-keep by pacing their reads on the merge's credits, as described under Lane
-operation.
+one cycle after lane l-1, so that its bins reach the merge in their turn. The
+top holds each lane's line start until that lane is ready, and the regrid
+controller sends the next line's weights only once every lane has taken the
+current start. The bound also needs every bin read just in time for its merge
+slot, which the lanes keep by timing each bin's last read on the merge's
+credits, as described under Lane operation. While the output runs, every bin
+then passes straight through the merge and leaves 8 edges after its last
+read. At a bin's last read the lane cannot yet see the stall cycles of the
+four edges before it. The bin waits in the merge for the beats that those
+cycles cost, so it leaves at most 12 edges after the read. Every earlier stall
+cycle has already held the read back.
 
 Lane operation
 --------------
 
 A lane receives one write every four cycles at most, since bins are dealt
 round-robin. A write waits in a two-entry buffer for a cycle in which the
-banks are not read. For each local bin pair the lane reads ceil(TAPS/4)
-cycles of all four banks, each read giving eight samples (four slots, two
-bins) on a 256-bit bus, captures them in flops beside the macros, and holds
-the capture while it serves bin 2k and then bin 2k+1. The TAPS real
-multipliers (TAPS/2 complex taps a cycle) take two cycles a bin, so a pair
-uses four of the eight cycles that a lane has for it. Weights are rotated per
-bank, because the tap index of a bank depends on the window start slot.
+bank of its slot is not read. For each local bin pair the lane reads
+ceil(TAPS/4) words of the four banks, each read giving eight samples (four
+slots, two bins) on a 256-bit bus, and captures them in flops beside the
+macros. At TAPS 6 and 10 the last word holds only two taps and is read from
+the two banks that hold them. The TAPS real multipliers (TAPS/2 complex taps
+a cycle) take two cycles a bin, the first half of the taps and then the
+second, so a pair uses four of the eight cycles that a lane has for it.
+Weights are rotated per bank, because the tap index of a bank depends on the
+window start slot.
 
-When the next line is waiting, its first pair issues eight cycles after the
-last pair of the line before, so a line takes N cycles at every TAPS. A line
-start makes the next weight set current, so it must not reach a lane before
-the last multiplier cycle of the current line. At TAPS 10 and 12 that is also
-the cycle in which the next pair issues, so a start that keeps the rate
-arrives in exactly that cycle (*Bearing-MOCO interface*, Lane ports).
+Only the second half of the taps uses the last word. The lane reads the
+leading words of a pair, then the last word for bin 2k, which runs both halves
+and the first half of bin 2k+1, and then the last word again for bin 2k+1,
+which runs its second half. Where that half also takes taps from the word
+before the last, the word is held in a second register meanwhile. Every bin
+therefore has a last tap read of its own, and the two last reads of a pair are
+at least four cycles apart. A pair takes ceil(TAPS/4) + 1 read cycles. The
+bank reads of a pair are 8 at TAPS 6 and 12 at TAPS 10, the same as when both
+bins shared one read of every word from all four banks, and 12 at TAPS 8 and
+16 at TAPS 12, a half and a third more.
+
+The leading words of the next pair follow the second read of the last word. At
+TAPS 10 and 12 both must follow it at once to be captured in time for the next
+bin 2k, so the banks read in three cycles in a row, and a ring write can wait
+three cycles instead of one. The first bound in Throughput and latency is then
+missed by up to two edges (21 and 22 edges in the virus run at TAPS 10 and
+12). At TAPS 6 and 8 the leading word keeps a free cycle after that read, and
+a write waits one cycle at most.
+
+The lane times the last read of each bin on the merge's credits. The merge
+returns a credit for every bin that it takes, in bin order, and a lane's
+bins are four merge beats apart, so the credit of bin m-3 comes back twelve
+beats before bin m is due. A bin's last read waits until at most two of the
+lane's bins are read and not yet credited, which puts it four edges after
+the take of bin m-3 and eight before bin m's turn while the output runs.
+During an output stall the credits stop and the reads wait. The same count
+keeps at most three bins of a lane between its banks and the merge, so the
+lane never runs out of the four credits that it holds after reset.
+
+When the next line is waiting, its first pair follows the last pair of the
+line before on the same schedule, so a line takes N cycles at every TAPS. A
+line start makes the next weight set current and gives the new window start
+slot to the reads. It must land after bin 2k of the line's last pair has run
+its second half, and it may land before bin 2k+1 of that pair is read. That
+bin then takes the second half of the old weights from a tail register that
+the start loads. At TAPS 10 and 12 the leading words of the next line follow
+the second read of the old line's last word at once, so a start that keeps the
+rate must land by then (*Bearing-MOCO interface*, Lane ports).
 
 Each lane holds two weight sets. The top writes the next line's weights while
 the current line runs, and a line start makes them current. The lane output
 queue is drained by the top's merge with credits: four per lane after reset.
-
-The merge returns a credit for each bin that it takes, in bin order, so a
-lane can tell which credits are for bin 2k. A lane issues a pair's reads at
-most every eight cycles, and only while at most one earlier pair waits for
-the credit of its bin 2k. A credit counts 6 - 2 ceil(TAPS/4) edges after it
-arrives (two edges at TAPS 6 and 8, none at 10 and 12). While the output
-runs, this reads every pair just in time for its merge slot. During an output
-stall the credits stop and the reads wait, and once the output runs again
-the reads follow it on the same schedule instead of keeping a lead.
-
-A lane commits to a pair when it issues the reads, and it learns of a stall
-only from the credits that stop coming. A pair whose last read comes after a
-stall of S cycles, but within eight edges of the stall's first edge with
-``m_axis_out_tready`` low, therefore still waits in the merge for the rest of
-the stall, up to 12 + S edges from its last read. Every pair read later is
-back on the schedule.
 
 Reset and modes
 ---------------

@@ -89,6 +89,7 @@ module moco_tb;
   localparam logic [31:0] STATUS_ENDING = 32'h04;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h08;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h10;
+  localparam logic [31:0] ERROR_SAMPLE_EARLY = 32'h01;
   localparam logic [31:0] ERROR_HEADER_SHORT = 32'h04;
   localparam logic [31:0] ERROR_HEADER_LONG = 32'h08;
   localparam logic [31:0] ERROR_SAMPLE_LATE = 32'h02;
@@ -619,6 +620,8 @@ module moco_tb;
   int outputs_late = 0;
   int late_lines [2];                        // first and last line with a late bin
   int output_latency_max = -1;
+  int line_outputs_late [MAX_LINES];
+  int line_latency_max [MAX_LINES];
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : (value > high ? high : value);
@@ -684,6 +687,10 @@ module moco_tb;
     output_latency_max = -1;
     output_line = -1;
     output_bin = 0;
+    for (int line = 0; line < MAX_LINES; line++) begin
+      line_outputs_late[line] = 0;
+      line_latency_max[line] = -1;
+    end
     plan_windows();
     for (int lane = 0; lane < 4; lane++) begin
       port_writes[lane].delete();
@@ -733,6 +740,12 @@ module moco_tb;
           outputs_measured++;
           if (latency > output_latency_max)
             output_latency_max = latency;
+          if (line >= 0 && line < MAX_LINES) begin
+            if (latency > line_latency_max[line])
+              line_latency_max[line] = latency;
+            if (latency > OUTPUT_BOUND)
+              line_outputs_late[line]++;
+          end
           if (latency > OUTPUT_BOUND) begin
             if (outputs_late == 0)
               late_lines[0] = line;
@@ -850,7 +863,8 @@ module moco_tb;
     end
   end
 
-  task automatic report_latency();
+  // A run of several cases names the case in the bound's error line.
+  task automatic report_latency(input string label = "latency");
     moco_tb_pins::recording = 0;
     $display("latency: %0d bins with window delays from %0d to %0d written at most %0d edges after their last input sample",
              writes_in_range, WINDOW_LOW, WINDOW_HIGH, write_latency_max);
@@ -878,11 +892,11 @@ module moco_tb;
                        port_writes[lane].size(), pair_read_at[lane].size(), reads_in_pair[lane]));
     end
     if (writes_late > 0)
-      fail($sformatf("latency: %0d bins written more than %0d edges after their last input sample, at most %0d",
-                     writes_late, WRITE_BOUND, write_latency_max));
+      fail($sformatf("%s: %0d bins written more than %0d edges after their last input sample, at most %0d",
+                     label, writes_late, WRITE_BOUND, write_latency_max));
     if (outputs_late > 0)
-      fail($sformatf("latency: %0d output bins in lines %0d to %0d on the port more than %0d edges after their last bank read, at most %0d",
-                     outputs_late, late_lines[0], late_lines[1], OUTPUT_BOUND, output_latency_max));
+      fail($sformatf("%s: %0d output bins in lines %0d to %0d on the port more than %0d edges after their last bank read, at most %0d",
+                     label, outputs_late, late_lines[0], late_lines[1], OUTPUT_BOUND, output_latency_max));
   endtask
 
   // MEMORY FAULTS
@@ -2084,10 +2098,46 @@ module moco_tb;
     end
   endtask
 
+  // m_axis_out_tready falls in the middle of lines 4, 6, 8, 10, 12 and 14 for 2, 1, 3, 4, 5 and 6 cycles of
+  // one track. With +latency the output bound is judged for every bin of every line, unless
+  // m_axis_out_tready was low between its last bank read and its output.
+  task automatic test_short_stalls();
+    int lengths [6] = '{2, 1, 3, 4, 5, 6};
+    int line;
+
+    latency_on = latency_probes;
+    reset_both(0);
+    load_case("output_stall");
+    stall_beats.delete();
+    stall_lengths.delete();
+    foreach (lengths[i]) begin
+      stall_beats.push_back((4 + 2 * i) * int'(case_ping_len) + int'(case_ping_len) / 2);
+      stall_lengths.push_back(lengths[i]);
+    end
+    $display("case output_stall: m_axis_out_tready low for 2, 1, 3, 4, 5 and 6 cycles in lines 4 to 14");
+    if (latency_on)
+      start_latency();
+    run_case(100, 100);
+    if (stall_beats.size() != 0 || stall_left != 0)
+      fail($sformatf("short_stalls: %0d of the 6 stalls did not happen", stall_beats.size() + int'(stall_left != 0)));
+    if (latency_on) begin
+      foreach (lengths[i]) begin
+        line = 4 + 2 * i;
+        $display("short_stalls: %0d-cycle stall in line %0d, %0d bins of the line over %0d edges, at most %0d",
+                 lengths[i], line, line_outputs_late[line], OUTPUT_BOUND, line_latency_max[line]);
+      end
+      report_latency();
+      if (outputs_stalled == 0 || outputs_measured < out_count / 2)
+        fail($sformatf("short_stalls: %0d bins measured and %0d stalled, not short stalls in mid-track",
+                       outputs_measured, outputs_stalled));
+    end
+    stop_streams();
+  endtask
+
   // Every ping after the first must take exactly N cycles at the input, from the end of one ping to
   // the end of the next, since every stream runs at full rate. With +latency both bounds are also
   // judged where the case has window delays inside the write bound's range.
-  task automatic test_ping_rate(input string name, input bit window_in_range);
+  task automatic test_ping_rate(input string name, input bit window_in_range, input bit built = 0);
     int pings;
     longint cycles;
     longint worst;
@@ -2095,12 +2145,13 @@ module moco_tb;
 
     latency_on = latency_probes && window_in_range;
     reset_both(0);
-    load_case(name);
+    if (!built)
+      load_case(name);
     if (latency_on)
       start_latency();
     run_case(100, 100);
     if (latency_on)
-      report_latency();
+      report_latency(built ? {name, " latency"} : "latency");
     pings = header_count / 9;
     if (ping_ends != pings) begin
       fail($sformatf("%s: %0d pings ended, expected %0d", name, ping_ends, pings));
@@ -2124,6 +2175,77 @@ module moco_tb;
     if (slow > 0)
       fail($sformatf("%s: %0d pings take more than %0d cycles, at most %0d", name, slow, case_ping_len, worst));
     stop_streams();
+  endtask
+
+  // WINDOW DELAY FALLS
+  // Tracks of one line a ping at full rate, whose delay the bench sets itself: each ping's delay start and
+  // first difference in Q20.44 bins, inside [-8, 8) bins so that no clamp acts. The model has no case for
+  // them, so lines are checked for framing only. The kernel gets the words that taps at whole spacings
+  // read, so that the lines are not all zero.
+  localparam int FALL_PING_LEN = 64;
+  localparam longint HALF_BIN = longint'(1) << 43;
+
+  task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings);
+    int action;
+    int index;
+
+    header_count = moco_pkg::HEADER_BEATS * pings;
+    sample_count = FALL_PING_LEN * pings;
+    out_count = FALL_PING_LEN * pings;
+    for (int ping = 0; ping < pings; ping++) begin
+      for (int beat = 0; beat < moco_pkg::HEADER_BEATS; beat++)
+        header_mem[moco_pkg::HEADER_BEATS * ping + beat] = {3'b000, beat == moco_pkg::HEADER_BEATS - 1, 64'h0};
+      header_mem[moco_pkg::HEADER_BEATS * ping][63:0] = 64'(ping) << 16;
+      header_mem[moco_pkg::HEADER_BEATS * ping + 1][63:0] = starts[ping % starts.size()];
+      header_mem[moco_pkg::HEADER_BEATS * ping + 2][63:0] = step;
+    end
+    for (int i = 0; i < sample_count; i++)
+      sample_mem[i] = {3'b000, i % FALL_PING_LEN == FALL_PING_LEN - 1, $urandom};
+    for (int i = 0; i < out_count; i++)
+      out_mem[i] = {2'b00, i % FALL_PING_LEN == 0, i % FALL_PING_LEN == FALL_PING_LEN - 1, 32'h0};
+
+    // Setup and end of track
+    action = 0;
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h0};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_ERROR), 32'h3F};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_PING_LEN), 32'(FALL_PING_LEN)};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_START), 32'h0};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_STEP), 32'h0001_0000};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_COUNT), 32'(pings)};
+    for (int distance = 0; distance < moco_pkg::TAPS / 2; distance++) begin
+      index = int'((longint'(distance) * 65536 * ((1 << 18) / moco_pkg::TAPS)) >> 24);
+      setup_mem[action++] = {OP_WRITE, 32'(ADDR_KERNEL) + 32'(4 * index), 32'(16384 >> distance)};
+    end
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h1};
+    setup_mem[action] = '0;
+    action = 0;
+    finish_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h3};
+    finish_mem[action++] = {8'h05, 64'h0};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_ERROR), 32'h0};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_PING_COUNT), 32'(pings)};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_LINE_COUNT), 32'(pings)};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_STATUS), STATUS_DONE};
+    finish_mem[action] = '0;
+
+    case_name = name;
+    case_ping_len = FALL_PING_LEN;
+    case_grid_count = pings;
+    case_flags = 32'h1;
+    $display("case %s: %0d pings of %0d bins built by the bench", name, pings, FALL_PING_LEN);
+  endtask
+
+  task automatic test_delay_falls();
+    compare_data = 0;
+
+    // Delay starts 1.5, -0.5, -2.5 and -4.5 bins in turn, constant in each ping, so c = 1, -1, -3 and -5
+    build_delay_track("delay_steps", '{3 * HALF_BIN, -1 * HALF_BIN, -5 * HALF_BIN, -9 * HALF_BIN}, 0, 32);
+    test_ping_rate("delay_steps", 1, 1);
+
+    // Delay start 1.5 bins and first difference -6/64 bin in every ping, so c falls from 1 to -5 in each
+    build_delay_track("delay_ramp", '{3 * HALF_BIN}, -3 * (longint'(1) << 39), 30);
+    test_ping_rate("delay_ramp", 1, 1);
+
+    compare_data = 1;
   endtask
 
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
@@ -2301,6 +2423,151 @@ module moco_tb;
 
     // The next reset then falls between clk edges, so the port monitor sees it after the flops.
     @(negedge clk);
+  endtask
+
+  // FAULTS IN A ROW
+  // The source sends header k whole and waits until it has been taken, then sends ping k and waits until
+  // it has been taken, counting its own frames by their marks. Two or three faulty frames come in a row,
+  // and every correct pair after them must be taken. Which pings are written then depends on the pairing,
+  // so besides liveness only the sticky errors, the end of track and the framing of the lines are judged.
+  localparam int WAITING_PINGS = 12;
+  localparam int HEADER_FRAME = 0;
+  localparam int PING_FRAME = 1;
+  localparam logic [31:0] FLAGS_WAIT_FOR_FRAMES = 32'h18;   // ping k after header k, header k after ping k-1
+
+  int frame_beats [2][WAITING_PINGS];
+  int frame_last [2][WAITING_PINGS];        // beat with tlast, -1 for none
+
+  function automatic void correct_frames();
+    for (int frame = 0; frame < WAITING_PINGS; frame++) begin
+      frame_beats[HEADER_FRAME][frame] = moco_pkg::HEADER_BEATS;
+      frame_last[HEADER_FRAME][frame] = moco_pkg::HEADER_BEATS - 1;
+      frame_beats[PING_FRAME][frame] = LIVENESS_PING_LEN;
+      frame_last[PING_FRAME][frame] = LIVENESS_PING_LEN - 1;
+    end
+  endfunction
+
+  function automatic void faulty_frame(int kind, int frame, int beats, int last);
+    frame_beats[kind][frame] = beats;
+    frame_last[kind][frame] = last;
+  endfunction
+
+  task automatic test_faults_in_a_row(input string faults, input logic [31:0] expected_errors);
+    int header_total;
+    int sample_total;
+    int beats;
+    logic [31:0] saved_flags;
+    logic [31:0] errors;
+    logic [31:0] pings_written;
+    string outcome;
+
+    reset_both(0);
+    case_name = {"a source that waits for each frame, with ", faults};
+
+    // Track
+    header_total = 0;
+    sample_total = 0;
+    for (int frame = 0; frame < WAITING_PINGS; frame++) begin
+      beats = frame_beats[HEADER_FRAME][frame];
+      for (int beat = 0; beat < beats; beat++)
+        header_mem[header_total + beat] = {2'b00, beat == beats - 1, beat == frame_last[HEADER_FRAME][frame],
+                                           beat == 0 ? 64'(frame) << 16 : 64'h0};
+      header_total += beats;
+      beats = frame_beats[PING_FRAME][frame];
+      for (int bin = 0; bin < beats; bin++)
+        sample_mem[sample_total + bin] = {2'b00, bin == beats - 1, bin == frame_last[PING_FRAME][frame], $urandom};
+      sample_total += beats;
+    end
+    header_count = header_total;
+    sample_count = sample_total;
+    out_count = WAITING_PINGS * LIVENESS_PING_LEN;
+    for (int i = 0; i < out_count; i++)
+      out_mem[i] = {2'b00, i % LIVENESS_PING_LEN == 0, i % LIVENESS_PING_LEN == LIVENESS_PING_LEN - 1, 32'h0};
+    case_ping_len = LIVENESS_PING_LEN;
+    case_grid_count = WAITING_PINGS;
+    saved_flags = case_flags;
+    case_flags = FLAGS_WAIT_FOR_FRAMES;
+    compare_data = 0;
+    longest_wait = 0;
+    stalled = 0;
+
+    start_streams(100, 100);
+    ahb_write(ADDR_PING_LEN, LIVENESS_PING_LEN, 0);
+    ahb_write(ADDR_GRID_START, 32'h0, 0);
+    ahb_write(ADDR_GRID_STEP, 32'h0001_0000, 0);
+    ahb_write(ADDR_GRID_COUNT, WAITING_PINGS, 0);
+    ahb_write(ADDR_CTRL, 32'h1, 0);
+    wait_source_taken("every frame");
+
+    // End of track
+    if (!stalled) begin
+      ahb_write(ADDR_CTRL, 32'h3, 0);
+      wait_outputs();
+      repeat (LIVENESS_SETTLE) @(posedge clk);
+      if (out_index != out_count)
+        fail($sformatf("%s: %0d output beats after END_TRACK, expected %0d", case_name, out_index, out_count));
+      ahb_check(ADDR_STATUS, STATUS_DONE);
+      ahb_check(ADDR_LINE_COUNT, WAITING_PINGS);
+    end
+
+    ahb_read(ADDR_ERROR, errors);
+    if (errors !== expected_errors)
+      fail($sformatf("%s: ERROR reads %02h, expected %02h", case_name, errors, expected_errors));
+    ahb_read(ADDR_PING_COUNT, pings_written);
+    outcome = stalled ? "stalled" : "completed";
+    $display("%s: %s, longest wait for a beat %0d cycles, %0d pings written, ERROR %02h", case_name, outcome,
+             longest_wait, pings_written, errors);
+
+    stop_streams();
+    case_flags = saved_flags;
+    compare_data = 1;
+    @(negedge clk);
+  endtask
+
+  // Errors follow from each stream's framing alone: a ping without tlast drops the samples up to the
+  // next tlast, and every N of them count as a lost ping.
+  task automatic test_faults_in_sequence();
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(PING_FRAME, 2, 16, 15);
+    faulty_frame(HEADER_FRAME, 5, 18, 17);
+    test_faults_in_a_row("ping 1 without tlast, a 16-sample ping 2 and an 18-beat header 5",
+                         ERROR_SAMPLE_LATE | ERROR_HEADER_LONG);
+
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(PING_FRAME, 2, 16, 15);
+    faulty_frame(HEADER_FRAME, 3, 27, 26);
+    test_faults_in_a_row("ping 1 without tlast, a 16-sample ping 2 and a 27-beat header 3",
+                         ERROR_SAMPLE_LATE | ERROR_HEADER_LONG);
+
+    correct_frames();
+    faulty_frame(HEADER_FRAME, 1, 27, 26);
+    faulty_frame(PING_FRAME, 2, 2 * LIVENESS_PING_LEN, 2 * LIVENESS_PING_LEN - 1);
+    faulty_frame(HEADER_FRAME, 3, 5, 4);
+    test_faults_in_a_row("a 27-beat header 1, a 2N-sample ping 2 and a 5-beat header 3",
+                         ERROR_HEADER_LONG | ERROR_SAMPLE_LATE | ERROR_PING_LOST | ERROR_HEADER_SHORT);
+
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, 16, 15);
+    faulty_frame(HEADER_FRAME, 2, moco_pkg::HEADER_BEATS, -1);
+    faulty_frame(PING_FRAME, 3, LIVENESS_PING_LEN, -1);
+    test_faults_in_a_row("a 16-sample ping 1, header 2 and ping 3 without tlast",
+                         ERROR_SAMPLE_EARLY | ERROR_HEADER_LONG | ERROR_SAMPLE_LATE | ERROR_PING_LOST);
+
+    correct_frames();
+    faulty_frame(HEADER_FRAME, 1, 5, 4);
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(HEADER_FRAME, 3, moco_pkg::HEADER_BEATS, -1);
+    test_faults_in_a_row("a 5-beat header 1, ping 1 and header 3 without tlast",
+                         ERROR_HEADER_SHORT | ERROR_SAMPLE_LATE | ERROR_PING_LOST | ERROR_HEADER_LONG);
+
+    correct_frames();
+    faulty_frame(PING_FRAME, 1, LIVENESS_PING_LEN, -1);
+    faulty_frame(PING_FRAME, 2, LIVENESS_PING_LEN, -1);
+    faulty_frame(HEADER_FRAME, 4, 27, 26);
+    test_faults_in_a_row("pings 1 and 2 without tlast and a 27-beat header 4",
+                         ERROR_SAMPLE_LATE | ERROR_PING_LOST | ERROR_HEADER_LONG);
   endtask
 
   // CORE RESET SKEW
@@ -2519,10 +2786,12 @@ module moco_tb;
         test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_HEADER_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
+        test_faults_in_sequence();
       end
       "rate": begin
         watchdog_cycles = 400000;
         test_output_stall();
+        test_short_stalls();
         test_ping_rate("delay_deep", 0);
         test_line_rate("line_rate");
         test_line_rate("line_rate_long");
@@ -2559,10 +2828,18 @@ module moco_tb;
         watchdog_cycles = 100000;
         test_output_stall();
       end
+      "short_stalls": begin
+        watchdog_cycles = 100000;
+        test_short_stalls();
+      end
       "ping_rate": begin
         watchdog_cycles = 150000;
         test_ping_rate("delay_drop", 1);
         test_ping_rate("delay_deep", 0);
+      end
+      "delay_falls": begin
+        watchdog_cycles = 100000;
+        test_delay_falls();
       end
       "line_rate": begin
         watchdog_cycles = 150000;
@@ -2576,6 +2853,7 @@ module moco_tb;
         test_framing_liveness(FRAMES_IN_STEP, FAULT_PING_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_HEADER_LONG);
         test_framing_liveness(FRAMES_OVERLAP, FAULT_PING_LONG);
+        test_faults_in_sequence();
       end
       "bridge_skew": begin
         watchdog_cycles = 20000;

@@ -286,9 +286,19 @@ module moco_lane
     round_valid |-> $past(last_read, 6)
   );
 
+  // A reset in between clears the bin, so the reverse check waits seven edges after one.
+  logic [2:0] edges_in_run;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      edges_in_run <= '0;
+    else if (edges_in_run != 3'd7)
+      edges_in_run <= edges_in_run + 3'd1;
+  end
+
   a_last_read_latency: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-    $past(last_read, 7) |-> out_valid
+    ((edges_in_run == 3'd7) && $past(last_read, 7)) |-> out_valid
   );
 `endif
 

@@ -225,10 +225,11 @@ def process_ping(samples, header, ping_len):
 # FRAMING
 
 class Ping:
-    def __init__(self, start, samples, lost):
+    def __init__(self, start, samples, lost, short_run=False):
         self.start = start                 # stream index of its first sample
         self.samples = samples
         self.lost = lost                   # whole pings lost in the late run before it
+        self.short_run = short_run         # the late run before it was shorter than N
 
 
 def frame_samples(beats, ping_len):
@@ -237,6 +238,7 @@ def frame_samples(beats, ping_len):
     current = []
     start = 0
     lost = 0
+    short_run = False
     dropping = False
     dropped = 0
     for index, (last, data) in enumerate(beats):
@@ -246,59 +248,65 @@ def frame_samples(beats, ping_len):
                 lost += 1
                 errors |= PING_LOST
             dropping = not last
+            short_run = last and dropped < ping_len
             continue
 
         if not current:
             start = index
         current.append(unpack_sample(data))
         if len(current) == ping_len:
-            pings.append(Ping(start, current, lost))
+            pings.append(Ping(start, current, lost, short_run))
             current = []
             lost = 0
+            short_run = False
             if not last:
                 errors |= SAMPLE_LATE
                 dropping = True
                 dropped = 0
         elif last:
-            pings.append(Ping(start, current, lost))
+            pings.append(Ping(start, current, lost, short_run))
             current = []
             lost = 0
+            short_run = False
             errors |= SAMPLE_EARLY
     return pings, errors
 
 
 def header_events(beats):
-    # Each event is (beat index, kind, header): an entry, holding None for a malformed header,
-    # a lost header for every nine beats dropped after a long one, or a partial one for a
-    # shorter rest before its tlast.
+    # Each event is (first beat, last beat, kind, header): an entry, holding None for a
+    # malformed header, a lost header for every nine beats dropped after a long one, or a
+    # partial one for a shorter rest before its tlast.
     events = []
     errors = 0
     current = []
+    first = 0
     discarding = False
     dropped = 0
     for index, (last, data) in enumerate(beats):
         if discarding:
             dropped += 1
             if dropped == HEADER_BEATS:
-                events.append((index, "lost", None))
+                events.append((index - HEADER_BEATS + 1, index, "lost", None))
                 dropped = 0
             if last:
                 if dropped:
-                    events.append((index, "partial", None))
+                    events.append((index - dropped + 1, index, "partial", None))
                 discarding = False
             continue
 
+        if not current:
+            first = index
         current.append(data)
         if last and len(current) < HEADER_BEATS:
             errors |= HEADER_SHORT
-            events.append((index, "entry", None))
+            events.append((first, index, "entry", None))
             current = []
         elif len(current) == HEADER_BEATS:
             if last:
-                events.append((index, "entry", Header.from_beats(current)))
+                events.append((first, index, "entry", Header.from_beats(current)))
             else:
                 errors |= HEADER_LONG
-                events.append((index, "entry", None))
+                events.append((first, index, "entry", None))
                 discarding = True
                 dropped = 0
             current = []
@@ -317,52 +325,85 @@ class Stall(Exception):
     pass
 
 
-def pair_pings(pings, header_beats, headers_sent=None):
-    # headers_sent(start) gives the header beats that the source has sent before it offers the
-    # sample at stream index start; by default the header stream runs as far ahead as it can.
-    events, errors = header_events(header_beats)
-    entries = []
-    newest = None
-    skip = 0
-    skip_partial = False
-    taken = 0
+class HeaderQueue:
+    def __init__(self, header_beats):
+        self.events, self.errors = header_events(header_beats)
+        self.entries = []
+        self.newest = None
+        self.taken = 0
+        self.lost = 0                      # lost pings pending
+        self.skip = 0                      # lost headers pending after the last popped entry
+        self.skip_partial = False
+
+    def take(self, sent):
+        # Headers enter while an entry is free, and a lost ping discards the oldest of two
+        while True:
+            while self.lost and len(self.entries) == 2:
+                discarded = self.entries.pop(0)
+                discarded.waiting = False
+                self.skip += discarded.skip
+                self.skip_partial |= discarded.partial
+                self.lost -= 1
+            if self.taken == len(self.events) or self.events[self.taken][1] >= sent:
+                return
+            _, _, kind, header = self.events[self.taken]
+            if kind == "entry":
+                if len(self.entries) == 2:
+                    return
+                self.newest = Entry(header)
+                self.entries.append(self.newest)
+            elif kind == "lost" and self.newest.waiting:
+                self.newest.skip += 1
+            elif kind == "lost":
+                self.skip += 1
+            elif self.newest.waiting:
+                self.newest.partial = True
+            else:
+                self.skip_partial = True
+            self.taken += 1
+
+    def third_offered(self, sent):
+        # Two headers wait and the source has sent beats of a further one, which then wait for
+        # an entry. Beats dropped after a long header do not count, as they are taken at once.
+        return (len(self.entries) == 2 and self.taken < len(self.events)
+                and self.events[self.taken][2] == "entry" and self.events[self.taken][0] < sent)
+
+
+def pair_pings(pings, header_beats, headers_sent=None, waits=False):
+    # headers_sent(index) gives the header beats that the source has sent before it offers the
+    # sample at that stream index. By default the header stream runs as far ahead as it can.
+    # With waits, the source holds each ping until those beats have been taken.
+    queue = HeaderQueue(header_beats)
     written = []
     for ping in pings:
-        sent = len(header_beats) if headers_sent is None else headers_sent(ping.start)
-        lost = ping.lost
+        queue.lost = ping.lost
 
-        # Headers enter while an entry is free. A lost ping discards the oldest of two.
-        while True:
-            while lost and len(entries) == 2:
-                discarded = entries.pop(0)
-                discarded.waiting = False
-                skip += discarded.skip
-                skip_partial |= discarded.partial
-                lost -= 1
-            if taken == len(events) or events[taken][0] >= sent:
-                break
-            _, kind, header = events[taken]
-            if kind == "entry":
-                if len(entries) == 2:
-                    break
-                newest = Entry(header)
-                entries.append(newest)
-            elif kind == "lost" and newest.waiting:
-                newest.skip += 1
-            elif kind == "lost":
-                skip += 1
-            elif newest.waiting:
-                newest.partial = True
-            else:
-                skip_partial = True
-            taken += 1
+        # A late run shorter than N is judged at its tlast, which is the sample before this ping
+        if ping.short_run:
+            sent = len(header_beats) if headers_sent is None else headers_sent(ping.start - 1)
+            queue.take(sent)
+            if not queue.third_offered(sent):
+                queue.lost += 1
+
+        sent = len(header_beats) if headers_sent is None else headers_sent(ping.start)
+        queue.take(sent)
+        if waits and queue.third_offered(sent):
+            raise Stall(f"the ping at sample {ping.start} waits for a header that finds no "
+                        "free entry")
 
         # First sample
-        if (skip and len(entries) == 2) or ((skip or skip_partial) and not entries):
-            if skip:
-                skip -= 1
+        # The ping is judged as it is offered, once every header beat sent by then has been
+        # taken, so it is never offered before the second of two waiting headers is complete.
+        entries = queue.entries
+        if queue.skip:
+            drop = not entries or queue.third_offered(sent)
+        else:
+            drop = queue.skip_partial and not entries
+        if drop:
+            if queue.skip:
+                queue.skip -= 1
             else:
-                skip_partial = False
+                queue.skip_partial = False
             continue
         if not entries:
             if headers_sent is None:
@@ -371,11 +412,11 @@ def pair_pings(pings, header_beats, headers_sent=None):
                         "sends only after it")
         entry = entries.pop(0)
         entry.waiting = False
-        skip = entry.skip
-        skip_partial = entry.partial
+        queue.skip = entry.skip
+        queue.skip_partial = entry.partial
         if entry.header is not None:
             written.append((entry.header, ping.samples))
-    return written, errors
+    return written, queue.errors
 
 
 # REGRID
@@ -487,12 +528,13 @@ class Result:
         self.clamped_pings = []
 
 
-def run_track(config, header_beats, sample_beats, taps, end_track=True, headers_sent=None):
+def run_track(config, header_beats, sample_beats, taps, end_track=True, headers_sent=None,
+              waits=False):
     result = Result()
 
     # Framing and pairing
     pings, sample_errors = frame_samples(sample_beats, config.ping_len)
-    written, header_errors = pair_pings(pings, header_beats, headers_sent)
+    written, header_errors = pair_pings(pings, header_beats, headers_sent, waits)
     result.error = sample_errors | header_errors
 
     # Front end

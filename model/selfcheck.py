@@ -244,7 +244,8 @@ def check_framing(rng):
         return [(n == beats - 1 and last, words[n]) for n in range(beats)]
 
     # Input pings 0 to 11: 1 early, 2 without tlast loses 3, 4 runs 5 samples long,
-    # 5 has a short header, 6 a long one, and 8 misses its tlast, which loses 9
+    # 5 has a short header, 6 a long one, and 8 misses its tlast, which loses 9. Header 11 is
+    # the last, so no third header is offered when ping 9 starts, and ping 9 takes header 10.
     samples = (ping(0) + ping(1, 40) + ping(2, last_at=-1) + ping(3) + ping(4, 69, 68)
                + ping(5) + ping(6) + ping(7) + ping(8) + ping(9) + ping(10) + ping(11))
     headers = (header(0) + header(1) + header(2) + header(3) + header(4) + header(5, 4)
@@ -254,8 +255,8 @@ def check_framing(rng):
     pings, sample_errors = model.frame_samples(samples, ping_len)
     written, header_errors = model.pair_pings(pings, headers)
     pairs = [(h.position // model.ONE_SPACING, s[0][0], len(s)) for h, s in written]
-    expected = [(0, 0, 64), (1, 1, 40), (2, 2, 64), (4, 4, 64), (7, 7, 64), (10, 10, 64),
-                (11, 11, 64)]
+    expected = [(0, 0, 64), (1, 1, 40), (2, 2, 64), (4, 4, 64), (7, 7, 64), (10, 9, 64),
+                (11, 10, 64)]
     check("pairing", pairs == expected, f"{pairs}")
     errors = sample_errors | header_errors
     check("framing errors", errors == 0x1F, f"{errors:#x}")
@@ -274,7 +275,7 @@ def check_framing(rng):
             starts.append(starts[-1] + len(frame))
         pings, _ = model.frame_samples(sum(ping_frames, []), ping_len)
         sent = lambda start: ends[sum(first <= start for first in starts) - 1]
-        written, _ = model.pair_pings(pings, sum(header_frames, []), sent)
+        written, _ = model.pair_pings(pings, sum(header_frames, []), sent, waits=True)
         return [(h.position // model.ONE_SPACING, s[0][0]) for h, s in written]
 
     # Header 1 runs to 27 beats and ping 3 to twice its length, and each following ping keeps
@@ -286,6 +287,18 @@ def check_framing(rng):
     # Header 1 misses its tlast, so header 2 is dropped with it and ping 2 goes without one
     pairs = handshake([header(k, last=k != 1) for k in range(5)], [ping(k) for k in range(5)])
     check("handshake lost header", pairs == [(0, 0), (3, 3), (4, 4)], f"{pairs}")
+
+    # Ping 1 misses its tlast and ping 2 is 16 samples long, so the short run counts as ping 2
+    # lost and discards header 2. Header 5 is 18 beats long and its lost header is forgotten
+    # when ping 6 finds header 6 alone.
+    try:
+        pairs = handshake([header(k, 18 if k == 5 else 9) for k in range(10)],
+                          [ping(1, last_at=-1) if k == 1 else ping(k, 16 if k == 2 else ping_len)
+                           for k in range(10)])
+    except model.Stall as stall:
+        pairs = f"stall: {stall}"
+    check("handshake short run", pairs == [(0, 0), (1, 1), (3, 3), (4, 4)]
+          + [(k, k) for k in range(6, 10)], f"{pairs}")
 
     # Five beats without tlast look like a header still arriving, which this source never ends
     try:

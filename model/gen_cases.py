@@ -642,7 +642,8 @@ def faulty_track(name, folder, taps, seed, flags, long_pings=(), open_pings=(), 
         header_ends.append(len(header_beats) - 1)
 
     headers_sent = source_order(flags, ping_len, header_beats, sample_beats, header_ends, sample_ends)
-    result = model.run_track(config, header_beats, sample_beats, taps, headers_sent=headers_sent)
+    result = model.run_track(config, header_beats, sample_beats, taps, headers_sent=headers_sent,
+                             waits=bool(flags & SAMPLE_AFTER_HEADER))
     expect(name, result.line_count == inputs, "every line out")
     finish = finish_actions(result, [(WRITE, model.ADDR_ERROR, model.ERROR_ALL),
                                      (READ, model.ADDR_ERROR, 0)])

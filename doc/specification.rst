@@ -406,24 +406,35 @@ holds exactly ten. Outside the range every bin is still resampled exactly
 and the latency grows, to 22 edges at a steady c = -8. A steady c anywhere
 from -8 to 7 keeps one sample a cycle.
 
-A drop of c from one ping to the next can cost input cycles. While both
-streams run at one a cycle, samples taken less bins issued stays fixed, so D,
-the samples of a bin's ping taken when the bin issues (counting on into the
-next ping) less its index n, is the same for every bin. A bin with window
-delay c issues only once x[n+c+2] is in, so D is at least c + 3, and the bin
-then issues D - c - 3 cycles after that sample. A ping that ends at c_A hands
-on a D of at least c_A + 3, while a bin of the next ping, at c_B, may wait
-three cycles, which allows a D of at most max(c_B, -5) + 6. The input
-therefore stops at the boundary for
+A fall of c costs input cycles, inside a ping as well as from one ping to the
+next. Let D be the samples taken less the bins issued, counting on into the
+next ping. While both streams run at one a cycle, D stays fixed. A bin with
+window delay c issues only once x[n+c+2] is in, so it needs D of at least
+c + 3, and it issues D - c - 3 cycles after that sample. The write bound
+allows three, so D may be at most max(c, -5) + 6. A rise of c raises D while
+the bins wait for their samples, at no cost in input cycles. A fall of c
+leaves D where it was, so once c has fallen more than three bins below the
+value that set D, the input stops for one cycle for every further bin of
+fall. The input therefore runs at one sample a cycle only while c stays
+within three bins of its highest value since the input last stopped.
 
-    c_A - max(c_B, -5) - 3
+Runs with one line a ping show the cost:
 
-cycles where that is positive. A track of 2,048-bin pings whose delay start
-alternates between 0.5 and -4.5 bins (c = 0 and -5) stops for two cycles at
-every drop, so each pair of pings takes 4,098 cycles. Within -5 to 1 both figures hold through a drop of up to three bins. Holding
-both through a larger one, up to six from 1 to -5, would take a path from
-sample to ring write shorter by the drop less three edges, so the write bound
-is kept and the input stops instead.
+=============================================  =====================================
+track                                          input
+=============================================  =====================================
+2,048-bin pings, c = 0 and -5 in turn          stops 2 cycles at every drop, 4,098
+                                               cycles a pair of pings
+64-bin pings, c = 1, -1, -3, -5 in turn        stops 1 cycle at -1 to -3 and 2 at
+                                               -3 to -5, 259 cycles a round of four
+64-bin pings, c falling from 1 to -5 inside    stops 3 cycles a ping, 67 cycles a
+each ping                                      ping
+=============================================  =====================================
+
+Every bin of these runs reaches the ring within 20 edges. Holding one sample
+a cycle as well through a fall of six bins, from 1 to -5, would take a path
+from sample to ring write of 14 edges, three fewer than the planned 17. The
+block does not have it, so it keeps the write bound and stops the input.
 
 The second bound needs the lanes staggered. Lane l starts every line at least
 one cycle after lane l-1, so that its bins reach the merge in their turn. The

@@ -583,14 +583,23 @@ module moco_tb;
   // ports and from probes that tests/latency_probes.sv binds into the lanes' write ports and the ring
   // banks' pins, which every netlist keeps. Each event counts at the edge that takes it: a sample at
   // its handshake, a write or read at the bank's clock, and an output bin at the edge that puts it
-  // on m_axis_out_tdata, one before its handshake when tready is high. The last tap read of a bin
-  // is the last of the bank reads of its local bin pair, which serve bin 2k and bin 2k+1 alike.
+  // on m_axis_out_tdata, one before its handshake when tready is high. A local bin pair reads its
+  // words in order and then its last word again. Bin 2k is timed from the first read of that word
+  // and bin 2k+1 from the second, which are the last reads that feed their taps.
   localparam int WRITE_BOUND = 20;
   localparam int OUTPUT_BOUND = 12;
   localparam int WINDOW_LOW = -5;            // window delays c[n] for which the write bound holds
   localparam int WINDOW_HIGH = 1;
-  localparam int READ_CYCLES = (moco_pkg::TAPS + 3) / 4;
-  localparam int LATE_SHOWN = 5;             // late bins printed one by one
+  localparam int PAIR_WORDS = (moco_pkg::TAPS + 3) / 4;
+  localparam int PAIR_READS = PAIR_WORDS + 1;
+  localparam int LAST_WORD_SLOTS = moco_pkg::TAPS - 4 * (PAIR_WORDS - 1);   // 2 at TAPS 6 and 10
+  localparam int LATE_SHOWN = 5;             // late bins and read faults printed one by one
+
+  typedef struct {
+    int      bin;                            // local bin, 0 to 511
+    realtime at;
+    bit      own;                            // not shared with bin 2k
+  } bin_read_t;
 
   bit latency_probes = 0;                    // +latency: the probes are bound
   bit latency_on = 0;
@@ -599,11 +608,16 @@ module moco_tb;
   int window_delay [MAX_SAMPLES];            // by ping and bin, c[n]
   moco_tb_pins::access_t port_writes [4][$];
   int lane_writes [4];
-  realtime read_at [4];
-  int read_pair [4];
-  int reads_in_pair [4];
-  realtime pair_read_at [4][$];              // last read of each local bin pair, in order
-  int pair_read_index [4][$];
+  realtime word_at [4];                      // banks of a lane read on one edge, gathered
+  bit [3:0] word_banks [4];
+  logic [9:0] word_address [4][4];
+  int pair [4];                              // pair being read, -1 between pairs
+  int pair_slot [4];                         // window start slot, from the pair's first word
+  int pair_reads [4];
+  int previous_pair [4];
+  int previous_slot [4];
+  bin_read_t bin_reads [4][$];               // last tap read of each local bin, in bin order
+  int read_faults = 0;
   int output_line = -1;
   int output_bin = 0;
   realtime previous_edge = 0.0;
@@ -685,6 +699,7 @@ module moco_tb;
     outputs_stalled = 0;
     outputs_late = 0;
     output_latency_max = -1;
+    read_faults = 0;
     output_line = -1;
     output_bin = 0;
     for (int line = 0; line < MAX_LINES; line++) begin
@@ -694,11 +709,13 @@ module moco_tb;
     plan_windows();
     for (int lane = 0; lane < 4; lane++) begin
       port_writes[lane].delete();
-      pair_read_at[lane].delete();
-      pair_read_index[lane].delete();
+      bin_reads[lane].delete();
       lane_writes[lane] = 0;
-      read_at[lane] = -1.0;
-      reads_in_pair[lane] = 0;
+      word_banks[lane] = '0;
+      pair[lane] = -1;
+      pair_reads[lane] = 0;
+      previous_pair[lane] = -1;
+      previous_slot[lane] = -1;
     end
     moco_tb_pins::accesses.delete();
     moco_tb_pins::recording = 1;
@@ -709,6 +726,7 @@ module moco_tb;
     int bin;
     int lane;
     int latency;
+    bin_read_t read;
 
     if (latency_on && s_axis_sample_tvalid === 1'b1 && s_axis_sample_tready === 1'b1 && sample_index < MAX_SAMPLES)
       sample_time[sample_index] <= $realtime;
@@ -727,16 +745,20 @@ module moco_tb;
       output_bin <= bin + 1;
       output_line <= line;
       lane = bin % 4;
-      if (pair_read_at[lane].size() == 0) begin
+      if (bin_reads[lane].size() == 0) begin
         fail($sformatf("latency: output bin %0d of line %0d left with no bank read in lane %0d", bin, line, lane));
-      end else if (pair_read_index[lane][0] != (bin / 8) % 256) begin
-        fail($sformatf("latency: output bin %0d of line %0d needs pair %0d of lane %0d, whose next read is of pair %0d",
-                       bin, line, bin / 8, lane, pair_read_index[lane][0]));
+      end else if (bin_reads[lane][0].bin != (bin / 4) % 512) begin
+        fail($sformatf("latency: output bin %0d of line %0d needs local bin %0d of lane %0d, whose next read is of local bin %0d",
+                       bin, line, (bin / 4) % 512, lane, bin_reads[lane][0].bin));
       end else begin
-        if (ready_low_at >= pair_read_at[lane][0]) begin
+        read = bin_reads[lane].pop_front();
+        if (!read.own)
+          read_fault($sformatf("output bin %0d of line %0d left lane %0d before the second read of its pair's last word",
+                               bin, line, lane));
+        if (ready_low_at >= read.at) begin
           outputs_stalled++;
         end else begin
-          latency = edges_between(pair_read_at[lane][0], output_shown_at);
+          latency = edges_between(read.at, output_shown_at);
           outputs_measured++;
           if (latency > output_latency_max)
             output_latency_max = latency;
@@ -755,10 +777,6 @@ module moco_tb;
               $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d",
                        bin, line, latency, lane);
           end
-        end
-        if ((bin / 4) % 2 == 1) begin
-          void'(pair_read_at[lane].pop_front());
-          void'(pair_read_index[lane].pop_front());
         end
       end
     end
@@ -820,27 +838,110 @@ module moco_tb;
     end
   endfunction
 
-  // The four banks of a lane read together, so a read cycle is counted once.
-  function automatic void take_bank_read(moco_tb_pins::access_t access);
-    int lane;
+  // A fault of the read schedule is counted and the run goes on, so that the bins are still timed.
+  function automatic void read_fault(string message);
+    read_faults++;
+    if (read_faults <= LATE_SHOWN)
+      $display("latency: at %t %s", $realtime, message);
+  endfunction
 
-    lane = access.lane;
-    if (access.at == read_at[lane]) begin
-      if (int'(access.address[7:0]) != read_pair[lane])
-        fail($sformatf("latency: the banks of lane %0d read pairs %0d and %0d on one edge", lane, read_pair[lane],
-                       access.address[7:0]));
+  function automatic bit word_holds(int lane, int slot);
+    return word_banks[lane][slot % 4] && int'(word_address[lane][slot % 4][9:8]) == (slot % 16) / 4;
+  endfunction
+
+  // Banks of one lane that read on one edge give one word.
+  function automatic void take_bank_read(moco_tb_pins::access_t access);
+    if (word_banks[access.lane] != '0 && word_at[access.lane] != access.at)
+      take_word(access.lane);
+    word_at[access.lane] = access.at;
+    word_banks[access.lane][access.bank] = 1'b1;
+    word_address[access.lane][access.bank] = access.address;
+  endfunction
+
+  function automatic void take_word(int lane);
+    int index;
+    int slots;
+    int first;
+    int word;
+    int expected_first;
+    int expected_slots;
+    bit run;
+    bin_read_t read;
+
+    // Pair and slots of the word
+    index = -1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!word_banks[lane][bank])
+        continue;
+      if (index >= 0 && int'(word_address[lane][bank][7:0]) != index)
+        fail($sformatf("latency: the banks of lane %0d read pairs %0d and %0d on one edge", lane, index,
+                       word_address[lane][bank][7:0]));
+      index = int'(word_address[lane][bank][7:0]);
+    end
+    slots = $countones(word_banks[lane]);
+    first = -1;
+    for (int start = 0; start < 16 && first < 0; start++) begin
+      run = 1'b1;
+      for (int i = 0; i < slots; i++)
+        run &= word_holds(lane, start + i);
+      if (run)
+        first = start;
+    end
+    word_banks[lane] = '0;
+    if (first < 0) begin
+      read_fault($sformatf("lane %0d read %0d banks of pair %0d that hold no run of consecutive slots", lane, slots,
+                           index));
       return;
     end
-    if (reads_in_pair[lane] > 0 && int'(access.address[7:0]) != read_pair[lane])
-      fail($sformatf("latency: lane %0d left pair %0d after %0d of its %0d reads", lane, read_pair[lane],
-                     reads_in_pair[lane], READ_CYCLES));
-    read_at[lane] = access.at;
-    read_pair[lane] = int'(access.address[7:0]);
-    reads_in_pair[lane]++;
-    if (reads_in_pair[lane] == READ_CYCLES) begin
-      pair_read_at[lane].push_back(access.at);
-      pair_read_index[lane].push_back(read_pair[lane]);
-      reads_in_pair[lane] = 0;
+
+    // Next pair
+    if (pair[lane] >= 0 && index != pair[lane]) begin
+      read_fault($sformatf("lane %0d left pair %0d after %0d of its %0d reads", lane, pair[lane], pair_reads[lane],
+                           PAIR_READS));
+      pair[lane] = -1;
+    end
+    if (pair[lane] < 0) begin
+      if (index == previous_pair[lane])
+        read_fault($sformatf("lane %0d read pair %0d again after its %0d reads", lane, index, PAIR_READS));
+      if (previous_pair[lane] >= 0 && index == previous_pair[lane] + 1 && first != previous_slot[lane])
+        read_fault($sformatf("lane %0d read pair %0d from slot %0d and pair %0d of the same line from slot %0d", lane,
+                             previous_pair[lane], previous_slot[lane], index, first));
+      pair[lane] = index;
+      pair_slot[lane] = first;
+      pair_reads[lane] = 0;
+    end
+
+    // Leading words in order, then the last word twice
+    word = pair_reads[lane] < PAIR_WORDS ? pair_reads[lane] : PAIR_WORDS - 1;
+    expected_first = (pair_slot[lane] + 4 * word) % 16;
+    expected_slots = word == PAIR_WORDS - 1 ? LAST_WORD_SLOTS : 4;
+    if (first != expected_first || slots != expected_slots)
+      read_fault($sformatf("lane %0d read %0d slots from %0d in read %0d of pair %0d, expected %0d from %0d", lane, slots,
+                           first, pair_reads[lane], index, expected_slots, expected_first));
+    pair_reads[lane]++;
+
+    // Bin 2k+1 takes the first read of the last word until its own comes.
+    if (pair_reads[lane] == PAIR_WORDS) begin
+      read.at = word_at[lane];
+      read.bin = 2 * index;
+      read.own = 1'b1;
+      bin_reads[lane].push_back(read);
+      read.bin = 2 * index + 1;
+      read.own = 1'b0;
+      bin_reads[lane].push_back(read);
+    end else if (pair_reads[lane] == PAIR_READS) begin
+      if (bin_reads[lane].size() == 0 || bin_reads[lane][$].bin != 2 * index + 1)
+        read_fault($sformatf("lane %0d read the last word of pair %0d again after bin %0d had left", lane, index,
+                             2 * index + 1));
+      else begin
+        read = bin_reads[lane].pop_back();
+        read.at = word_at[lane];
+        read.own = 1'b1;
+        bin_reads[lane].push_back(read);
+      end
+      previous_pair[lane] = index;
+      previous_slot[lane] = pair_slot[lane];
+      pair[lane] = -1;
     end
   endfunction
 
@@ -861,6 +962,9 @@ module moco_tb;
         take_bank_read(access);
       end
     end
+    for (int lane = 0; lane < 4; lane++)
+      if (word_banks[lane] != '0)
+        take_word(lane);
   end
 
   // A run of several cases names the case in the bound's error line.
@@ -887,10 +991,12 @@ module moco_tb;
       fail($sformatf("latency: %0d output bins measured and %0d stalled, expected %0d", outputs_measured,
                      outputs_stalled, out_count));
     for (int lane = 0; lane < 4; lane++) begin
-      if (port_writes[lane].size() != 0 || pair_read_at[lane].size() != 0 || reads_in_pair[lane] != 0)
-        fail($sformatf("latency: lane %0d has %0d port writes, %0d pair reads and %0d reads of a pair left over", lane,
-                       port_writes[lane].size(), pair_read_at[lane].size(), reads_in_pair[lane]));
+      if (port_writes[lane].size() != 0 || bin_reads[lane].size() != 0 || pair[lane] >= 0)
+        fail($sformatf("latency: lane %0d has %0d port writes, %0d bin reads and %0d reads of a pair left over", lane,
+                       port_writes[lane].size(), bin_reads[lane].size(), pair[lane] >= 0 ? pair_reads[lane] : 0));
     end
+    if (read_faults > 0)
+      fail($sformatf("latency: %0d bank reads or output bins off the read schedule of a pair", read_faults));
     if (writes_late > 0)
       fail($sformatf("%s: %0d bins written more than %0d edges after their last input sample, at most %0d",
                      label, writes_late, WRITE_BOUND, write_latency_max));

@@ -585,9 +585,13 @@ module moco_tb;
   // its handshake, a write or read at the bank's clock, and an output bin at the edge that puts it
   // on m_axis_out_tdata, one before its handshake when tready is high. A local bin pair reads its
   // words in order and then its last word again. Bin 2k is timed from the first read of that word
-  // and bin 2k+1 from the second, which are the last reads that feed their taps.
+  // and bin 2k+1 from the second, which are the last reads that feed their taps. While the output
+  // runs a bin leaves 8 edges after that read, and it waits in the merge only for the stall cycles
+  // of the four edges before the read, which the lane cannot see yet.
   localparam int WRITE_BOUND = 20;
   localparam int OUTPUT_BOUND = 12;
+  localparam int OUTPUT_RUNNING = 8;
+  localparam int STALL_UNSEEN = 4;
   localparam int WINDOW_LOW = -5;            // window delays c[n] for which the write bound holds
   localparam int WINDOW_HIGH = 1;
   localparam int PAIR_WORDS = (moco_pkg::TAPS + 3) / 4;
@@ -634,6 +638,9 @@ module moco_tb;
   int outputs_late = 0;
   int late_lines [2];                        // first and last line with a late bin
   int output_latency_max = -1;
+  int outputs_running = 0;
+  int outputs_running_late = 0;
+  int running_latency_max = -1;
   int line_outputs_late [MAX_LINES];
   int line_latency_max [MAX_LINES];
 
@@ -699,6 +706,9 @@ module moco_tb;
     outputs_stalled = 0;
     outputs_late = 0;
     output_latency_max = -1;
+    outputs_running = 0;
+    outputs_running_late = 0;
+    running_latency_max = -1;
     read_faults = 0;
     output_line = -1;
     output_bin = 0;
@@ -762,6 +772,17 @@ module moco_tb;
           outputs_measured++;
           if (latency > output_latency_max)
             output_latency_max = latency;
+          if (ready_low_at < 0.0 || edges_between(ready_low_at, read.at) > STALL_UNSEEN) begin
+            outputs_running++;
+            if (latency > running_latency_max)
+              running_latency_max = latency;
+            if (latency > OUTPUT_RUNNING) begin
+              outputs_running_late++;
+              if (outputs_running_late <= LATE_SHOWN)
+                $display("latency: output bin %0d of line %0d on the port %0d edges after its last bank read in lane %0d, with no stall since %0d edges before it",
+                         bin, line, latency, lane, STALL_UNSEEN);
+            end
+          end
           if (line >= 0 && line < MAX_LINES) begin
             if (latency > line_latency_max[line])
               line_latency_max[line] = latency;
@@ -980,6 +1001,8 @@ module moco_tb;
     if (outputs_stalled > 0)
       $display("latency: %0d output bins with m_axis_out_tready low after their last bank read, not measured",
                outputs_stalled);
+    $display("latency: %0d of them with m_axis_out_tready high from %0d edges before the read, at most %0d edges",
+             outputs_running, STALL_UNSEEN, running_latency_max);
     $display("FIGURE write_latency_cycles %0d", write_latency_max);
     $display("FIGURE output_latency_cycles %0d", output_latency_max);
 
@@ -1003,6 +1026,9 @@ module moco_tb;
     if (outputs_late > 0)
       fail($sformatf("%s: %0d output bins in lines %0d to %0d on the port more than %0d edges after their last bank read, at most %0d",
                      label, outputs_late, late_lines[0], late_lines[1], OUTPUT_BOUND, output_latency_max));
+    if (outputs_running_late > 0)
+      fail($sformatf("%s: %0d output bins with m_axis_out_tready high from %0d edges before their last bank read on the port more than %0d edges after it, at most %0d",
+                     label, outputs_running_late, STALL_UNSEEN, OUTPUT_RUNNING, running_latency_max));
   endtask
 
   // MEMORY FAULTS

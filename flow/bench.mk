@@ -72,9 +72,8 @@ bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
 # A run whose target stands in signoff/pending is still run and printed, and its miss stays open instead of
 # stopping the build. That holds only for a run that reached its own verdict and whose every error is the
 # listed miss: any other error, an assertion, a watchdog or a crash still fails it.
-LATENCY_MISS_output_stall := latency: [0-9]+ output bins in lines [0-9]+ to [0-9]+ on the port more than 12 edges
 LATENCY_MISS_ping_rate := delay_drop: [0-9]+ pings take more than 2048 cycles
-LATENCY_MISS_delay_falls := delay_(steps|ramp)(: [0-9]+ pings take more than 64 cycles| latency: [0-9]+ bins written more than 20 edges)
+LATENCY_MISS_delay_falls := delay_(steps|ramp): [0-9]+ pings take more than 64 cycles
 
 # $(call open_if_listed,TARGET,LOG,PATTERN)
 open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signoff/pending \

@@ -86,8 +86,9 @@ needs = ["build/moco_lane/6_final.odb", "build/moco_lane/6_final.spef", "build/m
 command = "make --no-print-directory views-check-lane"
 says = "VIEWS FAIL moco_lane fast"
 
-# The latency faults run only the workload and virus runs, because the output_stall run prints the output
-# bound's message without a fault too (a miss that stands in signoff/pending).
+# The latency faults run the workload and virus runs. A register added at the lane output keeps the 12-edge
+# bound, because the lane times its reads on the credits that come back later, so it shows as bins that leave
+# more than 8 edges after their last read while the output runs.
 [[fault]]
 name = "lane_write_register"
 patch = "tests/faults/lane_write_register.patch"
@@ -98,4 +99,4 @@ says = "bins written more than 20 edges after their last input sample"
 name = "lane_output_register"
 patch = "tests/faults/lane_output_register.patch"
 command = "make --no-print-directory bench-latency-workload bench-latency-virus"
-says = "on the port more than 12 edges after their last bank read"
+says = "on the port more than 8 edges after it"

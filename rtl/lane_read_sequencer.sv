@@ -24,10 +24,14 @@ module lane_read_sequencer
   output logic             mult_odd,         // 0: bin 2k, 1: bin 2k+1
   output logic             mult_tail,        // the second half of bin 2k+1 takes the weights of the line before
   output logic             hold_load,        // the capture registers load a later word on this edge
+  output logic             odd_hold_load,    // the last read of bin 2k lands on this edge
   output logic [1:0]       window_phase,     // window start slot mod 4
 
   // OUTPUT PACE
-  input  logic             bin_taken         // the merge took the oldest of this lane's bins
+  input  logic             bin_taken,        // the merge took the oldest of this lane's bins
+
+  // RING WRITES
+  input  logic             write_waiting     // a ring write wants a bank on the next edge
 );
 
   // A pair reads its leading words, then its last word for bin 2k, and the last word again for
@@ -40,6 +44,7 @@ module lane_read_sequencer
   localparam logic [1:0] LAST_WORD = 2'(R - 1);
   localparam logic [1:0] LAST_LEADING = 2'(R - 2);
   localparam bit PART_WORD = (TAPS % 4) != 0;    // the last word holds two taps
+  localparam bit READ_AHEAD = (R > 2);           // the first leading word may come before the odd read
 
   logic [1:0] stage;
   logic [1:0] stage_next;
@@ -54,6 +59,8 @@ module lane_read_sequencer
   logic [7:0] odd_pair;
   logic       odd_stale;                     // a line start has replaced the weights of bin 2k+1
   logic       leading_free;
+  logic       leading_stage;
+  logic       leading_due;
   logic       leading_read;
   logic       even_read;
   logic       odd_read;
@@ -63,6 +70,7 @@ module lane_read_sequencer
   logic       odd_q1;
   logic       odd_q2;
   logic       hold_q;
+  logic       capture_leading;               // the last word read is a leading word
   logic [1:0] since_last;                    // edges since a bin's last read, up to three
   logic [1:0] in_flight;                     // bins read whose credit has not come back
   logic       paced;
@@ -77,12 +85,16 @@ module lane_read_sequencer
 
   // ISSUE
   // With two reads a pair the leading word keeps a free cycle after the last read of bin 2k+1, so that
-  // a waiting ring write never finds two read cycles in a row. With three, both leading words must
-  // follow that read at once to be captured in time for bin 2k.
-  assign leading_free = (R > 2) || (since_last != 2'd0);
+  // a waiting ring write never finds two read cycles in a row. With three, the first leading word of the
+  // next pair is read between the two last reads, and a ring write goes ahead of a leading read unless
+  // that read must go now to be captured in time for bin 2k. A write then waits only for a last read.
+  assign leading_free = READ_AHEAD || (since_last != 2'd0);
+  assign leading_due = (stage == STAGE_LEADING) && (((since_last == 2'd0) && (word == 2'd0)) || (since_last == 2'd1));
+  assign leading_stage = (stage == STAGE_LEADING) || (READ_AHEAD && (stage == STAGE_ODD) && (word == 2'd0) && !odd_read);
   assign issue_slot = line_start ? start_slot : window_slot;
   assign issue_pairs = line_start ? start_pairs : pairs_left;
-  assign leading_read = enable && (stage == STAGE_LEADING) && ((word != 2'd0) || line_open || line_start) && leading_free;
+  assign leading_read = enable && leading_stage && ((word != 2'd0) || line_open || line_start) && leading_free
+                        && (!READ_AHEAD || !write_waiting || leading_due);
   assign even_read = enable && (stage == STAGE_EVEN) && (since_last == 2'd3) && !leading_q && paced;
   assign odd_read = enable && (stage == STAGE_ODD) && (since_last == 2'd3) && paced;
   assign read_valid = leading_read || even_read || odd_read;
@@ -180,6 +192,8 @@ module lane_read_sequencer
     end
   end
 
+  assign odd_hold_load = even_q2;
+
   // MULTIPLIER CYCLES
   // Bin 2k runs both halves and bin 2k+1 its first half from the last read of bin 2k on. The
   // second half of bin 2k+1 follows its own read of the last word.
@@ -192,6 +206,7 @@ module lane_read_sequencer
       odd_q2 <= 1'b0;
       hold_q <= 1'b0;
       hold_load <= 1'b0;
+      capture_leading <= 1'b0;
       last_read <= 1'b0;
       mult_valid <= 1'b0;
       mult_half <= 1'b0;
@@ -204,7 +219,10 @@ module lane_read_sequencer
       even_q2 <= even_q1;
       odd_q1 <= odd_read;
       odd_q2 <= odd_q1;
-      hold_q <= (leading_read && (word != 2'd0)) || even_read;
+      // A leading word moves to the hold registers on the edge before the next read overwrites it.
+      if (read_valid)
+        capture_leading <= leading_read;
+      hold_q <= read_valid && capture_leading;
       hold_load <= hold_q;
       last_read <= even_read || odd_read;
       mult_valid <= even_read || even_q1 || even_q2 || odd_q2;

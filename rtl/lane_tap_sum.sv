@@ -12,6 +12,7 @@ module lane_tap_sum
   input  logic [3:0][63:0]      capture,
   // verilator lint_off UNUSEDSIGNAL
   input  logic                  hold_load,      // unread when every word fills one half (TAPS 8)
+  input  logic                  odd_hold_load,  // read only with three words a pair (TAPS 10 and 12)
   // verilator lint_on UNUSEDSIGNAL
   input  logic [1:0]            window_phase,
 
@@ -50,7 +51,24 @@ module lane_tap_sum
     return needed;
   endfunction
 
+  // With three words a pair the hold registers take the first word of the next pair before the odd read,
+  // so the second half of bin 2k+1 finds its part of the middle word in a register of its own.
+  function automatic bit entry_from_odd_hold(int entry);
+    return (R > 2) && (entry >= HALF) && entry_from_hold(entry);
+  endfunction
+
+  function automatic bit bank_needs_odd_hold(int bank);
+    bit needed;
+    needed = 1'b0;
+    for (int entry = 0; entry < TAPS; entry++) begin
+      if (entry_from_odd_hold(entry) && (entry % 4 == bank))
+        needed = 1'b1;
+    end
+    return needed;
+  endfunction
+
   logic [3:0][63:0]      hold;
+  logic [3:0][31:0]      odd_hold;
   logic [HALF-1:0][15:0] tail;
   logic                  tail_clk;
   logic [TAPS-1:0][63:0] source;
@@ -93,6 +111,26 @@ module lane_tap_sum
     end else begin : g_unused
       assign hold[bank] = '0;
     end
+
+    if (bank_needs_odd_hold(bank)) begin : g_odd
+      logic        odd_clk;
+      logic [31:0] value;
+
+      clock_gate u_odd_gate (
+        .clk         (clk),
+        .enable      (odd_hold_load),
+        .test_enable (test_mode),
+        .gated_clk   (odd_clk)
+      );
+
+      always_ff @(posedge odd_clk) begin
+        value <= capture[bank][63:32];
+      end
+
+      assign odd_hold[bank] = value;
+    end else begin : g_odd_unused
+      assign odd_hold[bank] = '0;
+    end
   end
 
   // TAIL WEIGHTS
@@ -115,9 +153,18 @@ module lane_tap_sum
   for (genvar entry = 0; entry < TAPS; entry++) begin : g_source
     localparam bit PART = (entry >= 4 * FULL_WORDS);
     localparam bit FROM_HOLD = entry_from_hold(entry);
+    localparam bit FROM_ODD_HOLD = entry_from_odd_hold(entry);
     localparam int BANK = entry % 4;
 
-    assign source[entry] = PART ? capture[window_phase + 2'(BANK)] : (FROM_HOLD ? hold[BANK] : capture[BANK]);
+    if (PART) begin : g_part
+      assign source[entry] = capture[window_phase + 2'(BANK)];
+    end else if (FROM_ODD_HOLD) begin : g_odd_hold
+      assign source[entry] = {odd_hold[BANK], hold[BANK][31:0]};
+    end else if (FROM_HOLD) begin : g_hold
+      assign source[entry] = hold[BANK];
+    end else begin : g_capture
+      assign source[entry] = capture[BANK];
+    end
   end
 
   // PIPELINE CONTROL

@@ -80,6 +80,7 @@ module moco_lane
   logic                  mult_odd;
   logic                  mult_tail;
   logic                  hold_load;
+  logic                  odd_hold_load;
   logic [1:0]            window_phase;
   logic [TAPS-1:0][15:0] weight;
   logic                  sum_valid;
@@ -152,24 +153,26 @@ module moco_lane
 
   // READ SCHEDULE
   lane_read_sequencer u_read_sequencer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (!bist_mode),
-    .line_start   (line_start),
-    .start_slot   (line_slot_q),
-    .start_pairs  (line_pairs_q),
-    .line_ready   (line_ready),
-    .read_valid   (read_valid),
-    .read_addr    (read_addr),
-    .read_banks   (read_banks),
-    .last_read    (last_read),
-    .mult_valid   (mult_valid),
-    .mult_half    (mult_half),
-    .mult_odd     (mult_odd),
-    .mult_tail    (mult_tail),
-    .hold_load    (hold_load),
-    .window_phase (window_phase),
-    .bin_taken    (out_credit_q)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (!bist_mode),
+    .line_start    (line_start),
+    .start_slot    (line_slot_q),
+    .start_pairs   (line_pairs_q),
+    .line_ready    (line_ready),
+    .read_valid    (read_valid),
+    .read_addr     (read_addr),
+    .read_banks    (read_banks),
+    .last_read     (last_read),
+    .mult_valid    (mult_valid),
+    .mult_half     (mult_half),
+    .mult_odd      (mult_odd),
+    .mult_tail     (mult_tail),
+    .hold_load     (hold_load),
+    .odd_hold_load (odd_hold_load),
+    .window_phase  (window_phase),
+    .bin_taken     (out_credit_q),
+    .write_waiting (write_valid)
   );
 
   // PING RING
@@ -207,22 +210,23 @@ module moco_lane
   lane_tap_sum #(
     .ACC_W (ACC_W)
   ) u_tap_sum (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .capture      (capture),
-    .hold_load    (hold_load),
-    .window_phase (window_phase),
-    .weight       (weight),
-    .line_start   (line_start),
-    .mult_valid   (mult_valid),
-    .mult_half    (mult_half),
-    .mult_odd     (mult_odd),
-    .mult_tail    (mult_tail),
-    .sum_valid    (sum_valid),
-    .sum_odd      (sum_odd),
-    .sum_i        (sum_i),
-    .sum_q        (sum_q)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .capture       (capture),
+    .hold_load     (hold_load),
+    .odd_hold_load (odd_hold_load),
+    .window_phase  (window_phase),
+    .weight        (weight),
+    .line_start    (line_start),
+    .mult_valid    (mult_valid),
+    .mult_half     (mult_half),
+    .mult_odd      (mult_odd),
+    .mult_tail     (mult_tail),
+    .sum_valid     (sum_valid),
+    .sum_odd       (sum_odd),
+    .sum_i         (sum_i),
+    .sum_q         (sum_q)
   );
 
   // Every bin has its own last read, so the bin's parity is not needed after rounding.

@@ -61,6 +61,8 @@ module lane_read_sequencer
   logic       leading_free;
   logic       leading_stage;
   logic       leading_due;
+  logic       leading_idle;
+  logic       leading_yield;
   logic       leading_read;
   logic       even_read;
   logic       odd_read;
@@ -86,15 +88,19 @@ module lane_read_sequencer
   // ISSUE
   // With two reads a pair the leading word keeps a free cycle after the last read of bin 2k+1, so that
   // a waiting ring write never finds two read cycles in a row. With three, the first leading word of the
-  // next pair is read between the two last reads, and a ring write goes ahead of a leading read unless
-  // that read must go now to be captured in time for bin 2k. A write then waits only for a last read.
+  // next pair is read between the two last reads, and a ring write goes ahead of a leading read that
+  // can still wait without delaying the next last read. A first pair that starts from idle spaces its
+  // leading reads instead, because its last read must follow the line start by a fixed count, which
+  // keeps the lanes' bins in merge order.
   assign leading_free = READ_AHEAD || (since_last != 2'd0);
   assign leading_due = (stage == STAGE_LEADING) && (((since_last == 2'd0) && (word == 2'd0)) || (since_last == 2'd1));
+  assign leading_idle = (stage == STAGE_LEADING) && since_last[1];
   assign leading_stage = (stage == STAGE_LEADING) || (READ_AHEAD && (stage == STAGE_ODD) && (word == 2'd0) && !odd_read);
+  assign leading_yield = leading_idle ? leading_q : (write_waiting && !leading_due);
   assign issue_slot = line_start ? start_slot : window_slot;
   assign issue_pairs = line_start ? start_pairs : pairs_left;
   assign leading_read = enable && leading_stage && ((word != 2'd0) || line_open || line_start) && leading_free
-                        && (!READ_AHEAD || !write_waiting || leading_due);
+                        && !(READ_AHEAD && leading_yield);
   assign even_read = enable && (stage == STAGE_EVEN) && (since_last == 2'd3) && !leading_q && paced;
   assign odd_read = enable && (stage == STAGE_ODD) && (since_last == 2'd3) && paced;
   assign read_valid = leading_read || even_read || odd_read;

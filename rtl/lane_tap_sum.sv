@@ -156,15 +156,8 @@ module lane_tap_sum
     localparam bit FROM_ODD_HOLD = entry_from_odd_hold(entry);
     localparam int BANK = entry % 4;
 
-    if (PART) begin : g_part
-      assign source[entry] = capture[window_phase + 2'(BANK)];
-    end else if (FROM_ODD_HOLD) begin : g_odd_hold
-      assign source[entry] = {odd_hold[BANK], hold[BANK][31:0]};
-    end else if (FROM_HOLD) begin : g_hold
-      assign source[entry] = hold[BANK];
-    end else begin : g_capture
-      assign source[entry] = capture[BANK];
-    end
+    assign source[entry] = PART ? capture[window_phase + 2'(BANK)]
+                                : (FROM_ODD_HOLD ? {odd_hold[BANK], hold[BANK][31:0]} : (FROM_HOLD ? hold[BANK] : capture[BANK]));
   end
 
   // PIPELINE CONTROL

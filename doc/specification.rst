@@ -430,13 +430,30 @@ bank reads of a pair are 8 at TAPS 6 and 12 at TAPS 10, the same as when both
 bins shared one read of every word from all four banks, and 12 at TAPS 8 and
 16 at TAPS 12, a half and a third more.
 
-The leading words of the next pair follow the second read of the last word. At
-TAPS 10 and 12 both must follow it at once to be captured in time for the next
-bin 2k, so the banks read in three cycles in a row, and a ring write can wait
-three cycles instead of one. The first bound in Throughput and latency is then
-missed by up to two edges (21 and 22 edges in the virus run at TAPS 10 and
-12). At TAPS 6 and 8 the leading word keeps a free cycle after that read, and
-a write waits one cycle at most.
+At TAPS 6 and 8 the one leading word of the next pair follows the read for
+bin 2k+1 after a free cycle, so the banks never read in two cycles in a row
+and a ring write waits one cycle at most.
+
+At TAPS 10 and 12 the first leading word of the next pair is read between the
+two reads of the last word, and the second one after them. A leading read
+gives its cycle to a waiting ring write as long as the next last read can
+still go on time, so within a line a write waits only for a last read, one
+cycle at most. The hold registers take the first word of the next pair before
+the read for bin 2k+1 lands, and the odd samples of the middle word that the
+second half of bin 2k+1 takes are kept in a register of their own (64 flops at
+TAPS 12, 96 at TAPS 10). A pair that starts from idle reads its two leading
+words one cycle apart and does not give way to writes, so that its last read
+follows the line start by a fixed count and the lanes' bins reach the merge in
+turn.
+
+One case remains at TAPS 10 and 12. When the next line's start lands in the
+cycle of the read for bin 2k+1 of the line's last pair, or in the cycle after
+it, both leading words of the new line's first pair must follow that read at
+once. A write that arrives in those two cycles can then wait up to three
+cycles, once a line in each lane, and it misses the first bound in Throughput
+and latency by up to two edges if its sample was also let in three samples
+ahead. Only a start that takes two edges (*Bearing-MOCO interface*, Lane
+ports) lands early enough to avoid it.
 
 The lane times the last read of each bin on the merge's credits. The merge
 returns a credit for every bin that it takes, in bin order, and a lane's

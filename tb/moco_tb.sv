@@ -584,10 +584,12 @@ module moco_tb;
   // banks' pins, which every netlist keeps. Each event counts at the edge that takes it: a sample at
   // its handshake, a write or read at the bank's clock, and an output bin at the edge that puts it
   // on m_axis_out_tdata, one before its handshake when tready is high. A local bin pair reads its
-  // words in order and then its last word again. Bin 2k is timed from the first read of that word
-  // and bin 2k+1 from the second, which are the last reads that feed their taps. While the output
-  // runs a bin leaves 8 edges after that read, and it waits in the merge only for the stall cycles
-  // of the four edges before the read, which the lane cannot see yet.
+  // words in order and then its last word again. At TAPS 10 and 12 the first word of the next pair
+  // may come between those two reads, so two pairs can be open at once. A bin is timed from the
+  // latest read of a word that feeds one of its taps: the first read of the last word for bin 2k
+  // and the second for bin 2k+1. While the output runs a bin leaves 8 edges after that read, and
+  // it waits in the merge only for the stall cycles of the four edges before the read, which the
+  // lane cannot see yet.
   localparam int WRITE_BOUND = 20;
   localparam int OUTPUT_BOUND = 12;
   localparam int OUTPUT_RUNNING = 8;
@@ -605,6 +607,12 @@ module moco_tb;
     bit      own;                            // not shared with bin 2k
   } bin_read_t;
 
+  typedef struct {
+    int index;                               // local bin pair, 0 to 255
+    int slot;                                // window start slot, from the first word
+    int reads;
+  } pair_t;
+
   bit latency_probes = 0;                    // +latency: the probes are bound
   bit latency_on = 0;
   realtime sample_time [MAX_SAMPLES];
@@ -615,11 +623,8 @@ module moco_tb;
   realtime word_at [4];                      // banks of a lane read on one edge, gathered
   bit [3:0] word_banks [4];
   logic [9:0] word_address [4][4];
-  int pair [4];                              // pair being read, -1 between pairs
-  int pair_slot [4];                         // window start slot, from the pair's first word
-  int pair_reads [4];
-  int previous_pair [4];
-  int previous_slot [4];
+  pair_t open_pairs [4][$];                  // pairs read in part, oldest first
+  pair_t previous_pair [4];                  // last pair read in full
   bin_read_t bin_reads [4][$];               // last tap read of each local bin, in bin order
   int read_faults = 0;
   int output_line = -1;
@@ -632,6 +637,7 @@ module moco_tb;
   int writes_late = 0;
   int write_latency_max = -1;
   int write_latency_out_of_range_max = -1;
+  int port_waits [16];                       // ring writes by edges from the lane port
   int outputs_measured = 0;
   int outputs_stalled = 0;                   // m_axis_out_tready low between last bank read and output
   realtime ready_low_at = -1.0;              // last edge with m_axis_out_tready low
@@ -710,6 +716,7 @@ module moco_tb;
     outputs_running_late = 0;
     running_latency_max = -1;
     read_faults = 0;
+    port_waits = '{default: 0};
     output_line = -1;
     output_bin = 0;
     for (int line = 0; line < MAX_LINES; line++) begin
@@ -722,10 +729,8 @@ module moco_tb;
       bin_reads[lane].delete();
       lane_writes[lane] = 0;
       word_banks[lane] = '0;
-      pair[lane] = -1;
-      pair_reads[lane] = 0;
-      previous_pair[lane] = -1;
-      previous_slot[lane] = -1;
+      open_pairs[lane].delete();
+      previous_pair[lane] = '{index: -1, slot: -1, reads: 0};
     end
     moco_tb_pins::accesses.delete();
     moco_tb_pins::recording = 1;
@@ -819,6 +824,7 @@ module moco_tb;
       return;
     end
     port = port_writes[lane].pop_front();
+    port_waits[clamp(edges_between(port.at, access.at), 0, 15)]++;
     if (access.bank != int'(port.slot[1:0]) || access.address !== {port.slot[3:2], port.bin[8:1]}
         || access.mask !== (port.bin[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}}) || access.data !== port.data)
       fail($sformatf("latency: lane %0d wrote bank %0d address %03h mask %016h data %08h for slot %0d local bin %0d data %08h",
@@ -884,9 +890,12 @@ module moco_tb;
     int slots;
     int first;
     int word;
+    int open;
     int expected_first;
     int expected_slots;
     bit run;
+    pair_t earlier;
+    pair_t started;
     bin_read_t read;
 
     // Pair and slots of the word
@@ -915,34 +924,49 @@ module moco_tb;
       return;
     end
 
-    // Next pair
-    if (pair[lane] >= 0 && index != pair[lane]) begin
-      read_fault($sformatf("lane %0d left pair %0d after %0d of its %0d reads", lane, pair[lane], pair_reads[lane],
-                           PAIR_READS));
-      pair[lane] = -1;
+    // Open pair of the word
+    open = -1;
+    foreach (open_pairs[lane][i])
+      if (open_pairs[lane][i].index == index)
+        open = i;
+    if (open > 0) begin
+      read_fault($sformatf("lane %0d read word %0d of pair %0d before the second read of the last word of pair %0d",
+                           lane, open_pairs[lane][open].reads, index, open_pairs[lane][0].index));
+      open_pairs[lane].pop_front();
+      open = 0;
     end
-    if (pair[lane] < 0) begin
-      if (index == previous_pair[lane])
+
+    // Next pair
+    // It may start before the pair ahead is complete only at TAPS 10 and 12, between its last two reads.
+    if (open < 0) begin
+      if (open_pairs[lane].size() > 1
+          || (open_pairs[lane].size() == 1 && (PAIR_WORDS < 3 || open_pairs[lane][0].reads != PAIR_WORDS))) begin
+        read_fault($sformatf("lane %0d left pair %0d after %0d of its %0d reads", lane, open_pairs[lane][0].index,
+                             open_pairs[lane][0].reads, PAIR_READS));
+        open_pairs[lane].delete();
+      end
+      earlier = open_pairs[lane].size() > 0 ? open_pairs[lane][0] : previous_pair[lane];
+      if (index == earlier.index)
         read_fault($sformatf("lane %0d read pair %0d again after its %0d reads", lane, index, PAIR_READS));
-      if (previous_pair[lane] >= 0 && index == previous_pair[lane] + 1 && first != previous_slot[lane])
+      if (earlier.index >= 0 && index == earlier.index + 1 && first != earlier.slot)
         read_fault($sformatf("lane %0d read pair %0d from slot %0d and pair %0d of the same line from slot %0d", lane,
-                             previous_pair[lane], previous_slot[lane], index, first));
-      pair[lane] = index;
-      pair_slot[lane] = first;
-      pair_reads[lane] = 0;
+                             earlier.index, earlier.slot, index, first));
+      started = '{index: index, slot: first, reads: 0};
+      open_pairs[lane].push_back(started);
+      open = open_pairs[lane].size() - 1;
     end
 
     // Leading words in order, then the last word twice
-    word = pair_reads[lane] < PAIR_WORDS ? pair_reads[lane] : PAIR_WORDS - 1;
-    expected_first = (pair_slot[lane] + 4 * word) % 16;
+    word = open_pairs[lane][open].reads < PAIR_WORDS ? open_pairs[lane][open].reads : PAIR_WORDS - 1;
+    expected_first = (open_pairs[lane][open].slot + 4 * word) % 16;
     expected_slots = word == PAIR_WORDS - 1 ? LAST_WORD_SLOTS : 4;
     if (first != expected_first || slots != expected_slots)
       read_fault($sformatf("lane %0d read %0d slots from %0d in read %0d of pair %0d, expected %0d from %0d", lane, slots,
-                           first, pair_reads[lane], index, expected_slots, expected_first));
-    pair_reads[lane]++;
+                           first, open_pairs[lane][open].reads, index, expected_slots, expected_first));
+    open_pairs[lane][open].reads++;
 
     // Bin 2k+1 takes the first read of the last word until its own comes.
-    if (pair_reads[lane] == PAIR_WORDS) begin
+    if (open_pairs[lane][open].reads == PAIR_WORDS) begin
       read.at = word_at[lane];
       read.bin = 2 * index;
       read.own = 1'b1;
@@ -950,7 +974,7 @@ module moco_tb;
       read.bin = 2 * index + 1;
       read.own = 1'b0;
       bin_reads[lane].push_back(read);
-    end else if (pair_reads[lane] == PAIR_READS) begin
+    end else if (open_pairs[lane][open].reads == PAIR_READS) begin
       if (bin_reads[lane].size() == 0 || bin_reads[lane][$].bin != 2 * index + 1)
         read_fault($sformatf("lane %0d read the last word of pair %0d again after bin %0d had left", lane, index,
                              2 * index + 1));
@@ -960,9 +984,8 @@ module moco_tb;
         read.own = 1'b1;
         bin_reads[lane].push_back(read);
       end
-      previous_pair[lane] = index;
-      previous_slot[lane] = pair_slot[lane];
-      pair[lane] = -1;
+      previous_pair[lane] = open_pairs[lane][open];
+      open_pairs[lane].delete(open);
     end
   endfunction
 
@@ -996,6 +1019,9 @@ module moco_tb;
     if (writes_out_of_range > 0)
       $display("latency: %0d bins with other window delays written at most %0d edges after it, outside the bound",
                writes_out_of_range, write_latency_out_of_range_max);
+    foreach (port_waits[edges])
+      if (port_waits[edges] > 0)
+        $display("latency: %0d ring writes %0d edges after the write at the lane port", port_waits[edges], edges);
     $display("latency: %0d output bins on the port at most %0d edges after their last bank read",
              outputs_measured, output_latency_max);
     if (outputs_stalled > 0)
@@ -1014,9 +1040,9 @@ module moco_tb;
       fail($sformatf("latency: %0d output bins measured and %0d stalled, expected %0d", outputs_measured,
                      outputs_stalled, out_count));
     for (int lane = 0; lane < 4; lane++) begin
-      if (port_writes[lane].size() != 0 || bin_reads[lane].size() != 0 || pair[lane] >= 0)
-        fail($sformatf("latency: lane %0d has %0d port writes, %0d bin reads and %0d reads of a pair left over", lane,
-                       port_writes[lane].size(), bin_reads[lane].size(), pair[lane] >= 0 ? pair_reads[lane] : 0));
+      if (port_writes[lane].size() != 0 || bin_reads[lane].size() != 0 || open_pairs[lane].size() != 0)
+        fail($sformatf("latency: lane %0d has %0d port writes, %0d bin reads and %0d pairs read in part left over", lane,
+                       port_writes[lane].size(), bin_reads[lane].size(), open_pairs[lane].size()));
     end
     if (read_faults > 0)
       fail($sformatf("latency: %0d bank reads or output bins off the read schedule of a pair", read_faults));

@@ -36,10 +36,14 @@ bench-faults:
 # for its end of track in mid-ping. The rate run fails when a line takes more than N cycles.
 BENCH_TAPS := build/bench_taps
 BENCH_TAP_LENGTHS := 6 8 10 12
+BENCH_TAP_LATENCY_LENGTHS := 8 10 12
+BENCH_TAP_LATENCY_RUNS := workload virus output_stall short_stalls
+LATENCY_CASE_short_stalls := output_stall
 
 .PHONY: bench-taps
 
-bench-taps: $(addprefix bench-taps-grid-,$(BENCH_TAP_LENGTHS)) $(addprefix bench-taps-rate-,$(BENCH_TAP_LENGTHS))
+bench-taps: $(addprefix bench-taps-grid-,$(BENCH_TAP_LENGTHS)) $(addprefix bench-taps-rate-,$(BENCH_TAP_LENGTHS)) \
+  $(foreach taps,$(BENCH_TAP_LATENCY_LENGTHS),$(foreach run,$(BENCH_TAP_LATENCY_RUNS),bench-taps-latency-$(run)-$(taps)))
 
 bench-taps-grid-%:
 	rm -rf $(BENCH_TAPS)/$*/grid/cases
@@ -53,6 +57,20 @@ bench-taps-rate-%:
 	$(call bench_files,$(BENCH_TAPS)/$*/rate,MOCO_TAPS=$*)
 	$(call bench_run,$(BENCH_TAPS)/$*/rate,moco_tb,+test=line_rate +cases=$(BENCH_TAPS)/$*/rate/cases +clear_memories) \
 	  ; status=$$?; grep -E '^(line_rate|FIGURE)' $(BENCH_TAPS)/$*/rate/sim.log; exit $$status
+
+# Latency runs at the other lengths, judged as at the package length, with cases made for each length.
+# The short_stalls run takes the output_stall track.
+# Targets are named bench-taps-latency-RUN-TAPS.
+tap_run = $(firstword $(subst -, ,$*))
+tap_length = $(lastword $(subst -, ,$*))
+tap_folder = $(BENCH_TAPS)/$(tap_length)/latency_$(tap_run)
+
+bench-taps-latency-%:
+	rm -rf $(tap_folder)/cases
+	python3 model/gen_cases.py --taps $(tap_length) --out $(tap_folder)/cases $(or $(LATENCY_CASE_$(tap_run)),$(tap_run))
+	$(call bench_files,$(tap_folder),MOCO_TAPS=$(tap_length),tests/latency_probes.sv)
+	$(call bench_run,$(tap_folder),moco_tb,+test=$(tap_run) +latency +clear_memories +cases=$(tap_folder)/cases) \
+	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(tap_folder)/sim.log; exit $$status
 
 # LATENCY BOUNDS
 # The probes bind into the lanes and the ring banks, and the sign-off bench may not reach into the

@@ -42,8 +42,14 @@ LATENCY_CASE_short_stalls := output_stall
 
 .PHONY: bench-taps
 
+# The workload run is left out at TAPS 10 and 12: the model's workload case leaves its input and output windows
+# overlapping by less than the two pings that the run's own check asks for there. The virus run judges both bounds
+# at those lengths.
+BENCH_TAP_LATENCY_TARGETS := $(foreach taps,$(BENCH_TAP_LATENCY_LENGTHS),$(foreach run,$(BENCH_TAP_LATENCY_RUNS),bench-taps-latency-$(run)-$(taps)))
+BENCH_TAP_LATENCY_TARGETS := $(filter-out bench-taps-latency-workload-10 bench-taps-latency-workload-12,$(BENCH_TAP_LATENCY_TARGETS))
+
 bench-taps: $(addprefix bench-taps-grid-,$(BENCH_TAP_LENGTHS)) $(addprefix bench-taps-rate-,$(BENCH_TAP_LENGTHS)) \
-  $(foreach taps,$(BENCH_TAP_LATENCY_LENGTHS),$(foreach run,$(BENCH_TAP_LATENCY_RUNS),bench-taps-latency-$(run)-$(taps)))
+  $(BENCH_TAP_LATENCY_TARGETS)
 
 bench-taps-grid-%:
 	rm -rf $(BENCH_TAPS)/$*/grid/cases

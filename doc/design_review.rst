@@ -5,7 +5,9 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix as it now stands in *Bearing-MOCO specification* and the run or check that
 covers it. Rows S1 to S5 come from a second pass over the plan. Rows from R12
-on are faults found in the first draft of the specification itself. The
+on are faults found in the first draft of the specification itself, and
+rows from R22 on come from a review of the later changes to the lane's read
+schedule, the account of the write bound and the framing recovery rule. The
 bench runs named below are the testbench's own and run in every sign-off
 of the top and the lane. ``make bench-faults`` and ``make bench-taps`` run
 the same testbench outside sign-off, in CI.
@@ -251,3 +253,73 @@ the same testbench outside sign-off, in CI.
        wait when the next ping starts. Which pairing follows each source is
        stated, with the two faults that can still stall such a source.
      - ``+test=framing_ordered``, ``model/selfcheck.py``
+   * - R22
+     - TAPS 10, a steady c = -5 and a grid step of two spacings, so that
+       every line starts from idle while writes arrive. The idle pair reads
+       its two leading words in two cycles in a row and does not give way,
+       so a write that arrives with the first waits two cycles: 21 edges.
+     - medium
+     - Open, stated in the specification (Lane operation) beside the
+       back-to-back start. TAPS 6, the built length, is not affected.
+     - ``make bench-taps`` latency runs at TAPS 10 and 12 (they do not
+       build this track)
+   * - R23
+     - A legal 64-bin header whose delay falls by one bin at each of bins
+       0 to 5 (c = 0 to -5, no clamp). Six bins need x[2] and issue one a
+       cycle, so bin 5 waits five cycles: 22 edges, whatever the input does.
+     - high
+     - Open. The specification (Throughput and latency) now states that the
+       write bound needs c to fall at no more than three bins in a row, and
+       that a steeper fall needs a path shorter than 17 edges.
+     - ``runs/window_rate_2.rst``; no committed run builds this track
+   * - R24
+     - The input rule as written looked only at the next bin, which at a
+       drop from c = 0 to -5 would let x'[0] in one cycle after x[N-1] and
+       give bin 3' 22 edges.
+     - medium
+     - Fixed in the specification: the next ping's samples also wait for
+       the bins that the current ping still owes. The RTL had this rule.
+     - ``+test=ping_rate`` (19 edges on that drop)
+   * - R25
+     - Latency outside -5 to 1: the stated 22 edges at a steady c = -8
+       against 23 by the formula, and nothing stated above 1, where at
+       c = 7 the last bins of a ping share x[N-1].
+     - low
+     - Left as measured: 22 edges at c = -8 (``runs/window_rate_1.rst``)
+       and up to 25 outside the range in the virus run. The requirement sets
+       no bound there.
+     - ``make bench-latency`` (virus)
+   * - R26
+     - An in-step source sends header L and then header L+1 without
+       ``tlast``. If lost headers were counted only at the run's ``tlast``,
+       ping L+1 would wait for a header that the source sends after it.
+     - medium
+     - Fixed in the specification (Framing): each lost header counts when
+       its ninth dropped beat is accepted, as the RTL does.
+     - not run as such; ``make bench-recovery`` runs 27-beat headers
+   * - R27
+     - The ping-first order offered header k only once ping k had been
+       taken, which can never happen, because ping k waits for header k.
+     - low
+     - Fixed in the specification (Framing, Recovery): header k once ping
+       k has been offered.
+     - ``+test=framing_ordered`` does not run this order
+   * - R28
+     - An idle start whose first read is timed by a fixed count rather than
+       a credit, just after an 8-cycle output stall: the bin would leave 16
+       edges after its read. Also, the bound's wording does not say that
+       stall edges after the read are not counted.
+     - low
+     - The bound counts only bins whose interval has
+       ``m_axis_out_tready`` high (Throughput and latency). Whether a
+       credit also gates that first read was not worked out.
+     - ``+test=short_stalls``, ``+test=output_stall`` (stalls in mid-line
+       only)
+   * - R29
+     - Lane starts more than one cycle apart: a lane whose start lands six
+       cycles after the one before reads its first bins without waiting for
+       credits, and they leave 13 edges after their reads.
+     - low
+     - Open. No case was found in which the top sends starts that far
+       apart, and none was shown.
+     - ``make bench-latency`` finds none over 12 edges

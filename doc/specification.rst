@@ -264,7 +264,9 @@ The block handles them as follows:
 - No ``tlast`` on beat 8: the header is discarded, beats are dropped up to
   and including the next ``tlast``, and the next ping is dropped. If B beats
   were dropped after beat 8, floor(B / 9) headers were lost, and a partial
-  header was lost as well when B is not a multiple of nine.
+  header was lost as well when B is not a multiple of nine. Each lost header
+  counts when its ninth dropped beat is accepted, and a partial one when the
+  ``tlast`` is.
 
 Dropped beats and samples set no further bit, so a short header among the
 beats dropped after a long one is not reported. A dropped ping writes no
@@ -318,8 +320,8 @@ With these orders the rule keeps both streams moving:
   has been taken.
 - Ahead: headers as far ahead as the block takes them, and pings offered
   without waiting for their header to be taken.
-- Ping first: ping k offered before header k, each frame once the one
-  before it has been taken.
+- Ping first: ping k offered before header k, header k once ping k has been
+  offered, and ping k+1 once header k has been taken.
 
 A source that holds ping k until header k has been taken must not send
 header k+1 before ping k has started. Such a source looks like one that runs
@@ -398,7 +400,8 @@ end at the lanes' ports and the banks' pins by the testbench's latency runs.
 
 The first bound holds for window delays c[n] from -5 to 1 bins. The input is
 let in at most three samples ahead of the last sample that the next bin
-needs, so a bin waits at most three cycles on top of the 17 edges of the
+needs, and at a ping boundary the next ping's samples also wait for the bins
+that the current ping still owes, so a bin waits at most three cycles on top of the 17 edges of the
 pipeline. Below -5 the input keeps the lead that c = -5 gets over the bin
 index, and a bin meets the bound again as soon as c climbs back to -5. At
 c = -8 the oldest tap is then the tenth entry of the sample window, which
@@ -417,6 +420,12 @@ leaves D where it was, so once c has fallen more than three bins below the
 value that set D, the input stops for one cycle for every further bin of
 fall. The input therefore runs at one sample a cycle only while c stays
 within three bins of its highest value since the input last stopped.
+
+The write bound also needs c to fall by one bin at no more than three bins
+in a row. When it falls at f bins in a row, f + 1 bins need the same last
+sample and issue one a cycle, so the last of them waits f cycles whatever the
+input does, and from f = 4 it misses the bound by f - 3 edges. A track that
+falls more steeply needs the shorter path below as well.
 
 Runs with one line a ping show the cost:
 
@@ -491,14 +500,17 @@ words one cycle apart and does not give way to writes, so that its last read
 follows the line start by a fixed count and the lanes' bins reach the merge in
 turn.
 
-One case remains at TAPS 10 and 12. When the next line's start lands in the
+Two cases remain at TAPS 10 and 12. When the next line's start lands in the
 cycle of the read for bin 2k+1 of the line's last pair, or in the cycle after
 it, both leading words of the new line's first pair must follow that read at
 once. A write that arrives in those two cycles can then wait up to three
 cycles, once a line in each lane, and it misses the first bound in Throughput
 and latency by up to two edges if its sample was also let in three samples
 ahead. Only a start that takes two edges (*Bearing-MOCO interface*, Lane
-ports) lands early enough to avoid it.
+ports) lands early enough to avoid it. A pair that starts from idle reads its
+leading words in two cycles in a row without giving way, so a write that
+arrives with the first of them waits two cycles and misses the bound by one
+edge under the same condition.
 
 The lane times the last read of each bin on the merge's credits. The merge
 returns a credit for every bin that it takes, in bin order, and a lane's

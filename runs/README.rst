@@ -480,3 +480,25 @@ Changes after the freeze
        reset
      - ``make bench-recovery``, ``kernel_skew``: a kernel write cut by a core
        reset wrote word 0
+   * - ``992dbd5``, ``60dedd1``, ``66a6fdc``
+     - every lane bin has its own last tap read (the pair's last word is
+       read again for bin 2k+1), timed on the merge's credits three bins
+       back; the two-tap last word at TAPS 6 and 10 is read from its two
+       banks only
+     - ``make bench-latency``, ``short_stalls``: after stalls of one to six
+       cycles, 19 bins left up to 18 edges after their last read
+       (``short_stalls_1``)
+   * - ``8fc5b7a``, ``3560e4d``
+     - at TAPS 10 and 12 the first leading word of the next pair is read
+       between the two last reads, and a leading read gives way to a
+       waiting ring write
+     - the virus run at TAPS 10 and 12 after the change above: ring writes
+       21 and 22 edges after their last sample
+   * - ``c631b3d``, ``4372690``
+     - a lost header drops a ping without a header only when no header
+       waits, or when two wait and a third is offered or the ping came
+       before the second was complete; a dropped run shorter than N counts
+       as a lost ping
+     - ``make bench-recovery``, ``framing_liveness``: a source that waits
+       for each frame stalled after three faults in a row
+       (``framing_wait_1``)

@@ -1,9 +1,17 @@
 #!/bin/sh
-# deliberate test bug: the routed lane netlist gets delay cells at its clock root and on both branches below it, so its clock arrives later than its timing views say
+# deliberate test bug: the routed lane netlist gets delay cells at its clock root and on every branch below it, so its clock arrives later than its timing views say
 set -eu
 netlist=build/moco_lane/6_final.v
-for buffer in clkbuf_0_clk clkbuf_1_0__f_clk clkbuf_1_1__f_clk; do
-  grep -q "^ sg13g2_buf_[0-9]* $buffer (" "$netlist"
+
+# The root is the tree buffer on the clock port, and the branches are the tree buffers on its output net.
+root=$(grep "^ sg13g2_buf_[0-9]* clkbuf_[^ ]* (\.A(clk),$" "$netlist" | awk '{print $2}')
+[ "$(echo "$root" | wc -w)" -eq 1 ]
+root_net=$(grep -A1 "^ sg13g2_buf_[0-9]* $root (" "$netlist" | sed -n 's/.*\.X(\([^)]*\)));$/\1/p')
+[ -n "$root_net" ]
+branches=$(grep "^ sg13g2_buf_[0-9]* clkbuf_[^ ]* (\.A($root_net),$" "$netlist" | awk '{print $2}')
+[ -n "$branches" ]
+
+for buffer in $root $branches; do
   sed -i "s/^ sg13g2_buf_[0-9]* $buffer (/ sg13g2_dlygate4sd3_1 $buffer (/" "$netlist"
   grep -q "^ sg13g2_dlygate4sd3_1 $buffer (" "$netlist"
 done

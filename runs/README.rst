@@ -388,6 +388,34 @@ flow's reports.
      - 0
      - every sign-off figure, GDS and flat timing report equal to
        ``release_12``'s; 3,864 s
+   * - ``top_place_2`` (intermediate RTL)
+     - top
+     - global routing, failed
+     - -11.06 at placement, -1.37 after the tree
+     - -3.68 after the tree
+     - +0.10 after the tree
+     - 36,523 (GRT-0116), west strip's south end
+     - not run
+     - weight scaler spread over 1 mm of the west strip
+   * - ``top_place_2`` (regions)
+     - top
+     - global routing
+     - -2.89 after repair at global routing
+     - -337
+     - -1.29
+     - 61,810 and 64,574 failed; 13,172 from 300 um
+     - not run
+     - regions in the north band, not kept
+   * - ``release_14``
+     - lane, top, ECO
+     - sign-off
+     - lane +1.077, top +0.221, ECO +0.221
+     - 0
+     - lane +0.057, top +0.059, flat +0.003
+     - 0
+     - 0
+     - 15,215 lane cells (53.92%), 48,586 top cells; lane OPEN on its
+       mutants, top and ECO OPEN on the power goal (107.9 mW)
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -398,10 +426,12 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``release_4.rst``, ``release_5.rst``, ``release_6.rst``, ``release_7.rst``,
 ``release_8.rst``, ``release_9.rst``, ``release_10.rst``,
 ``lane_sizing_1.rst``, ``floorplan_fixed_1.rst``, ``release_11.rst``,
-``window_rate_1.rst``, ``known_misses_1.rst`` and ``release_12.rst``.
+``window_rate_1.rst``, ``known_misses_1.rst``, ``release_12.rst``,
+``short_stalls_1.rst``, ``framing_wait_1.rst``, ``window_rate_2.rst``,
+``top_place_2.rst`` and ``release_14.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
-``make signoff IR_RUN=release_12`` in ``release_12``, from the voltage files
+``make signoff IR_RUN=release_14`` in ``release_14``, from the voltage files
 and DEFs of that run: the lane's run, the top's, the ECO's, and the lane and the ECO
 under the sustained workload. Each shows the worst drop per 10 um tile on a
 scale in mV and in % of the 1.2 V supply, red at the level's share of the
@@ -416,7 +446,7 @@ drops are equal.
 In ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_12``.
+figures that ``signoff run --record`` wrote, last in ``release_14``.
 
 RTL freeze
 ----------

@@ -170,17 +170,17 @@ Fill
 The block carries filler cells but no Activ, poly or metal fill, so the
 kit's density rules are left to the chip's fill step, which must cover the
 block too. Without fill the kit's density deck reads these global densities
-on the lane's GDS and on the top's after the IR ECO (``release_12``), against
+on the lane's GDS and on the top's after the IR ECO (``release_14``), against
 minima of 35% (25% on the top metals):
 
 =========  =====  =====
 layer      lane   top
 =========  =====  =====
-Activ      32.1%  30.8%
-Metal1     32.4%  27.7%
-Metal2     27.8%  20.7%
-Metal3     32.1%  24.5%
-Metal4     34.0%  25.5%
+Activ      32.2%  30.8%
+Metal1     32.6%  27.8%
+Metal2     27.9%  20.7%
+Metal3     32.3%  24.6%
+Metal4     34.1%  25.5%
 Metal5     11.9%  10.6%
 TopMetal1  24.5%  23.1%
 TopMetal2  0%     38.2%

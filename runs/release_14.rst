@@ -134,9 +134,13 @@ in ``signoff/pending``.
 Checks outside sign-off
 -----------------------
 
-The stricter copy of the kit's antenna deck and the kit's density deck were
-run on the lane's GDS and on the ECO's after the run; their results are
-below.
+We ran the stricter copy of the kit's antenna deck (``signoff help
+closing``) on the lane's GDS (3 minutes) and on the ECO's (15 minutes).
+Neither has a marker. The kit's density deck ran on both (2 and 21
+minutes). The global densities moved by at most 0.2 points from
+``release_12``'s, and the integration notes now give this run's. The lane
+still misses the 800 um window coverage on Metal2 and Metal5, and the top on
+Metal1 to Metal5 and Activ.
 
 Not checked
 -----------

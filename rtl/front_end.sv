@@ -147,10 +147,10 @@ module front_end (
   );
 
   // BIN ISSUE
-  // A valid tap lies at most ten entries back. Below c = -5 the input keeps the lead of c = -5
-  // over the bin index, so at c = -8 the oldest tap is the tenth entry. Ten entries hold that
-  // with no spare, and the window control asserts it.
-  localparam int WINDOW_DEPTH = 10;
+  // At or below c = 1 the input runs as far ahead as c = 1 needs, so at c = -8 the oldest tap is the
+  // thirteenth entry. Sixteen entries also keep a finished ping's tail at c = -8 while the next ping
+  // takes the same lead, and the window control asserts both.
+  localparam int WINDOW_DEPTH = 16;
 
   logic       desc_valid;
   logic       desc_first;

@@ -160,50 +160,44 @@ module window_control #(
   end
 
   // INPUT THROTTLE
-  // The input runs at most LEAD entries ahead of the next bin's need, which absorbs swings of c
-  // on both streams and grows only while a bin issues every cycle. Below LEAD_C_MIN it keeps the
-  // lead of c = LEAD_C_MIN, so a ping with a low c follows the previous one without a gap, and
-  // its bins meet the write bound again once c climbs back. The next ping's entries also wait
-  // while a finished ping's oldest tap would leave the window, because its tail bins may advance
-  // by zero.
-  localparam int LEAD = 3;
-  localparam int LEAD_C_MIN = -5;
+  // The input runs as far ahead as the next bin needs at c = 1, or at its own c when that is higher,
+  // so a fall of c inside the write bound's range costs no input cycle and a bin at c waits 1 - c
+  // cycles. The c of the bin now at the head stands in for the next one, which is one bin off only
+  // above c = 1, and the next edge corrects that lead. The next ping's entries also wait while a
+  // finished ping's oldest tap would leave the window, because its tail bins may advance by zero.
+  localparam int C_REFERENCE = 1;
 
   logic signed [4:0]  head_c;
   logic signed [4:0]  estimate_c;
+  logic signed [4:0]  reference_c;
   logic signed [13:0] entries;
   logic signed [13:0] owed;
   logic signed [13:0] own_entries;
   logic signed [13:0] allowed;
-  logic signed [13:0] allowed_floor;
   logic               same_ping;
   logic               tail_room;
 
   assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
-  // The larger of two limits holds, one at the estimated c and one at LEAD_C_MIN. Two compares
-  // keep a clamp off the timing path from issue to room.
   always_comb begin
     entries     = shift_count_next + $signed({13'd0, entry_next});
     same_ping   = active_next && (entries < length_signed);
-    estimate_c  = (!active_next || bin_next == 11'd0) ? head_c : 5'(c_last_next);
+    estimate_c  = (!same_ping || bin_next == 11'd0) ? head_c : 5'(c);
+    reference_c = (estimate_c > 5'(C_REFERENCE)) ? estimate_c : 5'(C_REFERENCE);
     if (same_ping) begin
-      own_entries   = entries;
-      owed          = 14'sd0;
-      allowed       = $signed({3'b000, bin_next}) + 14'(estimate_c) + 14'sd4 + 14'(LEAD);
-      allowed_floor = $signed({3'b000, bin_next}) + 14'(LEAD_C_MIN + 4 + LEAD);
+      own_entries = entries;
+      owed        = 14'sd0;
+      allowed     = $signed({3'b000, bin_next}) + 14'(reference_c) + 14'sd4;
     end else begin
-      own_entries   = active_next ? entries - length_signed : entries;
-      owed          = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
-      allowed       = 14'(head_c) + 14'sd4 + 14'(LEAD);
-      allowed_floor = 14'(LEAD_C_MIN + 4 + LEAD);
+      own_entries = active_next ? entries - length_signed : entries;
+      owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
+      allowed     = 14'(reference_c) + 14'sd4;
     end
 
     // The last bin of a ping issues on the next edge, before the entry asked for now shifts in
     tail_room = !active_next || same_ping || (12'(bin_next) == ping_len - 12'd1)
                 || (owed + own_entries + 14'sd1 - 14'(c_last_next) <= 14'(WINDOW_DEPTH - 3));
-    room      = ((own_entries + 14'sd1 + owed <= allowed) || (own_entries + 14'sd1 + owed <= allowed_floor))
-                && tail_room;
+    room      = (own_entries + 14'sd1 + owed <= allowed) && tail_room;
   end
 
   // DESCRIPTOR
@@ -244,9 +238,9 @@ module window_control #(
       reset_seen <= 1'b1;
   end
   // LATENCY AND DEPTH CHECKS
-  // A bin must issue within three cycles of its last received sample x[w+2], unless a bin issued
-  // in every cycle since or that sample is the ping's last. That keeps acceptance to the top's
-  // write register within 16 edges.
+  // A bin at c must issue within max(1, c) - c cycles of its last received sample x[w+2], unless
+  // that sample is the ping's last, or a bin issued in every cycle since, as after a fall of c
+  // from above 1 where the lead of the higher c carries on.
   int unsigned cycle;
   int unsigned entry_total;
   int unsigned ping_base;
@@ -300,7 +294,7 @@ module window_control #(
           end
         end
         if (need >= 0 && need < length_signed - 14'sd1 && need_real) begin
-          assert (!reset_seen || waited <= 3 || busy_since)
+          assert (!reset_seen || waited <= ((c > 4'sd1) ? 0 : 32'(1 - int'(c))) || busy_since)
             else $error("bin %0d issued %0d cycles after its last sample", n, waited);
         end
       end

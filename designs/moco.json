@@ -11,7 +11,6 @@
     "rtl/front_end.sv",
     "rtl/header_buffer.sv",
     "rtl/lane_multiplier.sv",
-    "rtl/lane_output_queue.sv",
     "rtl/lane_port.sv",
     "rtl/lane_read_sequencer.sv",
     "rtl/lane_ring.sv",

@@ -6,7 +6,6 @@
     "rtl/sram_1024x64.sv",
     "rtl/mbist_march.sv",
     "rtl/lane_multiplier.sv",
-    "rtl/lane_output_queue.sv",
     "rtl/lane_read_sequencer.sv",
     "rtl/lane_ring.sv",
     "rtl/lane_round.sv",

@@ -41,42 +41,33 @@ module dealer (
     end
   end
 
-  // STAGE 1
-  logic [3:0]  lane_1;
+  // WRITE BUS
+  // The bus leaves from the rotator's output register, and each lane registers it beside its pins.
+  assign wr_valid = bin_valid ? (4'd1 << bin_index[1:0]) : 4'd0;
+  assign wr_slot  = slot;
+  assign wr_bin   = bin_index[10:2];
+  assign wr_data  = bin_data;
+
+  // RING ACCOUNTING
   logic        first_1;
   logic        last_1;
-  logic [3:0]  slot_1;
-  logic [8:0]  bin_1;
-  logic [31:0] data_1;
   logic [31:0] position_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_1  <= 4'd0;
       first_1 <= 1'b0;
       last_1  <= 1'b0;
     end else begin
-      lane_1  <= bin_valid ? (4'd1 << bin_index[1:0]) : 4'd0;
       first_1 <= bin_valid && bin_first;
       last_1  <= bin_valid && bin_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_1 <= slot;
-    bin_1  <= bin_index[10:2];
-    data_1 <= bin_data;
     if (bin_valid && bin_first) begin
       position_1 <= position;
     end
   end
-
-  // STAGE 2
-  // The write bus is registered again in each lane's port, beside its pins.
-  assign wr_valid = lane_1;
-  assign wr_slot  = slot_1;
-  assign wr_bin   = bin_1;
-  assign wr_data  = data_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -6,10 +6,6 @@ module lane_port (
   input  logic        test_mode,
 
   // FROM THE TOP
-  input  logic        wr_valid_in,
-  input  logic [3:0]  wr_slot_in,
-  input  logic [8:0]  wr_bin_in,
-  input  logic [31:0] wr_data_in,
   input  logic        line_valid_in,
   input  logic [3:0]  line_slot_in,
   input  logic [7:0]  line_pairs_in,
@@ -20,10 +16,6 @@ module lane_port (
 
   // TO THE LANE
   output logic        lane_rst_n,
-  output logic        wr_valid,
-  output logic [3:0]  wr_slot,
-  output logic [8:0]  wr_bin,
-  output logic [31:0] wr_data,
   output logic        line_valid,
   output logic [3:0]  line_slot,
   output logic [7:0]  line_pairs,
@@ -52,12 +44,10 @@ module lane_port (
   // CONTROL
   always_ff @(posedge clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
-      wr_valid     <= 1'b0;
       line_valid   <= 1'b0;
       weight_valid <= 1'b0;
       out_credit   <= 1'b0;
     end else begin
-      wr_valid     <= wr_valid_in;
       line_valid   <= line_valid_in;
       weight_valid <= weight_valid_in;
       out_credit   <= out_credit_in;
@@ -65,13 +55,7 @@ module lane_port (
   end
 
   // PAYLOAD
-  // The write payload loads only for this lane's own bins, so the other lanes' pins stay quiet.
   always_ff @(posedge clk) begin
-    if (wr_valid_in) begin
-      wr_slot <= wr_slot_in;
-      wr_bin  <= wr_bin_in;
-      wr_data <= wr_data_in;
-    end
     line_slot   <= line_slot_in;
     line_pairs  <= line_pairs_in;
     weight_tap  <= weight_tap_in;

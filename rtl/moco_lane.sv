@@ -43,7 +43,6 @@ module moco_lane
   output logic [1:0]  scan_out
 );
 
-  localparam int QUEUE_DEPTH = 4;
   localparam int ACC_W = 32 + $clog2(TAPS);
 
   logic                  wr_valid_q;
@@ -105,10 +104,13 @@ module moco_lane
     end
   end
 
+  // The write bus is shared by the four lanes, so each takes its payload only for its own bins.
   always_ff @(posedge clk) begin
-    wr_slot_q <= wr_slot;
-    wr_bin_q <= wr_bin;
-    wr_data_q <= wr_data;
+    if (wr_valid) begin
+      wr_slot_q <= wr_slot;
+      wr_bin_q <= wr_bin;
+      wr_data_q <= wr_data;
+    end
     line_slot_q <= line_slot;
     line_pairs_q <= line_pairs;
     weight_tap_q <= weight_tap;
@@ -246,18 +248,20 @@ module moco_lane
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  // OUTPUT
-  lane_output_queue #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_output_queue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .in_valid      (round_valid),
-    .in_data       (round_data),
-    .credit_return (out_credit_q),
-    .out_valid     (out_valid),
-    .out_data      (out_data)
-  );
+  // OUTPUT REGISTER
+  // The read pace keeps at most three bins between the banks and the merge, against its four
+  // entries for the lane, so a rounded bin always leaves on the next edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= round_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_valid)
+      out_data <= round_data;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,9 +286,8 @@ module moco_lane
   end
 
   // LATENCY BOUND
-  // The round register takes every bin five edges after the edge that reads its own last word. The
-  // output queue passes a bin on to the output register at the next edge while a credit is held,
-  // so the output register follows the bin's last read by six edges.
+  // The round register takes every bin five edges after the edge that reads its own last word, and
+  // the output register follows the bin's last read by six edges.
   a_bin_latency: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
     round_valid |-> $past(last_read, 6)
@@ -303,6 +306,22 @@ module moco_lane
   a_last_read_latency: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
     ((edges_in_run == 3'd7) && $past(last_read, 7)) |-> out_valid
+  );
+
+  // CREDITS
+  // Bins sent less credits returned never pass the merge's entries for the lane.
+  int unsigned unreturned;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      unreturned <= 0;
+    else
+      unreturned <= unreturned + 32'(out_valid) - 32'(out_credit_q);
+  end
+
+  a_credit_bound: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    unreturned <= LANE_CREDITS
   );
 `endif
 

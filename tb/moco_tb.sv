@@ -94,6 +94,7 @@ module moco_tb;
   localparam logic [31:0] ERROR_HEADER_LONG = 32'h08;
   localparam logic [31:0] ERROR_SAMPLE_LATE = 32'h02;
   localparam logic [31:0] ERROR_PING_LOST = 32'h10;
+  localparam logic [31:0] ERROR_DELAY_CLAMP = 32'h20;
 
   logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h400, 12'h7FC, 12'h006};   // 12'h006 is a misaligned word
 
@@ -2337,15 +2338,43 @@ module moco_tb;
 
   // WINDOW DELAY FALLS
   // Tracks of one line a ping at full rate, whose delay the bench sets itself: each ping's delay start and
-  // first difference in Q20.44 bins, inside [-8, 8) bins so that no clamp acts. The model has no case for
-  // them, so lines are checked for framing only. The kernel gets the words that taps at whole spacings
-  // read, so that the lines are not all zero.
+  // first and second differences in Q20.44 bins. The model has no case for them, so lines are checked for
+  // framing only. The kernel gets the words that taps at whole spacings read, so that the lines are not all
+  // zero. A track whose delay leaves [-8, 8) bins must end with DELAY_CLAMP set.
   localparam int FALL_PING_LEN = 64;
   localparam longint HALF_BIN = longint'(1) << 43;
+  localparam longint BIN = longint'(1) << 44;
 
-  task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings);
+  // Whether the window delay clamps anywhere in a ping with these delay terms
+  function automatic bit window_clamps(longint start, longint step, longint second);
+    logic [63:0] delay;
+    logic [63:0] first;
+    longint whole;
+    longint window;
+    longint stepped;
+
+    delay = start;
+    first = step;
+    window = 0;
+    for (int bin = 0; bin < FALL_PING_LEN; bin++) begin
+      whole = longint'($signed(delay) >>> 44);
+      stepped = bin == 0 ? whole : window + clamp(int'(whole - window), -1, 1);
+      if (bin > 0 && stepped != whole)
+        return 1;
+      if (stepped < -8 || stepped > 7)
+        return 1;
+      window = stepped;
+      delay += first;
+      first += second;
+    end
+    return 0;
+  endfunction
+
+  task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings,
+                                   input longint second = 0);
     int action;
     int index;
+    logic [31:0] errors;
 
     header_count = moco_pkg::HEADER_BEATS * pings;
     sample_count = FALL_PING_LEN * pings;
@@ -2356,7 +2385,12 @@ module moco_tb;
       header_mem[moco_pkg::HEADER_BEATS * ping][63:0] = 64'(ping) << 16;
       header_mem[moco_pkg::HEADER_BEATS * ping + 1][63:0] = starts[ping % starts.size()];
       header_mem[moco_pkg::HEADER_BEATS * ping + 2][63:0] = step;
+      header_mem[moco_pkg::HEADER_BEATS * ping + 3][63:0] = second;
     end
+    errors = '0;
+    foreach (starts[i])
+      if (window_clamps(starts[i], step, second))
+        errors = ERROR_DELAY_CLAMP;
     for (int i = 0; i < sample_count; i++)
       sample_mem[i] = {3'b000, i % FALL_PING_LEN == FALL_PING_LEN - 1, $urandom};
     for (int i = 0; i < out_count; i++)
@@ -2379,7 +2413,7 @@ module moco_tb;
     action = 0;
     finish_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h3};
     finish_mem[action++] = {8'h05, 64'h0};
-    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_ERROR), 32'h0};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_ERROR), errors};
     finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_PING_COUNT), 32'(pings)};
     finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_LINE_COUNT), 32'(pings)};
     finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_STATUS), STATUS_DONE};

@@ -76,7 +76,7 @@ bench-taps-latency-%:
 	python3 model/gen_cases.py --taps $(tap_length) --out $(tap_folder)/cases $(or $(LATENCY_CASE_$(tap_run)),$(tap_run))
 	$(call bench_files,$(tap_folder),MOCO_TAPS=$(tap_length),tests/latency_probes.sv)
 	$(call bench_run,$(tap_folder),moco_tb,+test=$(tap_run) +latency +clear_memories +cases=$(tap_folder)/cases) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(tap_folder)/sim.log; exit $$status
+	  ; status=$$?; grep -E '^(latency|FIGURE|ERROR at .* latency)' $(tap_folder)/sim.log; exit $$status
 
 # LATENCY BOUNDS
 # The probes bind into the lanes and the ring banks, and the sign-off bench may not reach into the
@@ -108,7 +108,7 @@ open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signo
 bench-latency-%:
 	$(call bench_files,$(BENCH_LATENCY)/$*,,tests/latency_probes.sv)
 	$(call bench_run,$(BENCH_LATENCY)/$*,moco_tb,+test=$* +latency +clear_memories) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/$*/sim.log; \
+	  ; status=$$?; grep -E '^(latency|FIGURE|ERROR at .* latency)' $(BENCH_LATENCY)/$*/sim.log; \
 	  $(call open_if_listed,$@,$(BENCH_LATENCY)/$*/sim.log,$(LATENCY_MISS_$*))
 
 # The same runs on the routed netlists of both levels, with the kit's cell and SRAM models. A netlist that is
@@ -124,7 +124,7 @@ bench-netlist-latency-%:
 	  $(foreach memory,$(BENCH_MEMORIES),"-v $(BENCH_KIT)/sg13g2_sram/verilog/$(memory).v") \
 	  rtl/moco_pkg.sv $(TOP)/6_final.v $(LANE)/6_final.v tb/moco_tb.sv tests/latency_probes.sv > $(BENCH_LATENCY)/netlist_$*/files.f
 	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; \
+	  ; status=$$?; grep -E '^(latency|FIGURE|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; \
 	  $(call open_if_listed,$@,$(BENCH_LATENCY)/netlist_$*/sim.log,$(LATENCY_MISS_$*))
 
 # FRAMING LIVENESS AND CORE RESET SKEW

@@ -1012,8 +1012,16 @@ module moco_tb;
         take_word(lane);
   end
 
-  // A run of several cases names the case in the bound's error line.
-  task automatic report_latency(input string label = "latency");
+  // A run of several cases names the case in the bound's error line, and a bench-built track names its figures.
+  task automatic report_latency(input string label = "latency", input string track = "");
+    string figure;
+    int bank_write_edges;
+
+    figure = track.len() > 0 ? {track, "_"} : "";
+    bank_write_edges = -1;
+    foreach (port_waits[edges])
+      if (port_waits[edges] > 0)
+        bank_write_edges = edges;
     moco_tb_pins::recording = 0;
     $display("latency: %0d bins with window delays from %0d to %0d written at most %0d edges after their last input sample",
              writes_in_range, WINDOW_LOW, WINDOW_HIGH, write_latency_max);
@@ -1030,8 +1038,9 @@ module moco_tb;
                outputs_stalled);
     $display("latency: %0d of them with m_axis_out_tready high from %0d edges before the read, at most %0d edges",
              outputs_running, STALL_UNSEEN, running_latency_max);
-    $display("FIGURE write_latency_cycles %0d", write_latency_max);
-    $display("FIGURE output_latency_cycles %0d", output_latency_max);
+    $display("FIGURE %swrite_latency_cycles %0d", figure, write_latency_max);
+    $display("FIGURE %soutput_latency_cycles %0d", figure, output_latency_max);
+    $display("FIGURE %sbank_write_edges %0d", figure, bank_write_edges);
 
     if (writes_in_range + writes_out_of_range != sample_count)
       fail($sformatf("latency: %0d bins written, expected %0d", writes_in_range + writes_out_of_range, sample_count));
@@ -2310,7 +2319,7 @@ module moco_tb;
       start_latency();
     run_case(100, 100);
     if (latency_on)
-      report_latency(built ? {name, " latency"} : "latency");
+      report_latency(built ? {name, " latency"} : "latency", built ? name : "");
     pings = header_count / 9;
     if (ping_ends != pings) begin
       fail($sformatf("%s: %0d pings ended, expected %0d", name, ping_ends, pings));

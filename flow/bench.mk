@@ -84,7 +84,8 @@ bench-taps-latency-%:
 # output_stall run holds m_axis_out_tready low in mid-line, so that the output bound is also judged
 # after a stall, and the short_stalls run does so after six stalls of one to six cycles in one track.
 # The ping_rate run drops the window delay from 0 to -5 between pings, and the delay_falls run from 1 to -5
-# in steps of two bins from ping to ping and in a ramp inside every ping.
+# in steps of two bins from ping to ping, in a ramp inside every ping, at slopes of 0.4 and 1 bin a bin and
+# along a curve.
 BENCH_LATENCY := build/bench_latency
 BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls
 

@@ -2446,6 +2446,19 @@ module moco_tb;
     build_delay_track("delay_ramp", '{3 * HALF_BIN}, -3 * (longint'(1) << 39), 30);
     test_ping_rate("delay_ramp", 1, 1);
 
+    // Delay start 1.5 bins and first difference -0.4 bin, so c falls one bin every two or three bins and leaves
+    // the range at bin 17
+    build_delay_track("delay_slope", '{3 * HALF_BIN}, -2 * BIN / 5, 24);
+    test_ping_rate("delay_slope", 1, 1);
+
+    // d(n) = 1.5 - 0.4 n + 0.00625 n^2 bins, lowest at bin 32 with -4.9, so every c lies from -5 to 1
+    build_delay_track("delay_curve", '{3 * HALF_BIN}, -63 * BIN / 160, 24, BIN / 80);
+    test_ping_rate("delay_curve", 1, 1);
+
+    // First difference -1 bin, so bins 0 to 9 all need sample 3 and bin n waits n cycles for its turn
+    build_delay_track("delay_unit", '{3 * HALF_BIN}, -BIN, 24);
+    test_ping_rate("delay_unit", 1, 1);
+
     compare_data = 1;
   endtask
 

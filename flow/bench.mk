@@ -85,9 +85,10 @@ bench-taps-latency-%:
 # after a stall, and the short_stalls run does so after six stalls of one to six cycles in one track.
 # The ping_rate run drops the window delay from 0 to -5 between pings, and the delay_falls run from 1 to -5
 # in steps of two bins from ping to ping, in a ramp inside every ping, at slopes of 0.4 and 1 bin a bin and
-# along a curve.
+# along a curve. The delay_high run falls from 7 to -5 inside every ping, which one sample a cycle cannot
+# follow within the write bound.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls
+BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls delay_high
 
 .PHONY: bench-latency
 
@@ -99,6 +100,7 @@ bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
 # listed miss: any other error, an assertion, a watchdog or a crash still fails it.
 LATENCY_MISS_ping_rate := delay_drop: [0-9]+ pings take more than 2048 cycles
 LATENCY_MISS_delay_falls := delay_(steps|ramp): [0-9]+ pings take more than 64 cycles
+LATENCY_MISS_delay_high := delay_high( latency)?: [0-9]+ (pings take more than 64 cycles|bins written more than 20 edges)
 
 # $(call open_if_listed,TARGET,LOG,PATTERN)
 open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signoff/pending \

@@ -2462,6 +2462,15 @@ module moco_tb;
     compare_data = 1;
   endtask
 
+  // Delay start 7.5 bins and first difference -0.65 bin, so c falls from 7 at bin 0 to 1 at bins 9 and 10 and
+  // to -5 at bins 18 and 19. The first difference rounds toward zero, so that bin 10 stays above 1 bin.
+  task automatic test_delay_high();
+    compare_data = 0;
+    build_delay_track("delay_high", '{15 * HALF_BIN}, -13 * BIN / 20, 24);
+    test_ping_rate("delay_high", 1, 1);
+    compare_data = 1;
+  endtask
+
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
   // arrive. From line 3 on each must start at most N cycles after the one before.
   task automatic test_line_rate(input string name);
@@ -3054,6 +3063,10 @@ module moco_tb;
       "delay_falls": begin
         watchdog_cycles = 100000;
         test_delay_falls();
+      end
+      "delay_high": begin
+        watchdog_cycles = 50000;
+        test_delay_high();
       end
       "line_rate": begin
         watchdog_cycles = 150000;

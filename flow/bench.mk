@@ -37,8 +37,9 @@ bench-faults:
 BENCH_TAPS := build/bench_taps
 BENCH_TAP_LENGTHS := 6 8 10 12
 BENCH_TAP_LATENCY_LENGTHS := 8 10 12
-BENCH_TAP_LATENCY_RUNS := workload virus output_stall short_stalls
+BENCH_TAP_LATENCY_RUNS := workload virus output_stall short_stalls window_steps
 LATENCY_CASE_short_stalls := output_stall
+LATENCY_BUILT_RUNS := window_steps
 
 .PHONY: bench-taps
 
@@ -65,7 +66,7 @@ bench-taps-rate-%:
 	  ; status=$$?; grep -E '^(line_rate|FIGURE)' $(BENCH_TAPS)/$*/rate/sim.log; exit $$status
 
 # Latency runs at the other lengths, judged as at the package length, with cases made for each length.
-# The short_stalls run takes the output_stall track.
+# The short_stalls run takes the output_stall track, and the window_steps run builds its own.
 # Targets are named bench-taps-latency-RUN-TAPS.
 tap_run = $(firstword $(subst -, ,$*))
 tap_length = $(lastword $(subst -, ,$*))
@@ -73,7 +74,7 @@ tap_folder = $(BENCH_TAPS)/$(tap_length)/latency_$(tap_run)
 
 bench-taps-latency-%:
 	rm -rf $(tap_folder)/cases
-	python3 model/gen_cases.py --taps $(tap_length) --out $(tap_folder)/cases $(or $(LATENCY_CASE_$(tap_run)),$(tap_run))
+	$(if $(filter $(tap_run),$(LATENCY_BUILT_RUNS)),,python3 model/gen_cases.py --taps $(tap_length) --out $(tap_folder)/cases $(or $(LATENCY_CASE_$(tap_run)),$(tap_run)))
 	$(call bench_files,$(tap_folder),MOCO_TAPS=$(tap_length),tests/latency_probes.sv)
 	$(call bench_run,$(tap_folder),moco_tb,+test=$(tap_run) +latency +clear_memories +cases=$(tap_folder)/cases) \
 	  ; status=$$?; grep -E '^(latency|FIGURE|ERROR at .* latency)' $(tap_folder)/sim.log; exit $$status
@@ -85,10 +86,10 @@ bench-taps-latency-%:
 # after a stall, and the short_stalls run does so after six stalls of one to six cycles in one track.
 # The ping_rate run drops the window delay from 0 to -5 between pings, and the delay_falls run from 1 to -5
 # in steps of two bins from ping to ping, in a ramp inside every ping, at slopes of 0.4 and 1 bin a bin and
-# along a curve. The delay_high run falls from 7 to -5 inside every ping, which one sample a cycle cannot
-# follow within the write bound.
+# along a curve. The window_steps run takes the steps of two bins over 40 pings, and the delay_high run a fall
+# from 7 to -5 inside every ping, which one sample a cycle cannot follow within the write bound.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls delay_high
+BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high
 
 .PHONY: bench-latency
 

@@ -2471,6 +2471,21 @@ module moco_tb;
     compare_data = 1;
   endtask
 
+  // Steady c in each ping, stepping down from 1 to -5 and back up: 1, -1, -3 and -5 in turn, and 0 and -5 at
+  // TAPS 12
+  task automatic test_window_steps();
+    longint starts [$];
+
+    compare_data = 0;
+    if (moco_pkg::TAPS == 12)
+      starts = '{HALF_BIN, -9 * HALF_BIN};
+    else
+      starts = '{3 * HALF_BIN, -1 * HALF_BIN, -5 * HALF_BIN, -9 * HALF_BIN};
+    build_delay_track("window_steps", starts, 0, 40);
+    test_ping_rate("window_steps", 1, 1);
+    compare_data = 1;
+  endtask
+
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
   // arrive. From line 3 on each must start at most N cycles after the one before.
   task automatic test_line_rate(input string name);
@@ -3067,6 +3082,10 @@ module moco_tb;
       "delay_high": begin
         watchdog_cycles = 50000;
         test_delay_high();
+      end
+      "window_steps": begin
+        watchdog_cycles = 50000;
+        test_window_steps();
       end
       "line_rate": begin
         watchdog_cycles = 150000;

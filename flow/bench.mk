@@ -37,8 +37,9 @@ bench-faults:
 BENCH_TAPS := build/bench_taps
 BENCH_TAP_LENGTHS := 6 8 10 12
 BENCH_TAP_LATENCY_LENGTHS := 8 10 12
-BENCH_TAP_LATENCY_RUNS := workload virus output_stall short_stalls
+BENCH_TAP_LATENCY_RUNS := workload virus output_stall short_stalls window_steps
 LATENCY_CASE_short_stalls := output_stall
+LATENCY_BUILT_RUNS := window_steps
 
 .PHONY: bench-taps
 
@@ -65,7 +66,7 @@ bench-taps-rate-%:
 	  ; status=$$?; grep -E '^(line_rate|FIGURE)' $(BENCH_TAPS)/$*/rate/sim.log; exit $$status
 
 # Latency runs at the other lengths, judged as at the package length, with cases made for each length.
-# The short_stalls run takes the output_stall track.
+# The short_stalls run takes the output_stall track, and the window_steps run builds its own.
 # Targets are named bench-taps-latency-RUN-TAPS.
 tap_run = $(firstword $(subst -, ,$*))
 tap_length = $(lastword $(subst -, ,$*))
@@ -73,10 +74,10 @@ tap_folder = $(BENCH_TAPS)/$(tap_length)/latency_$(tap_run)
 
 bench-taps-latency-%:
 	rm -rf $(tap_folder)/cases
-	python3 model/gen_cases.py --taps $(tap_length) --out $(tap_folder)/cases $(or $(LATENCY_CASE_$(tap_run)),$(tap_run))
+	$(if $(filter $(tap_run),$(LATENCY_BUILT_RUNS)),,python3 model/gen_cases.py --taps $(tap_length) --out $(tap_folder)/cases $(or $(LATENCY_CASE_$(tap_run)),$(tap_run)))
 	$(call bench_files,$(tap_folder),MOCO_TAPS=$(tap_length),tests/latency_probes.sv)
 	$(call bench_run,$(tap_folder),moco_tb,+test=$(tap_run) +latency +clear_memories +cases=$(tap_folder)/cases) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(tap_folder)/sim.log; exit $$status
+	  ; status=$$?; grep -E '^(latency|FIGURE|ERROR at .* latency)' $(tap_folder)/sim.log; exit $$status
 
 # LATENCY BOUNDS
 # The probes bind into the lanes and the ring banks, and the sign-off bench may not reach into the
@@ -84,9 +85,11 @@ bench-taps-latency-%:
 # output_stall run holds m_axis_out_tready low in mid-line, so that the output bound is also judged
 # after a stall, and the short_stalls run does so after six stalls of one to six cycles in one track.
 # The ping_rate run drops the window delay from 0 to -5 between pings, and the delay_falls run from 1 to -5
-# in steps of two bins from ping to ping and in a ramp inside every ping.
+# in steps of two bins from ping to ping, in a ramp inside every ping, at slopes of 0.4 and 1 bin a bin and
+# along a curve. The window_steps run takes the steps of two bins over 40 pings, and the delay_high run a fall
+# from 7 to -5 inside every ping, which one sample a cycle cannot follow within the write bound.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls
+BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high
 
 .PHONY: bench-latency
 
@@ -98,6 +101,7 @@ bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
 # listed miss: any other error, an assertion, a watchdog or a crash still fails it.
 LATENCY_MISS_ping_rate := delay_drop: [0-9]+ pings take more than 2048 cycles
 LATENCY_MISS_delay_falls := delay_(steps|ramp): [0-9]+ pings take more than 64 cycles
+LATENCY_MISS_delay_high := delay_high( latency)?: [0-9]+ (pings take more than 64 cycles|bins written more than 20 edges)
 
 # $(call open_if_listed,TARGET,LOG,PATTERN)
 open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signoff/pending \
@@ -108,7 +112,7 @@ open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signo
 bench-latency-%:
 	$(call bench_files,$(BENCH_LATENCY)/$*,,tests/latency_probes.sv)
 	$(call bench_run,$(BENCH_LATENCY)/$*,moco_tb,+test=$* +latency +clear_memories) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/$*/sim.log; \
+	  ; status=$$?; grep -E '^(latency|FIGURE|ERROR at .* latency)' $(BENCH_LATENCY)/$*/sim.log; \
 	  $(call open_if_listed,$@,$(BENCH_LATENCY)/$*/sim.log,$(LATENCY_MISS_$*))
 
 # The same runs on the routed netlists of both levels, with the kit's cell and SRAM models. A netlist that is
@@ -124,7 +128,7 @@ bench-netlist-latency-%:
 	  $(foreach memory,$(BENCH_MEMORIES),"-v $(BENCH_KIT)/sg13g2_sram/verilog/$(memory).v") \
 	  rtl/moco_pkg.sv $(TOP)/6_final.v $(LANE)/6_final.v tb/moco_tb.sv tests/latency_probes.sv > $(BENCH_LATENCY)/netlist_$*/files.f
 	$(call bench_run_with,$(GATE_SIMULATOR),$(BENCH_LATENCY)/netlist_$*,moco_tb,+test=$* +latency +clear_memories) \
-	  ; status=$$?; grep -E '^(latency|FIGURE [a-z]+_latency|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; \
+	  ; status=$$?; grep -E '^(latency|FIGURE|ERROR at .* latency)' $(BENCH_LATENCY)/netlist_$*/sim.log; \
 	  $(call open_if_listed,$@,$(BENCH_LATENCY)/netlist_$*/sim.log,$(LATENCY_MISS_$*))
 
 # FRAMING LIVENESS AND CORE RESET SKEW

@@ -94,6 +94,7 @@ module moco_tb;
   localparam logic [31:0] ERROR_HEADER_LONG = 32'h08;
   localparam logic [31:0] ERROR_SAMPLE_LATE = 32'h02;
   localparam logic [31:0] ERROR_PING_LOST = 32'h10;
+  localparam logic [31:0] ERROR_DELAY_CLAMP = 32'h20;
 
   logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h400, 12'h7FC, 12'h006};   // 12'h006 is a misaligned word
 
@@ -1011,8 +1012,16 @@ module moco_tb;
         take_word(lane);
   end
 
-  // A run of several cases names the case in the bound's error line.
-  task automatic report_latency(input string label = "latency");
+  // A run of several cases names the case in the bound's error line, and a bench-built track names its figures.
+  task automatic report_latency(input string label = "latency", input string track = "");
+    string figure;
+    int bank_write_edges;
+
+    figure = track.len() > 0 ? {track, "_"} : "";
+    bank_write_edges = -1;
+    foreach (port_waits[edges])
+      if (port_waits[edges] > 0)
+        bank_write_edges = edges;
     moco_tb_pins::recording = 0;
     $display("latency: %0d bins with window delays from %0d to %0d written at most %0d edges after their last input sample",
              writes_in_range, WINDOW_LOW, WINDOW_HIGH, write_latency_max);
@@ -1029,8 +1038,9 @@ module moco_tb;
                outputs_stalled);
     $display("latency: %0d of them with m_axis_out_tready high from %0d edges before the read, at most %0d edges",
              outputs_running, STALL_UNSEEN, running_latency_max);
-    $display("FIGURE write_latency_cycles %0d", write_latency_max);
-    $display("FIGURE output_latency_cycles %0d", output_latency_max);
+    $display("FIGURE %swrite_latency_cycles %0d", figure, write_latency_max);
+    $display("FIGURE %soutput_latency_cycles %0d", figure, output_latency_max);
+    $display("FIGURE %sbank_write_edges %0d", figure, bank_write_edges);
 
     if (writes_in_range + writes_out_of_range != sample_count)
       fail($sformatf("latency: %0d bins written, expected %0d", writes_in_range + writes_out_of_range, sample_count));
@@ -2309,7 +2319,7 @@ module moco_tb;
       start_latency();
     run_case(100, 100);
     if (latency_on)
-      report_latency(built ? {name, " latency"} : "latency");
+      report_latency(built ? {name, " latency"} : "latency", built ? name : "");
     pings = header_count / 9;
     if (ping_ends != pings) begin
       fail($sformatf("%s: %0d pings ended, expected %0d", name, ping_ends, pings));
@@ -2337,15 +2347,43 @@ module moco_tb;
 
   // WINDOW DELAY FALLS
   // Tracks of one line a ping at full rate, whose delay the bench sets itself: each ping's delay start and
-  // first difference in Q20.44 bins, inside [-8, 8) bins so that no clamp acts. The model has no case for
-  // them, so lines are checked for framing only. The kernel gets the words that taps at whole spacings
-  // read, so that the lines are not all zero.
+  // first and second differences in Q20.44 bins. The model has no case for them, so lines are checked for
+  // framing only. The kernel gets the words that taps at whole spacings read, so that the lines are not all
+  // zero. A track whose delay leaves [-8, 8) bins must end with DELAY_CLAMP set.
   localparam int FALL_PING_LEN = 64;
   localparam longint HALF_BIN = longint'(1) << 43;
+  localparam longint BIN = longint'(1) << 44;
 
-  task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings);
+  // Whether the window delay clamps anywhere in a ping with these delay terms
+  function automatic bit window_clamps(longint start, longint step, longint second);
+    logic [63:0] delay;
+    logic [63:0] first;
+    longint whole;
+    longint window;
+    longint stepped;
+
+    delay = start;
+    first = step;
+    window = 0;
+    for (int bin = 0; bin < FALL_PING_LEN; bin++) begin
+      whole = longint'($signed(delay) >>> 44);
+      stepped = bin == 0 ? whole : window + clamp(int'(whole - window), -1, 1);
+      if (bin > 0 && stepped != whole)
+        return 1;
+      if (stepped < -8 || stepped > 7)
+        return 1;
+      window = stepped;
+      delay += first;
+      first += second;
+    end
+    return 0;
+  endfunction
+
+  task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings,
+                                   input longint second = 0);
     int action;
     int index;
+    logic [31:0] errors;
 
     header_count = moco_pkg::HEADER_BEATS * pings;
     sample_count = FALL_PING_LEN * pings;
@@ -2356,7 +2394,12 @@ module moco_tb;
       header_mem[moco_pkg::HEADER_BEATS * ping][63:0] = 64'(ping) << 16;
       header_mem[moco_pkg::HEADER_BEATS * ping + 1][63:0] = starts[ping % starts.size()];
       header_mem[moco_pkg::HEADER_BEATS * ping + 2][63:0] = step;
+      header_mem[moco_pkg::HEADER_BEATS * ping + 3][63:0] = second;
     end
+    errors = '0;
+    foreach (starts[i])
+      if (window_clamps(starts[i], step, second))
+        errors = ERROR_DELAY_CLAMP;
     for (int i = 0; i < sample_count; i++)
       sample_mem[i] = {3'b000, i % FALL_PING_LEN == FALL_PING_LEN - 1, $urandom};
     for (int i = 0; i < out_count; i++)
@@ -2379,7 +2422,7 @@ module moco_tb;
     action = 0;
     finish_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h3};
     finish_mem[action++] = {8'h05, 64'h0};
-    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_ERROR), 32'h0};
+    finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_ERROR), errors};
     finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_PING_COUNT), 32'(pings)};
     finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_LINE_COUNT), 32'(pings)};
     finish_mem[action++] = {OP_READ_CHECK, 32'(ADDR_STATUS), STATUS_DONE};
@@ -2403,6 +2446,43 @@ module moco_tb;
     build_delay_track("delay_ramp", '{3 * HALF_BIN}, -3 * (longint'(1) << 39), 30);
     test_ping_rate("delay_ramp", 1, 1);
 
+    // Delay start 1.5 bins and first difference -0.4 bin, so c falls one bin every two or three bins and leaves
+    // the range at bin 17
+    build_delay_track("delay_slope", '{3 * HALF_BIN}, -2 * BIN / 5, 24);
+    test_ping_rate("delay_slope", 1, 1);
+
+    // d(n) = 1.5 - 0.4 n + 0.00625 n^2 bins, lowest at bin 32 with -4.9, so every c lies from -5 to 1
+    build_delay_track("delay_curve", '{3 * HALF_BIN}, -63 * BIN / 160, 24, BIN / 80);
+    test_ping_rate("delay_curve", 1, 1);
+
+    // First difference -1 bin, so bins 0 to 9 all need sample 3 and bin n waits n cycles for its turn
+    build_delay_track("delay_unit", '{3 * HALF_BIN}, -BIN, 24);
+    test_ping_rate("delay_unit", 1, 1);
+
+    compare_data = 1;
+  endtask
+
+  // Delay start 7.5 bins and first difference -0.65 bin, so c falls from 7 at bin 0 to 1 at bins 9 and 10 and
+  // to -5 at bins 18 and 19. The first difference rounds toward zero, so that bin 10 stays above 1 bin.
+  task automatic test_delay_high();
+    compare_data = 0;
+    build_delay_track("delay_high", '{15 * HALF_BIN}, -13 * BIN / 20, 24);
+    test_ping_rate("delay_high", 1, 1);
+    compare_data = 1;
+  endtask
+
+  // Steady c in each ping, stepping down from 1 to -5 and back up: 1, -1, -3 and -5 in turn, and 0 and -5 at
+  // TAPS 12
+  task automatic test_window_steps();
+    longint starts [$];
+
+    compare_data = 0;
+    if (moco_pkg::TAPS == 12)
+      starts = '{HALF_BIN, -9 * HALF_BIN};
+    else
+      starts = '{3 * HALF_BIN, -1 * HALF_BIN, -5 * HALF_BIN, -9 * HALF_BIN};
+    build_delay_track("window_steps", starts, 0, 40);
+    test_ping_rate("window_steps", 1, 1);
     compare_data = 1;
   endtask
 
@@ -2998,6 +3078,14 @@ module moco_tb;
       "delay_falls": begin
         watchdog_cycles = 100000;
         test_delay_falls();
+      end
+      "delay_high": begin
+        watchdog_cycles = 50000;
+        test_delay_high();
+      end
+      "window_steps": begin
+        watchdog_cycles = 50000;
+        test_window_steps();
       end
       "line_rate": begin
         watchdog_cycles = 150000;

@@ -3027,10 +3027,13 @@ module moco_tb;
         test_faults_in_sequence();
       end
       "rate": begin
-        watchdog_cycles = 400000;
+        watchdog_cycles = 600000;
         test_output_stall();
         test_short_stalls();
+        test_ping_rate("delay_drop", 1);
         test_ping_rate("delay_deep", 0);
+        test_delay_falls();
+        test_window_steps();
         test_line_rate("line_rate");
         test_line_rate("line_rate_long");
       end

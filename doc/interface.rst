@@ -162,9 +162,11 @@ headers and samples after a framing error  free order as above; pairing as in th
 Lane ports
 ----------
 
-The lane's signals are registered on both sides of its boundary. Bus
-signals shared by the four lanes are driven from one top register each, and
-each lane has its own ``wr_valid`` and ``out_credit``.
+The lane's signals are registered on both sides of its boundary, except the
+write bus, which the top drives from the rotator's output register and the
+lane registers beside its pins. Bus signals shared by the four lanes are
+driven from one top register each, and each lane has its own ``wr_valid``
+and ``out_credit``.
 
 =================  ====  =====  ==================================================
 port               dir   width  use
@@ -184,7 +186,7 @@ port               dir   width  use
 ``weight_data``    in    16     Q2.14
 ``out_valid``      out   1      one output bin, local bins in order
 ``out_data``       out   32     Q in 31:16, I in 15:0
-``out_credit``     in    1      one queue entry freed at the top
+``out_credit``     in    1      one merge entry freed at the top
 ``bist_en``        in    1      memory test mode
 ``bist_done``      out   1
 ``bist_fail``      out   1
@@ -194,11 +196,12 @@ port               dir   width  use
 ``scan_out``       out   2
 =================  ====  =====  ==================================================
 
-A lane sends ``out_valid`` only while it holds a credit. It starts with four
-after reset and gains one for every ``out_credit`` pulse. A pulse must
-follow the merge taking the lane's oldest bin not yet taken, because the
-lane also times the last read of each bin on the pulses (*Bearing-MOCO
-specification*, Lane operation). The pulse reaches the lane's pin one edge
+A lane sends each bin on ``out_valid`` one edge after rounding it. The merge
+keeps four entries for each lane, and the lane times the last read of each
+bin on the ``out_credit`` pulses so that at most three of its bins are ever
+sent or in flight and not yet credited (*Bearing-MOCO specification*, Lane
+operation). A pulse must follow the merge taking the lane's oldest bin not
+yet taken. The pulse reaches the lane's pin one edge
 after the merge's credit register, and the bound from last tap read to
 output rests on that path. The top writes at most one sample into a lane
 every four cycles, and writes all TAPS weights of a line before its

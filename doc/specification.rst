@@ -389,61 +389,53 @@ one whose window lies wholly before the ping needs its first. The last tap
 read of a bin is the last bank read whose word feeds one of its taps. Each
 bin of a local pair has its own (Lane operation).
 
-The planned pipeline is: skid buffer 1, window 1, Farrow 5, rotator 4,
-transport to the lane 3, lane write buffer 2, write 1, which is 17 for the
-first; read 0, capture 1, multiply 2 and 3, adder tree and accumulate 4,
-round 5, lane output register 6, transport 7, merge and output register 8
-for the second, for bin 2k and bin 2k+1 alike. That leaves four edges for
-an output stall that the lane cannot see yet. Both
-bounds are held by assertions in the RTL, stage by stage, and measured end to
-end at the lanes' ports and the banks' pins by the testbench's latency runs.
+A sample reaches its ring write 13 edges after its handshake when its bin
+waits neither in the window nor for a bank: input register 1, window 1 (a
+bin issues on the edge that shifts in its last sample), Farrow 5, rotator 4,
+lane input register 1, bank request register 1 and write 1. A bin leaves 8
+edges after its last tap read: read 0, capture 1, multiply 2 and 3, adder
+tree and accumulate 4, round 5, lane output register 6, transport 7, merge
+and output register 8, for bin 2k and bin 2k+1 alike. That leaves four edges
+for an output stall that the lane cannot see yet. Both bounds are held by
+assertions in the RTL, stage by stage, and measured end to end at the lanes'
+ports and the banks' pins by the testbench's latency runs.
 
 The first bound holds for window delays c[n] from -5 to 1 bins. The input is
-let in at most three samples ahead of the last sample that the next bin
-needs, and at a ping boundary the next ping's samples also wait for the bins
-that the current ping still owes, so a bin waits at most three cycles on top of the 17 edges of the
-pipeline. Below -5 the input keeps the lead that c = -5 gets over the bin
-index, and a bin meets the bound again as soon as c climbs back to -5. At
-c = -8 the oldest tap is then the tenth entry of the sample window, which
-holds exactly ten. Outside the range every bin is still resampled exactly
-and the latency grows, to 22 edges at a steady c = -8. A steady c anywhere
-from -8 to 7 keeps one sample a cycle.
+let in as far ahead as the next bin would need at c = 1, or at its own c
+where that is higher. A bin at c therefore waits 1 - c cycles in the window,
+six at c = -5, and a ring write waits one cycle at most for its bank (Lane
+operation), so every bin in the range is written within 13 + 6 + 1 = 20
+edges. At a ping boundary the next ping's samples are let in on the same
+rule, with the bins that the current ping still owes counted ahead of them.
+Below -5 a bin waits up to nine cycles, 23 edges at c = -8, and is still
+resampled exactly. Its oldest tap then lies thirteen entries back, and a
+finished ping's tail at -8 must stay while the next ping's samples come in,
+so the sample window holds 16 entries.
 
-A fall of c costs input cycles, inside a ping as well as from one ping to the
-next. Let D be the samples taken less the bins issued, counting on into the
-next ping. While both streams run at one a cycle, D stays fixed. A bin with
-window delay c issues only once x[n+c+2] is in, so it needs D of at least
-c + 3, and it issues D - c - 3 cycles after that sample. The write bound
-allows three, so D may be at most max(c, -5) + 6. A rise of c raises D while
-the bins wait for their samples, at no cost in input cycles. A fall of c
-leaves D where it was, so once c has fallen more than three bins below the
-value that set D, the input stops for one cycle for every further bin of
-fall. The input therefore runs at one sample a cycle only while c stays
-within three bins of its highest value since the input last stopped.
+At or below c = 1 the limit on the input moves with the bin index alone, so
+the input runs at one sample a cycle whatever c does there, inside a ping
+and from one ping to the next. Above 1 the input follows c. A rise costs the
+bins a cycle for each bin of rise while they wait for their samples, and a
+fall costs the input a cycle for each bin of fall, down to c = 1.
 
-The write bound also needs c to fall by one bin at no more than three bins
-in a row. When it falls at f bins in a row, f + 1 bins need the same last
-sample and issue one a cycle, so the last of them waits f cycles whatever the
-input does, and from f = 4 it misses the bound by f - 3 edges. A track that
-falls more steeply needs the shorter path below as well.
+No design can hold both figures through a fall of c from above 1 to -5.
+While both streams run at one a cycle, the samples taken less the bins issued
+stay fixed, so a bin waits in the window as many cycles longer than an
+earlier bin as c has fallen between them. After a bin at c = 7, which waits
+at least none, a bin at -5 would wait twelve cycles. The block keeps the
+write bound and stops the input instead, as described above. Within the
+range the largest fall is six bins, so even a fall at every bin, the steepest
+that the step clamp allows, leaves the bin at -5 within the bound.
 
-Runs with one line a ping show the cost:
-
-=============================================  =====================================
-track                                          input
-=============================================  =====================================
-2,048-bin pings, c = 0 and -5 in turn          stops 2 cycles at every drop, 4,098
-                                               cycles a pair of pings
-64-bin pings, c = 1, -1, -3, -5 in turn        stops 1 cycle at -1 to -3 and 2 at
-                                               -3 to -5, 259 cycles a round of four
-64-bin pings, c falling from 1 to -5 inside    stops 3 cycles a ping, 67 cycles a
-each ping                                      ping
-=============================================  =====================================
-
-Every bin of these runs reaches the ring within 20 edges. Holding one sample
-a cycle as well through a fall of six bins, from 1 to -5, would take a path
-from sample to ring write of 14 edges, three fewer than the planned 17. The
-block does not have it, so it keeps the write bound and stops the input.
+=============================================  ======================  ==============
+track, 64-bin pings unless stated              input                   write bound
+=============================================  ======================  ==============
+c = 0 and -5 in turn, 2,048-bin pings          one sample a cycle      held
+c = 1, -1, -3, -5 in turn                      one sample a cycle      held
+c falling from 1 to -5 inside each ping, at    one sample a cycle      held
+any slope or along a curve
+c falling from 7 to -5 inside each ping        70 cycles a ping        held
+=============================================  ======================  ==============
 
 The second bound needs the lanes staggered. Lane l starts every line at least
 one cycle after lane l-1, so that its bins reach the merge in their turn. The
@@ -533,8 +525,9 @@ the second read of the old line's last word at once, so a start that keeps the
 rate must land by then (*Bearing-MOCO interface*, Lane ports).
 
 Each lane holds two weight sets. The top writes the next line's weights while
-the current line runs, and a line start makes them current. The lane output
-queue is drained by the top's merge with credits: four per lane after reset.
+the current line runs, and a line start makes them current. A rounded bin
+goes straight to the lane's output register, and the merge keeps four
+entries for each lane.
 
 Reset and modes
 ---------------
@@ -677,9 +670,12 @@ and carries power on TopMetal1 and TopMetal2.
 
 Each lane's input registers form its lane port (``lane_port``), which also
 holds the register that gives the lane its reset. The four ports stand in the
-side strips beside their lanes' pins, so that the top's share of every lane
-input path is a short wire and the lane keeps its 4 ns. The shared buses and
+side strips beside their lanes' pins, so that the top's share of those lane
+input paths is a short wire and the lane keeps its 4 ns. The shared buses and
 the datapath reset reach the ports a full cycle earlier, from the north band.
+The write bus has no port register. It runs from the rotator's output register
+in the north band to the lanes' pins within the top's 6 ns, and each lane
+registers it beside its pins.
 
 Frozen outline
 --------------

@@ -131,6 +131,9 @@ module front_end (
 
   // DELAY AND PHASE
   logic [19:0] bin_k;
+  logic [27:0] bin_fine;
+  logic [27:0] bin_slope;
+  logic [27:0] bin_bend;
   logic [7:0]  bin_mu;
   logic [9:0]  bin_angle;
 
@@ -142,6 +145,9 @@ module front_end (
     .head_delay (head_delay),
     .head_phase (head_phase),
     .bin_k      (bin_k),
+    .bin_fine   (bin_fine),
+    .bin_slope  (bin_slope),
+    .bin_bend   (bin_bend),
     .bin_mu     (bin_mu),
     .bin_angle  (bin_angle)
   );
@@ -172,7 +178,13 @@ module front_end (
     .entry_sample  (entry_sample),
     .room          (room),
     .head_k        (head_delay[0][63:44]),
+    .head_fine     (head_delay[0][63:36]),
+    .head_slope    (head_delay[1][63:36]),
+    .head_bend     (head_delay[2][63:36]),
     .bin_k         (bin_k),
+    .bin_fine      (bin_fine),
+    .bin_slope     (bin_slope),
+    .bin_bend      (bin_bend),
     .bin_mu        (bin_mu),
     .bin_angle     (bin_angle),
     .fresh         (fresh),

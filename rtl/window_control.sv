@@ -14,7 +14,13 @@ module window_control #(
 
   // CURRENT BIN
   input  logic [19:0] head_k,            // k[0] of the header at the head
+  input  logic [27:0] head_fine,         // D[0] of that header, 8 fraction bits
+  input  logic [27:0] head_slope,        // its D1, 8 fraction bits
+  input  logic [27:0] head_bend,         // its D2, 8 fraction bits
   input  logic [19:0] bin_k,             // k[n] of the bin about to issue
+  input  logic [27:0] bin_fine,          // D[n], 8 fraction bits
+  input  logic [27:0] bin_slope,         // D1[n], 8 fraction bits
+  input  logic [27:0] bin_bend,          // D2[n], 8 fraction bits
   input  logic [7:0]  bin_mu,
   input  logic [9:0]  bin_angle,
   output logic        fresh,             // the bin about to issue is bin 0
@@ -160,16 +166,28 @@ module window_control #(
   end
 
   // INPUT THROTTLE
-  // The input runs as far ahead as the next bin needs at c = 1, or at its own c when that is higher,
-  // so a fall of c inside the write bound's range costs no input cycle and a bin at c waits 1 - c
-  // cycles. The c of the bin now at the head stands in for the next one, which is one bin off only
-  // above c = 1, and the next edge corrects that lead. The next ping's entries also wait while a
-  // finished ping's oldest tap would leave the window, because its tail bins may advance by zero.
+  // The input runs as far ahead as the next bin needs at c = 1, or at a higher c where the next bins
+  // keep it, so a fall of c inside the write bound's range costs no input cycle and a bin at c waits
+  // at most 1 - c cycles. Above 1 the lowest c of the bin at the head and the two after it sets the
+  // lead, because a sample let in now reaches the window two bins later. The next ping's entries also
+  // wait while a finished ping's oldest tap would leave the window, because its tail bins may advance
+  // by zero.
   localparam int C_REFERENCE = 1;
 
   logic signed [4:0]  head_c;
-  logic signed [4:0]  estimate_c;
-  logic signed [4:0]  reference_c;
+  logic               head_next;
+  logic signed [5:0]  base_c;
+  logic signed [27:0] look_fine;
+  logic signed [27:0] look_slope;
+  logic signed [27:0] look_bend;
+  logic signed [29:0] sum_1;
+  logic signed [29:0] sum_2;
+  logic signed [21:0] k_1;
+  logic signed [21:0] k_2;
+  logic signed [21:0] low_k;
+  logic signed [5:0]  reference_c;
+  logic signed [5:0]  floor_c;
+  logic signed [5:0]  lead_c;
   logic signed [13:0] entries;
   logic signed [13:0] owed;
   logic signed [13:0] own_entries;
@@ -180,18 +198,42 @@ module window_control #(
   assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
   always_comb begin
-    entries     = shift_count_next + $signed({13'd0, entry_next});
-    same_ping   = active_next && (entries < length_signed);
-    estimate_c  = (!same_ping || bin_next == 11'd0) ? head_c : 5'(c);
-    reference_c = (estimate_c > 5'(C_REFERENCE)) ? estimate_c : 5'(C_REFERENCE);
+    entries   = shift_count_next + $signed({13'd0, entry_next});
+    same_ping = active_next && (entries < length_signed);
+
+    // Look-ahead from the next bin's terms. Cutting the fraction and leaving out D3 can only lower
+    // k, and the step clamp keeps the next two bins within two of the head's c.
+    head_next  = !same_ping || (bin_next == 11'd0);
+    base_c     = head_next ? 6'(head_c) : 6'(c);
+    look_fine  = head_next ? $signed(head_fine) : $signed(bin_fine);
+    look_slope = head_next ? $signed(head_slope) : $signed(bin_slope);
+    look_bend  = head_next ? $signed(head_bend) : $signed(bin_bend);
+    sum_1      = 30'(look_fine) + 30'(look_slope);
+    sum_2      = 30'(look_fine) + 30'(look_slope) + 30'(look_slope) + 30'(look_bend);
+    k_1        = 22'(sum_1 >>> 8);
+    k_2        = 22'(sum_2 >>> 8);
+    low_k      = (k_1 < k_2) ? k_1 : k_2;
+    if (low_k >= 22'(base_c))
+      reference_c = base_c;
+    else if (low_k < 22'(base_c) - 22'sd2)
+      reference_c = base_c - 6'sd2;
+    else
+      reference_c = 6'(low_k);
+    if (reference_c < 6'(C_REFERENCE))
+      reference_c = 6'(C_REFERENCE);
+
+    // The bin at the head is always let in its own last sample, so a steep fall cannot stall it
+    floor_c = (issue && !head_next) ? base_c - 6'sd1 : base_c;
+    lead_c  = (reference_c + 6'sd1 > floor_c) ? reference_c + 6'sd1 : floor_c;
+
     if (same_ping) begin
       own_entries = entries;
       owed        = 14'sd0;
-      allowed     = $signed({3'b000, bin_next}) + 14'(reference_c) + 14'sd4;
+      allowed     = $signed({3'b000, bin_next}) + 14'(lead_c) + 14'sd3;
     end else begin
       own_entries = active_next ? entries - length_signed : entries;
       owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
-      allowed     = 14'(reference_c) + 14'sd4;
+      allowed     = 14'(lead_c) + 14'sd3;
     end
 
     // The last bin of a ping issues on the next edge, before the entry asked for now shifts in

@@ -390,42 +390,56 @@ read of a bin is the last bank read whose word feeds one of its taps. Each
 bin of a local pair has its own (Lane operation).
 
 A sample reaches its ring write 13 edges after its handshake when its bin
-waits neither in the window nor for a bank: input register 1, window 1 (a
-bin issues on the edge that shifts in its last sample), Farrow 5, rotator 4,
-lane input register 1, bank request register 1 and write 1. A bin leaves 8
-edges after its last tap read: read 0, capture 1, multiply 2 and 3, adder
-tree and accumulate 4, round 5, lane output register 6, transport 7, merge
-and output register 8, for bin 2k and bin 2k+1 alike. That leaves four edges
-for an output stall that the lane cannot see yet. Both bounds are held by
-assertions in the RTL, stage by stage, and measured end to end at the lanes'
-ports and the banks' pins by the testbench's latency runs.
+waits neither in the window nor for a bank. The handshake loads the sample
+into the input register, and then come the window 1 (a bin issues on the edge
+that shifts in its last sample), Farrow 5, rotator 4, lane input register 1,
+bank request register 1 and write 1. A bin leaves 8 edges after its last tap
+read: read 0, capture 1, multiply 2 and 3, adder tree and accumulate 4, round
+5, lane output register 6, transport 7, merge and output register 8, for bin
+2k and bin 2k+1 alike. That leaves four edges for an output stall that the
+lane cannot see yet. Both bounds are held by assertions in the RTL, stage by
+stage, and measured end to end at the lanes' ports and the banks' pins by
+the testbench's latency runs.
 
 The first bound holds for window delays c[n] from -5 to 1 bins. The input is
-let in as far ahead as the next bin would need at c = 1, or at its own c
-where that is higher. A bin at c therefore waits 1 - c cycles in the window,
-six at c = -5, and a ring write waits one cycle at most for its bank (Lane
-operation), so every bin in the range is written within 13 + 6 + 1 = 20
-edges. At a ping boundary the next ping's samples are let in on the same
-rule, with the bins that the current ping still owes counted ahead of them.
-Below -5 a bin waits up to nine cycles, 23 edges at c = -8, and is still
-resampled exactly. Its oldest tap then lies thirteen entries back, and a
-finished ping's tail at -8 must stay while the next ping's samples come in,
-so the sample window holds 16 entries.
+let in as far ahead as the next bin would need at c = 1. A bin at c
+therefore waits at most 1 - c cycles in the window, six at c = -5, and a ring
+write waits one cycle at most for its bank (Lane operation), so every bin in
+the range is written within 13 + 6 + 1 = 20 edges. At a ping boundary the
+next ping's samples are let in on the same rule, with the bins that the
+current ping still owes counted ahead of them. Below -5 a bin waits up to
+nine cycles and is still resampled exactly. Its oldest tap then lies
+thirteen entries back, and a finished ping's tail at -8 must stay while the
+next ping's samples come in, so the sample window holds 16 entries.
+
+Above c = 1 the input is let in as far as the lowest c of the bin at the head
+and the two after it needs, because a sample let in now reaches the window
+two bins later. The window control estimates the next two bins' k from the
+delay and its first two differences, cut to 8 fraction bits, which can only
+make it let in less.
 
 At or below c = 1 the limit on the input moves with the bin index alone, so
 the input runs at one sample a cycle whatever c does there, inside a ping
-and from one ping to the next. Above 1 the input follows c. A rise costs the
-bins a cycle for each bin of rise while they wait for their samples, and a
-fall costs the input a cycle for each bin of fall, down to c = 1.
+and from one ping to the next. Above 1 a rise costs the bins a cycle for each
+bin of rise while they wait for their samples, and a fall costs the input a
+cycle for each bin of fall.
 
-No design can hold both figures through a fall of c from above 1 to -5.
-While both streams run at one a cycle, the samples taken less the bins issued
-stay fixed, so a bin waits in the window as many cycles longer than an
-earlier bin as c has fallen between them. After a bin at c = 7, which waits
-at least none, a bin at -5 would wait twelve cycles. The block keeps the
-write bound and stops the input instead, as described above. Within the
-range the largest fall is six bins, so even a fall at every bin, the steepest
-that the step clamp allows, leaves the bin at -5 within the bound.
+Two kinds of track cannot hold both figures in any design:
+
+- A fall of c from above 1 to -5. While both streams run at one a cycle,
+  the samples taken less the bins issued stay fixed, so a bin waits in the
+  window as many cycles longer than an earlier bin as c has fallen between
+  them. After a bin at c = 7, which waits at least none, a bin at -5 would
+  wait twelve cycles. The block keeps the write bound and stops the input.
+- Bins that share their last sample. Where c falls at f bins in a row, f + 1
+  bins need the same last sample, and every bin whose window reaches past
+  the end of its ping needs the ping's last sample. Such bins issue one a
+  cycle, so each waits at least one cycle for every bin before it that
+  shares the sample, whatever the input does. The write bound needs at most
+  six before it. A track that stays from -5 to 1 has at most six, a fall
+  from 1 to -5 at every bin, but a fall from above 1, or the last bins of a
+  ping whose c falls from above 1, can have more, and those bins miss the
+  bound by the excess.
 
 =============================================  ======================  ==============
 track, 64-bin pings unless stated              input                   write bound
@@ -434,7 +448,10 @@ c = 0 and -5 in turn, 2,048-bin pings          one sample a cycle      held
 c = 1, -1, -3, -5 in turn                      one sample a cycle      held
 c falling from 1 to -5 inside each ping, at    one sample a cycle      held
 any slope or along a curve
-c falling from 7 to -5 inside each ping        70 cycles a ping        held
+c falling from 7 to -5 inside each ping, at    70 cycles a ping        held
+0.65 bin a bin
+c falling from 7 at one bin a bin              70 cycles a ping        missed by the
+                                                                       shared samples
 =============================================  ======================  ==============
 
 The second bound needs the lanes staggered. Lane l starts every line at least

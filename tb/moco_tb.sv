@@ -2347,23 +2347,25 @@ module moco_tb;
 
   // WINDOW DELAY FALLS
   // Tracks of one line a ping at full rate, whose delay the bench sets itself: each ping's delay start and
-  // first and second differences in Q20.44 bins. The model has no case for them, so lines are checked for
-  // framing only. The kernel gets the words that taps at whole spacings read, so that the lines are not all
+  // first, second and third differences in Q20.44 bins. The model has no case for them, so lines are checked
+  // for framing only. The kernel gets the words that taps at whole spacings read, so that the lines are not all
   // zero. A track whose delay leaves [-8, 8) bins must end with DELAY_CLAMP set.
   localparam int FALL_PING_LEN = 64;
   localparam longint HALF_BIN = longint'(1) << 43;
   localparam longint BIN = longint'(1) << 44;
 
   // Whether the window delay clamps anywhere in a ping with these delay terms
-  function automatic bit window_clamps(longint start, longint step, longint second);
+  function automatic bit window_clamps(longint start, longint step, longint second, longint third);
     logic [63:0] delay;
     logic [63:0] first;
+    logic [63:0] bend;
     longint whole;
     longint window;
     longint stepped;
 
     delay = start;
     first = step;
+    bend = second;
     window = 0;
     for (int bin = 0; bin < FALL_PING_LEN; bin++) begin
       whole = longint'($signed(delay) >>> 44);
@@ -2374,13 +2376,14 @@ module moco_tb;
         return 1;
       window = stepped;
       delay += first;
-      first += second;
+      first += bend;
+      bend += third;
     end
     return 0;
   endfunction
 
   task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings,
-                                   input longint second = 0);
+                                   input longint second = 0, input longint third = 0);
     int action;
     int index;
     logic [31:0] errors;
@@ -2395,10 +2398,11 @@ module moco_tb;
       header_mem[moco_pkg::HEADER_BEATS * ping + 1][63:0] = starts[ping % starts.size()];
       header_mem[moco_pkg::HEADER_BEATS * ping + 2][63:0] = step;
       header_mem[moco_pkg::HEADER_BEATS * ping + 3][63:0] = second;
+      header_mem[moco_pkg::HEADER_BEATS * ping + 4][63:0] = third;
     end
     errors = '0;
     foreach (starts[i])
-      if (window_clamps(starts[i], step, second))
+      if (window_clamps(starts[i], step, second, third))
         errors = ERROR_DELAY_CLAMP;
     for (int i = 0; i < sample_count; i++)
       sample_mem[i] = {3'b000, i % FALL_PING_LEN == FALL_PING_LEN - 1, $urandom};

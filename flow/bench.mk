@@ -87,8 +87,8 @@ bench-taps-latency-%:
 # The ping_rate run drops the window delay from 0 to -5 between pings, and the delay_falls run from 1 to -5
 # in steps of two bins from ping to ping, in a ramp inside every ping, at slopes of 0.4 and 1 bin a bin and
 # along a curve. The window_steps run takes the steps of two bins over 40 pings, and the delay_high run a fall
-# from 7 to -5 inside every ping. There the block keeps the write bound and stops the input, because no
-# design can hold both figures through a fall of more than six bins.
+# from 7 to -5 inside every ping, straight and along a cubic. There the block keeps the write bound and stops
+# the input, because no design can hold both figures through a fall of more than six bins.
 BENCH_LATENCY := build/bench_latency
 BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high
 
@@ -100,7 +100,7 @@ bench-latency: $(addprefix bench-latency-,$(BENCH_LATENCY_RUNS))
 # A run whose target stands in signoff/pending is still run and printed, and its miss stays open instead of
 # stopping the build. That holds only for a run that reached its own verdict and whose every error is the
 # listed miss: any other error, an assertion, a watchdog or a crash still fails it.
-LATENCY_MISS_delay_high := delay_high: [0-9]+ pings take more than 64 cycles
+LATENCY_MISS_delay_high := delay_(high|cubic): [0-9]+ pings take more than 64 cycles
 
 # $(call open_if_listed,TARGET,LOG,PATTERN)
 open_if_listed = [ $$status -eq 0 ] || { [ -n '$(3)' ] && grep -q '^$(1) ' signoff/pending \

@@ -2466,12 +2466,21 @@ module moco_tb;
     compare_data = 1;
   endtask
 
-  // Delay start 7.5 bins and first difference -0.65 bin, so c falls from 7 at bin 0 to 1 at bins 9 and 10 and
-  // to -5 at bins 18 and 19. The first difference rounds toward zero, so that bin 10 stays above 1 bin.
   task automatic test_delay_high();
     compare_data = 0;
+
+    // Delay start 7.5 bins and first difference -0.65 bin, so c falls from 7 at bin 0 to 1 at bins 9 and 10 and
+    // to -5 at bins 18 and 19. The first difference rounds toward zero, so that bin 10 stays above 1 bin.
     build_delay_track("delay_high", '{15 * HALF_BIN}, -13 * BIN / 20, 24);
     test_ping_rate("delay_high", 1, 1);
+
+    // d(n) = 7.5 - n + 0.017 n^2 - 0.00002 n^3 bins, so c falls from 7 to -5 at bins 16 and 17 and to -8 at bin
+    // 25, and climbs back to 6. The lowest delay is -7.76 bins at bin 31 and every step is under one bin, so the
+    // window never clamps. Bins 7 to 17 and 45 to 56 lie from -5 to 1.
+    build_delay_track("delay_cubic", '{15 * HALF_BIN}, -98302 * BIN / 100000, 24, 3388 * BIN / 100000,
+                      -12 * BIN / 100000);
+    test_ping_rate("delay_cubic", 1, 1);
+
     compare_data = 1;
   endtask
 

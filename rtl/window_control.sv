@@ -177,14 +177,8 @@ module window_control #(
   logic signed [4:0]  head_c;
   logic               head_next;
   logic signed [5:0]  base_c;
-  logic signed [27:0] look_fine;
-  logic signed [27:0] look_slope;
-  logic signed [27:0] look_bend;
-  logic signed [29:0] sum_1;
-  logic signed [29:0] sum_2;
-  logic signed [21:0] k_1;
-  logic signed [21:0] k_2;
-  logic signed [21:0] low_k;
+  logic signed [5:0]  head_reference;
+  logic signed [5:0]  bin_reference;
   logic signed [5:0]  reference_c;
   logic signed [5:0]  floor_c;
   logic signed [5:0]  lead_c;
@@ -197,32 +191,46 @@ module window_control #(
 
   assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
+  // The lowest c of a bin and the two after it, from k of the next two bins estimated with the
+  // delay and its first two differences. Cutting the fraction and leaving out D3 can only lower k,
+  // and the step clamp keeps the next two bins within two of the bin's own c. Never below 1.
+  function automatic logic signed [5:0] lowest_c(input logic signed [5:0] own_c, input logic signed [27:0] fine,
+                                                 input logic signed [27:0] slope, input logic signed [27:0] bend);
+    logic signed [29:0] sum_1;
+    logic signed [29:0] sum_2;
+    logic signed [21:0] k_1;
+    logic signed [21:0] k_2;
+    logic signed [21:0] low_k;
+    logic signed [5:0]  low_c;
+
+    sum_1 = 30'(fine) + 30'(slope);
+    sum_2 = 30'(fine) + 30'(slope) + 30'(slope) + 30'(bend);
+    k_1   = 22'(sum_1 >>> 8);
+    k_2   = 22'(sum_2 >>> 8);
+    low_k = (k_1 < k_2) ? k_1 : k_2;
+    if (low_k >= 22'(own_c))
+      low_c = own_c;
+    else if (low_k < 22'(own_c) - 22'sd2)
+      low_c = own_c - 6'sd2;
+    else
+      low_c = 6'(low_k);
+    return (low_c < 6'(C_REFERENCE)) ? 6'(C_REFERENCE) : low_c;
+  endfunction
+
+  assign head_reference = lowest_c(6'(head_c), $signed(head_fine), $signed(head_slope), $signed(head_bend));
+  assign bin_reference  = lowest_c(6'(c), $signed(bin_fine), $signed(bin_slope), $signed(bin_bend));
+
   always_comb begin
     entries   = shift_count_next + $signed({13'd0, entry_next});
     same_ping = active_next && (entries < length_signed);
 
-    // Look-ahead from the next bin's terms. Cutting the fraction and leaving out D3 can only lower
-    // k, and the step clamp keeps the next two bins within two of the head's c.
-    head_next  = !same_ping || (bin_next == 11'd0);
-    base_c     = head_next ? 6'(head_c) : 6'(c);
-    look_fine  = head_next ? $signed(head_fine) : $signed(bin_fine);
-    look_slope = head_next ? $signed(head_slope) : $signed(bin_slope);
-    look_bend  = head_next ? $signed(head_bend) : $signed(bin_bend);
-    sum_1      = 30'(look_fine) + 30'(look_slope);
-    sum_2      = 30'(look_fine) + 30'(look_slope) + 30'(look_slope) + 30'(look_bend);
-    k_1        = 22'(sum_1 >>> 8);
-    k_2        = 22'(sum_2 >>> 8);
-    low_k      = (k_1 < k_2) ? k_1 : k_2;
-    if (low_k >= 22'(base_c))
-      reference_c = base_c;
-    else if (low_k < 22'(base_c) - 22'sd2)
-      reference_c = base_c - 6'sd2;
-    else
-      reference_c = 6'(low_k);
-    if (reference_c < 6'(C_REFERENCE))
-      reference_c = 6'(C_REFERENCE);
+    // Look-ahead for the head bin and for the next ping's bin 0, both ready before the choice
+    // between them, which waits on the input's handshake through the entry count.
+    head_next   = !same_ping || (bin_next == 11'd0);
+    reference_c = head_next ? head_reference : bin_reference;
 
     // The bin at the head is always let in its own last sample, so a steep fall cannot stall it
+    base_c  = head_next ? 6'(head_c) : 6'(c);
     floor_c = (issue && !head_next) ? base_c - 6'sd1 : base_c;
     lead_c  = (reference_c + 6'sd1 > floor_c) ? reference_c + 6'sd1 : floor_c;
 

@@ -7,7 +7,9 @@ fix as it now stands in *Bearing-MOCO specification* and the run or check that
 covers it. Rows S1 to S5 come from a second pass over the plan. Rows from R12
 on are faults found in the first draft of the specification itself, and
 rows from R22 on come from a review of the later changes to the lane's read
-schedule, the account of the write bound and the framing recovery rule. The
+schedule, the account of the write bound and the framing recovery rule.
+Rows from R30 on come from a review of the input throttle on c = 1, the
+13-edge write path and the lane's output register. The
 bench runs named below are the testbench's own and run in every sign-off
 of the top and the lane. ``make bench-faults`` and ``make bench-taps`` run
 the same testbench outside sign-off, in CI.
@@ -259,8 +261,9 @@ the same testbench outside sign-off, in CI.
        its two leading words in two cycles in a row and does not give way,
        so a write that arrives with the first waits two cycles: 21 edges.
      - medium
-     - Open, stated in the specification (Lane operation) beside the
-       back-to-back start. TAPS 6, the built length, is not affected.
+     - Fixed in the RTL: an idle pair reads its leading words two cycles
+       apart, so a write waits one cycle at most there. TAPS 6, the built
+       length, is not affected.
      - ``make bench-taps`` latency runs at TAPS 10 and 12 (they do not
        build this track)
    * - R23
@@ -268,10 +271,12 @@ the same testbench outside sign-off, in CI.
        0 to 5 (c = 0 to -5, no clamp). Six bins need x[2] and issue one a
        cycle, so bin 5 waits five cycles: 22 edges, whatever the input does.
      - high
-     - Open. The specification (Throughput and latency) now states that the
-       write bound needs c to fall at no more than three bins in a row, and
-       that a steeper fall needs a path shorter than 17 edges.
-     - ``runs/window_rate_2.rst``; no committed run builds this track
+     - Fixed by the 13-edge path: bin 5 waits five cycles and is written
+       within 19 edges. The specification (Throughput and latency) states
+       that bins sharing a last sample wait one cycle for each bin before
+       them, which holds the bound for up to six.
+     - ``+test=delay_falls`` (``delay_unit``, a fall at every bin from 1 to
+       -5: 20 edges)
    * - R24
      - The input rule as written looked only at the next bin, which at a
        drop from c = 0 to -5 would let x'[0] in one cycle after x[N-1] and
@@ -285,9 +290,9 @@ the same testbench outside sign-off, in CI.
        against 23 by the formula, and nothing stated above 1, where at
        c = 7 the last bins of a ping share x[N-1].
      - low
-     - Left as measured: 22 edges at c = -8 (``runs/window_rate_1.rst``)
-       and up to 25 outside the range in the virus run. The requirement sets
-       no bound there.
+     - Left as measured: up to 23 edges outside the range in the virus
+       run since the throttle follows c = 1. The requirement sets no bound
+       there.
      - ``make bench-latency`` (virus)
    * - R26
      - An in-step source sends header L and then header L+1 without
@@ -323,3 +328,39 @@ the same testbench outside sign-off, in CI.
      - Open. No case was found in which the top sends starts that far
        apart, and none was shown.
      - ``make bench-latency`` finds none over 12 edges
+   * - R30
+     - A clamp-free 64-bin header with d(n) = 7.5 - n + 0.017 n^2 -
+       0.00002 n^3 bins, so c runs 7, 6, 5, 4, 3, 2, 2, 1, 0, -1, ... Above
+       c = 1 the throttle took the lead from the bin at the head, so x[10]
+       and x[11] came in while c was 7 and waited for bins 9 to 12: 21 to
+       23 edges at c = -1 to -3, where a schedule within 20 exists.
+     - high
+     - Fixed in the RTL: above 1 the lead follows the lowest c of the head
+       bin and the next two, from k estimated with the delay's first two
+       differences. The track now writes within 19 edges.
+     - ``+test=delay_high`` (``delay_cubic``)
+   * - R31
+     - A header with d(n) = 7.5 - n, a fall at every bin from c = 7. Bins
+       0 to 15 share x[9], so bin 12 (c = -5) waits twelve cycles: 25
+       edges, whatever the input does. The rule for bins that share a last sample
+       had been dropped from the specification, and the last bins of a ping
+       whose c falls from above 1 share the ping's last sample the same way.
+     - medium
+     - The specification (Throughput and latency) states the rule again, and
+       that the bound holds for up to six bins before a bin, which any track
+       from -5 to 1 keeps. Falls from above 1 can exceed it and are left as
+       they are.
+     - not in a committed run; measured in the review at 25 edges
+   * - R32
+     - The 13-edge path was listed with an input register edge of its own,
+       which summed to 14. The handshake itself loads the input register.
+     - low
+     - Fixed in the specification.
+     - ``make bench-latency``: a steady c = 1 gives 16 edges at most, 13
+       and the ping's three last bins
+   * - R33
+     - A steady c = -5 writes within 17 edges, not 19 or 20: a bin at c
+       waits 1 - c cycles only once the input's lead is at its limit.
+     - low
+     - The specification says at most 1 - c.
+     - ``+test=window_steps`` reaches 20 after a fall from 1 to -5

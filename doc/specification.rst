@@ -528,8 +528,9 @@ beats before bin m is due. A bin's last read waits until at most two of the
 lane's bins are read and not yet credited, which puts it four edges after
 the take of bin m-3 and eight before bin m's turn while the output runs.
 During an output stall the credits stop and the reads wait. The same count
-keeps at most three bins of a lane between its banks and the merge, so the
-lane never runs out of the four credits that it holds after reset.
+keeps at most three bins of a lane between its banks and the merge, within
+the four entries that the merge keeps for each lane, so a rounded bin always
+leaves the lane on the next edge.
 
 When the next line is waiting, its first pair follows the last pair of the
 line before on the same schedule, so a line takes N cycles at every TAPS. A
@@ -665,6 +666,14 @@ vertical axis so that their pins face east. West and east strips of about
 strip holds the AHB-Lite slave and the test pins, and a north band of about
 555 um holds the front end, the regrid controller, the kernel memory and the
 merge. The die is then about 3,540 x 2,655 um (9.4 mm2).
+
+The side strips and the south strip are also the only routing corridors
+between the lanes' pins and the band, because the lanes take Metal1 to
+Metal5 over their whole area. During global placement they are held to a
+fifth of their area, so that the lane ports, the AHB-Lite slave and the test
+logic fit there while the regrid controller stays in the band. The core
+reset synchronizer stands beside the ``rst_n`` pin, since the release of
+``rst_n`` must reach it within the cycle.
 
 A 400 x 400 um keep-out at x 2,300 to 2,700 um against the north edge is
 reserved for the chip's process and temperature monitor. It carries a

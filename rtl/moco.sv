@@ -295,7 +295,10 @@ module moco
   );
 
   // LANE OUTPUT REGISTERS
-  // The lanes' inputs are registered in the lane ports further down.
+  // The lanes' inputs are registered in the lane ports further down. Where every start waits in the
+  // top for its own lane, the regrid controller sends a line once the last start has gone out.
+  localparam bit START_HELD = (READY_REGISTERS == 0);
+
   logic [3:0]   lane_line_ready;
   logic [3:0]   lane_out_valid;
   logic [127:0] lane_out_data;
@@ -305,7 +308,7 @@ module moco
       line_ready <= 4'd0;
       out_valid  <= 4'd0;
     end else begin
-      line_ready <= {4{lane_line_ready[0] && (start_wanted == 4'd0)}};
+      line_ready <= {4{(lane_line_ready[0] || START_HELD) && (start_wanted == 4'd0)}};
       out_valid  <= lane_out_valid;
     end
   end
@@ -334,7 +337,6 @@ module moco
 
   // A lane's line_ready looks ahead by the edges from its output register to its input register,
   // so it is read here through READY_REGISTERS registers.
-  logic [3:0] lane_ready_q;
   logic [3:0] lane_ready_seen;
 
   always_comb begin
@@ -349,26 +351,26 @@ module moco
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       start_pending <= 4'd0;
-      lane_ready_q  <= 4'd0;
     end else begin
       start_pending <= start_wanted & ~start_fire;
-      lane_ready_q  <= lane_line_ready;
     end
   end
 
-  if (READY_REGISTERS > 1) begin : g_ready_late
-    logic [3:0] lane_ready_late;
+  if (READY_REGISTERS > 0) begin : g_ready_registered
+    logic [3:0] lane_ready_q;
 
     always_ff @(posedge clk or negedge dp_rst_n) begin
       if (!dp_rst_n)
-        lane_ready_late <= 4'd0;
+        lane_ready_q <= 4'd0;
       else
-        lane_ready_late <= lane_ready_q;
+        lane_ready_q <= lane_line_ready;
     end
 
-    assign lane_ready_seen = lane_ready_late;
-  end else begin : g_ready_direct
     assign lane_ready_seen = lane_ready_q;
+  end else begin : g_ready_direct
+    // The lane port's line_valid register takes this path straight from the lane's line_ready
+    // register, so the start lands two edges after line_ready rises.
+    assign lane_ready_seen = lane_line_ready;
   end
 
 `ifndef SYNTHESIS

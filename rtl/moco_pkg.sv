@@ -26,8 +26,8 @@ package moco_pkg;
   parameter int LANE_CREDITS = 4;
 
   // LINE START
-  // With three reads a pair a start has one step to land on, so a start held in the top waits as
-  // long as one that the regrid controller sends, which passes a register of its own.
-  parameter int READY_REGISTERS = (READ_CYCLES > 2) ? 2 : 1;   // top registers on line_ready before a held start
+  // With three reads a pair the next line's leading words must start within three cycles of the
+  // last read of bin 2k, so every start waits in the top and sees line_ready straight from the lane.
+  parameter int READY_REGISTERS = (READ_CYCLES > 2) ? 0 : 1;   // top registers on line_ready before a held start
 
 endpackage

@@ -61,8 +61,10 @@ module lane_read_sequencer
   logic       leading_free;
   logic       leading_stage;
   logic       leading_due;
-  logic       leading_idle;
+  logic       leading_spaced;
   logic       leading_yield;
+  logic       start_late;                    // the line started with or after the odd read of the line before
+  logic       start_late_now;
   logic       leading_read;
   logic       even_read;
   logic       odd_read;
@@ -92,11 +94,16 @@ module lane_read_sequencer
   // can still wait without delaying the next last read. A first pair that starts from idle spaces its
   // leading reads instead, because its last read must follow the line start by a fixed count, which
   // keeps the lanes' bins in merge order.
+  // A line that starts with or after the odd read of the line before has no cycle left for a leading
+  // read ahead of that read. It spaces its leading reads in the same way and skips the cycle after the
+  // odd read, so that a ring write never meets two reads in a row. Its first last read then comes up to
+  // two cycles late, by a count that rests on the start alone, which keeps the lanes in merge order.
   assign leading_free = READ_AHEAD || (since_last != 2'd0);
   assign leading_due = (stage == STAGE_LEADING) && (((since_last == 2'd0) && (word == 2'd0)) || (since_last == 2'd1));
-  assign leading_idle = (stage == STAGE_LEADING) && since_last[1];
+  assign start_late_now = start_late || (line_start && ((stage == STAGE_LEADING) || odd_read));
+  assign leading_spaced = (stage == STAGE_LEADING) && (since_last[1] || start_late_now);
   assign leading_stage = (stage == STAGE_LEADING) || (READ_AHEAD && (stage == STAGE_ODD) && (word == 2'd0) && !odd_read);
-  assign leading_yield = leading_idle ? leading_q : (write_waiting && !leading_due);
+  assign leading_yield = leading_spaced ? (leading_q || (since_last == 2'd0)) : (write_waiting && !leading_due);
   assign issue_slot = line_start ? start_slot : window_slot;
   assign issue_pairs = line_start ? start_pairs : pairs_left;
   assign leading_read = enable && leading_stage && ((word != 2'd0) || line_open || line_start) && leading_free
@@ -192,10 +199,23 @@ module lane_read_sequencer
       else if (since_last != 2'd3)
         since_last <= since_last + 2'd1;
 
-      // A start sent in answer lands at least four edges after the last read of the line's bin 2k,
-      // once that bin has sampled its weights. Bin 2k+1 may still be waiting for its read.
+      // A start sent in answer takes at least two edges, so it lands once the line's bin 2k has sampled
+      // its weights. Bin 2k+1 may still be waiting for its read.
       line_ready <= enable && !line_open_next && (stage_next != STAGE_EVEN) && (word_next == 2'd0);
     end
+  end
+
+  if (READ_AHEAD) begin : g_late_start
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        start_late <= 1'b0;
+      else if (leading_read && (word == LAST_LEADING))
+        start_late <= 1'b0;
+      else if (line_start && ((stage == STAGE_LEADING) || odd_read))
+        start_late <= 1'b1;
+    end
+  end else begin : g_start_on_time
+    assign start_late = 1'b0;
   end
 
   assign odd_hold_load = even_q2;

@@ -72,6 +72,12 @@ module lane_write_buffer (
   end
 
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (count == 2'd2)));
+
+  // The read schedule never takes the bank of a waiting write twice in a row.
+  a_one_cycle_wait: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    (write_valid && banks_busy) |=> !(write_valid && banks_busy)
+  );
 `endif
 
 endmodule

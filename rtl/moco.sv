@@ -337,6 +337,9 @@ module moco
 
   // A lane's line_ready looks ahead by the edges from its output register to its input register,
   // so it is read here through READY_REGISTERS registers.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [3:0] lane_ready_q;               // not built at TAPS 10 and 12
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0] lane_ready_seen;
 
   always_comb begin
@@ -357,8 +360,6 @@ module moco
   end
 
   if (READY_REGISTERS > 0) begin : g_ready_registered
-    logic [3:0] lane_ready_q;
-
     always_ff @(posedge clk or negedge dp_rst_n) begin
       if (!dp_rst_n)
         lane_ready_q <= 4'd0;

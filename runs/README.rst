@@ -416,6 +416,16 @@ flow's reports.
      - 0
      - 15,215 lane cells (53.92%), 48,586 top cells; lane OPEN on its
        mutants, top and ECO OPEN on the power goal (107.9 mW)
+   * - ``bank_wait_1``
+     - lane and top at TAPS 10 and 12, RTL bench and synthesis
+     - simulation
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - a ring write waits one cycle at most, not three, at TAPS 10 and 12;
+       lane and top netlists at TAPS 6 unchanged
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -428,7 +438,7 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``lane_sizing_1.rst``, ``floorplan_fixed_1.rst``, ``release_11.rst``,
 ``window_rate_1.rst``, ``known_misses_1.rst``, ``release_12.rst``,
 ``short_stalls_1.rst``, ``framing_wait_1.rst``, ``window_rate_2.rst``,
-``top_place_2.rst`` and ``release_14.rst``.
+``top_place_2.rst``, ``release_14.rst`` and ``bank_wait_1.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
 ``make signoff IR_RUN=release_14`` in ``release_14``, from the voltage files

@@ -48,7 +48,7 @@ since its lines wait for their pings and not for the lanes.
 Results
 -------
 
-``make bench-taps`` on ``ca8abdd`` (before) and on ``ef5bd70`` (after). Before::
+``make bench-taps`` on ``116d0bc`` (before) and on ``d2e9123`` (after). Before::
 
     latency: 124 ring writes 5 edges after the write at the lane port
     ERROR at  139125.0 ns: window_steps latency: 64 bins written more than 20 edges after their last input sample, at most 21

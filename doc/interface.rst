@@ -212,8 +212,9 @@ of bin 2k of the line's last pair, one cycle before that read. A start must
 take at least two edges from the lane's output register back to its input
 register, so that it lands after that bin has sampled its weights, and the
 lane keeps one line every N cycles only if the start takes at most five
-edges at TAPS 6 and 8 and at most four at TAPS 10 and 12. A start that the
-regrid controller sends passes the top register reading ``line_ready``, the
-``line_valid`` register and the lane port. A start held in the top passes
-one register on ``line_ready`` (two at TAPS 10 and 12) and the lane port.
+edges at TAPS 6 and 8 and at most two at TAPS 10 and 12. At TAPS 6 and 8 a
+start that the regrid controller sends passes the top register reading
+``line_ready``, the ``line_valid`` register and the lane port, and a start
+held in the top passes one register on ``line_ready`` and the lane port. At
+TAPS 10 and 12 every start is held in the top and passes only the lane port.
 Lane l receives its ``line_valid`` at least one cycle after lane l-1.

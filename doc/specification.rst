@@ -505,21 +505,21 @@ cycle at most. The hold registers take the first word of the next pair before
 the read for bin 2k+1 lands, and the odd samples of the middle word that the
 second half of bin 2k+1 takes are kept in a register of their own (64 flops at
 TAPS 12, 96 at TAPS 10). A pair that starts from idle reads its two leading
-words one cycle apart and does not give way to writes, so that its last read
+words two cycles apart and does not give way to writes, so that its last read
 follows the line start by a fixed count and the lanes' bins reach the merge in
-turn.
+turn. A write waits one cycle at most there too.
 
-Two cases remain at TAPS 10 and 12. When the next line's start lands in the
-cycle of the read for bin 2k+1 of the line's last pair, or in the cycle after
-it, both leading words of the new line's first pair must follow that read at
-once. A write that arrives in those two cycles can then wait up to three
-cycles, once a line in each lane, and it misses the first bound in Throughput
-and latency by up to two edges if its sample was also let in three samples
-ahead. Only a start that takes two edges (*Bearing-MOCO interface*, Lane
-ports) lands early enough to avoid it. A pair that starts from idle reads its
-leading words in two cycles in a row without giving way, so a write that
-arrives with the first of them waits two cycles and misses the bound by one
-edge under the same condition.
+At a line change the first leading word of the new line must also come
+before the read for bin 2k+1 of the old line's last pair. At TAPS 10 and 12
+the top therefore takes ``line_ready`` straight from the lane for a held
+start, and the regrid controller sends every line as a held start, so a start
+that waits for its lane lands two edges after ``line_ready`` (*Bearing-MOCO
+interface*, Lane ports). A line whose start still lands with that read or
+after it, because its pings were written late, spaces its leading reads as a
+pair from idle does and leaves the cycle after the read free. A write then
+waits one cycle at most, and the line's first last read comes up to two
+cycles late, by a count that depends on the start alone, so the lanes stay
+in merge order.
 
 The lane times the last read of each bin on the merge's credits. The merge
 returns a credit for every bin that it takes, in bin order, and a lane's
@@ -538,9 +538,8 @@ line start makes the next weight set current and gives the new window start
 slot to the reads. It must land after bin 2k of the line's last pair has run
 its second half, and it may land before bin 2k+1 of that pair is read. That
 bin then takes the second half of the old weights from a tail register that
-the start loads. At TAPS 10 and 12 the leading words of the next line follow
-the second read of the old line's last word at once, so a start that keeps the
-rate must land by then (*Bearing-MOCO interface*, Lane ports).
+the start loads. At TAPS 10 and 12 a start that lands after the second read
+of the old line's last word costs the new line's first pair up to two cycles.
 
 Each lane holds two weight sets. The top writes the next line's weights while
 the current line runs, and a line start makes them current. A rounded bin

@@ -175,19 +175,8 @@ module window_control #(
   localparam int C_REFERENCE = 1;
 
   logic signed [4:0]  head_c;
-  logic               head_next;
-  logic signed [5:0]  base_c;
   logic signed [5:0]  head_reference;
   logic signed [5:0]  bin_reference;
-  logic signed [5:0]  reference_c;
-  logic signed [5:0]  floor_c;
-  logic signed [5:0]  lead_c;
-  logic signed [13:0] entries;
-  logic signed [13:0] owed;
-  logic signed [13:0] own_entries;
-  logic signed [13:0] allowed;
-  logic               same_ping;
-  logic               tail_room;
 
   assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
@@ -220,35 +209,54 @@ module window_control #(
   assign head_reference = lowest_c(6'(head_c), $signed(head_fine), $signed(head_slope), $signed(head_bend));
   assign bin_reference  = lowest_c(6'(c), $signed(bin_fine), $signed(bin_slope), $signed(bin_bend));
 
-  always_comb begin
-    entries   = shift_count_next + $signed({13'd0, entry_next});
-    same_ping = active_next && (entries < length_signed);
+  // The entry count waits on the input's handshake, so the limit is worked out for both counts and
+  // the handshake only picks one at the end.
+  logic [1:0] room_for;
 
-    // Look-ahead for the head bin and for the next ping's bin 0, both ready before the choice
-    // between them, which waits on the input's handshake through the entry count.
-    head_next   = !same_ping || (bin_next == 11'd0);
-    reference_c = head_next ? head_reference : bin_reference;
+  for (genvar next = 0; next < 2; next++) begin : g_room
+    logic signed [13:0] entries;
+    logic signed [13:0] owed;
+    logic signed [13:0] own_entries;
+    logic signed [13:0] allowed;
+    logic               same_ping;
+    logic               head_next;
+    logic signed [5:0]  reference_c;
+    logic signed [5:0]  base_c;
+    logic signed [5:0]  floor_c;
+    logic signed [5:0]  lead_c;
+    logic               tail_room;
 
-    // The bin at the head is always let in its own last sample, so a steep fall cannot stall it
-    base_c  = head_next ? 6'(head_c) : 6'(c);
-    floor_c = (issue && !head_next) ? base_c - 6'sd1 : base_c;
-    lead_c  = (reference_c + 6'sd1 > floor_c) ? reference_c + 6'sd1 : floor_c;
+    always_comb begin
+      entries   = shift_count_next + 14'(next);
+      same_ping = active_next && (entries < length_signed);
 
-    if (same_ping) begin
-      own_entries = entries;
-      owed        = 14'sd0;
-      allowed     = $signed({3'b000, bin_next}) + 14'(lead_c) + 14'sd3;
-    end else begin
-      own_entries = active_next ? entries - length_signed : entries;
-      owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
-      allowed     = 14'(lead_c) + 14'sd3;
+      // Look-ahead for the head bin, or for the next ping's bin 0
+      head_next   = !same_ping || (bin_next == 11'd0);
+      reference_c = head_next ? head_reference : bin_reference;
+
+      // The bin at the head is always let in its own last sample, so a steep fall cannot stall it
+      base_c  = head_next ? 6'(head_c) : 6'(c);
+      floor_c = (issue && !head_next) ? base_c - 6'sd1 : base_c;
+      lead_c  = (reference_c + 6'sd1 > floor_c) ? reference_c + 6'sd1 : floor_c;
+
+      if (same_ping) begin
+        own_entries = entries;
+        owed        = 14'sd0;
+        allowed     = $signed({3'b000, bin_next}) + 14'(lead_c) + 14'sd3;
+      end else begin
+        own_entries = active_next ? entries - length_signed : entries;
+        owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
+        allowed     = 14'(lead_c) + 14'sd3;
+      end
+
+      // The last bin of a ping issues on the next edge, before the entry asked for now shifts in
+      tail_room = !active_next || same_ping || (12'(bin_next) == ping_len - 12'd1)
+                  || (owed + own_entries + 14'sd1 - 14'(c_last_next) <= 14'(WINDOW_DEPTH - 3));
+      room_for[next] = (own_entries + 14'sd1 + owed <= allowed) && tail_room;
     end
-
-    // The last bin of a ping issues on the next edge, before the entry asked for now shifts in
-    tail_room = !active_next || same_ping || (12'(bin_next) == ping_len - 12'd1)
-                || (owed + own_entries + 14'sd1 - 14'(c_last_next) <= 14'(WINDOW_DEPTH - 3));
-    room      = (own_entries + 14'sd1 + owed <= allowed) && tail_room;
   end
+
+  assign room = entry_next ? room_for[1] : room_for[0];
 
   // DESCRIPTOR
   logic [4:0] distance_clamped;

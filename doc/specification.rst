@@ -668,11 +668,11 @@ merge. The die is then about 3,540 x 2,655 um (9.4 mm2).
 
 The side strips and the south strip are also the only routing corridors
 between the lanes' pins and the band, because the lanes take Metal1 to
-Metal5 over their whole area. During global placement they are held to a
-fifth of their area, so that the lane ports, the AHB-Lite slave and the test
-logic fit there while the regrid controller stays in the band. The core
-reset synchronizer stands beside the ``rst_n`` pin, since the release of
-``rst_n`` must reach it within the cycle.
+Metal5 over their whole area. Global placement therefore weighs routing
+demand, which keeps the regrid controller in the band. The AHB-Lite slave
+has a region in the south strip within 700 um of ``hclk``, amid most of its
+pins, and the core reset synchronizer stands beside the ``rst_n`` pin, since
+the release of ``rst_n`` must reach it within the cycle.
 
 A 400 x 400 um keep-out at x 2,300 to 2,700 um against the north edge is
 reserved for the chip's process and temperature monitor. It carries a

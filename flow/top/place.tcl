@@ -78,8 +78,29 @@ foreach inst [$block getInsts] {
   hold_in_region port$index $x0 [expr {$pins_y0 - 20 * $dbu}] $x1 [expr {$pins_y1 + 20 * $dbu}] [list u_port$index/*]
 }
 
+# The core reset synchronizer stands beside the rst_n pin, since the release of rst_n must reach it within the cycle
+# and its loads would otherwise pull it far into the die.
+set reset_pin [[$block findBTerm rst_n] getBBox]
+set reset_y [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
+hold_in_region core_reset [$core xMin] [expr {$reset_y - 20 * $dbu}] [expr {[$core xMin] + 60 * $dbu}] [expr {$reset_y + 20 * $dbu}] \
+  {u_core_reset/*}
+
+# The AHB-Lite slave stands in the south strip within 700 um of hclk, amid most of its pins, so that it stays
+# together with its scan chain instead of spreading along the edge.
+set lanes_y0 [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "moco_lane"} {
+    set lanes_y0 [expr {min($lanes_y0, [[$inst getBBox] yMin])}]
+  }
+}
+set hclk_pin [[$block findBTerm hclk] getBBox]
+set hclk_x [expr {([$hclk_pin xMin] + [$hclk_pin xMax]) / 2}]
+hold_in_region ahb [expr {$hclk_x - 700 * $dbu}] [$core yMin] [expr {$hclk_x + 700 * $dbu}] $lanes_y0 {u_ahb/* u_ahb_reset/*}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60
+# The side and south strips are the only routing corridors between the lanes' pins and the band, since the lanes take
+# Metal1 to Metal5. Without routability-driven placement the regrid controller spreads into them and overflows them.
+global_placement -timing_driven -routability_driven -density 0.60
 
 # SCAN CHAINS
 # Each flop is traced back through buffers and clock gates to its clock port. Chains are ordered by location, in

@@ -18,6 +18,8 @@ the bank's clock edge that writes the bin:
 - ``delay_unit``: delay start 1.5 bins, first difference -1 bin a bin.
 - ``delay_high``: delay start 7.5 bins, first difference -0.65 bin a bin, so
   c falls from 7 to -5 inside every ping.
+- ``delay_cubic`` (in the ``delay_high`` run): d(n) = 7.5 - n + 0.017 n^2 -
+  0.00002 n^3 bins, a clamp-free curved fall from 7 to -5.
 
 Cause
 -----
@@ -50,6 +52,17 @@ a bin at c = 7, which waits at least none, a bin at -5 would wait twelve
 cycles at one sample a cycle. There the block keeps the write bound and the
 input stops, once for each bin of fall above 1.
 
+A review of the fix found that above c = 1 the throttle still took the lead
+from the bin at the head alone. A sample let in at the head's c reaches the
+window two bins later, so on a steep fall from 7 (``delay_cubic``) samples
+came in early and bins at c = -1 to -3 waited up to ten cycles, 23 edges.
+The window control now estimates k of the next two bins from the delay and
+its first two differences, and above 1 takes the lowest c of the three
+(``ca8abdd``). Falls at every bin from above 1 still miss the bound, because
+all the bins of such a run share one last sample whatever the input does: a
+unit fall from 7 writes the bin at -5 25 edges after its sample. The
+specification states that limit.
+
 Results
 -------
 
@@ -76,7 +89,12 @@ delay_slope   67 / 64                21 / 20                3
 delay_curve   67 / 64                21 / 19                3
 delay_unit    67 / 64                21 / 20                3
 delay_high    73 / 70                27 / 19                2
+delay_cubic   70 / 70                23 / 19                2
 ============  =====================  =====================  ===================
+
+The ``delay_cubic`` figures before are from commit ``e8ce16e``, which has the
+throttle on c = 1 without the look-ahead, and after from ``bcf5098``. The
+other tracks keep the figures above on ``bcf5098``.
 
 The virus run gives 20 edges in the range and at most 23 outside it, the
 workload run 16. The bins of ``delay_high`` at c from -6 to -8 are written
@@ -85,9 +103,11 @@ within 22 edges, outside the bound's range.
 What failed or went unchecked
 -----------------------------
 
-- ``delay_high`` misses one sample a cycle, as no design can avoid. It stands
-  in ``signoff/pending`` as ``bench-latency-delay_high``, with its netlist
-  run.
+- ``delay_high`` and ``delay_cubic`` miss one sample a cycle, as no design
+  can avoid. They stand in ``signoff/pending`` as
+  ``bench-latency-delay_high``, with its netlist run.
+- No committed run builds a fall at every bin from above 1, whose bins miss
+  the bound whatever the input does.
 - The tracks are checked for framing, counts, error bits and both figures,
   not against the model, because the model has no case for them.
 - The tracks run at full rate only, and the rate figure leaves out the first

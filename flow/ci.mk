@@ -24,7 +24,7 @@ ci:
 	$(call timed,lane early sign-off,signoff run signoff/moco_lane.toml --early $(CI_LANE)/3_place.def -j $(CI_THREADS) --out $(CI)/moco_lane.early)
 	$(call timed,lane views and top synthesis,$(CI_FLOW) lane-abstract top-synth)
 	$(call timed,top early sign-off,signoff run signoff/moco.toml --early $(CI_TOP)/1_synth.v -D lane=$(CI_LANE) -j $(CI_THREADS) --out $(CI)/moco.early)
-	$(call timed,lane floorplan and scan check,$(CI_FLOW) lane-place-check)
+	$(call timed,lane clock tree and floorplan and scan check,$(CI_FLOW) lane-place-check)
 	$(call timed,top floorplan and scan check,$(CI_FLOW) top-check)
 	$(call timed,four-state and scan shift,$(CI_FLOW) check-four-state check-scan)
 	$(call timed,bench with stuck memory bits at every allowed TAPS and the latency and recovery runs,$(MAKE) --no-print-directory bench-faults bench-taps bench-latency bench-recovery)
@@ -34,9 +34,10 @@ lane-netlist:
 	INPUT=$(LANE)/3_place.odb RESULT=$(LANE)/3_place.v \
 	  $(call layout,scripts/write_netlist.tcl,$(LANE)/logs/3_place_netlist.log)
 
-# The routing layers are read from the placement script, so the check holds the flow's own setting.
-lane-place-check:
-	FLOORPLAN_LEVEL=moco_lane FLOORPLAN_DEF=$(LANE)/3_place.def \
+# The routing layers are read from the placement script, so the check holds the flow's own setting. The lane is
+# checked with its clock tree, which lane utilization counts: at placement it reads about 3 points less.
+lane-place-check: $(LANE)/4_cts.def
+	FLOORPLAN_LEVEL=moco_lane FLOORPLAN_DEF=$(LANE)/4_cts.def \
 	FLOORPLAN_SIGNAL_LAYERS=$$(sed -n 's/^set_routing_layers -signal \([^ ]*\).*/\1/p' flow/lane/place.tcl) \
 	FLOORPLAN_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(LANE)/reports/place_floorplan_check.txt 2>&1 \

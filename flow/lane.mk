@@ -85,6 +85,10 @@ $(LANE)/4_cts.odb: $(LANE)/stamps/cts
 	$(LANE_ENV) INPUT=$(LANE)/3_place.odb SDC=$(LANE)/1_synth.sdc RESULT=$@ \
 	  $(call layout,flow/lane/cts.tcl,$(LANE)/logs/4_cts.log)
 
+# The tree's DEF is read by the floorplan check of the placed lane, since lane utilization counts the tree
+$(LANE)/4_cts.def: $(LANE)/4_cts.odb
+	INPUT=$< RESULT=$@ $(call layout,scripts/write_def.tcl,$(LANE)/logs/4_cts_def.log)
+
 # ROUTING
 $(LANE)/stamps/route: $(LANE)/4_cts.odb FORCE
 	$(call stamp,$< $(LANE)/1_synth.sdc flow/kit.tcl flow/lane/corners.tcl flow/wire_cap.tcl flow/lane/route.tcl,$(LAYOUT_VERSION))

@@ -10,7 +10,7 @@ SIGNOFF_RELEASE ?= --release
 # of the lane before the top (the top's level check reads the lane's report), the IR ECO on the routed top with its
 # own sign-off, the sustained workload's IR runs on the lane and the ECO, then the project's own checks.
 signoff:
-	$(MAKE) --no-print-directory lane-views lane-check lane-netlist
+	$(MAKE) --no-print-directory lane-views lane-check lane-netlist $(LANE)/4_cts.def
 	signoff run signoff/moco_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_FLAGS)
 	signoff run signoff/moco_lane.toml --only power,ir -D workload=test=workload -D workload_name=workload \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/moco_lane.workload

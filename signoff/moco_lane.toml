@@ -68,7 +68,7 @@ says = "BENCH FAIL"
 [[fault]]
 name = "lane_bank_flipped"
 build = "sh tests/faults/flip_lane_bank.sh"
-needs = ["build/moco_lane/3_place.def"]
+needs = ["build/moco_lane/4_cts.def"]
 command = "make --no-print-directory lane-place-check"
 says = "FAIL  upper banks R0, lower banks MX"
 
@@ -86,12 +86,14 @@ needs = ["build/moco_lane/6_final.odb", "build/moco_lane/6_final.spef", "build/m
 command = "make --no-print-directory views-check-lane"
 says = "VIEWS FAIL moco_lane fast"
 
-# The latency faults run the workload and virus runs. A register added at the lane output keeps the 12-edge
-# bound, because the lane times its reads on the credits that come back later, so it shows as bins that leave
-# more than 8 edges after their last read while the output runs.
+# The latency faults run the workload and virus runs. One register added on the write path moves the writes off
+# the read cycles that made the virus's slowest bins wait for their bank, and the virus still meets 20 edges, so
+# the write fault adds two. A register added at the lane output keeps the 12-edge bound, because the lane times its
+# reads on the credits that come back later, so it shows as bins that leave more than 8 edges after their last read
+# while the output runs.
 [[fault]]
-name = "lane_write_register"
-patch = "tests/faults/lane_write_register.patch"
+name = "lane_write_registers"
+patch = "tests/faults/lane_write_registers.patch"
 command = "make --no-print-directory bench-latency-workload bench-latency-virus"
 says = "bins written more than 20 edges after their last input sample"
 

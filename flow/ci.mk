@@ -36,7 +36,8 @@ lane-netlist:
 
 # The routing layers are read from the placement script, so the check holds the flow's own setting. The lane is
 # checked with its clock tree, which lane utilization counts: at placement it reads about 3 points less.
-lane-place-check: $(LANE)/4_cts.def
+lane-place-check:
+	$(MAKE) --no-print-directory $(LANE)/4_cts.def
 	FLOORPLAN_LEVEL=moco_lane FLOORPLAN_DEF=$(LANE)/4_cts.def \
 	FLOORPLAN_SIGNAL_LAYERS=$$(sed -n 's/^set_routing_layers -signal \([^ ]*\).*/\1/p' flow/lane/place.tcl) \
 	FLOORPLAN_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \

@@ -427,6 +427,35 @@ flow's reports.
      - a ring write waits one cycle at most, not three, at TAPS 10 and 12;
        lane and top netlists at TAPS 6 unchanged
 
+   * - ``window_rate_3``
+     - top, RTL bench
+     - simulation
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - every fall of c from 1 to -5 at one sample a cycle and within 20
+       edges; falls from 7 keep the write bound at 70 cycles a ping
+   * - ``top_place_3`` (release_14 script)
+     - top
+     - global routing, failed twice
+     - -0.001 routed (first RTL); -0.39 and -1.12 at placement
+     - -0.002
+     - +0.095
+     - 13,940 and 35,860 (GRT-0116), west and south strips
+     - not run
+     - regrid controller in the strips
+   * - ``top_place_3`` (kept script)
+     - top
+     - final
+     - +0.662
+     - 0
+     - +0.087
+     - 5,207 at global routing, passed
+     - 0
+     - routability-driven placement, AHB-Lite slave and reset regions
+
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
 ``lane_route_2.rst``, ``top_route_2.rst``, ``eco_1.rst``,
@@ -438,7 +467,8 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``lane_sizing_1.rst``, ``floorplan_fixed_1.rst``, ``release_11.rst``,
 ``window_rate_1.rst``, ``known_misses_1.rst``, ``release_12.rst``,
 ``short_stalls_1.rst``, ``framing_wait_1.rst``, ``window_rate_2.rst``,
-``top_place_2.rst``, ``release_14.rst`` and ``bank_wait_1.rst``.
+``top_place_2.rst``, ``release_14.rst``, ``bank_wait_1.rst``,
+``window_rate_3.rst``, ``top_place_3.rst`` and ``release_15.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
 ``make signoff IR_RUN=release_14`` in ``release_14``, from the voltage files
@@ -542,3 +572,28 @@ Changes after the freeze
      - ``make bench-recovery``, ``framing_liveness``: a source that waits
        for each frame stalled after three faults in a row
        (``framing_wait_1``)
+   * - ``a1110a2``
+     - the input is let in as far ahead as c = 1 needs, and the sample
+       window holds 16 entries
+     - ``make bench-latency``, ``delay_falls``: falls of c from 1 to -5
+       took 66 and 67 cycles a 64-bin ping (``window_rate_3``)
+   * - ``e3277ef``
+     - the write bus leaves from the rotator's output register without
+       the dealer's and the lane port's registers; the lane's output queue
+       is replaced by its output register
+     - ``delay_slope``, ``delay_curve``, ``delay_unit``: bins written 21
+       edges after their sample on the 15-edge path; the lane's mutants
+       could not reach the queue, which never held a bin
+   * - ``ca8abdd``, ``1fa81d9``, ``bcf5098``
+     - above c = 1 the lead follows the lowest c of the next three bins;
+       the input limit is worked out for both entry counts
+     - review R30: a cubic fall from 7 wrote bins 23 edges after their
+       sample; trial layouts read -0.39 and +0.07 ns from
+       ``s_axis_sample_tvalid`` (``top_place_3``)
+   * - ``6fbd207``, ``cccd893``, ``ef5bd70``
+     - at TAPS 10 and 12 every line start is held in the top and reads
+       ``line_ready`` straight from the lane, and a late start spaces its
+       leading reads
+     - ``make bench-taps``, ``window_steps`` at TAPS 12: ring writes waited
+       three cycles and bins were written 21 edges after their sample
+       (``bank_wait_1``)

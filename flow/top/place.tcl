@@ -144,16 +144,31 @@ proc location_key {inst} {
 # comes from logic rather than from another flop, a port or a tie.
 proc good_last_flop {inst} {
   set d_net [[$inst findITerm D] getNet]
-  if {$d_net eq "NULL" || [llength [$d_net getBTerms]]} {
-    return 0
-  }
-  foreach iterm [$d_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
-        return 0
+  while {$d_net ne "NULL"} {
+    if {[llength [$d_net getBTerms]]} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$d_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+      return 0
+    }
+    # Repair may buffer a synchronizer's input, so the source is traced through buffers and inverters
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      break
+    }
+    set d_net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$d_net eq "NULL"} {
+    return 0
   }
   set q_net [[$inst findITerm Q] getNet]
   return [expr {$q_net eq "NULL" || ![llength [$q_net getBTerms]]}]

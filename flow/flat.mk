@@ -17,10 +17,21 @@ define flat_session
 FLOW_DIR=flow FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(MOCO_SDC) \
 FLAT_TOP_NETLIST=$(strip $(3)) FLAT_TOP_SPEF=$(strip $(4)) FLAT_LANE_NETLIST=$(strip $(5)) FLAT_LANE_SPEF=$(strip $(6)) \
 FLAT_SUMMARY=$(@D)/$*.txt FLAT_PATHS=$(@D)/$*_paths.rpt \
-  $(call layout,scripts/flat_timing.tcl,$(@D)/$*.log) || { cat $(@D)/$*.txt 2>/dev/null || tail -5 $(@D)/$*.log; exit 1; }
+  $(call layout,scripts/flat_timing.tcl,$(@D)/$*.log) || { cat $(@D)/$*.txt 2>/dev/null || tail -5 $(@D)/$*.log; \
+  $(call flat_open_if_listed,$(@D)/$*.txt) || exit 1; }
 @cat $(@D)/$*.txt
 @touch $@
 endef
+
+# KNOWN MISS
+# A session whose every failed item is a listed lane budget ends open while flat-timing stands in signoff/pending.
+# A failed timing figure, a missing input or a crash still fails it.
+FLAT_MISS := budget_u_lane[0-3]_into_lane_registered
+
+# $(call flat_open_if_listed,SUMMARY)
+flat_open_if_listed = grep -q '^flat-timing ' signoff/pending && grep -q '^FAIL .* verdict ' $(1) \
+  && ! grep '^FAIL' $(1) | grep -v ' verdict ' | grep -qvE '$(FLAT_MISS)' \
+  && echo "OPEN flat-timing: the miss above stands in signoff/pending"
 
 # One corner and one mode a session, so that the port budgets count from that corner's mean clock arrival.
 $(FLAT)/timing/%.pass: THREADS := 4

@@ -637,7 +637,8 @@ interface            budget
 AHB-Lite             9.0 ns input and output delay on ``hclk``
 other pins           5.0 ns on their clock in ``func`` and ``bist``
 every port, shift    10.0 ns on the 40 ns test clock
-lane boundary        registered on both sides; lane 4 ns, top 6 ns
+lane boundary        registered on both sides (the write bus in the
+                     lane only); lane 4 ns, top 6 ns
 crossings            ``set_max_delay`` of at most 10 ns, no hold check
 ===================  ==============================================
 
@@ -699,8 +700,10 @@ side strips beside their lanes' pins, so that the top's share of those lane
 input paths is a short wire and the lane keeps its 4 ns. The shared buses and
 the datapath reset reach the ports a full cycle earlier, from the north band.
 The write bus has no port register. It runs from the rotator's output register
-in the north band to the lanes' pins within the top's 6 ns, and each lane
-registers it beside its pins.
+in the north band to the lanes' pins, and each lane registers it beside its
+pins. The top's flow times it against the lane's view only, so at the two
+lower lanes it takes more than the top's 6 ns (7.09 ns at ``u_lane3`` in
+``release_15``) while the whole path still meets the period.
 
 Frozen outline
 --------------

@@ -25,7 +25,7 @@ layout exposed and later commits mended without changing any layout input.
 It gave **SIGNOFF PASS** for `moco_lane` and **SIGNOFF OPEN** for `moco`
 and `moco_eco`, every other check passing at all three levels. Its own
 checks then ran by their targets at `e4ad22d`, and all passed apart from
-two listed misses. `make ci` passed on `7b3edcc` in 689 s, with an empty
+two listed misses. `make ci` passed on `2eae70c` in 658 s, with an empty
 home folder.
 
 Mended in this release, each with its run:

@@ -9,8 +9,9 @@ off. It ran as ``make signoff THREADS=8 IR_RUN=release_15 SIGNOFF_RELEASE=
 SIGNOFF_FLAGS=--record`` in a fresh clone of ``4b2fb76`` with an empty build
 folder. The release bars stay off while ``signoff/pending`` has rows.
 
-It took four invocations in the same folder, each after a commit that
-changed no layout input of the stages that had already run:
+It took four invocations in the same folder. Only the second change below
+touched a layout input, the top's placement script, and the top was laid
+out again from placement after it:
 
 - The first built the lane and stopped at its ``faults`` check. Without the
   output queue the placed lane read 48.55% utilization against 52 +- 3, so

@@ -21,7 +21,8 @@ that release_14 laid out, and both levels and the IR ECO were laid out
 again from it. `make signoff` of that commit ran in a fresh clone with an
 empty build folder (`release_15`, `runs/release_15.rst`), after three
 earlier invocations in the same folder had stopped at checks that the new
-layout exposed and later commits mended without changing any layout input.
+layout exposed. One of the commits that mended them changed the top's
+placement script, and the top was laid out again from placement.
 It gave **SIGNOFF PASS** for `moco_lane` and **SIGNOFF OPEN** for `moco`
 and `moco_eco`, every other check passing at all three levels. Its own
 checks then ran by their targets at `e4ad22d`, and all passed apart from

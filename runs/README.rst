@@ -455,6 +455,17 @@ flow's reports.
      - 5,207 at global routing, passed
      - 0
      - routability-driven placement, AHB-Lite slave and reset regions
+   * - ``release_15``
+     - lane, top, ECO
+     - sign-off
+     - lane +0.937, top +0.764, ECO +0.762
+     - 0
+     - lane +0.027, top +0.069, flat +0.027
+     - 0
+     - 0
+     - 15,013 lane cells (51.74%), 51,459 top cells; lane PASS, top and
+       ECO OPEN on the power goal (108.8 mW); flat timing open on the
+       write bus's lane budgets
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -471,7 +482,7 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``window_rate_3.rst``, ``top_place_3.rst`` and ``release_15.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
-``make signoff IR_RUN=release_14`` in ``release_14``, from the voltage files
+``make ir-maps IR_RUN=release_15`` in ``release_15``, from the voltage files
 and DEFs of that run: the lane's run, the top's, the ECO's, and the lane and the ECO
 under the sustained workload. Each shows the worst drop per 10 um tile on a
 scale in mV and in % of the 1.2 V supply, red at the level's share of the
@@ -486,7 +497,7 @@ drops are equal.
 In ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_14``.
+figures that ``signoff run --record`` wrote, last in ``release_15``.
 
 RTL freeze
 ----------

@@ -2304,12 +2304,18 @@ module moco_tb;
 
   // Every ping after the first must take exactly N cycles at the input, from the end of one ping to
   // the end of the next, since every stream runs at full rate. With +latency both bounds are also
-  // judged where the case has window delays inside the write bound's range.
-  task automatic test_ping_rate(input string name, input bit window_in_range, input bit built = 0);
+  // judged where the case has window delays inside the write bound's range. A track that may take more
+  // than N cycles a ping gives its own limit, and a limit on any two pings in a row where the block must
+  // make up a slow ping in the next.
+  task automatic test_ping_rate(input string name, input bit window_in_range, input bit built = 0,
+                                input int ping_limit = 0, input int pair_limit = 0);
     int pings;
+    int limit;
     longint cycles;
     longint worst;
+    longint worst_pair;
     int slow;
+    int slow_pairs;
 
     latency_on = latency_probes && window_in_range;
     reset_both(0);
@@ -2326,22 +2332,47 @@ module moco_tb;
       return;
     end
 
+    if (pings < 2 || (pair_limit > 0 && pings < 3))
+      fail($sformatf("%s: %0d pings, too few to time", name, pings));
+
+    limit = ping_limit > 0 ? ping_limit : int'(case_ping_len);
     worst = 0;
     slow = 0;
     for (int ping = 1; ping < pings; ping++) begin
       cycles = ping_end_cycle[ping] - ping_end_cycle[ping - 1];
       if (cycles > worst)
         worst = cycles;
-      if (cycles > longint'(case_ping_len)) begin
+      if (cycles > longint'(limit)) begin
         slow++;
         $display("%s: ping %0d takes %0d cycles at the input", name, ping, cycles);
       end
     end
     $display("%s: pings 1 to %0d take at most %0d cycles at the input, %0d of them more than %0d", name, pings - 1,
-             worst, slow, case_ping_len);
+             worst, slow, limit);
     $display("FIGURE %s_ping_cycles %0d", name, worst);
     if (slow > 0)
-      fail($sformatf("%s: %0d pings take more than %0d cycles, at most %0d", name, slow, case_ping_len, worst));
+      fail($sformatf("%s: %0d pings take more than %0d cycles, at most %0d", name, slow, limit, worst));
+
+    // Pairs of pings in a row
+    if (pair_limit > 0) begin
+      worst_pair = 0;
+      slow_pairs = 0;
+      for (int ping = 2; ping < pings; ping++) begin
+        cycles = ping_end_cycle[ping] - ping_end_cycle[ping - 2];
+        if (cycles > worst_pair)
+          worst_pair = cycles;
+        if (cycles > longint'(pair_limit)) begin
+          slow_pairs++;
+          $display("%s: pings %0d and %0d take %0d cycles at the input", name, ping - 1, ping, cycles);
+        end
+      end
+      $display("%s: pings 1 to %0d take at most %0d cycles two in a row, %0d pairs more than %0d", name, pings - 1,
+               worst_pair, slow_pairs, pair_limit);
+      $display("FIGURE %s_pair_cycles %0d", name, worst_pair);
+      if (slow_pairs > 0)
+        fail($sformatf("%s: %0d pairs of pings take more than %0d cycles, at most %0d", name, slow_pairs, pair_limit,
+                       worst_pair));
+    end
     stop_streams();
   endtask
 

@@ -2385,8 +2385,10 @@ module moco_tb;
   localparam longint HALF_BIN = longint'(1) << 43;
   localparam longint BIN = longint'(1) << 44;
 
-  // Whether the window delay clamps anywhere in a ping with these delay terms
-  function automatic bit window_clamps(longint start, longint step, longint second, longint third);
+  // Whether the window delay clamps anywhere in a ping with these delay terms, and its lowest and highest value
+  // up to the clamp
+  function automatic bit window_clamps(longint start, longint step, longint second, longint third, int ping_len,
+                                       output int lowest, output int highest);
     logic [63:0] delay;
     logic [63:0] first;
     logic [63:0] bend;
@@ -2398,7 +2400,9 @@ module moco_tb;
     first = step;
     bend = second;
     window = 0;
-    for (int bin = 0; bin < FALL_PING_LEN; bin++) begin
+    lowest = 8;
+    highest = -9;
+    for (int bin = 0; bin < ping_len; bin++) begin
       whole = longint'($signed(delay) >>> 44);
       stepped = bin == 0 ? whole : window + clamp(int'(whole - window), -1, 1);
       if (bin > 0 && stepped != whole)
@@ -2406,6 +2410,10 @@ module moco_tb;
       if (stepped < -8 || stepped > 7)
         return 1;
       window = stepped;
+      if (window < lowest)
+        lowest = int'(window);
+      if (window > highest)
+        highest = int'(window);
       delay += first;
       first += bend;
       bend += third;
@@ -2413,15 +2421,37 @@ module moco_tb;
     return 0;
   endfunction
 
+  // Delay term in bins to the nearest Q20.44 value
+  function automatic longint q44(real value);
+    return longint'(value * real'(BIN));
+  endfunction
+
+  // A track whose window delays are not those that its case states fails, so that a wrong constant cannot
+  // pass as another case.
+  function automatic void expect_windows(string name, longint start, longint step, longint second, int ping_len,
+                                         int lowest, int highest);
+    int low;
+    int high;
+
+    if (window_clamps(start, step, second, 0, ping_len, low, high))
+      fail($sformatf("%s: the window delay clamps in a ping that starts at %0d bins", name, start >>> 44));
+    else if (low != lowest || high != highest)
+      fail($sformatf("%s: window delays from %0d to %0d in a ping, expected %0d to %0d", name, low, high, lowest,
+                     highest));
+  endfunction
+
   task automatic build_delay_track(input string name, input longint starts [$], input longint step, input int pings,
-                                   input longint second = 0, input longint third = 0);
+                                   input longint second = 0, input longint third = 0,
+                                   input int ping_len = FALL_PING_LEN);
     int action;
     int index;
+    int lowest;
+    int highest;
     logic [31:0] errors;
 
     header_count = moco_pkg::HEADER_BEATS * pings;
-    sample_count = FALL_PING_LEN * pings;
-    out_count = FALL_PING_LEN * pings;
+    sample_count = ping_len * pings;
+    out_count = ping_len * pings;
     for (int ping = 0; ping < pings; ping++) begin
       for (int beat = 0; beat < moco_pkg::HEADER_BEATS; beat++)
         header_mem[moco_pkg::HEADER_BEATS * ping + beat] = {3'b000, beat == moco_pkg::HEADER_BEATS - 1, 64'h0};
@@ -2433,18 +2463,18 @@ module moco_tb;
     end
     errors = '0;
     foreach (starts[i])
-      if (window_clamps(starts[i], step, second, third))
+      if (window_clamps(starts[i], step, second, third, ping_len, lowest, highest))
         errors = ERROR_DELAY_CLAMP;
     for (int i = 0; i < sample_count; i++)
-      sample_mem[i] = {3'b000, i % FALL_PING_LEN == FALL_PING_LEN - 1, $urandom};
+      sample_mem[i] = {3'b000, i % ping_len == ping_len - 1, $urandom};
     for (int i = 0; i < out_count; i++)
-      out_mem[i] = {2'b00, i % FALL_PING_LEN == 0, i % FALL_PING_LEN == FALL_PING_LEN - 1, 32'h0};
+      out_mem[i] = {2'b00, i % ping_len == 0, i % ping_len == ping_len - 1, 32'h0};
 
     // Setup and end of track
     action = 0;
     setup_mem[action++] = {OP_WRITE, 32'(ADDR_CTRL), 32'h0};
     setup_mem[action++] = {OP_WRITE, 32'(ADDR_ERROR), 32'h3F};
-    setup_mem[action++] = {OP_WRITE, 32'(ADDR_PING_LEN), 32'(FALL_PING_LEN)};
+    setup_mem[action++] = {OP_WRITE, 32'(ADDR_PING_LEN), 32'(ping_len)};
     setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_START), 32'h0};
     setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_STEP), 32'h0001_0000};
     setup_mem[action++] = {OP_WRITE, 32'(ADDR_GRID_COUNT), 32'(pings)};
@@ -2464,10 +2494,10 @@ module moco_tb;
     finish_mem[action] = '0;
 
     case_name = name;
-    case_ping_len = FALL_PING_LEN;
+    case_ping_len = ping_len;
     case_grid_count = pings;
     case_flags = 32'h1;
-    $display("case %s: %0d pings of %0d bins built by the bench", name, pings, FALL_PING_LEN);
+    $display("case %s: %0d pings of %0d bins built by the bench", name, pings, ping_len);
   endtask
 
   task automatic test_delay_falls();

@@ -88,9 +88,11 @@ bench-taps-latency-%:
 # in steps of two bins from ping to ping, in a ramp inside every ping, at slopes of 0.4 and 1 bin a bin and
 # along a curve. The window_steps run takes the steps of two bins over 40 pings, and the delay_high run a fall
 # from 7 to -5 inside every ping, straight and along a cubic. There the block keeps the write bound and stops
-# the input, because no design can hold both figures through a fall of more than six bins.
+# the input, because no design can hold both figures through a fall of more than six bins. The delay_above run
+# holds c at 2 or 3 in every bin, along a slow ramp or a curve and in 2,048-bin pings, and judges the input rate
+# alone, since no bin lies in the bound's range.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high
+BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high delay_above
 
 .PHONY: bench-latency
 

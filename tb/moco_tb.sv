@@ -2560,6 +2560,49 @@ module moco_tb;
     compare_data = 1;
   endtask
 
+  // WINDOW DELAY ABOVE ONE BIN
+  // Tracks whose c stays above 1 in every bin. With c steady the bins never wait for samples and the input never
+  // waits for the bins, so every ping must take exactly N cycles. No bin lies in the write bound's range, so the
+  // input rate alone is judged.
+  task automatic test_delay_above();
+    longint start;
+    longint step;
+    longint second;
+
+    compare_data = 0;
+
+    // d(n) = 3.0035 - 0.00005 n bins, so c = 3 at every bin
+    start = q44(3.0035);
+    step = q44(-0.00005);
+    expect_windows("above_three", start, step, 0, FALL_PING_LEN, 3, 3);
+    build_delay_track("above_three", '{start}, step, 24);
+    test_ping_rate("above_three", 0, 1);
+
+    // d(n) = 2.0035 - 0.00005 n bins, so c = 2 at every bin
+    start = q44(2.0035);
+    expect_windows("above_two", start, step, 0, FALL_PING_LEN, 2, 2);
+    build_delay_track("above_two", '{start}, step, 24);
+    test_ping_rate("above_two", 0, 1);
+
+    // d(n) = 3.514 - 0.032 n + 0.0005 n^2 bins, lowest at bin 32 with 3.002, so c = 3 at every bin
+    start = q44(3.514);
+    step = q44(-0.0315);
+    second = q44(0.001);
+    expect_windows("above_curve", start, step, second, FALL_PING_LEN, 3, 3);
+    build_delay_track("above_curve", '{start}, step, 24, second);
+    test_ping_rate("above_curve", 0, 1);
+
+    // 2,048-bin pings with d(n) = 3.0039 - 0.0000019 n bins, down to 3.00001 at the last bin, so c = 3 at every
+    // bin. Four pings keep the run short, and pings 1 to 3 are timed.
+    start = q44(3.0039);
+    step = q44(-0.0000019);
+    expect_windows("above_long", start, step, 0, 2048, 3, 3);
+    build_delay_track("above_long", '{start}, step, 4, 0, 0, 2048);
+    test_ping_rate("above_long", 0, 1);
+
+    compare_data = 1;
+  endtask
+
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
   // arrive. From line 3 on each must start at most N cycles after the one before.
   task automatic test_line_rate(input string name);
@@ -3108,6 +3151,7 @@ module moco_tb;
         test_ping_rate("delay_deep", 0);
         test_delay_falls();
         test_window_steps();
+        test_delay_above();
         test_line_rate("line_rate");
         test_line_rate("line_rate_long");
       end
@@ -3163,6 +3207,10 @@ module moco_tb;
       "window_steps": begin
         watchdog_cycles = 50000;
         test_window_steps();
+      end
+      "delay_above": begin
+        watchdog_cycles = 60000;
+        test_delay_above();
       end
       "line_rate": begin
         watchdog_cycles = 150000;

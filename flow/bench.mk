@@ -90,9 +90,12 @@ bench-taps-latency-%:
 # from 7 to -5 inside every ping, straight and along a cubic. There the block keeps the write bound and stops
 # the input, because no design can hold both figures through a fall of more than six bins. The delay_above run
 # holds c at 2 or 3 in every bin, along a slow ramp or a curve and in 2,048-bin pings, and judges the input rate
-# alone, since no bin lies in the bound's range.
+# alone, since no bin lies in the bound's range. The falls_above run drops c from 3 to 1 and to -2 between pings
+# and from 3 to 1 inside every ping, all at one sample a cycle, and from 6 to 1 between pings, where a ping may
+# take two cycles more if the next one makes them up.
 BENCH_LATENCY := build/bench_latency
-BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high delay_above
+BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high delay_above \
+  falls_above
 
 .PHONY: bench-latency
 

@@ -2603,6 +2603,42 @@ module moco_tb;
     compare_data = 1;
   endtask
 
+  // Falls of c from above 1 to 1 or below, between pings and inside them. The input must keep one sample a
+  // cycle, except after a fall from 6, which may cost a ping two cycles that the next ping makes up. With
+  // +latency every bin from -5 to 1 is held to the write bound.
+  task automatic test_falls_above();
+    longint step;
+
+    compare_data = 0;
+
+    // Delay starts 3.5 and 1.5 bins in turn, constant in each ping, so c = 3 and 1
+    expect_windows("falls_steps", 7 * HALF_BIN, 0, 0, FALL_PING_LEN, 3, 3);
+    expect_windows("falls_steps", 3 * HALF_BIN, 0, 0, FALL_PING_LEN, 1, 1);
+    build_delay_track("falls_steps", '{7 * HALF_BIN, 3 * HALF_BIN}, 0, 24);
+    test_ping_rate("falls_steps", 1, 1);
+
+    // Delay starts 3.5 and -1.5 bins in turn, so c = 3 and -2
+    expect_windows("falls_deep", 7 * HALF_BIN, 0, 0, FALL_PING_LEN, 3, 3);
+    expect_windows("falls_deep", -3 * HALF_BIN, 0, 0, FALL_PING_LEN, -2, -2);
+    build_delay_track("falls_deep", '{7 * HALF_BIN, -3 * HALF_BIN}, 0, 24);
+    test_ping_rate("falls_deep", 1, 1);
+
+    // Delay start 3.5 bins and first difference -2/64 bin in every ping, so c = 3 to bin 16, 2 to bin 48 and 1
+    // to the end of the ping
+    step = -2 * BIN / 64;
+    expect_windows("falls_ramp", 7 * HALF_BIN, step, 0, FALL_PING_LEN, 1, 3);
+    build_delay_track("falls_ramp", '{7 * HALF_BIN}, step, 24);
+    test_ping_rate("falls_ramp", 1, 1);
+
+    // Delay starts 6.5 and 1.5 bins in turn, so c = 6 and 1. A ping may take 66 cycles if the next takes 64.
+    expect_windows("falls_high", 13 * HALF_BIN, 0, 0, FALL_PING_LEN, 6, 6);
+    expect_windows("falls_high", 3 * HALF_BIN, 0, 0, FALL_PING_LEN, 1, 1);
+    build_delay_track("falls_high", '{13 * HALF_BIN, 3 * HALF_BIN}, 0, 24);
+    test_ping_rate("falls_high", 1, 1, FALL_PING_LEN + 2, 2 * FALL_PING_LEN + 2);
+
+    compare_data = 1;
+  endtask
+
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
   // arrive. From line 3 on each must start at most N cycles after the one before.
   task automatic test_line_rate(input string name);
@@ -3152,6 +3188,7 @@ module moco_tb;
         test_delay_falls();
         test_window_steps();
         test_delay_above();
+        test_falls_above();
         test_line_rate("line_rate");
         test_line_rate("line_rate_long");
       end
@@ -3211,6 +3248,10 @@ module moco_tb;
       "delay_above": begin
         watchdog_cycles = 60000;
         test_delay_above();
+      end
+      "falls_above": begin
+        watchdog_cycles = 30000;
+        test_falls_above();
       end
       "line_rate": begin
         watchdog_cycles = 150000;

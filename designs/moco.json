@@ -43,7 +43,8 @@
     "rtl/weight_reciprocal.sv",
     "rtl/weight_scale.sv",
     "rtl/weight_sum.sv",
-    "rtl/window_control.sv"
+    "rtl/window_control.sv",
+    "rtl/window_scout.sv"
   ],
   "inc": [],
   "clocks": [

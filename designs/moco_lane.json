@@ -61,6 +61,7 @@
       "rtl/weight_scale.sv",
       "rtl/weight_sum.sv",
       "rtl/window_control.sv",
+      "rtl/window_scout.sv",
       "tb/moco_tb.sv"
     ],
     "inc": [],

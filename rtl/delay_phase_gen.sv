@@ -7,9 +7,6 @@ module delay_phase_gen (
   input  logic [3:0][63:0] head_delay,
   input  logic [3:0][47:0] head_phase,
   output logic [19:0]      bin_k,           // D[n] >>> 44
-  output logic [27:0]      bin_fine,        // D[n] >>> 36
-  output logic [27:0]      bin_slope,       // D1[n] >>> 36
-  output logic [27:0]      bin_bend,        // D2[n] >>> 36
   output logic [7:0]       bin_mu,          // D[n][43:36]
   output logic [9:0]       bin_angle        // P[n][47:38]
 );
@@ -21,9 +18,6 @@ module delay_phase_gen (
 
   // OUTPUTS
   assign bin_k     = delay[0][63:44];
-  assign bin_fine  = delay[0][63:36];
-  assign bin_slope = delay[1][63:36];
-  assign bin_bend  = delay[2][63:36];
   assign bin_mu    = delay[0][43:36];
   assign bin_angle = phase[0][47:38];
 

@@ -131,9 +131,6 @@ module front_end (
 
   // DELAY AND PHASE
   logic [19:0] bin_k;
-  logic [27:0] bin_fine;
-  logic [27:0] bin_slope;
-  logic [27:0] bin_bend;
   logic [7:0]  bin_mu;
   logic [9:0]  bin_angle;
 
@@ -145,9 +142,6 @@ module front_end (
     .head_delay (head_delay),
     .head_phase (head_phase),
     .bin_k      (bin_k),
-    .bin_fine   (bin_fine),
-    .bin_slope  (bin_slope),
-    .bin_bend   (bin_bend),
     .bin_mu     (bin_mu),
     .bin_angle  (bin_angle)
   );
@@ -166,6 +160,10 @@ module front_end (
   logic [7:0] desc_mu;
   logic [9:0] desc_angle;
   logic       delay_clamp;
+  logic       issue_last;
+  logic       target_known;
+  logic       target_beyond;
+  logic [13:0] target_need;
 
   window_control #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -178,18 +176,16 @@ module front_end (
     .entry_sample  (entry_sample),
     .room          (room),
     .head_k        (head_delay[0][63:44]),
-    .head_fine     (head_delay[0][63:36]),
-    .head_slope    (head_delay[1][63:36]),
-    .head_bend     (head_delay[2][63:36]),
     .bin_k         (bin_k),
-    .bin_fine      (bin_fine),
-    .bin_slope     (bin_slope),
-    .bin_bend      (bin_bend),
     .bin_mu        (bin_mu),
     .bin_angle     (bin_angle),
     .fresh         (fresh),
     .issue         (issue),
+    .issue_last    (issue_last),
     .load          (load),
+    .target_known  (target_known),
+    .target_beyond (target_beyond),
+    .target_need   (target_need),
     .desc_valid    (desc_valid),
     .desc_first    (desc_first),
     .desc_last     (desc_last),
@@ -198,6 +194,21 @@ module front_end (
     .desc_mu       (desc_mu),
     .desc_angle    (desc_angle),
     .delay_clamp   (delay_clamp)
+  );
+
+  window_scout u_scout (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ping_len      (ping_len),
+    .head_valid    (head_valid),
+    .head_delay    (head_delay),
+    .head_lost     (drop_pop || discard_pop),
+    .fresh         (fresh),
+    .issue         (issue),
+    .issue_last    (issue_last),
+    .target_known  (target_known),
+    .target_beyond (target_beyond),
+    .target_need   (target_need)
   );
 
   // Position of the ping whose bin 0 issues, held until that bin reaches the dealer

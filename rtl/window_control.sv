@@ -14,18 +14,18 @@ module window_control #(
 
   // CURRENT BIN
   input  logic [19:0] head_k,            // k[0] of the header at the head
-  input  logic [27:0] head_fine,         // D[0] of that header, 8 fraction bits
-  input  logic [27:0] head_slope,        // its D1, 8 fraction bits
-  input  logic [27:0] head_bend,         // its D2, 8 fraction bits
   input  logic [19:0] bin_k,             // k[n] of the bin about to issue
-  input  logic [27:0] bin_fine,          // D[n], 8 fraction bits
-  input  logic [27:0] bin_slope,         // D1[n], 8 fraction bits
-  input  logic [27:0] bin_bend,          // D2[n], 8 fraction bits
   input  logic [7:0]  bin_mu,
   input  logic [9:0]  bin_angle,
   output logic        fresh,             // the bin about to issue is bin 0
   output logic        issue,
+  output logic        issue_last,        // the issuing bin is its ping's last
   output logic        load,              // generators take the head header
+
+  // LOOK-AHEAD
+  input  logic        target_known,
+  input  logic        target_beyond,
+  input  logic signed [13:0] target_need,
 
   // BIN DESCRIPTOR
   output logic        desc_valid,
@@ -123,7 +123,8 @@ module window_control #(
   logic signed [3:0] c_last_next;
   logic        last_bin;
 
-  assign last_bin = (12'(n) == ping_len - 12'd1);
+  assign last_bin   = (12'(n) == ping_len - 12'd1);
+  assign issue_last = issue && last_bin;
 
   // While the next bin is a bin 0 the generators follow the head header, which cannot move
   // between a ping's start and its bin 0.
@@ -166,97 +167,75 @@ module window_control #(
   end
 
   // INPUT THROTTLE
-  // The input runs as far ahead as the next bin needs at c = 1, or at a higher c where the next bins
-  // keep it, so a fall of c inside the write bound's range costs no input cycle and a bin at c waits
-  // at most 1 - c cycles. Above 1 the lowest c of the bin at the head and the two after it sets the
-  // lead, because a sample let in now reaches the window two bins later. The next ping's entries also
-  // wait while a finished ping's oldest tap would leave the window, because its tail bins may advance
-  // by zero.
-  localparam int C_REFERENCE = 1;
-
+  // The limit is a count of entries, taken from the issuing ping's first, that the window and the input
+  // register may hold. It keeps one entry ahead of the bin at the head, and keeps any lead that the bins
+  // have needed so far, as long as the target bin DISTANCE bins further on still issues within the write
+  // bound's wait of its last sample and the window still holds the head's oldest tap. So the input stops
+  // for a fall of c only where a later bin would otherwise wait too long. Until the look-ahead has caught
+  // up, after a reset or a lost header, the input is let in just in time and the bins issue at most every
+  // other cycle, which lets it catch up.
   logic signed [4:0]  head_c;
-  logic signed [5:0]  head_reference;
-  logic signed [5:0]  bin_reference;
+  logic               head_next;
+  logic signed [4:0]  upper_c;
+  logic signed [4:0]  lower_c;
+  logic signed [14:0] head_index;
+  logic signed [14:0] need_sum;
+  logic signed [14:0] head_need;
+  logic signed [14:0] ahead_limit;
+  logic signed [14:0] lead_limit;
+  logic signed [14:0] wanted;
+  logic signed [14:0] target_limit;
+  logic signed [14:0] depth_limit;
+  logic signed [14:0] cap;
+  logic signed [14:0] limit;
+  logic signed [6:0]  lead;
+  logic               capped;
 
   assign head_c = ($signed(head_k) > 20'sd7) ? 5'sd7 : ($signed(head_k) < -20'sd8) ? -5'sd8 : 5'($signed(head_k));
 
-  // The lowest c of a bin and the two after it, from k of the next two bins estimated with the
-  // delay and its first two differences. Cutting the fraction and leaving out D3 can only lower k,
-  // and the step clamp keeps the next two bins within two of the bin's own c. Never below 1.
-  function automatic logic signed [5:0] lowest_c(input logic signed [5:0] own_c, input logic signed [27:0] fine,
-                                                 input logic signed [27:0] slope, input logic signed [27:0] bend);
-    logic signed [29:0] sum_1;
-    logic signed [29:0] sum_2;
-    logic signed [21:0] k_1;
-    logic signed [21:0] k_2;
-    logic signed [21:0] low_k;
-    logic signed [5:0]  low_c;
+  // The bin at the head after this edge is a bin 0 of the head header, or the bin after an issuing one,
+  // whose c lies within one of the issuing bin's.
+  assign head_next  = (bin_next == 11'd0);
+  assign upper_c    = head_next ? head_c : 5'(c);
+  assign lower_c    = head_next ? head_c : (issue ? 5'(c) - 5'sd1 : 5'(c));
+  assign head_index = $signed({4'b0000, bin_next});
 
-    sum_1 = 30'(fine) + 30'(slope);
-    sum_2 = 30'(fine) + 30'(slope) + 30'(slope) + 30'(bend);
-    k_1   = 22'(sum_1 >>> 8);
-    k_2   = 22'(sum_2 >>> 8);
-    low_k = (k_1 < k_2) ? k_1 : k_2;
-    if (low_k >= 22'(own_c))
-      low_c = own_c;
-    else if (low_k < 22'(own_c) - 22'sd2)
-      low_c = own_c - 6'sd2;
+  // A bin issues once x[n + c + 2] has entered, but never before its ping's first entry
+  assign need_sum  = head_index + 15'(upper_c) + 15'sd3;
+  assign head_need = (need_sum < 15'sd1) ? 15'sd1 : (need_sum > 15'(length_signed)) ? 15'(length_signed) : need_sum;
+
+  assign ahead_limit  = head_need + 15'sd1;
+  assign lead_limit   = head_index + 15'(lead);
+  assign target_limit = target_known ? 15'(target_need) - 15'sd1 : 15'(length_signed);
+  assign depth_limit  = head_index + 15'(lower_c) + 15'sd14;
+  assign capped       = target_known || target_beyond;
+
+  // The head's own need is let in whatever the caps say, so that the bin at the head can always issue
+  always_comb begin
+    wanted = (lead_limit > ahead_limit) ? lead_limit : ahead_limit;
+    cap    = (depth_limit < target_limit) ? depth_limit : target_limit;
+    if (!capped)
+      limit = head_need;
+    else if (wanted < cap)
+      limit = (wanted > head_need) ? wanted : head_need;
     else
-      low_c = 6'(low_k);
-    return (low_c < 6'(C_REFERENCE)) ? 6'(C_REFERENCE) : low_c;
-  endfunction
+      limit = (cap > head_need) ? cap : head_need;
+  end
 
-  assign head_reference = lowest_c(6'(head_c), $signed(head_fine), $signed(head_slope), $signed(head_bend));
-  assign bin_reference  = lowest_c(6'(c), $signed(bin_fine), $signed(bin_slope), $signed(bin_bend));
-
-  // The entry count waits on the input's handshake, so the limit is worked out for both counts and
-  // the handshake only picks one at the end.
-  logic [1:0] room_for;
-
-  for (genvar next = 0; next < 2; next++) begin : g_room
-    logic signed [13:0] entries;
-    logic signed [13:0] owed;
-    logic signed [13:0] own_entries;
-    logic signed [13:0] allowed;
-    logic               same_ping;
-    logic               head_next;
-    logic signed [5:0]  reference_c;
-    logic signed [5:0]  base_c;
-    logic signed [5:0]  floor_c;
-    logic signed [5:0]  lead_c;
-    logic               tail_room;
-
-    always_comb begin
-      entries   = shift_count_next + 14'(next);
-      same_ping = active_next && (entries < length_signed);
-
-      // Look-ahead for the head bin, or for the next ping's bin 0
-      head_next   = !same_ping || (bin_next == 11'd0);
-      reference_c = head_next ? head_reference : bin_reference;
-
-      // The bin at the head is always let in its own last sample, so a steep fall cannot stall it
-      base_c  = head_next ? 6'(head_c) : 6'(c);
-      floor_c = (issue && !head_next) ? base_c - 6'sd1 : base_c;
-      lead_c  = (reference_c + 6'sd1 > floor_c) ? reference_c + 6'sd1 : floor_c;
-
-      if (same_ping) begin
-        own_entries = entries;
-        owed        = 14'sd0;
-        allowed     = $signed({3'b000, bin_next}) + 14'(lead_c) + 14'sd3;
-      end else begin
-        own_entries = active_next ? entries - length_signed : entries;
-        owed        = active_next ? length_signed - $signed({3'b000, bin_next}) : 14'sd0;
-        allowed     = 14'(lead_c) + 14'sd3;
-      end
-
-      // The last bin of a ping issues on the next edge, before the entry asked for now shifts in
-      tail_room = !active_next || same_ping || (12'(bin_next) == ping_len - 12'd1)
-                  || (owed + own_entries + 14'sd1 - 14'(c_last_next) <= 14'(WINDOW_DEPTH - 3));
-      room_for[next] = (own_entries + 14'sd1 + owed <= allowed) && tail_room;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead <= -7'sd16;
+    end else begin
+      lead <= 7'(limit - head_index);
     end
   end
 
-  assign room = entry_next ? room_for[1] : room_for[0];
+  // The entry count waits on the input's handshake, so the limit is compared with both counts and the
+  // handshake only picks one at the end.
+  logic signed [14:0] entries_now;
+
+  assign entries_now = 15'(shift_count_next) + 15'sd1;
+  assign room        = entry_next ? (entries_now + 15'sd1 <= limit) : (entries_now <= limit);
 
   // DESCRIPTOR
   logic [4:0] distance_clamped;
@@ -296,46 +275,58 @@ module window_control #(
       reset_seen <= 1'b1;
   end
   // LATENCY AND DEPTH CHECKS
-  // A bin at c must issue within max(1, c) - c cycles of its last received sample x[w+2], unless
-  // that sample is the ping's last, or a bin issued in every cycle since, as after a fall of c
-  // from above 1 where the lead of the higher c carries on.
+  // A bin whose c lies from -5 to 1 must issue within WAIT_BOUND cycles of its last sample, counted as the
+  // ping's first or last where its window lies wholly before or reaches past the ping, unless that sample
+  // was let in for the bin then at the head. Bins that share it with the head can only follow one a cycle.
+  localparam int WAIT_BOUND = 6;
+
   int unsigned cycle;
   int unsigned entry_total;
   int unsigned ping_base;
   int unsigned entry_time [64];
   bit          entry_real [64];
+  bit          entry_claimed [64];
+  bit          claimed_asked;                 // room on the last edge was for the head's own need
+  bit          claimed_loaded;                // the entry in the input register is the head's own need
+  int          need_last;
   int unsigned need_index;
   int unsigned waited;
   bit          need_real;
-  logic [63:0] issue_history;
-  bit          busy_since;
+  bit          need_claimed;
 
   always_comb begin
-    need_index = (active ? ping_base : entry_total) + 32'(need);
+    need_last  = (need < 14'sd0) ? 0 : (need > length_signed - 14'sd1) ? int'(length_signed) - 1 : int'(need);
+    need_index = (active ? ping_base : entry_total) + 32'(need_last);
     if (entry_valid && need_index == entry_total) begin
-      waited    = 0;
-      need_real = entry_sample;
+      waited      = 0;
+      need_real   = entry_sample;
+      need_claimed = claimed_loaded;
     end else begin
-      waited    = cycle - entry_time[need_index % 64];
-      need_real = entry_real[need_index % 64];
+      waited      = cycle - entry_time[need_index % 64];
+      need_real   = entry_real[need_index % 64];
+      need_claimed = entry_claimed[need_index % 64];
     end
-    busy_since = (waited < 64) && ((issue_history & ((64'd1 << waited) - 64'd1)) == ((64'd1 << waited) - 64'd1));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle         <= 0;
-      issue_history <= '0;
       entry_total   <= 0;
-      ping_base   <= 0;
+      ping_base     <= 0;
+      claimed_asked  <= 1'b0;
+      claimed_loaded <= 1'b0;
     end else begin
-      cycle         <= cycle + 1;
-      issue_history <= {issue_history[62:0], issue};
+      cycle        <= cycle + 1;
+      claimed_asked <= room && ((entry_next ? entries_now + 15'sd1 : entries_now) <= head_need);
+      if (entry_next) begin
+        claimed_loaded <= claimed_asked;
+      end
 
       if (entry_valid) begin
-        entry_time[entry_total % 64] <= cycle;
-        entry_real[entry_total % 64] <= entry_sample;
-        entry_total                  <= entry_total + 1;
+        entry_time[entry_total % 64]   <= cycle;
+        entry_real[entry_total % 64]   <= entry_sample;
+        entry_claimed[entry_total % 64] <= claimed_loaded;
+        entry_total                    <= entry_total + 1;
       end
 
       if (starting) begin
@@ -351,9 +342,9 @@ module window_control #(
               else $error("window tap %0d of bin %0d lies outside the window", tap, n);
           end
         end
-        if (need >= 0 && need < length_signed - 14'sd1 && need_real) begin
-          assert (!reset_seen || waited <= ((c > 4'sd1) ? 0 : 32'(1 - int'(c))) || busy_since)
-            else $error("bin %0d issued %0d cycles after its last sample", n, waited);
+        if (c >= -4'sd5 && c <= 4'sd1 && need_real) begin
+          assert (!reset_seen || waited <= WAIT_BOUND || need_claimed)
+            else $error("bin %0d at c = %0d issued %0d cycles after its last sample", n, c, waited);
         end
       end
     end

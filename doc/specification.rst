@@ -401,45 +401,60 @@ lane cannot see yet. Both bounds are held by assertions in the RTL, stage by
 stage, and measured end to end at the lanes' ports and the banks' pins by
 the testbench's latency runs.
 
-The first bound holds for window delays c[n] from -5 to 1 bins. The input is
-let in as far ahead as the next bin would need at c = 1. A bin at c
-therefore waits at most 1 - c cycles in the window, six at c = -5, and a ring
-write waits one cycle at most for its bank (Lane operation), so every bin in
-the range is written within 13 + 6 + 1 = 20 edges. At a ping boundary the
-next ping's samples are let in on the same rule, with the bins that the
-current ping still owes counted ahead of them. Below -5 a bin waits up to
-nine cycles and is still resampled exactly. Its oldest tap then lies
-thirteen entries back, and a finished ping's tail at -8 must stay while the
-next ping's samples come in, so the sample window holds 16 entries.
+The first bound holds for window delays c[n] from -5 to 1 bins. A ring write
+waits one cycle at most for its bank (Lane operation), so a bin in that range
+may wait six cycles in the window, and 13 + 6 + 1 = 20 edges.
 
-Above c = 1 the input is let in as far as the lowest c of the bin at the head
-and the two after it needs, because a sample let in now reaches the window
-two bins later. The window control estimates the next two bins' k from the
-delay and its first two differences, cut to 8 fraction bits, which can only
-make it let in less.
+The window control sets a limit on the entries that the window and the input
+register may hold, counted from the issuing ping's first, and the input is
+let in below it. The limit is kept one entry ahead of the last sample that
+the bin at the head needs, so that a steady c costs no cycle, and it keeps
+any lead that earlier bins have needed. It is cut only for two reasons:
 
-At or below c = 1 the limit on the input moves with the bin index alone, so
-the input runs at one sample a cycle whatever c does there, inside a ping
-and from one ping to the next. Above 1 a rise costs the bins a cycle for each
-bin of rise while they wait for their samples, and a fall costs the input a
-cycle for each bin of fall.
+- A bin from -5 to 1 would wait more than six cycles. The cut is taken at the
+  target bin, eight bins past the head. The limit may not reach the last
+  sample of the target or of any covered bin after it, so every sample that
+  is let in serves only bins at most seven places behind the head. A target
+  above 1 is not covered, and the next covered bin stands in for it.
+- The window would lose the oldest tap of the bin at the head. The limit
+  stays 14 entries past that bin's window position, so the sample window
+  holds 16 entries.
 
-Two kinds of track cannot hold both figures in any design:
+The head's own last sample is let in whatever the cuts say, so the bin at the
+head can always issue. A bin below -5 is cut as if at -5, so it waits up to
+nine cycles and is still resampled exactly.
 
-- A fall of c from above 1 to -5. While both streams run at one a cycle,
-  the samples taken less the bins issued stay fixed, so a bin waits in the
-  window as many cycles longer than an earlier bin as c has fallen between
-  them. After a bin at c = 7, which waits at least none, a bin at -5 would
-  wait twelve cycles. The block keeps the write bound and stops the input.
+The target's c comes from a second delay generator that runs eleven bins
+ahead of bin issue. It takes the full 64-bit terms and the same step and
+range clamps as the bin generator, so its c is exact, and it moves on to the
+next ping's header as soon as it crosses the ping's end. After a datapath
+reset, or when a header is lost or arrives after the ping's end has been
+reached, the generator starts again behind. Until it is eleven bins ahead
+the input is let in only as far as the head needs, so the bins issue at most
+every other cycle and it catches up.
+
+So the input runs at one sample a cycle whatever c does, inside a ping and
+from one ping to the next, unless a bin from -5 to 1 would otherwise wait
+more than six cycles. A rise of c costs the bins a cycle for each bin of rise
+while they wait for their samples, and costs the input nothing. A fall costs
+the input only what the bound needs. Two kinds of track cannot hold both
+figures in any design:
+
+- A fall of c from high above 1 to -5 over few bins. While both streams run
+  at one a cycle, the samples taken less the bins issued stay fixed, so a bin
+  waits in the window as many cycles longer than an earlier bin as c has
+  fallen between them. After a bin at c = 7, which waits at least none, a bin
+  at -5 would wait twelve cycles. The block keeps the write bound and stops
+  the input.
 - Bins that share their last sample. Where c falls at f bins in a row, f + 1
   bins need the same last sample, and every bin whose window reaches past
   the end of its ping needs the ping's last sample. Such bins issue one a
   cycle, so each waits at least one cycle for every bin before it that
   shares the sample, whatever the input does. The write bound needs at most
   six before it. A track that stays from -5 to 1 has at most six, a fall
-  from 1 to -5 at every bin, but a fall from above 1, or the last bins of a
-  ping whose c falls from above 1, can have more, and those bins miss the
-  bound by the excess.
+  from 1 to -5 at every bin, but a fall at every bin from above 1 can have
+  more, and those bins miss the bound by the excess. The last bins of a
+  ping above 1 share its last sample too, but they are not covered.
 
 =============================================  ======================  ==============
 track, 64-bin pings unless stated              input                   write bound
@@ -448,11 +463,18 @@ c = 0 and -5 in turn, 2,048-bin pings          one sample a cycle      held
 c = 1, -1, -3, -5 in turn                      one sample a cycle      held
 c falling from 1 to -5 inside each ping, at    one sample a cycle      held
 any slope or along a curve
+c = 2 or 3 throughout, just above the          one sample a cycle      not covered
+integer, 64-bin and 2,048-bin pings
+c = 3 and 1, or 3 and -2, in turn, or falling  one sample a cycle      held
+from 3 to 1 inside each ping
+c = 6 and 1 in turn                            66 and 64 cycles        held
 c falling from 7 to -5 inside each ping, at    70 cycles a ping        held
-0.65 bin a bin
-c falling from 7 at one bin a bin              70 cycles a ping        missed by the
-                                                                       shared samples
+0.65 bin a bin or along a cubic
 =============================================  ======================  ==============
+
+In the c = 6 and 1 track the last four bins of the c = 1 ping share its last
+sample. At the lead that c = 6 needs the last of them would wait eight
+cycles, so the input stops two cycles in that ping.
 
 The second bound needs the lanes staggered. Lane l starts every line at least
 one cycle after lane l-1, so that its bins reach the merge in their turn. The

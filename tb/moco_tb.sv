@@ -2639,6 +2639,37 @@ module moco_tb;
     compare_data = 1;
   endtask
 
+  // STEEP FALLS AND DEEP WINDOW DELAYS
+  // Falls of c at 0.85 and 0.9 bin a bin, where runs of bins share a last sample but no bin from -5 to 1 shares
+  // it with more than six before it, so every such bin can be written within 20 edges if the input waits
+  // between the runs. The ping limit is the input time that this needs. Then pings at c = 2 and -7 in turn,
+  // where no bin lies in the bound's range, so the input has no reason to wait.
+  task automatic test_delay_steep();
+    compare_data = 0;
+
+    // d(n) = 5.5 - 0.9 n bins, so c = 5, 4, 3, 2, 1, 1, 0, -1, -2, -3, -4, -5, -6. Bins 0 to 4 share sample 7
+    // and bins 5 to 14 share sample 8. Held until four cycles after sample 7, sample 8 keeps bin 11 at c = -5
+    // to a wait of six cycles.
+    build_delay_track("steep_five", '{11 * HALF_BIN}, q44(-0.9), 24);
+    test_ping_rate("steep_five", 1, 1, FALL_PING_LEN + 4);
+
+    // d(n) = 4.5 - 0.85 n bins, so c = 4, 3, 2, 1, 1, 0, -1, -2, -3, -4, -5. Bins 4 to 10 share sample 7.
+    build_delay_track("steep_four", '{9 * HALF_BIN}, q44(-0.85), 24);
+    test_ping_rate("steep_four", 1, 1, FALL_PING_LEN + 3);
+
+    // d(n) = 7.5 - 0.85 n bins, so c falls from 7 to -8 with pauses at bins 4, 11 and 17
+    build_delay_track("steep_seven", '{15 * HALF_BIN}, q44(-0.85), 24);
+    test_ping_rate("steep_seven", 1, 1, FALL_PING_LEN + 6);
+
+    // Delay starts 2.5 and -6.5 bins in turn, so c = 2 and -7
+    expect_windows("below_range", 5 * HALF_BIN, 0, 0, FALL_PING_LEN, 2, 2);
+    expect_windows("below_range", -13 * HALF_BIN, 0, 0, FALL_PING_LEN, -7, -7);
+    build_delay_track("below_range", '{5 * HALF_BIN, -13 * HALF_BIN}, 0, 24);
+    test_ping_rate("below_range", 0, 1);
+
+    compare_data = 1;
+  endtask
+
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
   // arrive. From line 3 on each must start at most N cycles after the one before.
   task automatic test_line_rate(input string name);
@@ -3248,6 +3279,10 @@ module moco_tb;
       "delay_above": begin
         watchdog_cycles = 60000;
         test_delay_above();
+      end
+      "delay_steep": begin
+        watchdog_cycles = 30000;
+        test_delay_steep();
       end
       "falls_above": begin
         watchdog_cycles = 30000;

@@ -92,10 +92,12 @@ bench-taps-latency-%:
 # holds c at 2 or 3 in every bin, along a slow ramp or a curve and in 2,048-bin pings, and judges the input rate
 # alone, since no bin lies in the bound's range. The falls_above run drops c from 3 to 1 and to -2 between pings
 # and from 3 to 1 inside every ping, all at one sample a cycle, and from 6 to 1 between pings, where a ping may
-# take two cycles more if the next one makes them up.
+# take two cycles more if the next one makes them up. The delay_steep run drops c at 0.85 and 0.9 bin a bin, where
+# runs of bins share a last sample and the input must wait between them, and holds pings at c = 2 and -7, which
+# no bound covers, to one sample a cycle.
 BENCH_LATENCY := build/bench_latency
 BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high delay_above \
-  falls_above
+  falls_above delay_steep
 
 .PHONY: bench-latency
 

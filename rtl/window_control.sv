@@ -179,7 +179,7 @@ module window_control #(
   logic signed [4:0]  upper_c;
   logic signed [4:0]  lower_c;
   logic signed [14:0] head_index;
-  logic signed [14:0] need_sum;
+  logic signed [14:0] upper_need;                // at the issuing bin's c
   logic signed [14:0] head_need;
   logic signed [14:0] ahead_limit;
   logic signed [14:0] lead_limit;
@@ -200,11 +200,21 @@ module window_control #(
   assign lower_c    = head_next ? head_c : (issue ? 5'(c) - 5'sd1 : 5'(c));
   assign head_index = $signed({4'b0000, bin_next});
 
-  // A bin issues once x[n + c + 2] has entered, but never before its ping's first entry
-  assign need_sum  = head_index + 15'(upper_c) + 15'sd3;
-  assign head_need = (need_sum < 15'sd1) ? 15'sd1 : (need_sum > 15'(length_signed)) ? 15'(length_signed) : need_sum;
+  // A bin issues once x[n + c + 2] has entered, but never before its ping's first entry. The head's need is
+  // taken at the lowest c that it can have, since only that much is let in past the cuts. Where c is still
+  // coming down, the issuing bin's c would let in a sample that the bins after the head share.
+  function automatic logic signed [14:0] entries_needed(input logic signed [14:0] index, input logic signed [4:0] window,
+                                                        input logic signed [14:0] length);
+    logic signed [14:0] sum;
 
-  assign ahead_limit  = head_need + 15'sd1;
+    sum = index + 15'(window) + 15'sd3;
+    return (sum < 15'sd1) ? 15'sd1 : (sum > length) ? length : sum;
+  endfunction
+
+  assign head_need = entries_needed(head_index, lower_c, 15'(length_signed));
+  assign upper_need  = entries_needed(head_index, upper_c, 15'(length_signed));
+
+  assign ahead_limit  = upper_need + 15'sd1;
   assign lead_limit   = head_index + 15'(lead);
   assign target_limit = target_known ? 15'(target_need) - 15'sd1 : 15'(length_signed);
   assign depth_limit  = head_index + 15'(lower_c) + 15'sd14;

@@ -36,7 +36,7 @@ module window_scout #(
   logic signed [3:0] c_previous;
   logic [4:0]       gap;
   logic [2:0][12:0] queue_need;              // needs of g-3, g-2 and g-1 in entries of their own ping,
-                                             // or for a bin above c = 1 a floor on the needs after it
+                                             // or for a bin outside the bound a floor on the needs after it
   logic [2:0]       queue_ahead;
   logic [2:0]       queue_covered;           // c of that bin is 1 or below, so the write bound covers it
 
@@ -45,7 +45,6 @@ module window_scout #(
   logic signed [20:0] difference;
   logic signed [20:0] inner;
   logic signed [4:0]  c;
-  logic signed [4:0]  c_need;
   logic signed [14:0] need_sum;
   logic [12:0]        need;
   logic [12:0]        length;
@@ -74,18 +73,22 @@ module window_scout #(
     end
   end
 
-  // Bins below c = -5 are counted at -5, because the bound does not cover them
-  assign c_need   = (c < C_FLOOR) ? C_FLOOR : c;
-  assign need_sum = $signed({4'b0000, index}) + 15'(c_need) + 15'sd3;
-  assign need     = (need_sum < 15'sd1) ? 13'd1 : (need_sum > $signed({2'b00, length})) ? length : 13'(need_sum);
+  // The write bound covers c from -5 to 1. A bin outside that range gives instead a floor on the needs of the
+  // covered bins after it: c moves one a bin, so the first of them lies at least as many bins on as c is out
+  // of range, or in the next ping, where every bin needs at least that ping's first sample.
+  logic               covered;
+  logic signed [4:0]  c_covered;
+  logic signed [4:0]  distance_out;
+  logic signed [14:0] reach;
+  logic [12:0]        bound;
 
-  // Above c = 1 a covered bin can follow only once c has come down to 1. Where that cannot happen in
-  // this ping, every covered bin from g on needs at least the next ping's first sample.
-  logic        clear_of_ping;
-  logic [12:0] bound;
-
-  assign clear_of_ping = (c > 5'sd1) && ($signed({4'b0000, index}) + 15'(c) - 15'sd1 > $signed({2'b00, length}) - 15'sd1);
-  assign bound         = clear_of_ping ? length + 13'd1 : need;
+  assign covered      = (c >= C_FLOOR) && (c <= 5'sd1);
+  assign c_covered    = (c < C_FLOOR) ? C_FLOOR : (c > 5'sd1) ? 5'sd1 : c;
+  assign distance_out = (c < C_FLOOR) ? C_FLOOR - c : (c > 5'sd1) ? c - 5'sd1 : 5'sd0;
+  assign reach        = $signed({4'b0000, index}) + 15'(distance_out);
+  assign need_sum     = reach + 15'(c_covered) + 15'sd3;
+  assign need         = (need_sum < 15'sd1) ? 13'd1 : (need_sum > $signed({2'b00, length})) ? length : 13'(need_sum);
+  assign bound        = (reach > $signed({2'b00, length}) - 15'sd1) ? length + 13'd1 : need;
 
   // STEP AND LOAD
   logic main_last;
@@ -100,7 +103,19 @@ module window_scout #(
   assign gap_after = $signed({1'b0, gap}) - 6'(issue);
   assign step      = valid && loaded && (gap_after < $signed(6'(SPAN)));
   assign crossing  = step && (12'(index) == ping_len - 12'd1);
-  assign take_head = head_valid && !head_lost;
+  // A lost head is seen one edge late, since the framer's pop follows the input's handshake. A header taken in
+  // that edge is dropped again on the next.
+  logic head_gone;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_gone <= 1'b0;
+    end else begin
+      head_gone <= head_lost;
+    end
+  end
+
+  assign take_head = head_valid && !head_gone;
   assign start     = !valid && fresh && !issue && take_head;
   assign behind    = valid && (gap == 5'd0) && issue && !step;
 
@@ -115,7 +130,7 @@ module window_scout #(
       gap         <= 5'd0;
       queue_ahead <= '0;
       queue_covered <= '0;
-    end else if (head_lost || behind) begin
+    end else if (head_gone || behind) begin
       valid  <= 1'b0;
       loaded <= 1'b0;
     end else if (start) begin
@@ -129,7 +144,7 @@ module window_scout #(
       gap         <= gap + 5'(step) - 5'(issue);
       queue_ahead <= step ? {ahead, queue_ahead[2:1]} & {3{!main_last}} : queue_ahead & {3{!main_last}};
       if (step) begin
-        queue_covered <= {(c <= 5'sd1), queue_covered[2:1]};
+        queue_covered <= {covered, queue_covered[2:1]};
       end
       if (step) begin
         c_previous <= 4'(c);
@@ -168,9 +183,9 @@ module window_scout #(
 
   // TARGET
   // The target is the bin DISTANCE past the bin at the head after this edge. Its need is exact once g is at
-  // least one bin past it. A target above c = 1 is outside the bound, so the next covered bin up to g - 1
-  // stands in for it, or failing that g - 1 itself, whose need no later bin undercuts. Short of that the
-  // need is known only to lie past a ping that has no header yet.
+  // least one bin past it. A target outside the bound's range gives way to the next covered bin up to g - 1,
+  // or failing that to the highest floor that the bins from the target to g - 1 set. Short of that the need
+  // is known only to lie past a ping that has no header yet.
   logic [1:0]         slot_stay;
   logic [1:0]         slot_issue;
   logic               known_stay;
@@ -185,20 +200,32 @@ module window_scout #(
   assign slot_stay   = 2'(5'(SPAN) - gap);
   assign slot_issue  = 2'(5'(SPAN + 1) - gap);
 
+  function automatic logic signed [13:0] slot_need(input logic [12:0] need_value, input logic next_ping,
+                                                  input logic [12:0] length_value);
+    return $signed({1'b0, need_value}) + (next_ping ? $signed({1'b0, length_value}) : 14'sd0);
+  endfunction
+
   always_comb begin
-    need_stay   = $signed({1'b0, queue_need[2]}) + (queue_ahead[2] ? $signed({1'b0, length}) : 14'sd0);
-    need_issue  = $signed({1'b0, queue_need[2]}) + ((queue_ahead[2] && !issue_last) ? $signed({1'b0, length}) : 14'sd0);
+    need_stay   = 14'sd0;
+    need_issue  = 14'sd0;
     found_stay  = 1'b0;
     found_issue = 1'b0;
     for (int slot = 0; slot < 3; slot++) begin
-      if (!found_stay && 2'(slot) >= slot_stay && queue_covered[slot]) begin
-        need_stay  = $signed({1'b0, queue_need[slot]}) + (queue_ahead[slot] ? $signed({1'b0, length}) : 14'sd0);
-        found_stay = 1'b1;
+      if (!found_stay && 2'(slot) >= slot_stay) begin
+        if (queue_covered[slot]) begin
+          need_stay  = slot_need(queue_need[slot], queue_ahead[slot], length);
+          found_stay = 1'b1;
+        end else if (slot_need(queue_need[slot], queue_ahead[slot], length) > need_stay) begin
+          need_stay = slot_need(queue_need[slot], queue_ahead[slot], length);
+        end
       end
-      if (!found_issue && 2'(slot) >= slot_issue && queue_covered[slot]) begin
-        need_issue  = $signed({1'b0, queue_need[slot]})
-                      + ((queue_ahead[slot] && !issue_last) ? $signed({1'b0, length}) : 14'sd0);
-        found_issue = 1'b1;
+      if (!found_issue && 2'(slot) >= slot_issue) begin
+        if (queue_covered[slot]) begin
+          need_issue  = slot_need(queue_need[slot], queue_ahead[slot] && !issue_last, length);
+          found_issue = 1'b1;
+        end else if (slot_need(queue_need[slot], queue_ahead[slot] && !issue_last, length) > need_issue) begin
+          need_issue = slot_need(queue_need[slot], queue_ahead[slot] && !issue_last, length);
+        end
       end
     end
   end

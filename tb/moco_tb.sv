@@ -3220,6 +3220,7 @@ module moco_tb;
         test_window_steps();
         test_delay_above();
         test_falls_above();
+        test_delay_steep();
         test_line_rate("line_rate");
         test_line_rate("line_rate_long");
       end

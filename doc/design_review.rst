@@ -9,7 +9,8 @@ on are faults found in the first draft of the specification itself, and
 rows from R22 on come from a review of the later changes to the lane's read
 schedule, the account of the write bound and the framing recovery rule.
 Rows from R30 on come from a review of the input throttle on c = 1, the
-13-edge write path and the lane's output register. The
+13-edge write path and the lane's output register, and rows from R34 on
+from the look-ahead throttle that replaced it. The
 bench runs named below are the testbench's own and run in every sign-off
 of the top and the lane. ``make bench-faults`` and ``make bench-taps`` run
 the same testbench outside sign-off, in CI.
@@ -364,3 +365,68 @@ the same testbench outside sign-off, in CI.
      - low
      - The specification says at most 1 - c.
      - ``+test=window_steps`` reaches 20 after a fall from 1 to -5
+   * - R34
+     - A steady c = 3 with d(n) = 3.0035 - 0.00005 n bins. Above c = 1 the
+       throttle estimated k of the next two bins from the delay terms cut to
+       8 fraction bits, which put the sum one below the integer, so the lead
+       fell to the head bin's own need and every bin took two cycles: 123
+       cycles a 64-bin ping, 124 at c = 2, 68 along a curve at c = 3 and
+       4,091 a 2,048-bin ping.
+     - high
+     - A second delay generator with the full 64-bit terms runs eleven bins
+       ahead of issue, and the head's need comes from its exact c. No
+       estimate is left in the throttle.
+     - ``+test=rate`` and ``make bench-latency-delay_above``: 64, 64, 64
+       and 2,048 cycles a ping
+   * - R35
+     - Pings at c = 3 and 1 in turn. The lead taken above 1 was given back
+       at once at or below 1, so the input stopped for each bin of fall:
+       66 cycles every other ping, likewise at 3 and -2 and on a fall from
+       3 to 1 inside each ping, and 69 and 64 at 6 and 1, where the bound
+       needs two cycles a pair.
+     - high
+     - The limit keeps any lead that the bins have needed and is cut only
+       where a covered bin eight bins on would wait more than six cycles, or
+       where the window would lose the head's oldest tap.
+     - ``+test=rate`` and ``make bench-latency-falls_above``: 64, 64, 64,
+       and 66 and 64, every bin from -5 to 1 within 20 edges
+   * - R36
+     - d(n) = 5.5 - 0.9 n bins, where bins 0 to 4 share x[7] and bins 5 to
+       14 share x[8]. The head's own need, which is let in past the cuts,
+       took the issuing bin's c, so x[8] came in about five cycles early and
+       bins 10 and 11 (c = -4 and -5) were written 21 and 22 edges after it.
+       4.5 - 0.85 n and 7.5 - 0.85 n did the same. A reference schedule
+       that lets each sample in as early as the bound allows needs 68, 67
+       and 70 cycles a ping there, and gives the specification's input
+       figure on every other track of its table.
+     - high
+     - The head's need is taken at the issuing bin's c less one. The wait
+       check in the window control, which had excused every sample let in
+       for the head, now excuses only that lower need.
+     - ``make bench-latency-delay_steep``: 19, 20 and 19 edges at 68, 67
+       and 70 cycles a ping
+   * - R37
+     - Pings at c = 2 and -7 in turn, with no bin in the bound's range. Bins
+       below -5 were cut as if at -5, so the input stopped a cycle every
+       other ping (65), and 70 cycles at 7 and -8.
+     - medium
+     - The look-ahead covers c from -5 to 1 only. A bin outside the range
+       gives a floor on the needs of the covered bins after it, from how far
+       c must still move to reach the range.
+     - ``make bench-latency-delay_steep`` (``below_range``): 64
+   * - R38
+     - c = -8 throughout. The look-ahead starts behind at every track start,
+       so the first ping takes 79 cycles.
+     - low
+     - The specification gives the cost of catching up, about 15 cycles on
+       the first ping.
+     - every rate track times pings from the second on
+   * - R39
+     - Late headers together with a ping that loses its ``tlast`` gave data
+       that differ from the model's in a review run. The source's order of
+       headers and samples, which the model does not represent, can change
+       the pairing there (Framing), and the run was not repeated on the
+       throttle before the look-ahead.
+     - low
+     - Open. Not shown to come from the throttle.
+     - not in a committed run

@@ -414,15 +414,20 @@ any lead that earlier bins have needed. It is cut only for two reasons:
 - A bin from -5 to 1 would wait more than six cycles. The cut is taken at the
   target bin, eight bins past the head. The limit may not reach the last
   sample of the target or of any covered bin after it, so every sample that
-  is let in serves only bins at most seven places behind the head. A target
-  above 1 is not covered, and the next covered bin stands in for it.
+  is let in serves covered bins at most seven places behind the head. A
+  target outside -5 to 1 is not covered. The next covered bin stands in for
+  it, and where none is known yet, the target's distance from the range
+  gives a floor, because c moves one bin a bin and the next covered bin lies
+  at least that far on, or in the next ping.
 - The window would lose the oldest tap of the bin at the head. The limit
   stays 14 entries past that bin's window position, so the sample window
   holds 16 entries.
 
 The head's own last sample is let in whatever the cuts say, so the bin at the
-head can always issue. A bin below -5 is cut as if at -5, so it waits up to
-nine cycles and is still resampled exactly.
+head can always issue. It is taken at the lowest c that the head can have,
+one below the issuing bin's, because on a fall a higher c would let in the
+sample that the next bins share. A bin outside -5 to 1 is held only by the
+window's depth, and is still resampled exactly.
 
 The target's c comes from a second delay generator that runs eleven bins
 ahead of bin issue. It takes the full 64-bit terms and the same step and
@@ -431,7 +436,8 @@ next ping's header as soon as it crosses the ping's end. After a datapath
 reset, or when a header is lost or arrives after the ping's end has been
 reached, the generator starts again behind. Until it is eleven bins ahead
 the input is let in only as far as the head needs, so the bins issue at most
-every other cycle and it catches up.
+every other cycle and it catches up. The first ping of a track therefore
+takes up to about 15 cycles more than N.
 
 So the input runs at one sample a cycle whatever c does, inside a ping and
 from one ping to the next, unless a bin from -5 to 1 would otherwise wait
@@ -465,12 +471,17 @@ c falling from 1 to -5 inside each ping, at    one sample a cycle      held
 any slope or along a curve
 c = 2 or 3 throughout, just above the          one sample a cycle      not covered
 integer, 64-bin and 2,048-bin pings
+c = 2 and -7 in turn                           one sample a cycle      not covered
 c = 3 and 1, or 3 and -2, in turn, or falling  one sample a cycle      held
 from 3 to 1 inside each ping
 c = 6 and 1 in turn                            66 and 64 cycles        held
+c falling from 5 at 0.9 bin a bin, and from 4  68 and 67 cycles a      held
+at 0.85                                        ping
 c falling from 7 to -5 inside each ping, at    70 cycles a ping        held
-0.65 bin a bin or along a cubic
+0.65 or 0.85 bin a bin or along a cubic
 =============================================  ======================  ==============
+
+A reference schedule that lets each sample in as early as the write bound allows gives the same input figures on every track in the table (design review, R36).
 
 In the c = 6 and 1 track the last four bins of the c = 1 ping share its last
 sample. At the lead that c = 6 needs the last of them would wait eight

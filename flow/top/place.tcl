@@ -15,7 +15,7 @@ set_max_fanout 8 [current_design]
 
 # PLACEMENT REGIONS
 # The Farrow and rotator are held west of the keep-out and the merge with its output buffer east of it, both in the
-# north band above the lanes. The regions are inclusive, so other logic may share them.
+# north band above the lanes. Detailed placement keeps every other cell out of a region except the buffers that repair adds on its nets.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 foreach blockage [$block getBlockages] {
@@ -31,13 +31,21 @@ foreach inst [$block getInsts] {
 }
 set band_floor [expr {$band_floor + 10 * $dbu}]
 
-proc hold_in_region {name x0 y0 x1 y1 patterns} {
+proc hold_in_region {name x0 y0 x1 y1 patterns {exclusions {}}} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    set excluded 0
+    foreach pattern $exclusions {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -50,8 +58,13 @@ proc hold_in_region {name x0 y0 x1 y1 patterns} {
 }
 hold_in_region datapath [expr {[$keepout xMin] - 800 * $dbu}] $band_floor [expr {[$keepout xMin] - 10 * $dbu}] [$core yMax] \
   {u_front/u_farrow/* u_front/u_rotator/*}
-hold_in_region output [expr {[$keepout xMax] + 10 * $dbu}] $band_floor [$core xMax] [$core yMax] \
-  {u_regrid/u_merge/* u_regrid/u_output/*}
+# The regrid controller stands with the merge east of the keep-out, where the band has room to spare. Left free,
+# placement put up to 6,000 of its cells into the side strips once the front end had grown, and those strips are
+# the only routing corridors between the lanes' pins and the band. Its weights and line starts reach the east lanes
+# down the east strip and the west lanes through the corridor south of the keep-out. The kernel memory's port
+# stays free, beside the memory.
+hold_in_region output [expr {[$keepout xMax] + 10 * $dbu}] $band_floor [$core xMax] [$core yMax] {u_regrid/*} \
+  {u_regrid/u_kernel/*}
 
 # Each lane's port registers stand in the side strip beside that lane's pins, so the lane receives its inputs early
 # in the cycle, as its 4 ns budget assumes. The box spans the pins and stops 10 um short of the lane for the diodes.
@@ -101,6 +114,18 @@ hold_in_region ahb [expr {$hclk_x - 700 * $dbu}] [$core yMin] [expr {$hclk_x + 7
 # The side and south strips are the only routing corridors between the lanes' pins and the band, since the lanes take
 # Metal1 to Metal5. Without routability-driven placement the regrid controller spreads into them and overflows them.
 global_placement -timing_driven -routability_driven -density 0.60
+
+# The band's two large regions guide global placement only. Repair keeps the buffers that it adds on a group's nets
+# inside the group's region, so the long nets from the band down to the lanes' pins got their last buffer at the
+# region's edge and then a bare wire of several millimetres.
+foreach name {datapath output} {
+  set group [$block findGroup $name]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion $name]
+}
 
 # SCAN CHAINS
 # Each flop is traced back through buffers and clock gates to its clock port. Chains are ordered by location, in

@@ -422,11 +422,12 @@ the same testbench outside sign-off, in CI.
        the first ping.
      - every rate track times pings from the second on
    * - R39
-     - Late headers together with a ping that loses its ``tlast`` gave data
-       that differ from the model's in a review run. The source's order of
-       headers and samples, which the model does not represent, can change
-       the pairing there (Framing), and the run was not repeated on the
-       throttle before the look-ahead.
-     - low
-     - Open. Not shown to come from the throttle.
+     - Late headers together with a ping that loses its ``tlast``, under
+       stalls on both streams, gave line 2 data that differ from the
+       model's in a review run. The same case on the RTL of release_15 put
+       an unknown value on a stream control output at the same point. The
+       source's order of headers and samples, which the model does not
+       represent, can change the pairing there (Framing).
+     - medium
+     - Open. Not diagnosed, and not shown to come from the throttle.
      - not in a committed run

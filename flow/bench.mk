@@ -94,10 +94,11 @@ bench-taps-latency-%:
 # and from 3 to 1 inside every ping, all at one sample a cycle, and from 6 to 1 between pings, where a ping may
 # take two cycles more if the next one makes them up. The delay_steep run drops c at 0.85 and 0.9 bin a bin, where
 # runs of bins share a last sample and the input must wait between them, and holds pings at c = 2 and -7, which
-# no bound covers, to one sample a cycle.
+# no bound covers, to one sample a cycle. The headers_late run holds each header back until its ping's samples have
+# stalled, so that the throttle's look-ahead starts again behind at every ping, and judges the bound alone.
 BENCH_LATENCY := build/bench_latency
 BENCH_LATENCY_RUNS := workload virus output_stall short_stalls ping_rate delay_falls window_steps delay_high delay_above \
-  falls_above delay_steep
+  falls_above delay_steep headers_late
 
 .PHONY: bench-latency
 

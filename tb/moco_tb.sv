@@ -2670,6 +2670,29 @@ module moco_tb;
     compare_data = 1;
   endtask
 
+  // LATE HEADERS
+  // Steady c of 6 and -2 in turn, with each header held back until its ping's samples have stalled, so that
+  // the throttle's look-ahead reaches every ping's end before the next header comes and must start again
+  // behind. The lead that c = 6 needs would make the bins at -2 wait eight cycles, so every bin at -2 must
+  // still be written within the bound. The rate is not judged, since the input waits for each header.
+  task automatic test_headers_late();
+    compare_data = 0;
+    build_delay_track("headers_late", '{13 * HALF_BIN, -3 * HALF_BIN}, 0, 16);
+    latency_on = latency_probes;
+    reset_both(0);
+    header_late = 1;
+    if (latency_on)
+      start_latency();
+    run_case(100, 100);
+    if (latency_on)
+      report_latency("headers_late latency", "headers_late");
+    if (ping_ends != header_count / 9)
+      fail($sformatf("headers_late: %0d pings ended, expected %0d", ping_ends, header_count / 9));
+    header_late = 0;
+    stop_streams();
+    compare_data = 1;
+  endtask
+
   // Line i waits for ping i + TAPS/2, so the lines from 2 to pings - TAPS/2 - 1 start as their pings
   // arrive. From line 3 on each must start at most N cycles after the one before.
   task automatic test_line_rate(input string name);
@@ -3280,6 +3303,10 @@ module moco_tb;
       "delay_above": begin
         watchdog_cycles = 60000;
         test_delay_above();
+      end
+      "headers_late": begin
+        watchdog_cycles = 30000;
+        test_headers_late();
       end
       "delay_steep": begin
         watchdog_cycles = 30000;

@@ -466,6 +466,36 @@ flow's reports.
      - 15,013 lane cells (51.74%), 51,459 top cells; lane PASS, top and
        ECO OPEN on the power goal (108.8 mW); flat timing open on the
        write bus's lane budgets
+   * - ``top_place_4`` (release_15 script)
+     - top
+     - global routing, failed
+     - +0.03 at placement
+     - 0
+     - not reached
+     - 14,431 (GRT-0116), top of the east strip
+     - not run
+     - look-ahead RTL; regrid controller in the strips
+   * - ``top_place_4`` (kept script)
+     - top
+     - final
+     - +0.846
+     - 0
+     - +0.080
+     - 4,199 at global routing, passed
+     - 0
+     - controller with the merge east of the keep-out, band regions for
+       global placement only; five more trials failed (record)
+   * - ``release_16``
+     - lane, top, ECO
+     - sign-off
+     - lane +0.937, top +0.887, ECO +0.887
+     - 0
+     - lane +0.027, top +0.077, flat +0.027
+     - 0
+     - 0
+     - 15,013 lane cells (51.74%), 56,846 top cells; lane PASS, top and
+       ECO OPEN on the power goal (110.8 mW); flat timing open on the
+       write bus's lane budgets
 
 Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``top_route_1.rst``, ``flat_timing_1.rst``, ``check_floorplan.rst``,
@@ -479,10 +509,11 @@ Records: ``lane_place_1.rst``, ``top_place_1.rst``, ``lane_route_1.rst``,
 ``window_rate_1.rst``, ``known_misses_1.rst``, ``release_12.rst``,
 ``short_stalls_1.rst``, ``framing_wait_1.rst``, ``window_rate_2.rst``,
 ``top_place_2.rst``, ``release_14.rst``, ``bank_wait_1.rst``,
-``window_rate_3.rst``, ``top_place_3.rst`` and ``release_15.rst``.
+``window_rate_3.rst``, ``top_place_3.rst``, ``release_15.rst``,
+``window_rate_4.rst``, ``top_place_4.rst`` and ``release_16.rst``.
 
 The IR maps ``ir_*_VDD.png`` and ``ir_*_VSS.png`` were drawn by
-``make ir-maps IR_RUN=release_15`` in ``release_15``, from the voltage files
+``make ir-maps IR_RUN=release_16`` in ``release_16``, from the voltage files
 and DEFs of that run: the lane's run, the top's, the ECO's, and the lane and the ECO
 under the sustained workload. Each shows the worst drop per 10 um tile on a
 scale in mV and in % of the 1.2 V supply, red at the level's share of the
@@ -497,7 +528,7 @@ drops are equal.
 In ``top_route_1`` the top's sign-off report read SIGNOFF FAIL with 28 checks
 passed and two failed: ``ir`` (VSS drop 1.075% against 1.0%) and ``levels``
 (the lane's report predates the last RTL commits). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote, last in ``release_15``.
+figures that ``signoff run --record`` wrote, last in ``release_16``.
 
 RTL freeze
 ----------
@@ -608,3 +639,10 @@ Changes after the freeze
      - ``make bench-taps``, ``window_steps`` at TAPS 12: ring writes waited
        three cycles and bins were written 21 edges after their sample
        (``bank_wait_1``)
+   * - ``9f8e025``, ``d4ce3f6``
+     - the throttle takes its look-ahead from a second delay generator
+       eleven bins ahead of issue, keeps the lead that bins have needed,
+       and cuts it only for a bin from -5 to 1 or the window's depth
+     - ``delay_above``: a steady c = 3 just above the integer took 123
+       cycles a 64-bin ping; ``falls_above``: falls from 3 cost two input
+       cycles a ping; review R36 and R37 (``delay_steep``) (``window_rate_4``)

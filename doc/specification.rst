@@ -734,9 +734,9 @@ input paths is a short wire and the lane keeps its 4 ns. The shared buses and
 the datapath reset reach the ports a full cycle earlier, from the north band.
 The write bus has no port register. It runs from the rotator's output register
 in the north band to the lanes' pins, and each lane registers it beside its
-pins. The top's flow times it against the lane's view only, so at the two
-lower lanes it takes more than the top's 6 ns (7.09 ns at ``u_lane3`` in
-``release_15``) while the whole path still meets the period.
+pins. The top's flow times it against the lane's view only, so at three of
+the lanes it takes more than the top's 6 ns (7.26 ns at ``u_lane3`` in
+``release_16``) while the whole path still meets the period.
 
 Frozen outline
 --------------

@@ -11,87 +11,90 @@ the front end, the regrid controller and the kernel memory, and four copies
 of the hardened lane `moco_lane`, which hold the ping ring (four
 1024x64 SRAMs each) and the tap sums.
 
-![Routed top](runs/top_route_8.png)
+![Routed top](runs/top_route_9.png)
 
 ## Status
 
 The lane is signed off. The top and the IR ECO are not: they stand open on
-the top's power goal alone. Commit `225d422` mends three defects of the RTL
-that release_14 laid out, and both levels and the IR ECO were laid out
-again from it. `make signoff` of that commit ran in a fresh clone with an
-empty build folder (`release_15`, `runs/release_15.rst`), after three
-earlier invocations in the same folder had stopped at checks that the new
-layout exposed. One of the commits that mended them changed the top's
-placement script, and the top was laid out again from placement.
-It gave **SIGNOFF PASS** for `moco_lane` and **SIGNOFF OPEN** for `moco`
-and `moco_eco`, every other check passing at all three levels. Its own
-checks then ran by their targets at `e4ad22d`, and all passed apart from
-two listed misses. `make ci` passed on `2eae70c` in 658 s, with an empty
-home folder.
+the top's power goal alone. Commit `3cb16ba` mends two defects of the input
+throttle above window delay c = 1 in the RTL that release_15 laid out, and
+both levels and the IR ECO were laid out again from it. The top's placement
+script changed with it, because the larger front end no longer routed with
+release_15's script (`runs/top_place_4.rst`). `make signoff` of that commit
+ran once in a fresh clone with an empty build folder (`release_16`,
+`runs/release_16.rst`). It gave **SIGNOFF PASS** for `moco_lane` and
+**SIGNOFF OPEN** for `moco` and `moco_eco`, every other check passing at all
+three levels, and its own checks passed apart from the listed misses.
+`make ci` passed on `3cb16ba` in 1,488 s with an empty home folder, while
+the release ran beside it.
 
 Mended in this release, each with its run:
 
-- Falls of the window delay c from 1 to -5, inside a ping or from ping to
-  ping, at any slope or along a curve, now keep one sample a cycle and write
-  every bin within 20 edges (`make bench-latency-delay_falls` and
-  `-window_steps`; before: 66 and 67 cycles a 64-bin ping and up to 21
-  edges). The input is let in as far ahead as c = 1 needs, and the path from
-  a sample to its ring write is 13 edges (`runs/window_rate_3.rst`).
-- At TAPS 10 and 12 a ring write waits one cycle at most for its banks, so
-  bins at c = -5 are written within 20 edges there too (`make
-  bench-taps`, `window_steps`; before: 21 edges at TAPS 12,
-  `runs/bank_wait_1.rst`). TAPS 6, the built length, has the same netlists
-  with or without this change.
-- The lane's output queue, which never held a bin, is gone. The lane now
-  catches 26 of its 30 drawn mutants, against 25, and meets its bar.
+- A steady c above 1 where the delay lies just above an integer now keeps
+  one sample a cycle: 64 cycles a 64-bin ping at c = 3 and 2 and along a
+  curve, and 2,048 a 2,048-bin ping (`make bench-latency-delay_above`;
+  before: 123, 124, 68 and 4,091). The throttle's look-ahead no longer
+  estimates k from delay terms cut to 8 fraction bits. A second delay
+  generator with the full terms runs eleven bins ahead of bin issue.
+- A fall of c from above 1 stops the input only as far as the write bound
+  needs: c = 3 and 1, 3 and -2, and 3 falling to 1 inside each ping run at
+  64 cycles a ping, and c = 6 and 1 at 66 and 64 (`make
+  bench-latency-falls_above`; before: 66, 66, 66, and 69 and 64). Every bin
+  from -5 to 1 is written within 20 edges. The limit keeps any lead that the
+  bins have needed and is cut only where a bin from -5 to 1 would wait more
+  than six cycles or the window would lose a tap (`runs/window_rate_4.rst`).
+- A review of that change found two more faults, each with a failing track,
+  and both are mended: steep falls wrote bins up to 22 edges after their
+  last sample, and pings at c = 2 and -7 cost the input a cycle
+  (`make bench-latency-delay_steep`, design review R36 and R37).
 
 Still open and listed in `signoff/pending`:
 
-- The top's power goal: 108.8 mW on the virus against 104 mW.
-- A fall of c from above 1 to -5 cannot keep one sample a cycle in any
-  design, and the block keeps the write bound instead: 70 cycles a 64-bin
-  ping for falls from 7 (`delay_high`, `delay_cubic`).
-- The write bus, which lost its port register for the 13-edge path, reaches
-  `u_lane2` and `u_lane3` 6.33 and 7.09 ns after the clock, against the
-  top's 6 ns share of a lane input. The paths meet by +1.568 ns in flat
-  timing.
+- The top's power goal: 110.8 mW on the virus against 104 mW.
+- A fall of c from 7 to -5 inside a ping cannot keep one sample a cycle in
+  any design, and the block keeps the write bound instead: 70 cycles a 64-bin
+  ping (`delay_high`, `delay_cubic`), the least that the bound allows.
+- The write bus reaches `u_lane0`, `u_lane2` and `u_lane3` 6.10, 6.22 and
+  7.26 ns after the clock, against the top's 6 ns share of a lane input.
+  Every path meets in flat timing.
 
 The rest that stays open is listed under Open below.
 
 ## Targets and results
 
-Figures come from `release_15` (commit `225d422`, own checks at `e4ad22d`).
-Later commits change only documents and records. The run records in `runs/`
-hold the history. The IR maps of `release_15` are `runs/ir_*.png`, each with
+Figures come from `release_16` (commit `3cb16ba`). Later commits add the
+`headers_late` run and change documents and records; that run ran in the
+same folder on RTL and on the routed netlists. The run records in `runs/`
+hold the history. The IR maps of `release_16` are `runs/ir_*.png`, each with
 its scale, the level's share of the limit and the worst point marked.
 
 | target | specification | lane | top | top after the IR ECO |
 |---|---|---|---|---|
-| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.937 ns, TNS 0 | WNS +0.764 ns, TNS 0 | +0.762 ns |
-| hold, fast -40 C | uncertainty 0.05 ns | +0.027 ns | +0.069 ns | +0.069 ns |
-| scan shift, 25 MHz | met | setup +27.16 ns, hold +0.027 ns | setup +1.35 ns, hold +0.069 ns | same |
-| flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.764 ns, hold +0.027 ns; lane outputs at most 2.44 of 4 ns; registered lane inputs at most 7.09 of 6 ns (**open**, the write bus at `u_lane2` and `u_lane3`) | |
+| clock, slow 1.08 V 125 C | 10 ns, setup uncertainty 0.3 ns | WNS +0.937 ns, TNS 0 | WNS +0.887 ns, TNS 0 | +0.887 ns |
+| hold, fast -40 C | uncertainty 0.05 ns | +0.027 ns | +0.077 ns | +0.077 ns |
+| scan shift, 25 MHz | met | setup +27.16 ns, hold +0.027 ns | setup +1.38 ns, hold +0.077 ns | same |
+| flat timing, top with lanes | met in every mode, lane budgets held | | setup +0.910 ns, hold +0.027 ns; lane outputs at most 2.54 of 4 ns; registered lane inputs at most 7.26 of 6 ns (**open**, the write bus at `u_lane0`, `u_lane2` and `u_lane3`) | |
 | throughput | 2,048 cycles a 2,048-bin ping | 2,048 (bench workload) | 2,048; 64 at c = -8 and N = 64; 64 and 256 cycles a line at every TAPS | 2,048 |
-| throughput across falls of the window delay | one sample a cycle | | 2,048 for a drop from 0 to -5; 64 for every 64-bin fall from 1 to -5; 70 for falls from 7, which no design can follow (listed) | same netlist |
-| latency, sample to ring write | at most 20 edges for window delays -5 to 1 | | 16 workload, 20 virus, at most 20 in every fall track, on RTL and routed netlists (`make bench-latency`, `make bench-latency-netlist`); 20, 20 and 19 at TAPS 8, 10 and 12 | same netlist |
+| throughput across changes of the window delay | one sample a cycle | | 2,048 for a drop from 0 to -5; 64 for every 64-bin fall from 1 to -5, for c = 2 and 3 held just above the integer (2,048 at N = 2,048), and for falls from 3 to 1 and -2; 66 and 64 for c = 6 and 1 in turn, 68 and 67 for steep falls from 5 and 4, 70 for falls from 7, each the least that the write bound allows (falls from 7 listed) | same netlist |
+| latency, sample to ring write | at most 20 edges for window delays -5 to 1 | | 16 workload, 20 virus, at most 20 in every fall track, 14 with every header late, on RTL and routed netlists (`make bench-latency`, `make bench-latency-netlist`); 20, 20 and 19 at TAPS 8, 10 and 12 | same netlist |
 | latency, last tap read to output | at most 12 edges | | 8 workload and virus; 12 after stalls of one to six cycles (`short_stalls`), 10 after an 8-cycle one (same runs) | same netlist |
-| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.0176%, VSS 0.0183% | VDD 0.741%, VSS 0.719% | VDD 0.655%, VSS 0.639% (ECO goal 0.8%) |
-| static IR drop, sustained workload | same | VDD 0.0168%, VSS 0.0175% at 13.18 mW | not run | VDD 0.656%, VSS 0.639% at 108.6 mW |
-| power, virus | at most 104 mW at the top (goal) | 13.48 mW | **108.8 mW** with the lanes (open) | 108.8 mW (open) |
+| static IR drop, virus | 0.6% lane, 1.0% top, 1.6% together | VDD 0.0176%, VSS 0.0183% | VDD 0.705%, VSS 0.703% | VDD 0.611%, VSS 0.625% (ECO goal 0.8%) |
+| static IR drop, sustained workload | same | VDD 0.0168%, VSS 0.0175% at 13.18 mW | not run | VDD 0.611%, VSS 0.625% at 110.4 mW |
+| power, virus | at most 104 mW at the top (goal) | 13.52 mW | **110.8 mW** with the lanes (open) | 110.8 mW (open) |
 | lane utilization | 52% | 51.74% | | |
-| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,013 placed | 41,811 synthesized, 51,459 placed; 111,511 placed in all | same cells |
+| cells (estimates) | 15,000 a lane, 18,000 top, 78,000 placed | 15,013 placed | 44,668 synthesized, 56,846 placed; 116,898 placed in all | same cells |
 | outline | 4:3 top, frozen at RTL freeze | die 1,588.8 x 1,013.04 um (1,609,518 um2, goal at most 1,610,000) | die 3,575.04 x 2,683.80 um (9,594,692 um2, goal at most 9,600,000) | same |
 | channels between lanes | at most 40 um | | 39.84 um and 37.80 um | same |
 | keep-out 400 x 400 um | empty on every layer | | empty | empty |
 | DRC, LVS, antennas | clean | clean | clean | clean; the kit's extra DRC rules not run on these shapes |
-| mutants, coverage | sign-off bars | 26/30, 15/20; 98.9% lines, 98.7% branches | 27/30, 18/20; 99.8% lines, 99.1% branches | same |
+| mutants, coverage | sign-off bars | 26/30, 15/20; 98.9% lines, 98.7% branches | 26/30, 18/20; 99.8% lines, 99.0% branches | same |
 | own checks: floorplan and scan, scan shift, four-state, hand-off views and SDC, BIST over stuck bits, bench and latency at TAPS 6, 8, 10 and 12, latency, recovery | pass | pass | pass (placed netlists with the lanes); `delay_high` and flat timing's lane budgets open as listed | floorplan check and the LEF in the views check pass on the ECO |
 | sign-off verdict | SIGNOFF PASS | **PASS** | OPEN (power goal) | OPEN (power goal) |
 
 The hand-off views check (`make views-check`, `runs/check_views.rst`) finds
 that the LEF and Liberty views of both levels have the design's pins and
 size, and that each corner's Liberty view gives every port slack within
-10 ps of the routed level's (5.5 ps at most in `release_15`). It also reads
+10 ps of the routed level's (5.9 ps at most in `release_16`). It also reads
 each of the seven hand-off SDCs (three modes a level and the lane
 abstract's) in a session that loads only the views it goes with, and fails
 on any line that is not a plain SDC command, on a name that the views lack
@@ -117,9 +120,10 @@ fast-corner extraction (`make flat-timing-flow`).
 
 `make bench-latency` measures both latency bounds end to end in the
 workload and virus runs, in two runs with output stalls (`output_stall`,
-and `short_stalls` with stalls of one to six cycles) and in four runs across
-falls of the window delay (`ping_rate`, `delay_falls`, `window_steps` and
-`delay_high`). Probes bound into the lanes' write ports and the ring banks'
+and `short_stalls` with stalls of one to six cycles), in seven runs across
+changes of the window delay (`ping_rate`, `delay_falls`, `window_steps`,
+`delay_high`, `delay_above`, `falls_above` and `delay_steep`) and in one with
+every header late (`headers_late`). Probes bound into the lanes' write ports and the ring banks'
 pins (`tests/latency_probes.sv`) tie each bin's ring write to the last input
 sample that its Farrow window needs, and each output bin to its own last tap
 read, and the testbench checks every pair's read schedule. Sign-off's bench
@@ -138,35 +142,42 @@ the workload run at 8. `make bench-recovery` runs the framing liveness test
 and two tests that model placement skew at a core reset by forcing flops in
 a bound module (`tests/reset_skew.sv`).
 
-The top's own logic is 41,811 cells synthesized and 51,459 placed, against
+The top's own logic is 44,668 cells synthesized and 56,846 placed, against
 its 18,000-cell estimate. The Farrow resampler and the rotator, built to the
-bit-exact formulas of the specification, take about 15,000 cells, and the
+bit-exact formulas of the specification, take about 15,000 cells, the
 double-buffered header and the 64-bit delay and phase generators about 7,000
-more. TAPS is 6, the length that brings the lane nearest its 15,000-cell
+more, and the throttle's 64-bit look-ahead generator about 2,900. TAPS is 6, the length that brings the lane nearest its 15,000-cell
 estimate (cells by module at every allowed length in
 `runs/lane_sizing_1.rst`).
 
 ## Open
 
-- The write bus's lane budgets: it reaches `u_lane2` and `u_lane3` 6.33 and
-  7.09 ns after the clock, against the top's 6 ns share, because it left
-  the rotator's output register without a port register and the top's flow
-  times it against the lane's Liberty view only. The lanes' sign-off assumed
-  6 ns. The paths meet by +1.568 ns in flat timing. Listed as
-  `flat-timing`.
+- The write bus's lane budgets: it reaches `u_lane0`, `u_lane2` and
+  `u_lane3` 6.10, 6.22 and 7.26 ns after the clock, against the top's 6 ns
+  share, because it left the rotator's output register without a port
+  register and the top's flow times it against the lane's Liberty view only.
+  The lanes' sign-off assumed 6 ns. Every path meets in flat timing. Listed
+  as `flat-timing`.
 - Hold is thin inside the lane: +0.027 ns at the fast corner, a BIST write
   bit into a bank's data pin, in the lane's sign-off and in flat timing.
 - Bins that share their last sample wait one cycle for each bin before them
   that shares it, whatever the input does. A fall of c at every bin from
-  above 1, or the last bins of a ping whose c falls from above 1, can have
-  more than six, and such a bin misses the write bound by the excess (25
-  edges for a unit fall from 7 to -5, measured in a review run). No
-  committed run builds such a track.
-- Above c = 1 the throttle estimates k of the next two bins from the delay
-  and its first two differences, cut to 8 fraction bits and without D3. The
-  estimate can only be low, so where k of a coming bin lies just above an
-  integer a bin can wait a cycle for its sample above c = 1. This was found
-  by reasoning and not measured.
+  above 1 can have more than six before a bin from -5 to 1, and such a bin
+  misses the write bound by the excess (25 edges for a unit fall from 7 to
+  -5, measured in an earlier review run). No committed run builds such a
+  track.
+- The throttle's look-ahead starts behind at every track start, after a
+  lost header and when a header arrives after its ping's end is reached.
+  While it catches up the bins issue at most every other cycle, so the first
+  ping of a track takes up to about 15 cycles more than N. No rate track
+  times a track's first ping.
+- A review run with late headers and a ping that loses its `tlast`, under
+  stalls, gave line 2 data that differ from the model's, and on release_15's
+  RTL an unknown stream control output at the same point (design review
+  R39). It is not diagnosed, and no committed run builds that case.
+- Sign-off's equivalence check of the top passed with 356 of 19,025 compare
+  points, the throttle's lead register among them, resting on 20,000 random
+  cycles rather than a proof.
 - At TAPS 10 and 12 a line start now runs from the lane's `line_ready`
   register through one gate to the lane port's register. That path exists
   only at those lengths, which are not laid out, so it has not been timed.
@@ -174,11 +185,17 @@ estimate (cells by module at every allowed length in
   cycles.
 - The lane's output queue was dead logic with no behaviour, so no testbench
   test could fail before its removal. The lane's sign-off mutant score is
-  the measure. In the lane 4 of 30 drawn mutants and 5 of 20 control
-  mutants survive, at the top 3 and 2: a bank's read-done flag held high, a
+  the measure. In `release_16` the lane's survivors are 4 of 30 drawn
+  mutants and 5 of 20 control mutants: a bank's read-done flag held high, a
   capture clock gate's test enable tied low (seen only in scan), the BIST
   read enable without its reset, and the write buffer's input valid held
-  high (it rewrites what a bank already holds).
+  high (it rewrites what a bank already holds). At the top 4 of 30 and 2 of
+  20 survive. Two are in the new throttle: the look-ahead's `loaded` flag
+  held high where it steps, which only a late header followed by a binding
+  cut would show and which `headers_late` does not catch, and bit 4 of the
+  lead register held low in its sum, which cannot change the limit because
+  the lead never exceeds 11 and a negative lead is always overruled by the
+  entry ahead of the head's need (`runs/release_16.rst`).
 - The placed lane reads 48.55% utilization before its clock tree, under
   the 52% +- 3 that lane utilization holds with the tree and repair
   (51.74% routed), so the floorplan check of the placed lane reads the lane
@@ -186,9 +203,10 @@ estimate (cells by module at every allowed length in
 - The block has no Activ or metal fill and misses the kit's density
   minima, which sign-off does not check. The integration notes give the
   densities measured by hand in `release_14` and leave the fill to the chip.
-- At the top after the IR ECO the sustained workload's worst VDD drop is
-  0.001 points above the virus's (0.656% against 0.655%), although it draws
-  0.3 mW less. The virus remains the larger load in total at both levels.
+- At the top after the IR ECO the sustained workload's worst VSS drop is
+  0.0002 points above the virus's (0.62500% against 0.62483%), although it
+  draws 0.4 mW less. The virus remains the larger load in total at both
+  levels.
 - The latency figures come from the project's own runs, not from sign-off,
   whose bench may not reach into the design. The write bound has no margin
   under the virus and in the fall tracks (20 of 20 edges).
@@ -199,7 +217,7 @@ estimate (cells by module at every allowed length in
   IR run sees it, so the top's worst VSS point is drawn at `u_lane2`'s
   centre rather than at its supply pins.
 - The kit's extra DRC rules last ran in `release_4`, and the stricter antenna
-  deck and the density deck in `release_14`; none ran on `release_15`'s
+  deck and the density deck in `release_14`; none ran on `release_16`'s
   shapes.
 - Framing: a spurious early `tlast`, header beats or a frame that stop
   without `tlast` before their length, and a source that holds ping k until
@@ -209,9 +227,11 @@ estimate (cells by module at every allowed length in
   cycle model of the rule over every set of up to four faults in the first
   frames, and on the bench's liveness tracks, not on a proof.
 - The top's placement is sensitive to small changes of the netlist: with
-  release_14's script this release's RTL failed global routing twice
-  (`runs/top_place_3.rst`). Routability-driven placement and two regions
-  closed it, but each setting was tried once.
+  release_15's script the look-ahead's RTL failed global routing at the top
+  of the east strip, and five other trials failed before the kept one
+  (`runs/top_place_4.rst`). The regrid controller now stands with the merge
+  east of the keep-out, and the band regions guide global placement only,
+  but the kept setting was laid out once.
 - The address and data of both BIST engines share the core reset with their
   memory enables, so a BIST write cut by a reset could land on another word.
   A BIST run writes every word and starts again after a reset, and the kernel

@@ -26,7 +26,9 @@ ran once in a fresh clone with an empty build folder (`release_16`,
 **SIGNOFF OPEN** for `moco` and `moco_eco`, every other check passing at all
 three levels, and its own checks passed apart from the listed misses.
 `make ci` passed on `3cb16ba` in 1,488 s with an empty home folder, while
-the release ran beside it.
+the release ran beside it, and on `6760b24` in 1,297 s on its own, a little
+over its 20-minute aim because the sign-off bench's rate test and the
+latency runs now hold the new tracks.
 
 Mended in this release, each with its run:
 
